@@ -153,9 +153,10 @@ An untagged frame has VLAN ID 0 for stream matching.
 
 On receive, a frame is taken as a MAC error and dropped when ERR is set on
 its last word, when it is shorter than 64 or longer than 1522 bytes, or
-when SOF arrives inside a frame or a word arrives outside one. A word
-outside a frame is discarded, and SOF inside a frame ends the old frame as
-an error and starts a new one.
+when SOF arrives before its EOF. SOF inside a frame ends the old frame as
+an error and starts a new one. A word outside a frame, and every word that
+arrives while the receive side is in reset, is discarded and not counted,
+so the rest of a frame whose SOF was discarded is not seen at all.
 
 On transmit, the engine holds ``macN_tx_valid`` and the word until
 ``macN_tx_ready`` is high. Ready may be low for any time. Each transmitted

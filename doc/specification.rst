@@ -1,0 +1,865 @@
+========================
+Cairns-CQF specification
+========================
+
+1. Design
+=========
+
+Cairns-CQF is the cyclic queuing and forwarding engine of an eight-port 25G
+TSN bridge, built in ASAP7 at 900 MHz (``core_clk``, 1.111 ns). Each port
+partition receives frames from its MAC, matches them against its stream
+table, polices each stream's bytes per cycle and assigns each frame, by its
+arrival time, to one of three cycle bins of its egress port. It packs the
+frame into 64-byte cells for the top. The top stores the cells in a shared
+buffer of 2,048 cells and chains them into frames and the frames into bins.
+At each cycle boundary of an egress port the bins rotate, and the bin that
+starts draining is read cell by cell back to that port's partition, which
+unpacks the cells and passes them to its MAC while its transmit gate is
+open.
+
+The design has two levels. The partition ``cqf_port`` is hardened once and
+placed eight times as ``u_port0`` to ``u_port7``. The top ``cqf_top`` holds
+the partitions, 32 SRAM macros and about 18,000 cells of its own. With
+partitions of about 22,000 cells the block has about 194,000 placed cells.
+
+The ports, the MAC word format, the cycle schedule, the ring packet and the
+registers are given in the Cairns-CQF interface reference and are not
+repeated here. Bin assignment follows the three-buffer scheme of "Towards a
+PAR (or PARs) for Pulsed Queues", section "CQF problems: Link delay: Three
+buffers", in which the receive cycle is offset from the transmit cycle by
+the link delay.
+
+2. Function
+===========
+
+2.1 Receive and classification
+------------------------------
+
+``port_rx_mac`` registers the MAC words on ``rx_clk``, delimits frames by
+the rules of the Cairns-CQF interface reference, section 3, and writes the
+words into the receive FIFO. On ``core_clk``, ``port_rx_parse`` counts the
+bytes and extracts the destination address and VLAN ID, and
+``port_classify`` matches them against the stream table
+(``STREAM_ENTRIES`` = 16, within a planned range of 8 to 32). When several
+valid entries match, the lowest-numbered entry is used. The match is known
+before the first cell is complete, so a frame that matches no entry is
+dropped without sending any cell.
+
+Each stream has two byte counters, selected by the parity of the receive
+cycle in which the frame's first word arrived. At ``cyc_rx_start`` only the
+counter of the starting cycle is cleared, so a frame that ends after a
+receive boundary is still charged to its own cycle. The frame is charged
+its length plus 20 bytes of preamble and gap when its last word is parsed.
+The budget compare is a 24-bit add and compare in one cycle.
+
+A frame with several faults is counted once, under the first of: no match,
+truncated, MAC error, over budget. Only a frame sent to the top without a
+drop mark is charged against its budget.
+
+2.2 Cycle schedule
+------------------
+
+``top_timer`` keeps, for each port, the next transmit boundary with its
+cycle index modulo 3 and the next receive boundary with its index. At each
+boundary it adds T to the boundary time and advances the index. A cycle
+index is never derived from a base time by division, because a 64-bit
+division does not fit the pipeline and stepping from a distant base would
+take millions of cycles before the first boundary (at T = 1.2 us, a base 10
+s in the past is 8.3 million steps).
+
+A port is started by committing S, I, T, R and G together with RUN, as
+given in the Cairns-CQF interface reference, section 4. The commit compares
+S with the registered ``time_ns``. When S is not later, the port stays
+stopped and START_LATE is set. Otherwise the timer loads S with index I as
+the next transmit boundary and S + R with index I as the next receive
+boundary. Until that receive boundary the receive cycle is I - 1. A
+receive boundary that is already past at the commit (R negative) is taken
+in the first cycle after the commit.
+
+A boundary takes effect in the first core cycle whose registered
+``time_ns`` is equal to or later than it. Ports that forward to each other
+have the same cycle time and aligned start times, so their boundaries fall
+in the same core cycle and their rotations run in parallel.
+
+The bin is taken by ``port_rx_parse`` from ``cyc_rx_bin`` when the frame's
+first word reaches it. To refer the bin to the MAC pins, the timer shifts
+each receive boundary by a constant (``RX_LATENCY_NS``), set by the RTL to
+the pin-to-parse latency (5 to 7 core cycles, section 6.1) less the cycles
+that the schedule signals take to reach the parser. The spread of the
+synchronizer and of the ``time_ns`` sampling remains, so a frame whose
+first word reaches the pins within 4 ns of a receive boundary may be
+assigned to either cycle. Frames further from a boundary are assigned as
+the interface reference states.
+
+2.3 Buffer and cell cap
+-----------------------
+
+Frames are stored whole before they join a bin. Each ingress port has one
+frame in flight at the top, whose cells are chained as they arrive. At its
+last cell the frame is appended to its bin, or to the discard chain when
+the last cell carries ``enq_drop``. Section 5 gives the list rules.
+
+An egress port may hold at most CELL_CAP cells (default 256) over its three
+bins and the frames in flight that target it. The cap is checked at every
+cell. A cell that would exceed it marks its frame discarded, in the same
+way as a frame that finds no free cell. The frame's stored cells go to the
+discard chain, and its remaining cells are accepted and not written. A
+stalled egress port (``mac_tx_ready`` held low, or a stopped ``tx_clk``)
+therefore cannot take the buffer from the other seven, and the partitions
+are not back-pressured by a full buffer. Section 7 gives the capacity rule
+that the caps and budgets must follow.
+
+2.4 Transmit
+------------
+
+The top reads cells only from the draining bin of a port and tags each
+cell with that bin (``deq_bin``). ``port_tx_cells`` holds up to four cells.
+At each transmit boundary it retags the cells waiting in its buffer with
+the new draining bin, so leftovers that wait across two boundaries keep
+their order. At a frame's first cell it admits the tag of the draining bin
+and the tag of the previous draining bin, which covers cells read just
+before the boundary and still on the bus. A frame with any other tag is
+dropped and counted in DROP_TAG. The later cells of an admitted frame are
+not checked.
+
+A frame starts when its first word is offered on ``mac_tx_*``, and it
+starts only while the gate is open. The open level ``cyc_tx_open`` crosses
+into ``tx_clk`` through a two-flop synchronizer, which takes 2 to 3
+``tx_clk`` cycles (up to 7.7 ns). The timer therefore lowers it 8 ns
+before the guard window begins, so that no frame starts on the MAC pins in
+the last G nanoseconds of a cycle. The bin check is made on the
+``core_clk`` side, and only the open level crosses.
+
+2.5 Drops
+---------
+
+The causes of a drop are listed below with the place where each is decided
+and its counter (Cairns-CQF interface reference, section 6).
+
+======================  ===========================  ==========================  ==================
+Cause                   Decided in                   Cells                       Counter
+======================  ===========================  ==========================  ==================
+No matching stream      ``port_classify``            none sent                   DROP_NO_MATCH
+Truncated               ``port_rx_mac``, FIFO abort  sent, ``enq_drop`` on last  DROP_TRUNCATED
+MAC error               ``port_rx_parse``            sent, ``enq_drop`` on last  DROP_MAC_ERROR
+Over budget             ``port_classify``            sent, ``enq_drop`` on last  DROP_OVER_BUDGET
+Cell cap                ``top_enqueue``, any cell    stored cells discarded      DROP_OVER_CAP
+No free cell            ``top_enqueue``, any cell    stored cells discarded      DROP_NO_CELL
+Bin check               ``port_tx_cells``            dropped, credits returned   DROP_TAG
+Transmit side in reset  ``port_tx_cells``            dropped, credits returned   DROP_TX_RESET
+======================  ===========================  ==========================  ==================
+
+When the cap and the lack of a free cell meet at one cell, the frame is
+counted at the cap. The last cell of a frame that carries ``enq_drop`` is
+not written.
+
+3. Units
+========
+
+The partition's units are listed below in data-flow order. All of them but
+the MAC registers and the MAC-side FIFO ends run on ``core_clk``.
+
+====================  ==================  ===========================================================
+Unit                  Clock               Function
+====================  ==================  ===========================================================
+``port_rx_mac``       ``rx_clk``          MAC input registers, frame delimiting, receive FIFO write
+receive FIFO          ``rx_clk``, core    8 words with control, Gray pointers
+``port_rx_parse``     ``core_clk``        frame boundaries, byte count, address and VLAN ID, bin
+``port_classify``     ``core_clk``        stream match (two cycles), egress port, byte counters
+``port_pack``         ``core_clk``        512-bit cells, two-cell output buffer, enqueue bus
+``port_tx_cells``     ``core_clk``        four-cell transmit buffer, tags, credits, unpacking
+transmit FIFO         core, ``tx_clk``    16 words with control, Gray pointers
+``port_tx_mac``       ``tx_clk``          gate, MAC output registers, ``mac_tx_ready``
+``port_ring``         ``ring_clk``, core  ring node, configuration and status registers
+====================  ==================  ===========================================================
+
+The top's units are listed below.
+
+=================  =================================================================================
+Unit               Function
+=================  =================================================================================
+``top_timer``      ``time_ns`` register, boundaries and indices per port, gate, start check
+``top_enqueue``    enqueue arbiter, frames in flight, cell cap, link writes, append
+``top_bufmgr``     eight free lists, allocation away from the read bank, frees, initialization
+``top_buffer``     eight banks, write data register, 8:1 read mux and read data register
+``top_linkram``    eight link RAMs, a four-entry write queue per bank, read bypass
+``top_qman``       head, tail and count of 24 bins and the discard chain, splice registers, rotation
+``top_dequeue``    dequeue arbiter, chain walk, credits, discard walker
+``top_ring``       ring node and the port schedule, cap and status registers
+=================  =================================================================================
+
+4. Memories and word formats
+============================
+
+The 32 macros are those of the kit, each behind a wrapper of the project,
+as listed below. The fakeregfile models shipped with the platform do not
+match the LEF pins, so the project writes its own models from the LEF.
+
+======================  ==================  =====  ======================  ====================================
+Memory                  Macro               Count  Wrapper                 Organization
+======================  ==================  =====  ======================  ====================================
+Shared buffer           fakeram7_256x256    16     ``cqf_sram_256x256``    8 banks of two macros, 256 cells
+Link RAM                fakeregfile_128x64  8      ``cqf_rf_128x64``       one per bank, two entries a word
+Free list               fakeregfile_64x64   8      ``cqf_rf_64x64``        one per bank, eight indices a word
+======================  ==================  =====  ======================  ====================================
+
+The macros have 218 ps clock-to-output and 50 ps setup and hold, with all
+pins on the left edge on M4. They come with a typical view only, so a 10%
+derate is applied at sign-off, and every figure that depends on their
+timing is an estimate. Each wrapper gates its macro's clock with the
+enable, because the kit's Liberty charges 1.345 pJ at every clock edge.
+
+A cell address is 11 bits, {bank[2:0], index[7:0]}. A bank is two macros
+side by side, each holding 256 bits of the 512-bit cell, so the buffer
+holds 2,048 cells (128 KB). One cell write and one cell read take place per
+core cycle, in different banks, which gives 460 Gb/s each way.
+
+A link entry describes one cell and is 18 bits in a 32-bit half word, with
+bits 31:18 zero. Its fields are listed below.
+
+======  ===========  ==================================================
+Bits    Field        Meaning
+======  ===========  ==================================================
+17:7    next         address of the following cell in the chain
+6       last         the cell is the last of its frame
+5:0     bytes        valid bytes in the cell minus 1 (63 if not last)
+======  ===========  ==================================================
+
+The link RAM of bank b holds the entries of the cells of bank b. It is
+addressed by index[7:1], and index[0] selects bits 31:0 (0) or 63:32 (1).
+Writes use the macro's bit mask, so a write can change the whole entry or
+the next field only.
+
+The free list of bank b is a FIFO of 256 indices in 32 words. Index j of a
+word is in bits 8j+7:8j. A free is pushed by byte mask into the tail word,
+and allocation pops from a prefetched copy of the head word. After a core
+reset the lists are filled with indices 0 to 255 in order, 32 words per
+bank in parallel. ENGINE_STATUS bit 0 is set when this is done, and the
+enqueue accepts no cell before it.
+
+5. Linked lists
+===============
+
+5.1 Frames and chains
+---------------------
+
+Each ingress port has one frame in flight at the top, holding head, tail,
+cell count, egress port, bin and a discard mark. A bin and the discard
+chain have head, tail and a count of cells. The list operations are listed
+below, with the link writes each one makes. A masked write changes only the
+next field.
+
+=============================  ================================================  ====================================
+Event                          State change                                      Link writes
+=============================  ================================================  ====================================
+First cell                     frame opened, head = tail = cell                  none
+Further cell                   tail = cell                                       whole entry of the old tail
+Last cell                      frame appended to its bin in the next cycle       last cell's entry, next unwritten
+                                                                                 masked write of the bin's old tail
+Last cell with ``enq_drop``    cell not written, stored cells to discard chain   masked write of the discard tail
+Cell over cap or no cell       frame marked discarded, stored cells to discard   masked write of the discard tail
+Cell of a discarded frame      accepted, not written                             none
+Dequeue read (D1)              head = next, count - 1, cell freed                none
+Discard walk                   discard head = next, cell freed                   none
+Rotation                       roles change, leftovers spliced, re-link          none (splice register)
+=============================  ================================================  ====================================
+
+Appending to an empty bin or chain sets its head and makes no link write.
+A whole-entry write for a further cell holds next = the new cell, last = 0
+and bytes = 63. Each stored cell is charged to its frame's egress port
+(CELLS_HELD) when it is accepted, and the charge is released when the cell
+is read or its frame is discarded. A re-link moves a frame between bins of
+one port and leaves the charge as it is.
+
+A frame whose bin is draining at the time of its append is appended to the
+next filling bin, (draining + 1) mod 3. This covers frames whose first cell
+had not reached the top when the bin closed. Appends are held in a cycle in
+which any port rotates.
+
+5.2 Rotation and re-link
+------------------------
+
+At each transmit boundary of egress port p, ``top_qman`` makes the next bin
+draining in one cycle, from registered state. Frames left in the old
+draining bin are put ahead of the new one and counted in OVERRUN_CELLS. The
+new draining bin's head becomes the leftovers' head and its count grows by
+theirs. Every frame in flight that targets the bin that has just started
+draining is re-linked onto the next filling bin.
+
+The rotation writes no link entry. When there are leftovers and the new
+bin is not empty, the leftovers' tail and the new bin's old head are placed
+in the splice register of port p. The chain walk compares the splice
+register as it compares a queued link write, and the splice is written to
+the link RAM through the write queue afterwards. Splices go ahead of new
+enqueue writes, and the enqueue stalls while a splice waits, so a splice is
+written within a few cycles and long before the next boundary of the port
+(at least 888 core cycles later).
+
+The dequeue arbiter does not issue port p in its boundary-compare and
+rotation cycles, and appends are held in a rotation cycle. A rotation
+therefore never meets a walk step or an append of the same bins.
+
+5.3 Link write queues and bypass
+--------------------------------
+
+Each link RAM has one write port, fed by a four-entry queue in issue order.
+The enqueue accepts no cell in a cycle in which its link writes could find
+a queue full. A read of an entry that has a write queued, in the write
+cycle included, or that matches a splice register, returns the newest
+queued value, with a masked write replacing the next field only. The
+compare is an 11-bit match of the read address against the queued
+addresses, prepared a cycle ahead so that it closes within the chain-walk
+cycle (section 12.1).
+
+5.4 Dequeue, credits and allocation
+-----------------------------------
+
+The dequeue arbiter issues one read per cycle, round robin over the ports
+that hold a credit, whose draining bin is not empty, and that are not in a
+boundary-compare or rotation cycle. A port's chain can be walked one cell
+per cycle, because the link read, the bypass compare and the head mux close
+in one cycle.
+
+A port's credits count free slots of its four-cell transmit buffer. The top
+holds four after a core reset, takes one at each issue and gets one back
+at each ``deq_credit`` pulse. The transmit FIFO takes a cell as 8 words at
+one word per core cycle, and ``tx_clk`` drains a cell in 20.5 ns (18.4 core
+cycles). The credit loop (pulse, issue, D0 to D2, capture) takes about 6
+cycles, so four credits keep the port busy with a margin and hold the cells
+in flight at a boundary.
+
+The buffer manager chooses the bank of each cell write among the banks with
+a prefetched free index, leaving out the bank read in the same cycle. When
+only the read bank has free cells the enqueue waits a cycle. A cell is
+freed after its read, into the free list of its own bank.
+
+5.5 Discard chain
+-----------------
+
+The discard chain is a 25th queue with head, tail and count. The discard
+walker reads its head entry through the link read slots that the dequeue
+leaves unused in that bank, and frees the cell. Its frees take a bank's
+free-list write port only in cycles when the dequeue does not free into
+that bank. The discard chain holds no cell charged to an egress port.
+
+6. Pipelines and latencies
+==========================
+
+6.1 Enqueue and append latency
+------------------------------
+
+The enqueue path is registered at each level boundary. The partition holds
+``enq_valid`` and the cell until they are accepted. The arbiter sees
+registered valids and answers with a registered ``enq_ready`` one cycle
+ahead of the transfer, so no combinational path crosses a partition pin.
+The write data mux feeds a write register placed next to the banks.
+
+The latency L from a frame's last word at the MAC pins to its append is
+the sum of the stages below, in core cycles. The first stage is one
+``rx_clk`` cycle (2.56 ns), counted in core cycles with its phase.
+
+==========================================  =================  ==========
+Stage                                       Clock              Cycles
+==========================================  =================  ==========
+MAC input register to FIFO write            ``rx_clk``         2 to 3
+FIFO crossing (two-flop synchronizer)       ``core_clk``       2 to 3
+FIFO read                                   ``core_clk``       1
+Parse                                       ``core_clk``       1
+Classify                                    ``core_clk``       2
+Pack                                        ``core_clk``       1
+Enqueue bus (registered valid and grant)    ``core_clk``       2
+Enqueue                                     ``core_clk``       1
+Link write and append                       ``core_clk``       1
+Without contention                                             13 to 15
+Arbitration behind the other seven ports                       0 to 7
+Append held by a rotation                                      0 to 1
+L                                                              13 to 23
+==========================================  =================  ==========
+
+The planned L is therefore 23 core cycles (25.6 ns). The first three stages
+(5 to 7 cycles) are the pin-to-parse latency of section 2.2. A stall for a
+full link write queue is not included, because it needs more than four
+writes waiting for one bank. The RTL fixes the exact stage counts, and L is
+restated from it.
+
+6.2 Receive offset range
+------------------------
+
+The receive offset R is signed and must lie from -L to T - L. With L taken
+as 26 ns, that is from -26 ns to T - 26 ns. A conforming frame ends before
+its receive cycle does, at most at S + R + (k + 1 - I) T, and is appended at
+most L later. With R no more than T - L the append comes before its bin
+starts draining, at S + (k + 2 - I) T. With R no less than -L, the earliest
+append of a frame that starts in receive cycle k comes after its bin stops
+draining the previous round at S + (k - I) T. A link delay outside the range
+is reduced by whole cycle times.
+
+6.3 Dequeue and boundary latency
+--------------------------------
+
+The dequeue path has three stages. In D0 the arbiter picks a port and
+drives the head address to the bank and to its link RAM. In D1 the bank
+output passes the 8:1 bank mux into the read data register, and the link
+entry gives the next head. In D2 the read data register drives the
+broadcast ``deq_data`` bus, and the partition captures the cell at the end
+of D2.
+
+From a transmit boundary to the first cell in the partition's transmit FIFO
+takes at most 8 core cycles without contention, as the steps below show.
+
+=====  ==========================  ==============
+Cycle  Step                        Unit
+=====  ==========================  ==============
+1      ``time_ns`` register        ``top_timer``
+2      boundary compare            ``top_timer``
+3      rotation                    ``top_qman``
+4      D0, issue                   ``top_dequeue``
+5      D1, bank and link read      ``top_buffer``
+6      D2, ``deq_data`` bus        ``top_buffer``
+7      capture in the partition    ``port_tx_cells``
+8      transmit FIFO write         ``port_tx_cells``
+=====  ==========================  ==============
+
+7. Cycle time and buffer capacity
+=================================
+
+The cycle time range is derived below. Line rate here means a MAC word in
+every ``rx_clk`` cycle, which is 25 Gb/s of frame bytes and is the load of
+the sustained workload. A 65-byte frame then takes nine words (23.04 ns)
+and two cells, the most cells per second of any frame size.
+
+=================================  ==========================================  ===========
+Quantity                           Arithmetic                                  Value
+=================================  ==========================================  ===========
+Longest frame on the wire          (1522 + 20) x 8 bit / 25 Gb/s               493.4 ns
+Shortest T                         2 x 493.4 ns                                987 ns
+Cell rate, eight ports             8 x 2 cells / 23.04 ns                      0.694 /ns
+Cell rate per core cycle           0.694 x 1.111                               0.77
+Longest T at line rate             2,048 / (2 x 0.694 /ns)                     1.47 us
+Longest T, one port at its cap     256 / (2 x 0.0868 /ns)                      1.47 us
+=================================  ==========================================  ===========
+
+The guard window must cover the longest frame when frames of all sizes are
+allowed, and the open time must still carry one such frame, which gives
+the shortest T. At line rate the buffer holds about 2T of traffic, one bin
+filling, one full and the draining one emptying at the fill rate, which
+gives the longest T. The cycle time of the sustained workload (section
+15.2) needs about 1,667 cells in all and 208 per port.
+
+The caps and budgets must follow a capacity rule. For each egress port p,
+let B(p) be the sum of the budgets, in wire bytes per cycle, of every stream
+that targets p. A wire byte costs at most 2/85 of a cell (a 65-byte frame),
+so the cells of one cycle are at most C(p) = 2 B(p) / 85. The rule is that 2
+C(p) is at most CELL_CAP(p) for every p, and that the sum of the eight caps
+is at most 2,048. A conforming stream then finds neither the cap nor an
+empty free list, and with the default cap of 256 the sum is exactly 2,048.
+
+The cap is checked at every cell, and not only at a frame's first cell,
+because of cases such as this one. At T = 1.4 us with the default cap,
+egress port 0 is stalled holding 240 cells. Eight 1522-byte frames (24
+cells each) to port 0 all pass a first-cell check and bring it to 240 + 8 x
+24 = 432 cells. The seven healthy ports need 7 x 2 x 1,400 ns x 0.0868 =
+1,701 cells, so the total of 2,133 exceeds the buffer. With the check at
+every cell port 0 stops at 256, and 256 + 1,701 = 1,957 cells fit.
+
+8. Clocks and crossings
+=======================
+
+The clocks are listed below. No clock is divided or generated inside the
+block.
+
+=============  =====================  =========================  ==========================================
+Clock          Period                 Source                     Tree budget
+=============  =====================  =========================  ==========================================
+``core_clk``   1.111 ns               chip PLL, west edge        595 ps insertion, 100 ps skew (section 11)
+``rx_clk``     2.5597 ns (+100 ppm)   SerDes, outer edge         350 ps insertion, 80 ps skew
+``tx_clk``     2.56 ns                SerDes transmit PLL        350 ps insertion, 80 ps skew
+``ring_clk``   10 ns                  west edge                  not budgeted
+=============  =====================  =========================  ==========================================
+
+Every clock pair is asynchronous. Every configuration and status register
+is in the ``core_clk`` domain, so a stopped ``rx_clk`` or ``tx_clk`` does
+not block the ring. The crossings are listed below. Each synchronizer is a
+``cqf_sync`` instance of two flops.
+
+===============================  ===================  =============================================================
+Crossing                         Direction            Scheme
+===============================  ===================  =============================================================
+Receive FIFO, per port           rx to core           8 words, 4-bit Gray pointers synchronized, words behind them
+Transmit FIFO, per port          core to tx           16 words, 5-bit Gray pointers synchronized, words behind them
+Transmit gate, per port          core to tx           open level synchronized (section 2.4)
+FIFO reset request and answer    core to rx, tx       toggle handshake (section 9.3)
+Receive side in reset            rx to core           synchronized reset level
+Transmit side in reset           tx to core           synchronized reset level
+Ring access, per node            ring to core, back   request and answer toggles, held address, data and response
+Reset inputs                     pin to each domain   ``cqf_reset_sync``, asserted at once, released after 2 edges
+===============================  ===================  =============================================================
+
+``core_rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach
+the partitions as synchronous resets. ``time_ns`` is synchronous to
+``core_clk`` and is not a crossing.
+
+9. Resets
+=========
+
+9.1 Rules
+---------
+
+Each reset input is synchronized in its own domain, and the logic of each
+domain uses the synchronized reset synchronously. No interface accepts a
+transfer while the logic behind it is in reset. The far side of each FIFO
+sees a reset of the near side and aborts the frame in progress. The core
+side of a port FIFO follows the synchronized reset of its MAC-clock side,
+not the pin, so it stays in reset until that side has had clock edges, and
+indefinitely while that clock is stopped. A core reset reaches the
+MAC-clock side through the handshake of section 9.3. Handshake toggles are
+realigned by a reset of one side and are never cleared, so no access is
+performed twice or answered with the data of an earlier one.
+
+9.2 Reset of one domain alone
+-----------------------------
+
+What a reset of each domain alone does is listed below. Traffic of the
+other ports and domains continues.
+
+==================  ============================================================================================
+Reset               Effect
+==================  ============================================================================================
+``core_rst_n``      All ``core_clk`` logic of the top and partitions resets: bins, frames in flight, stream
+                    tables, schedules (stopped), counters, four credits per port. Stored frames are lost. The
+                    free lists are refilled before ``enq_ready`` rises. The MAC-clock sides of the FIFOs abort
+                    their frames, and the core side of each FIFO stays in reset until its MAC-clock side has
+                    answered (section 9.3). Ring requests are answered with status 1 while it lasts.
+``macN_rx_rst_n``   The receive side of port N discards every word. The core side of its receive FIFO follows
+                    the synchronized level, ends the frame in progress as truncated and clears its pointer.
+                    PORT_INFO bit 8 is set.
+``macN_tx_rst_n``   ``macN_tx_valid`` is low and the frame on the MAC is cut. The core side of the transmit FIFO
+                    follows, clears its pointer and drops the frame in progress. While it lasts frames are
+                    dropped at frame start and counted in DROP_TX_RESET, and their credits are returned, so
+                    the port's bins keep draining. PORT_INFO bit 9 is set.
+``ring_rst_n``      The ring side of every node resets. Packets on the ring are lost, and ``ring_out_valid``
+                    is low. Registers keep their values, and each node's request toggle is realigned to its
+                    answer.
+==================  ============================================================================================
+
+A frame cut on the MAC by a transmit reset is not completed, and the MAC
+next sees a word with SOF. The bench tests each reset alone in mid-traffic,
+and an access in the first cycle after each reset ends.
+
+9.3 FIFO reset handshake
+------------------------
+
+After a core reset the core side of each port FIFO stays in reset until
+the MAC-clock side reports, through a synchronizer, that its pointer is
+cleared. The report uses a request toggle from the core side and an answer
+toggle from the MAC-clock side. When the core reset ends, the core side
+waits until any earlier request is answered, then flips the request once
+and waits for that request's answer. The MAC-clock side answers a request
+by clearing its pointer, aborting its frame in progress and returning the
+toggle. A reset of the MAC-clock side clears its pointer and realigns its
+answer to the synchronized request.
+
+The case that this prevents is a core reset while ``rx_clk`` is stopped.
+The receive side then keeps its old write pointer, and a core side that
+left reset with its read pointer at zero would read the old words again, a
+whole 64-byte frame in an 8-word FIFO. With the handshake the core side
+stays in reset for as long as ``rx_clk`` is stopped, and the other ports
+are not affected.
+
+9.4 Ring handshake
+------------------
+
+A node's ring side holds the address and data of a request for that node
+and flips its request toggle. Its core side sees the synchronized toggle
+differ from its answer toggle, performs the access, loads the response
+status and data, and flips the answer. The ring side sends the response
+when the synchronized answer equals its request. While the core side is in
+reset it answers every request with status 1, without performing it, by
+loading the status and copying the request toggle. While the ring side is
+in reset it copies the synchronized answer into its request toggle. The
+ring side starts a new request only when answer and request are equal.
+
+10. Floorplan
+=============
+
+10.1 Partition outline
+----------------------
+
+Partitions are twice as wide as deep and start at 54% utilization. Their
+outline follows from the estimate of 22,000 cells, as shown below. The
+trial synthesis gives the real cell count and area, and the outline is
+redone from it.
+
+=================================  ===================================  ===============
+Item                               Arithmetic                           Value
+=================================  ===================================  ===============
+Scan flops                         7,400 x 0.36 um2                     2,664 um2
+Other cells                        14,600 x 0.085 um2                   1,241 um2
+Cell area                          2,664 + 1,241                        3,905 um2
+Outline area at 54%                3,905 / 0.54                         7,231 um2
+Depth, width = 2 x depth           sqrt(7,231 / 2)                      60 x 120 um
+=================================  ===================================  ===============
+
+In its own frame the partition has the MAC pins on its south edge and the
+cell-bus and schedule pins on its north edge. The north edge carries 1,057
+signal pins (528 enqueue, 523 dequeue, 6 schedule). Placed on M5 at every
+second track (96 nm) they take 101 um of the 120 um edge.
+
+10.2 Die
+--------
+
+Four partitions sit along the north edge and four along the south, facing
+the MAC rows. The north row is placed mirrored (MX) and the south row as
+drawn, so the MAC pins are on the die edge and the cell-bus pins face the
+banks.
+
+.. code-block:: text
+
+    +-------+---------------+---------------+---------------+---------------+
+    |       | u_port0 (MX)  | u_port1 (MX)  | u_port2 (MX)  | u_port3 (MX)  |
+    | west  +---------------+---------------+---------------+---------------+
+    |       |      bank0        bank1        bank2        bank3             |
+    | time  |      spine: link RAMs, free lists, enqueue, buffer manager,   |
+    | timer |      queue manager, dequeue, write and read registers         |
+    | ring  |      bank4        bank5        bank6        bank7             |
+    | clock +---------------+---------------+---------------+---------------+
+    |       | u_port4       | u_port5       | u_port6       | u_port7       |
+    +-------+---------------+---------------+---------------+---------------+
+
+Each bank is a pair of 33.25 x 84 um macros. The left one is mirrored (MY),
+so both pin edges face a 16 um channel between them that holds the bank's
+address and data fanout. The link RAMs (8.36 x 33.6 um) and free lists
+(8.36 x 28 um) are turned so that their pins face the center of the spine,
+one row of four pairs under each bank row. The west column holds the
+``time_ns`` capture, the timer, the ring node and the clock entry. The die
+estimate is derived below.
+
+=================================  ===================================  ===============
+Item                               Arithmetic                           Value
+=================================  ===================================  ===============
+Bank                               2 x 33.25 + 16                       82.5 um
+Bank row                           4 x 82.5 + 3 x 4                     342 um
+Partition row                      4 x 120 + 3 x 12                     516 um
+West column with its channel       52 + 12                              64 um
+Die width                          516 + 64                             580 um
+Top's own cells                    18,000 x 3,905 / 22,000 / 0.54       5,917 um2
+Spine                              2 x 8.36 macros, 17 um of cells,     78 um
+                                   44 um of cell-bus routing
+Die height                         2 x 60 + 2 x 12 + 2 x 84 + 78        390 um
+=================================  ===================================  ===============
+
+The top's cells are sized at the partition's mix, which spread over the
+342 um spine gives 17 um. The rest of the spine is held for the cell buses
+that converge on it. The trial placement sets the spine height. Channels
+between partitions are at most 12 um.
+
+10.3 Layers
+-----------
+
+Partitions route M1 to M6 and leave a third of their M6 tracks to the top,
+which carries the far ports' cell buses over them. Over a 60 um partition
+that is about 310 tracks. The top routes to M7, and M8 and M9 carry its
+power straps. The macros block M1 to M4, so the bank data buses cross them
+on M5 to M7.
+
+11. Clock tree and skew schedule
+================================
+
+The ``core_clk`` budget of 595 ps insertion and 100 ps unscheduled skew
+covers both levels. It is split into the windows below.
+
+===================================  ===========================  ==============
+Part                                 Window                       Arrival (ps)
+===================================  ===========================  ==============
+Trunk to each partition clock pin    290 to 310 ps                290 to 310
+Partition pin to its sinks           200 to 240 ps                490 to 550
+Top's unscheduled sinks              within 25 ps of the mean     465 to 575
+                                     of the partitions' sinks
+===================================  ===========================  ==============
+
+Partition sinks therefore arrive at most 550 ps after the clock input, and
+their spread is at most 60 ps. The top's sinks stay within 25 ps of the
+partitions' mean. With that mean near the middle of its window (520 ps),
+insertion is at most 550 ps and the spread about 60 ps. At the ends of the
+window, with nearly all partition sinks at one end, the worst figures are
+575 ps and 85 ps, still within 595 and 100 ps. ``rx_clk`` and ``tx_clk``
+trees lie within a partition.
+
+Scheduled offsets are allowed only on macro clock pins and on the
+walk-loop register group. The first schedule is listed below. Each offset
+lands within 20 ps of plan at SS, and its arrival at FF is reported.
+
+=============================  =======  ==========  ==========  ==================================
+Group                          Sinks    SS offset   FF offset   Reason
+=============================  =======  ==========  ==========  ==================================
+Buffer macros                  16       -80 ps      about -50   hold at macro inputs
+Link RAMs and free lists       16       -80 ps      about -50   hold at macro inputs
+Walk-loop registers            \-       0           0           reserved
+=============================  =======  ==========  ==========  ==================================
+
+Each macro input needs 55 ps of hold at FF (50 ps and the 10% derate)
+plus 8 ps of uncertainty. Without the offset, some 1,000 macro input nets
+would need about five hold buffers each, about 13% of the top's cell area,
+against the 10% limit. With the macro clock 50 ps early at FF, a launch
+register needs only 13 ps of clock-to-output. The macro pins hang on the
+register tree at an earlier tap. The bank read path gains the 80 ps at SS.
+Register-to-macro paths lose it, which the write register next to the
+banks allows, and the walk loop runs from macro to macro, so it is not
+changed.
+
+12. Timing budgets
+==================
+
+12.1 Bank read and chain walk
+-----------------------------
+
+The two critical loops are budgeted at SS with 3% uncertainty and sign-off
+derates (5% on cells and nets, 10% on macros). A bank read is registered
+after the 8:1 bank mux in the cycle of its access. Its budget is below.
+
+========================================  ======
+Bank read                                 ps
+========================================  ======
+Macro clock-to-output, derated            240
+Wire, up to 150 um across the macros      150
+8:1 bank mux                              90
+Read data register setup                  25
+Uncertainty                               33
+Total, of 1,111                           538
+========================================  ======
+
+One bin's chain is walked one cell per cycle, so the link read, the bypass
+compare and the head mux close in one cycle. Its budget is below.
+
+========================================  ======
+Chain walk                                ps
+========================================  ======
+Link RAM clock-to-output, derated         240
+Wire to the walk logic                    100
+8:1 link mux                              90
+Bypass compare (prepared) and head mux    80
+Wire back to the link RAMs                100
+Macro setup, derated                      55
+Uncertainty                               33
+Total, of 1,111                           698
+========================================  ======
+
+The rotation updates one port's three bins, its splice register and the
+retargets of eight frames in flight, all from registered state, in one
+cycle.
+
+12.2 Cell buses and partition ports
+-----------------------------------
+
+Both cell buses and the schedule signals are registered at both ends. The
+far corner partition is about 460 um from the spine, so most of the period
+goes to the top side. The split is below.
+
+===================================  ========  ========
+Share of the 1,111 ps period         %         ps
+===================================  ========  ========
+Partition side, register to pin      25        278
+Top side, pin to register            65        722
+Uncertainty and clock spread         10        111
+===================================  ========  ========
+
+The 111 ps covers the 33 ps uncertainty and the 60 ps unscheduled spread.
+After about 100 ps for the two registers, the top side allows about 1.35
+ps per um over 460 um, an estimate until the placed timing of these paths.
+
+The partition's port budgets follow from the top's wire lengths. They are
+listed below as the delay outside the partition.
+
+==============================  ======================  ===================================
+Partition ports                 Input, output delay     Reason
+==============================  ======================  ===================================
+Cell buses, ``cyc_*``           0.833 ns                75% of ``core_clk`` outside
+MAC receive and transmit        1.02 ns                 pins abut the die edge
+Ring                            7.0 ns                  3 ns inside, 4 ns between nodes
+==============================  ======================  ===================================
+
+At the top, the MAC pins have 1.02 ns input and output delay, ``time_ns``
+0.5 ns and the ring 4.5 ns.
+
+13. Power and IR drop
+=====================
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add,
+so the limit is shared as 1% inside a partition and 2% at the top, which at
+0.7 V is 7 mV and 14 mV. The macro power assumed for the analysis is
+derived below.
+
+===================================  =====  ===========  ===========
+Macro                                Count  Each         Total
+===================================  =====  ===========  ===========
+fakeram7_256x256                     16     5 mW         80 mW
+fakeregfile_128x64                   8      1.5 mW       12 mW
+fakeregfile_64x64                    8      1.5 mW       12 mW
+All macros                           32                  104 mW
+===================================  =====  ===========  ===========
+
+The 104 mW draws about 149 mA at 0.7 V, mostly in the bank rows. The 1.5 mW
+of a two-port macro holds only with gated clocks (section 4). The standard
+cells' power comes from the workload's activity.
+
+14. Implementation settings
+===========================
+
+LVT is the primary flavor for flops and clock buffers. SLVT is used for
+repair, on at most 35% of cells. Flops without reset or with synchronous
+reset are scan flops. The only flops with asynchronous reset are in the
+reset synchronizers, which are kept out of the chains. Chains are split by
+clock domain at each level (Cairns-CQF interface reference, section 7).
+Clock gates are ICG cells behind ``cqf_clock_gate`` with the test enable on
+``scan_en``. Hold buffers must stay under 10% of standard-cell area at each
+level.
+
+15. Verification
+================
+
+15.1 Models
+-----------
+
+The reference model is a transaction-level Python model of the engine. It
+takes frames with arrival times and gives the frames out per port and
+cycle and the drops by cause.
+
+The linked-list protocol of enqueue, append, rotation, re-link, dequeue,
+discard and free is model-checked in Murphi before its RTL is written, at
+two ports, two banks of two cells and three bins. The message model covers
+the exchanges between the units, and a message that a state does not
+expect is an error. The pipeline model follows the top cycle by cycle with
+its tables, the splice registers, the link write queue (cut to two entries,
+so that two ports can fill it) and its bypass. Both check that each cell is
+in exactly one place (a free list, a frame in flight, a bin, the discard
+chain or a transmit buffer), that frames leave in bin order with their own
+cells, and that no state deadlocks. Both leave out cell data, byte counts
+and budgets, which do not affect the lists. Each counterexample becomes a
+bench case.
+
+15.2 Testbench runs
+-------------------
+
+The self-checking testbench of ``cqf_top`` compares the frames at the MAC
+pins with those of the reference model. Its runs are listed below.
+
+=============  ==========================================================================================
+Run            Content
+=============  ==========================================================================================
+workload       all eight ports at line rate, back-to-back frames, a permutation of ingress to egress,
+               T = 1.2 us, G = 0 and budgets that do not bind. It prints ``FIGURE fwd_gbps``, the forwarded
+               rate in MAC words over its steady-state window, which must reach 199 of the 200 Gb/s
+               (``bench_fwd_gbps``)
+resets         each reset alone in mid-traffic, the receive reset also with ``rx_clk`` stopped, a core
+               reset with ``rx_clk`` stopped, and an access in the first cycle after each reset ends
+overrun        all eight ports overrunning at one boundary, a read and a last cell in the rotation cycle
+budget         a frame across a receive boundary, then a frame at the budget exactly
+stall          ``mac_tx_ready`` of one port held low while the others run at line rate and lose nothing,
+               with eight 1522-byte frames to the stalled port
+offsets        R = T - L and R = -L with frames at the last allowed instant, and the boundary window of
+               section 2.2
+drops          every drop cause of section 2.5 with its counter
+start          RUN with a future start, a start already past (START_LATE), ports started a cycle apart
+leftovers      a backlog at a boundary, and leftovers that wait in the transmit buffer across two
+               boundaries
+=============  ==========================================================================================
