@@ -20,6 +20,12 @@ package cqf_pkg;
   localparam int QUEUES       = PORTS * BINS;
   localparam int DISCARD_Q    = QUEUES;
 
+  // Partition latency from the MAC pins to the bin capture, in ns
+  localparam int RX_LATENCY_NS = 12;
+
+  // Dequeue credits per port after reset
+  localparam int DEQ_CREDITS  = 4;
+
   // Scan chains per partition: core, rx, tx, ring
   localparam int PORT_SCAN_CHAINS = 4;
   localparam int SCAN_CORE    = 0;

@@ -1,0 +1,811 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the bench's stimulus and expected results
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cqf_model import (  # noqa: E402
+    APPEND_LATENCY_NS, BOUNDARY_FUZZ_NS, CELL_CAP, CELLS, CELLS_HELD, CYCLE_TIME,
+    DEFAULT_CAP, DEFAULT_CYCLE, DROP_NO_CELL, DROP_OVER_CAP, Engine, Frame, GUARD,
+    OVERRUN_CELLS, PARTITION_CELLS, PART_COUNTERS, PART_ID, PORT_CTRL, PORT_INFO, PORT_STATUS, PORTS,
+    RX_OFFSET, RX_PERIOD_NS, START_HI, START_INDEX, START_LO, Schedule, Stream,
+    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, hop_of, rx_phase_ns,
+    stream_reg, top_port_reg, words,
+)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+COMMAND = "python3 model/gen_cases.py"
+
+# Bench timing estimates, checked by the bench itself
+RING_OP_NS = 560
+RING_MAX_NS = 1500
+RING_TIMEOUT_NS = 1500
+INIT_NS = 4000
+
+# Control operations, one 160-bit record each
+OP_END = 0x00
+OP_WAIT = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_POLL = 0x04
+OP_RESET = 0x05
+OP_RX_CLOCK = 0x06
+OP_TX_MODE = 0x07
+OP_FIGURE = 0x08
+OP_GATE = 0x09
+OP_DRAIN = 0x0B
+OP_SUM = 0x0C
+
+# Ring status masks
+OK = 0x1
+IN_RESET = 0x2
+BAD_ADDR = 0x4
+LOST = 0x8
+
+# Reset selectors
+RESET_CORE = 0x00
+RESET_RING = 0x01
+RESET_RX = 0x10
+RESET_TX = 0x20
+
+# Transmit ready modes
+READY_HIGH = 0
+READY_PACED = 1
+READY_LOW = 2
+
+# Frame flags
+FLAG_ERROR = 0x1
+FLAG_NO_EOF = 0x2
+FLAG_TAGGED = 0x4
+
+# Expected frame flags
+EXPECT_MUST = 0x1
+EXPECT_ALT = 0x2
+
+ID_REG = 0x43514601
+PART_ID_REG = 0x43515001
+BIG_BUDGET = 0xFFFFFF
+
+
+def stream_da(ingress, entry):
+    return 0x00001B190000 | (ingress << 8) | entry
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+
+class Link:
+    def __init__(self, port):
+        self.port = port
+        self.wire = 0
+        self.free_slot = 0
+
+    def slot_at(self, t):
+        return max(0, math.ceil((t - rx_phase_ns(self.port)) / RX_PERIOD_NS))
+
+    def place(self, length, at_ns=None, slot=None):
+        earliest = max((self.wire + 3) // 8, self.free_slot)
+        if slot is None:
+            slot = earliest if at_ns is None else max(earliest, self.slot_at(at_ns))
+        elif slot < self.free_slot:
+            raise ValueError(f"port {self.port}: slot {slot} overlaps the frame before")
+        self.wire = max(self.wire, 8 * slot) + length + WIRE_OVERHEAD
+        self.free_slot = slot + words(length) + 1
+        return slot
+
+
+class Case:
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.random = random.Random(seed)
+        self.engine = Engine()
+        self.ops = []
+        self.t = 0.0
+        self.links = {p: Link(p) for p in range(PORTS)}
+        self.next_id = 1
+        self.tables = {p: {} for p in range(PORTS)}
+        self.schedules = {}
+        self.final_reads = []
+        self.staged = {p: {} for p in range(PORTS)}
+        self.poll(0, TOP_ENGINE_STATUS, 1, 1, 1, INIT_NS)
+
+    # control records
+    def op(self, code, hop=0, addr=0, c=0, d=0, mask=0, e=0, status=OK):
+        self.ops.append((code, status, hop, addr, c & 0xFFFFFFFF, d & 0xFFFFFFFF,
+                         mask & 0xFFFFFFFF, int(e) & 0xFFFFFFFF))
+
+    def write(self, hop, addr, data, status=OK):
+        self.op(OP_WRITE, hop, addr, data, status=status)
+        self.t += RING_OP_NS + (RING_TIMEOUT_NS if status & LOST else 0)
+
+    def read(self, hop, addr, lo, hi=None, mask=0xFFFFFFFF, status=OK):
+        self.op(OP_READ, hop, addr, lo, lo if hi is None else hi, mask, status=status)
+        self.t += RING_OP_NS
+
+    def read_counter(self, hop, addr, kind, port, name, epoch=None):
+        # Expected range is filled in once the model has run
+        self.ops.append(lambda: (OP_READ, OK, hop, addr)
+                        + self.engine.counter(kind, port, name, epoch) + (0xFFFFFFFF, 0))
+        self.t += RING_OP_NS
+
+    def poll(self, hop, addr, mask, lo, hi, timeout_ns):
+        self.op(OP_POLL, hop, addr, lo, hi, mask, e=timeout_ns)
+        self.t += RING_OP_NS
+
+    def wait(self, t):
+        if self.t > t:
+            raise ValueError(f"{self.name}: control reaches its {t:.0f} ns step at {self.t:.0f} ns")
+        self.op(OP_WAIT, e=math.ceil(t))
+        self.t = t
+
+    def reset(self, which, level):
+        self.op(OP_RESET, addr=which, c=level)
+
+    def rx_clock(self, port, run):
+        self.op(OP_RX_CLOCK, addr=port, c=run)
+
+    def tx_mode(self, port, mode):
+        self.op(OP_TX_MODE, addr=port, c=mode)
+
+    # configuration
+    def stream(self, port, entry, stream, commit_window=None):
+        hop = hop_of(port)
+        before = self.t
+        # An address word is written when it differs from what is staged for
+        # the entry or for the partition, so either staging reading holds
+        for word, value in ((0, stream.da & 0xFFFFFFFF), (1, stream.da >> 32)):
+            if value != self.staged[port].get((entry, word), 0) or value != self.staged[port].get(word, 0):
+                self.write(hop, stream_reg(entry, word), value)
+                self.staged[port][(entry, word)] = value
+                self.staged[port][word] = value
+        match = (stream.vlan & 0xFFF) | (stream.egress << 16) | (int(stream.valid) << 31)
+        self.write(hop, stream_reg(entry, 2), match)
+        self.write(hop, stream_reg(entry, 3), stream.budget)
+        self.tables[port][entry] = stream
+        lo, hi = commit_window if commit_window else (before, self.t)
+        self.engine.add_table(port, self.tables[port], lo, hi)
+
+    def start_ops(self, schedule):
+        return 2 + sum(1 for n in (schedule.start >> 32, schedule.index, schedule.offset, schedule.guard,
+                                    schedule.cycle != DEFAULT_CYCLE, schedule.cap != DEFAULT_CAP) if n)
+
+    def start(self, port, schedule, commit_only=False, check=True):
+        base = lambda offset: top_port_reg(port, offset)
+        self.write(0, base(START_LO), schedule.start & 0xFFFFFFFF)
+        if schedule.start >> 32:
+            self.write(0, base(START_HI), schedule.start >> 32)
+        if schedule.index:
+            self.write(0, base(START_INDEX), schedule.index)
+        if schedule.cycle != DEFAULT_CYCLE:
+            self.write(0, base(CYCLE_TIME), schedule.cycle)
+        if schedule.offset:
+            self.write(0, base(RX_OFFSET), schedule.offset)
+        if schedule.guard:
+            self.write(0, base(GUARD), schedule.guard)
+        if schedule.cap != DEFAULT_CAP:
+            self.write(0, base(CELL_CAP), schedule.cap)
+        self.write(0, base(PORT_CTRL), 1)
+        if commit_only:
+            return
+        if check:
+            # running or start pending, never START_LATE
+            self.read(0, base(PORT_STATUS), 1, 2, mask=0x7)
+        schedule.valid_from = self.t
+        self.engine.add_schedule(port, schedule)
+        self.schedules[port] = schedule
+        self.op(OP_GATE, addr=port, c=schedule.start, d=schedule.cycle, mask=schedule.guard,
+                e=schedule.index)
+
+    def start_time(self, cycle=DEFAULT_CYCLE, margin=600):
+        return math.ceil((self.t + margin) / cycle) * cycle
+
+    # traffic
+    def frame(self, port, length, stream=None, at_ns=None, slot=None, da=None, vlan=None,
+              tagged=True, error=False, no_eof=False):
+        if stream is not None:
+            da = stream.da
+            vlan = stream.vlan
+        frame = Frame(ident=self.next_id, ingress=port, slot=0, length=length, da=da,
+                      vlan=vlan or 0, tagged=tagged, error=error, no_eof=no_eof)
+        frame.slot = self.links[port].place(length, at_ns=at_ns, slot=slot)
+        self.next_id += 1
+        self.engine.add_frame(frame)
+        return frame
+
+    def line_rate(self, port, begin, end, stream, sizes, idle_ns=0):
+        frames = []
+        link = self.links[port]
+        link.wire = max(link.wire, 8 * link.slot_at(begin))
+        while True:
+            length = sizes(self.random)
+            slot = max((link.wire + 3) // 8, link.free_slot, link.slot_at(begin))
+            if rx_phase_ns(port) + slot * RX_PERIOD_NS >= end:
+                break
+            frames.append(self.frame(port, length, stream, slot=slot))
+            link.wire += int(idle_ns / RX_PERIOD_NS) * 8
+        return frames
+
+    def tiled(self, port, schedule, first, count, stream, sizes, lead_ns=8.0):
+        # Fill whole receive cycles, so every bin holds exactly T of wire time
+        link = self.links[port]
+        frames = []
+        for k in range(first, first + count):
+            begin = link.slot_at(schedule.rx_boundary(k) + lead_ns)
+            end = link.slot_at(schedule.rx_boundary(k + 1) + lead_ns)
+            link.wire = max(link.wire, 8 * begin)
+            slot = max((link.wire + 3) // 8, link.free_slot, begin)
+            while True:
+                room = 8 * end + 4 - max(link.wire, 8 * slot) - WIRE_OVERHEAD
+                length = sizes(self.random)
+                if room - length - WIRE_OVERHEAD < 64 + WIRE_OVERHEAD:
+                    length = room if room <= 1522 else room // 2
+                frames.append(self.frame(port, length, stream, slot=slot))
+                slot = max((link.wire + 3) // 8, link.free_slot)
+                if slot >= end:
+                    break
+        return frames
+
+    # results
+    def read_part_counters(self, port, names=None, epoch=None):
+        hop = hop_of(port)
+        for name in names or PART_COUNTERS:
+            self.read_counter(hop, PART_COUNTERS[name], "port", hop, name, epoch)
+
+    def read_top_counters(self, port, names=("drop_over_cap", "drop_no_cell"), epoch=None):
+        address = {"drop_over_cap": DROP_OVER_CAP, "drop_no_cell": DROP_NO_CELL}
+        for name in names:
+            self.read_counter(0, top_port_reg(port, address[name]), "top", port, name, epoch)
+
+    def drain(self, timeout_ns):
+        self.op(OP_DRAIN, e=timeout_ns)
+
+    def no_leaks(self, timeout_ns):
+        # Every cell back on the free lists, so none is held or lost
+        self.poll(0, TOP_FREE_CELLS, 0xFFF, CELLS, CELLS, timeout_ns)
+
+    def finish(self, limit_ns):
+        self.op(OP_END, e=max(limit_ns, self.t + 4000))
+
+    # files
+    def write_files(self):
+        folder = os.path.join(ROOT, "tests", "cases", self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = f"// Generated by {COMMAND}; do not edit.\n"
+
+        with open(os.path.join(folder, "control.mem"), "w") as out:
+            out.write(header)
+            out.write("// op st hop addr     c        d        mask     e\n")
+            for record in self.ops:
+                record = record() if callable(record) else record
+                code, status, hop, addr, c, d, mask, e = record
+                out.write(f"{code:02x}{status:01x}{hop:01x}{addr:04x}{c:08x}{d:08x}{mask:08x}{e:08x}\n")
+
+        frames = sorted(self.engine.frames, key=lambda f: (f.ingress, f.slot))
+        with open(os.path.join(folder, "rx.mem"), "w") as out:
+            out.write(header)
+            out.write("// port flags id length slot da vlan\n")
+            for f in frames:
+                flags = (FLAG_ERROR if f.error else 0) | (FLAG_NO_EOF if f.no_eof else 0) \
+                    | (FLAG_TAGGED if f.tagged else 0)
+                out.write(f"{f.ingress:01x}{flags:01x}{f.ident:04x}{f.length:03x}{f.slot:08x}"
+                          f"{f.da:012x}{f.vlan:03x}00000000\n")
+
+        with open(os.path.join(folder, "tx.mem"), "w") as out:
+            out.write(header)
+            out.write("// id egress flags drain latest append cycle\n")
+            for f in sorted(frames, key=lambda f: f.ident):
+                if f.fate not in ("fwd", "may") or not f.egress:
+                    continue
+                mask = sum(1 << e for e in f.egress)
+                flags = (EXPECT_MUST if f.must else 0) | (EXPECT_ALT if f.drain_alt else 0)
+                cycle = self.schedules[min(f.egress)].cycle
+                latest = 0 if f.latest in (0, math.inf) else math.ceil(f.latest)
+                out.write(f"{f.ident:04x}{mask:02x}{flags:01x}0{math.floor(f.drain):08x}"
+                          f"{latest:08x}{math.floor(f.append):08x}{cycle:06x}00\n")
+
+
+# ----------------------------------------------------------------------------
+# Frame size mixes
+# ----------------------------------------------------------------------------
+
+def mostly_short(rng):
+    pick = rng.random()
+    if pick < 0.5:
+        return 64
+    if pick < 0.7:
+        return rng.randint(65, 128)
+    if pick < 0.9:
+        return rng.randint(129, 512)
+    return rng.randint(513, 1522)
+
+
+def short(rng):
+    return rng.randint(64, 200)
+
+
+def fixed(length):
+    return lambda rng: length
+
+
+PERMUTATION = [3, 6, 1, 4, 7, 2, 5, 0]
+
+
+def plain_streams(case, mapping, budget=BIG_BUDGET, entry=0):
+    streams = {}
+    for ingress, egress in mapping.items():
+        stream = Stream(da=0, vlan=100 + 16 * entry + ingress, egress=egress, budget=budget)
+        case.stream(ingress, entry, stream)
+        streams[ingress] = stream
+    return streams
+
+
+def start_all(case, ports, cycle=DEFAULT_CYCLE, offsets=None, caps=None):
+    ports = list(ports)
+    schedules = [Schedule(start=0, cycle=cycle, offset=(offsets or {}).get(port, 0),
+                          cap=(caps or {}).get(port, DEFAULT_CAP)) for port in ports]
+    ops = sum(case.start_ops(s) for s in schedules) + 1
+    start = case.start_time(cycle, margin=400 + RING_OP_NS * ops)
+    for port, schedule in zip(ports, schedules):
+        schedule.start = start
+        case.start(port, schedule, check=port == ports[-1])
+    return start
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def workload():
+    case = Case("workload", seed=11)
+    case.read(0, TOP_ID, ID_REG)
+    mapping = {p: PERMUTATION[p] for p in range(PORTS)}
+    streams = plain_streams(case, mapping)
+    cycle = DEFAULT_CYCLE
+    start = start_all(case, range(PORTS))
+    for port in range(PORTS):
+        case.tx_mode(port, READY_PACED)
+    for port in range(PORTS):
+        case.tiled(port, case.schedules[port], 0, 5, streams[port], mostly_short)
+    case.engine.run()
+    window = (start + 3 * cycle, start + 6 * cycle)
+    case.op(OP_FIGURE, c=window[0], d=window[1])
+    case.expected_figure = case.engine.expected_rate(*window)
+    case.wait(start + 7 * cycle)
+    case.drain(start + 9 * cycle)
+    case.read_part_counters(5, ["rx_frames", "tx_frames"])
+    case.no_leaks(3000)
+    case.finish(start + 14 * cycle)
+    return case
+
+
+def offsets():
+    case = Case("offsets", seed=6)
+    cycle = DEFAULT_CYCLE
+    late = math.floor(cycle - APPEND_LATENCY_NS)
+    early = math.ceil(-APPEND_LATENCY_NS)
+    streams = plain_streams(case, {0: 1, 1: 0, 2: 3, 3: 2})
+    limited = Stream(da=stream_da(4, 0), vlan=200, egress=5, budget=1340)
+    second = Stream(da=stream_da(4, 1), vlan=201, egress=5, budget=3 * (64 + WIRE_OVERHEAD))
+    back = Stream(da=0, vlan=210, egress=4, budget=BIG_BUDGET)
+    case.stream(4, 0, limited)
+    case.stream(4, 1, second)
+    case.stream(5, 0, back)
+    start = start_all(case, range(6), offsets={0: late, 1: early, 2: late, 3: early})
+
+    for rep in range(3):
+        # Offset T - L: the last word in the last receive clock of cycle rep + 1
+        end = start + late + (rep + 2) * cycle
+        length = 64 + 37 * rep
+        slot = case.links[0].slot_at(end) - 1 - (words(length) - 1)
+        frame = case.frame(0, length, streams[0], slot=slot)
+        frame.strict = True
+        case.frame(0, 128, streams[0])
+        # A long frame that is still arriving when its bin closes
+        case.frame(2, 1522, streams[2], at_ns=end - 2 * BOUNDARY_FUZZ_NS - 4 * RX_PERIOD_NS)
+        case.frame(2, 128, streams[2])
+        # Offset -L: first words just outside the boundary window, on both sides
+        for port in (1, 3):
+            begin = start + early + (rep + 2) * cycle
+            slot = case.links[port].slot_at(begin - BOUNDARY_FUZZ_NS - 1) - 1
+            case.frame(port, 64, streams[port], slot=slot)
+            case.frame(port, 64 + 37 * rep, streams[port], at_ns=begin + BOUNDARY_FUZZ_NS + 1)
+            case.frame(port, 200, streams[port])
+            case.frame(port, 64, streams[port], at_ns=begin + cycle - 100)
+
+    # Budget: receive cycle k holds 300 + 1000 bytes, the second crossing into k + 1
+    k = start + cycle
+    case.frame(4, 300, limited, at_ns=k + 100)
+    crossing = case.frame(4, 1000, limited, at_ns=k + cycle - 100)
+    assert crossing.first_ns < k + cycle < crossing.last_ns
+
+    # Cycle k + 1: exactly the budget, then one frame over
+    case.frame(4, 600, limited, at_ns=k + cycle + 300)
+    case.frame(4, 700, limited)
+    case.frame(4, 64, limited)
+
+    # Cycle k + 2: a frame over the budget is not charged
+    case.frame(4, 1400, limited, at_ns=k + 2 * cycle + 30)
+    case.frame(4, 1320, limited)
+
+    # Cycle k + 3: sixteen short frames on one stream, four on another
+    case.frame(4, 64, second, at_ns=k + 3 * cycle + 30)
+    for n in range(16):
+        case.frame(4, 64, limited)
+        if n < 3:
+            case.frame(4, 64, second)
+    case.line_rate(5, k, k + 4 * cycle, back, short)
+    case.engine.run()
+
+    case.wait(start + 7 * cycle)
+    case.drain(start + 9 * cycle)
+    case.read_part_counters(0, ["rx_frames", "fwd_frames"])
+    case.read_part_counters(1, ["tx_frames"])
+    case.read_part_counters(4, ["fwd_frames", "drop_over_budget"])
+    case.no_leaks(3000)
+    case.finish(start + 11 * cycle)
+    return case
+
+
+def start_case():
+    case = Case("start", seed=8)
+    cycle = DEFAULT_CYCLE
+    mapping = {0: 7, 7: 0, 1: 2, 2: 1, 3: 4, 4: 3}
+    streams = plain_streams(case, mapping)
+    ports = [0, 1, 2, 3, 4]
+    schedules = {p: Schedule(start=0, guard=300 if p == 3 else 0) for p in ports}
+    ops = sum(case.start_ops(s) for s in schedules.values()) + 1
+    start = case.start_time(margin=400 + RING_OP_NS * ops)
+    for port in ports:
+        schedules[port].start = start
+        case.start(port, schedules[port], check=port == ports[-1])
+    for port in (3, 4):
+        case.tx_mode(port, READY_PACED)
+
+    # A start time already past is refused and the port stays stopped
+    case.start(7, Schedule(start=1000), commit_only=True)
+    case.read(0, top_port_reg(7, PORT_STATUS), 0x4, mask=0x7)
+
+    # Port 7 starts four cycles later, with its own index
+    late = start + 4 * cycle
+    case.start(7, Schedule(start=late, index=4 % 3), check=False)
+    case.read(0, top_port_reg(7, PORT_STATUS), 0x2, mask=0x7)
+    case.line_rate(1, start + 20, late + 3 * cycle, streams[1], short)
+    case.line_rate(2, start + 20, late + 3 * cycle, streams[2], short)
+    case.line_rate(0, late + 20, late + 3 * cycle, streams[0], short)
+    case.line_rate(7, late + 20, late + 3 * cycle, streams[7], short)
+
+    # Egress 4 stalls before one boundary and stays stalled across the next,
+    # while egress 3 has a guard window
+    stall_begin = start + 4 * cycle - 300
+    stall_end = start + 6 * cycle + 200
+    case.engine.add_stall(4, stall_begin, stall_end)
+    case.line_rate(3, start + 20, start + 6 * cycle, streams[3], short, idle_ns=120)
+    case.line_rate(4, start + 20, start + 6 * cycle, streams[4], short)
+    case.engine.run()
+
+    case.wait(stall_begin)
+    case.tx_mode(4, READY_LOW)
+    case.wait(stall_end)
+    case.tx_mode(4, READY_PACED)
+    case.wait(late + 5 * cycle)
+    case.drain(late + 7 * cycle)
+    case.read(0, top_port_reg(7, PORT_STATUS), 0x1, mask=0x7)
+    case.read_part_counters(7, ["rx_frames", "tx_frames"])
+    case.read_part_counters(4, ["tx_frames", "drop_tag"])
+    case.read(0, top_port_reg(4, OVERRUN_CELLS), 1, 0xFFFFFFFF)
+    case.no_leaks(3000)
+    case.finish(late + 9 * cycle)
+    return case
+
+
+def overrun():
+    case = Case("overrun", seed=3)
+    cycle = DEFAULT_CYCLE
+    mapping = {p: PERMUTATION[p] for p in range(PORTS)}
+    streams = plain_streams(case, mapping)
+    # Port 7 receives at T - 100, so its long frames are still arriving when their bin closes
+    offset = cycle - 100
+    start = start_all(case, range(PORTS), offsets={7: offset})
+    for port in range(PORTS):
+        case.tx_mode(port, READY_PACED)
+
+    # Every egress port stalls before one boundary, so all eight rotate with leftovers
+    boundary = start + 3 * cycle
+    for port in range(PORTS):
+        case.engine.add_stall(port, boundary - 400, boundary)
+    for port in range(7):
+        case.line_rate(port, start + 20, start + 4 * cycle, streams[port], mostly_short)
+    for rep in range(3):
+        edge = start + offset + (rep + 1) * cycle
+        case.line_rate(7, edge - cycle + 30, edge - 150, streams[7], short)
+        case.frame(7, 1522, streams[7], at_ns=edge - 40)
+    case.engine.run()
+
+    for port in range(PORTS):
+        if len(case.engine.leftovers(port, boundary)) < 2:
+            raise ValueError(f"overrun: egress {port} has too few leftovers at the boundary")
+    case.wait(boundary - 400)
+    for port in range(PORTS):
+        case.tx_mode(port, READY_LOW)
+    case.wait(boundary)
+    for port in range(PORTS):
+        case.tx_mode(port, READY_PACED)
+    case.drain(start + 8 * cycle)
+    for port in range(PORTS):
+        case.read(0, top_port_reg(port, OVERRUN_CELLS), 1, 0xFFFFFFFF)
+    case.read_part_counters(0, ["drop_tag"])
+    case.no_leaks(3000)
+    case.finish(start + 12 * cycle)
+    return case
+
+
+def stall():
+    case = Case("stall", seed=5)
+    cycle = 1400
+    healthy = {1: 2, 2: 3, 3: 1}
+    streams = plain_streams(case, {0: 0, **healthy})
+    to_zero = {}
+    for port in range(1, PORTS):
+        to_zero[port] = Stream(da=0, vlan=300 + port, egress=0, budget=BIG_BUDGET)
+        case.stream(port, 1, to_zero[port])
+    start = start_all(case, range(PORTS), cycle=cycle)
+    case.engine.cap_exact.add(0)
+    case.tx_mode(0, READY_LOW)
+    for port in healthy:
+        case.tx_mode(port, READY_PACED)
+
+    # Egress 0 stalled: eleven long frames, the last one over the cap
+    fill = [case.frame(0, 1522, streams[0], at_ns=start + 20)]
+    for n in range(10):
+        fill.append(case.frame(0, 1522, streams[0]))
+    contest = fill[-1].last_ns + 300
+
+    # Then every ingress port starts a long frame to egress 0 at once
+    for port in healthy:
+        case.line_rate(port, start + 20, contest - 600, streams[port], mostly_short)
+    case.frame(0, 1522, streams[0], at_ns=contest)
+    for port in range(1, PORTS):
+        case.frame(port, 1522, to_zero[port], at_ns=contest)
+    for port in healthy:
+        case.line_rate(port, contest + 600, contest + 2 * cycle, streams[port], mostly_short)
+    release = contest + 1600
+    case.engine.add_stall(0, 0, release)
+    case.engine.run()
+
+    # The top holds 240 cells less those read into the partition, never more than 256
+    held = 10 * 24 - PARTITION_CELLS
+    case.wait(contest - 100)
+    case.read(0, top_port_reg(0, CELLS_HELD), held, 256, mask=0xFFF)
+    case.wait(contest + 900)
+    case.read(0, top_port_reg(0, CELLS_HELD), held, 256, mask=0xFFF)
+    case.wait(release)
+    case.tx_mode(0, READY_PACED)
+    case.drain(release + 6000 + cycle)
+    case.read_top_counters(0)
+    case.read_part_counters(4, ["fwd_frames"])
+    case.no_leaks(3000)
+    case.finish(release + 6000 + 4 * cycle)
+    return case
+
+
+def drops():
+    case = Case("drops", seed=7)
+    cycle = DEFAULT_CYCLE
+    mapping = {0: 1, 1: 0, 2: 3, 3: 2, 4: 5, 5: 4}
+    streams = plain_streams(case, mapping)
+    streams[3] = Stream(da=stream_da(3, 0), vlan=103, egress=2, budget=BIG_BUDGET)
+    case.stream(3, 0, streams[3])
+    small = Stream(da=0, vlan=111, egress=0, budget=2 * (128 + WIRE_OVERHEAD))
+    case.stream(1, 1, small)
+    start = start_all(case, range(6), caps={p: 4095 for p in range(6)})
+    case.engine.cap_exact.update(range(6))
+
+    # MAC errors: error flag, too short, too long, SOF before EOF
+    t = start + 30
+    case.frame(0, 300, streams[0], at_ns=t)
+    case.frame(0, 300, streams[0], error=True)
+    case.frame(0, 60, streams[0])
+    case.frame(0, 1530, streams[0])
+    case.frame(0, 200, streams[0], no_eof=True)
+    case.frame(0, 200, streams[0])
+    case.frame(0, 100, streams[0])
+
+    # No stream match: unknown address, another VLAN, untagged
+    case.frame(3, 100, streams[3], at_ns=t)
+    case.frame(3, 100, da=0x0A0B0C0D0E0F, vlan=5)
+    case.frame(3, 100, da=0x0A0B0C0D0E0F, vlan=streams[3].vlan)
+    case.frame(3, 100, da=streams[3].da, vlan=999)
+    case.frame(3, 100, da=streams[3].da, tagged=False)
+    case.frame(3, 100, streams[3])
+
+    # Over budget on a second stream of port 1
+    for n in range(4):
+        case.frame(1, 128, small, at_ns=t + 200 if n == 0 else None)
+    case.line_rate(1, t + 600, start + 4 * cycle, streams[1], short)
+
+    case.line_rate(4, t, start + 4 * cycle, streams[4], short)
+
+    # Entry 0 of port 2 is rewritten from egress 3 to egress 4 in mid-traffic
+    rewrite = start + 2 * cycle + 200
+    moved = Stream(da=streams[2].da, vlan=streams[2].vlan, egress=4, budget=BIG_BUDGET)
+    case.line_rate(2, t, start + 4 * cycle, streams[2], short)
+    case.engine.add_table(2, {0: moved}, rewrite, rewrite + 4 * RING_MAX_NS)
+
+    case.wait(rewrite)
+    case.tables[2][0] = moved
+    for word, value in enumerate((moved.da & 0xFFFFFFFF, moved.da >> 32,
+                                  moved.vlan | (moved.egress << 16) | (1 << 31), moved.budget)):
+        if value:
+            case.write(hop_of(2), stream_reg(0, word), value)
+    case.drain(start + 9 * cycle)
+    case.read_part_counters(0, ["drop_mac_error"])
+    case.read_part_counters(1, ["drop_over_budget"])
+    case.read_part_counters(3, ["drop_no_match"])
+    case.no_leaks(3000)
+
+    # The buffer runs out of cells behind six stalled egress ports without a cap
+    full = max(case.t, start + 6 * cycle + 4 * RING_OP_NS) + 500
+    for port in range(6):
+        case.engine.add_stall(port, full - 200)
+    offered = []
+    for port in range(6):
+        stream = moved if port == 2 else streams[port]
+        offered += case.line_rate(port, full, full + 8000, stream, fixed(1522))
+    case.engine.run()
+    case.wait(full - 200)
+    for port in range(6):
+        case.tx_mode(port, READY_LOW)
+    case.wait(full + 9000)
+    case.read(0, TOP_FREE_CELLS, 0, 6 * 24, mask=0xFFF)
+    case.op(OP_SUM, e=1)
+    for port in range(6):
+        case.read_top_counters(port, ["drop_no_cell"])
+    stored = (CELLS + 6 * PARTITION_CELLS) // 24
+    case.op(OP_SUM, c=len(offered) - stored, d=len(offered))
+    for port in (0, 4):
+        case.read_part_counters(port, ["drop_truncated"])
+    case.finish(full + 9000)
+    return case
+
+
+def resets():
+    case = Case("resets", seed=2)
+    cycle = DEFAULT_CYCLE
+    mapping = {0: 1, 1: 2, 2: 3, 3: 0}
+    streams = plain_streams(case, mapping)
+    start = start_all(case, range(4))
+    probe = top_port_reg(6, GUARD)
+    for port in range(4):
+        case.tx_mode(port, READY_HIGH)
+
+    t_tx = start + 3 * cycle + 400
+    t_rx = start + 4 * cycle + 300
+    t_stop = start + 5 * cycle + 300
+    t_run = t_stop + 900
+    t_ring = t_run + 300
+    t_core = t_ring + 6600
+    case.engine.add_window("tx", 1, t_tx, t_tx + 100)
+    case.engine.add_window("rx", 2, t_rx, t_rx + 100)
+    case.engine.add_window("rx", 3, t_stop, t_run + 20)
+
+    # Traffic up to the core reset, with one frame in the first clock after each receive reset
+    case.line_rate(0, start + 20, t_core - 600, streams[0], short)
+    case.frame(0, 1200, streams[0], at_ns=t_core - 150)
+    case.line_rate(1, start + 20, t_core - 1500, streams[1], short)
+    case.line_rate(2, start + 20, t_rx - 200, streams[2], short)
+    case.frame(2, 400, streams[2], at_ns=t_rx - 60)
+    case.frame(2, 64, streams[2], slot=case.links[2].slot_at(t_rx + 100))
+    case.line_rate(2, t_rx + 150, t_core - 1500, streams[2], short)
+    case.line_rate(3, start + 20, t_stop - 400, streams[3], short)
+    case.frame(3, 1000, streams[3], at_ns=t_stop - 100)
+    case.links[3].free_slot = case.links[3].slot_at(t_run)
+    case.frame(3, 64, streams[3], slot=case.links[3].slot_at(t_run))
+    case.line_rate(3, t_run + 50, t_core - 1500, streams[3], short)
+
+    case.wait(t_tx)
+    case.reset(RESET_TX | 1, 0)
+    case.wait(t_tx + 100)
+    case.reset(RESET_TX | 1, 1)
+    case.wait(t_rx)
+    case.reset(RESET_RX | 2, 0)
+    case.wait(t_rx + 100)
+    case.reset(RESET_RX | 2, 1)
+
+    # Receive reset of port 3 in mid-frame, its clock stopped before and well after
+    case.wait(t_stop)
+    case.rx_clock(3, 0)
+    case.wait(t_stop + 50)
+    case.reset(RESET_RX | 3, 0)
+    case.wait(t_stop + 150)
+    case.reset(RESET_RX | 3, 1)
+    case.read(hop_of(3), PORT_INFO, 0x100, mask=0x100)
+    case.wait(t_run)
+    case.rx_clock(3, 1)
+
+    # Ring reset while idle, released between a rising and a falling ring edge,
+    # then an access in the first ring cycle after
+    case.wait(t_ring)
+    case.write(0, probe, 0x55)
+    release = math.ceil((case.t + 50) / 10) * 10 + 4
+    case.reset(RESET_RING, 0)
+    case.wait(release)
+    case.reset(RESET_RING, 1)
+    case.write(0, probe, 0xAA, status=OK | LOST)
+    case.read(0, probe, 0xAA)
+    case.read(hop_of(5), PART_ID, PART_ID_REG)
+
+    # Counters of the reset events, before the core reset clears them
+    case.read_part_counters(1, ["drop_tx_reset"], epoch=0)
+    case.read_part_counters(2, ["drop_truncated"], epoch=0)
+    case.read_part_counters(3, ["drop_truncated"], epoch=0)
+
+    # Core reset with port 0's receive clock stopped in mid-frame
+    case.write(0, probe, 0x33)
+    case.wait(t_core - 100)
+    case.rx_clock(0, 0)
+    case.wait(t_core)
+    case.reset(RESET_CORE, 0)
+    case.wait(t_core + 100)
+    case.reset(RESET_CORE, 1)
+    case.op(OP_GATE, addr=0xF)
+    case.read(0, probe, 0, status=OK | IN_RESET)
+    case.poll(0, TOP_ENGINE_STATUS, 1, 1, 1, INIT_NS)
+    case.read(0, probe, 0)
+    case.write(0, probe, 0x44)
+    case.read(0, probe, 0x44)
+
+    # Ports 0 and 1 are configured again, then port 0's clock returns
+    for port in range(4):
+        case.engine.schedules[port][0].valid_to = t_core
+    case.staged = {p: {} for p in range(PORTS)}
+    again_streams = {0: Stream(da=0, vlan=100, egress=1, budget=BIG_BUDGET),
+                     1: Stream(da=0, vlan=101, egress=0, budget=BIG_BUDGET)}
+    for port, stream in again_streams.items():
+        case.stream(port, 0, stream)
+    reset_end = case.t
+    case.engine.add_core_reset(t_core, reset_end)
+    for port in range(4):
+        case.engine.tables[port][0].valid_to = t_core
+    again = start_all(case, [0, 1])
+    case.rx_clock(0, 1)
+    for port in (0, 1):
+        case.line_rate(port, again + 20, again + 2 * cycle, again_streams[port], short)
+    case.engine.run()
+
+    case.wait(again + 4 * cycle)
+    case.drain(again + 6 * cycle)
+    case.read_part_counters(0, ["rx_frames", "fwd_frames"])
+    case.read_part_counters(1, ["tx_frames"])
+    case.no_leaks(3000)
+    case.finish(again + 8 * cycle)
+    return case
+
+
+RUNS = [workload, resets, overrun, stall, offsets, drops, start_case]
+
+
+def main():
+    names = sys.argv[1:]
+    for build in RUNS:
+        case = build()
+        if names and case.name not in names:
+            continue
+        case.write_files()
+        frames = case.engine.frames
+        forwarded = sum(1 for f in frames if f.must)
+        maybe = sum(1 for f in frames if f.fate == "may")
+        line = f"{case.name:12s} frames {len(frames):5d} must {forwarded:5d} may {maybe:4d} ops {len(case.ops):4d}"
+        if hasattr(case, "expected_figure"):
+            line += f" model fwd_gbps {case.expected_figure:.2f}"
+        print(line)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,308 @@
+// ============================================================================
+// top_qman.sv : bin and discard chain queue manager
+// ============================================================================
+
+module top_qman
+  import cqf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Schedule
+  input  logic [PORTS-1:0]                  running,
+  input  logic [PORTS-1:0][1:0]             tx_bin,
+  input  logic [PORTS-1:0]                  rotate,
+  input  logic [PORTS-1:0]                  rotate_first,
+
+  // Walk issue in D0
+  input  logic                              issue_valid,
+  input  logic                              issue_discard,
+  input  logic [2:0]                        issue_port,
+
+  // Walk advance in D1
+  input  logic                              advance_valid,
+  input  logic                              advance_discard,
+  input  logic [2:0]                        advance_port,
+  input  logic [1:0]                        advance_bin,
+  input  logic [CELL_ADDR_W-1:0]            advance_head,
+
+  // Link and append operation from the enqueue
+  input  logic                              op_valid,
+  input  logic                              op_chain,
+  input  logic [CELL_ADDR_W-1:0]            op_chain_addr,
+  input  logic [CELL_ADDR_W-1:0]            op_chain_next,
+  input  logic                              op_append,
+  input  logic                              op_discard,
+  input  logic [2:0]                        op_port,
+  input  logic [1:0]                        op_bin,
+  input  logic [CELL_ADDR_W-1:0]            op_head,
+  input  logic [CELL_ADDR_W-1:0]            op_tail,
+  input  logic [4:0]                        op_cells,
+  input  logic [5:0]                        op_last_bytes,
+  output logic                              op_done,
+
+  // Draining bins, to the dequeue
+  output logic [PORTS-1:0]                  drain_ready,
+  output logic [PORTS-1:0]                  drain_single,
+  output logic [PORTS-1:0][CELL_ADDR_W-1:0] drain_head,
+  output logic [PORTS-1:0][5:0]             drain_tail_bytes,
+
+  // Discard chain, to the discard walker
+  output logic [11:0]                       discard_count,
+  output logic [CELL_ADDR_W-1:0]            discard_head,
+
+  // Link writes
+  input  logic [BANKS-1:0][2:0]             queue_count,
+  output logic                              push0_valid,
+  output logic [CELL_ADDR_W-1:0]            push0_addr,
+  output link_entry_t                       push0_entry,
+  output logic                              push1_valid,
+  output logic [CELL_ADDR_W-1:0]            push1_addr,
+  output link_entry_t                       push1_entry,
+
+  // Splice registers
+  output logic [PORTS-1:0]                  splice_valid,
+  output logic [PORTS-1:0][CELL_ADDR_W-1:0] splice_addr,
+  output link_entry_t [PORTS-1:0]           splice_entry,
+
+  // Counter events
+  output logic [PORTS-1:0]                  ev_overrun,
+  output logic [PORTS-1:0][11:0]            ev_overrun_cells
+);
+
+  function automatic logic [1:0] next_bin(input logic [1:0] bin);
+    return (bin == 2'd2) ? 2'd0 : bin + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] prev_bin(input logic [1:0] bin);
+    return (bin == 2'd0) ? 2'd2 : bin - 2'd1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Queue state
+  // ---------------------------------------------------------------------------
+
+  logic [CELL_ADDR_W-1:0] head       [PORTS][BINS];
+  logic [CELL_ADDR_W-1:0] tail       [PORTS][BINS];
+  logic [11:0]            count      [PORTS][BINS];
+  logic [5:0]             tail_bytes [PORTS][BINS];
+  logic [CELL_ADDR_W-1:0]                      discard_tail;
+
+  // ---------------------------------------------------------------------------
+  // Draining bins
+  // ---------------------------------------------------------------------------
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_drain
+    assign drain_ready[port]      = (count[port][tx_bin[port]] != 12'd0);
+    assign drain_single[port]     = (count[port][tx_bin[port]] == 12'd1);
+    assign drain_head[port]       = head[port][tx_bin[port]];
+    assign drain_tail_bytes[port] = tail_bytes[port][tx_bin[port]];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Append target and link writes
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]             target_bin;
+  logic [11:0]            target_count;
+  logic [CELL_ADDR_W-1:0] target_tail;
+  logic [5:0]             target_tail_bytes;
+  logic                   append_write;
+  logic [BANKS-1:0]       bank_room;
+  logic                   op_room;
+  logic                   splice_drain;
+  logic [2:0]             splice_port;
+
+  // A frame whose bin drains by now goes to the bin that drains next
+  assign target_bin = (running[op_port] && op_bin == tx_bin[op_port]) ? next_bin(op_bin) : op_bin;
+
+  always_comb begin
+    if (op_discard) begin
+      target_count      = discard_count;
+      target_tail       = discard_tail;
+      target_tail_bytes = 6'd0;
+    end else begin
+      target_count      = count[op_port][target_bin];
+      target_tail       = tail[op_port][target_bin];
+      target_tail_bytes = tail_bytes[op_port][target_bin];
+    end
+  end
+
+  assign append_write = op_append && (target_count != 12'd0);
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_room[bank] = ({1'b0, queue_count[bank]}
+                         + {3'd0, op_chain && op_chain_addr[10:8] == 3'(bank)}
+                         + {3'd0, append_write && target_tail[10:8] == 3'(bank)}) <= 4'd4;
+    end
+  end
+
+  // Operations wait in every rotation cycle, so a rotation never meets an
+  // append, and while a splice register waits, so splices drain first.
+  assign op_room = &bank_room;
+  assign op_done = op_valid && op_room && !(|rotate) && !(|splice_valid);
+
+  // One splice register drains in a cycle
+  logic [PORTS-1:0] splice_room;
+
+  always_comb begin
+    splice_drain = 1'b0;
+    splice_port  = 3'd0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (splice_valid[port] && splice_room[port]) begin
+        splice_drain = 1'b1;
+        splice_port  = 3'(port);
+      end
+    end
+  end
+
+  assign push0_valid = op_done && op_chain;
+  assign push0_addr  = op_chain_addr;
+  assign push0_entry = {op_chain_next, 1'b0, 6'd63};
+
+  always_comb begin
+    if (splice_drain) begin
+      push1_valid = 1'b1;
+      push1_addr  = splice_addr[splice_port];
+      push1_entry = splice_entry[splice_port];
+    end else begin
+      push1_valid = op_done && append_write;
+      push1_addr  = target_tail;
+      push1_entry = {op_head, 1'b1, target_tail_bytes};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bins: walk, append and rotation
+  // ---------------------------------------------------------------------------
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+
+    logic [1:0] new_drain;
+    logic [1:0] old_drain;
+    logic       leftovers;
+    logic       splice_new;
+
+    assign new_drain = tx_bin[port];
+    assign old_drain = prev_bin(new_drain);
+    // The first boundary after a start carries nothing, since no bin drained
+    assign leftovers = !rotate_first[port] && (count[port][old_drain] != 12'd0);
+
+    assign splice_new = rotate[port] && leftovers && (count[port][new_drain] != 12'd0);
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+
+      logic decrement;
+      logic append;
+
+      assign decrement = issue_valid && !issue_discard && issue_port == port
+                         && tx_bin[port] == bin;
+      assign append    = op_done && op_append && !op_discard && op_port == port
+                         && target_bin == bin;
+
+      // One adder per bin: a walk, an append and a rotation never meet on it
+      logic [11:0] count_change;
+
+      always_comb begin
+        if (rotate[port] && leftovers && bin == new_drain) begin
+          count_change = count[port][old_drain];
+        end else if (append) begin
+          count_change = {7'd0, op_cells};
+        end else if (decrement) begin
+          count_change = 12'hFFF;
+        end else begin
+          count_change = 12'd0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || (rotate[port] && leftovers && bin == old_drain)) begin
+          count[port][bin] <= 12'd0;
+        end else begin
+          count[port][bin] <= count[port][bin] + count_change;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rotate[port] && bin == new_drain && leftovers) begin
+          head[port][bin] <= head[port][old_drain];
+        end else if (append && count[port][bin] == 12'd0) begin
+          head[port][bin] <= op_head;
+        end else if (advance_valid && !advance_discard && advance_port == port
+                     && advance_bin == bin) begin
+          head[port][bin] <= advance_head;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rotate[port] && bin == new_drain && leftovers && count[port][bin] == 12'd0) begin
+          tail[port][bin]       <= tail[port][old_drain];
+          tail_bytes[port][bin] <= tail_bytes[port][old_drain];
+        end else if (append) begin
+          tail[port][bin]       <= op_tail;
+          tail_bytes[port][bin] <= op_last_bytes;
+        end
+      end
+
+    end
+
+    // Splice and overrun
+    assign splice_room[port] = (queue_count[splice_addr[port][10:8]] != 3'd4);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        splice_valid[port] <= 1'b0;
+        ev_overrun[port]   <= 1'b0;
+      end else begin
+        ev_overrun[port] <= rotate[port] && leftovers;
+        if (splice_new) begin
+          splice_valid[port] <= 1'b1;
+        end else if (splice_drain && splice_port == port) begin
+          splice_valid[port] <= 1'b0;
+        end
+      end
+      ev_overrun_cells[port] <= count[port][old_drain];
+      if (splice_new) begin
+        splice_addr[port]  <= tail[port][old_drain];
+        splice_entry[port] <= {head[port][new_drain], 1'b1, tail_bytes[port][old_drain]};
+      end
+    end
+
+    splice_free : assert property (@(posedge clk) disable iff (!rst_n)
+      !(splice_new && splice_valid[port]));
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Discard chain
+  // ---------------------------------------------------------------------------
+
+  logic discard_decrement;
+  logic discard_append;
+
+  assign discard_decrement = issue_valid && issue_discard;
+  assign discard_append    = op_done && op_append && op_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_count <= 12'd0;
+    end else begin
+      discard_count <= discard_count - {11'd0, discard_decrement}
+                       + (discard_append ? {7'd0, op_cells} : 12'd0);
+    end
+  end
+
+  // A walk advance implies a count above zero, so it never meets a head write
+  always_ff @(posedge clk) begin
+    if (discard_append && discard_count == 12'd0) begin
+      discard_head <= op_head;
+    end else if (advance_valid && advance_discard) begin
+      discard_head <= advance_head;
+    end
+    if (discard_append) begin
+      discard_tail <= op_tail;
+    end
+  end
+
+endmodule
