@@ -236,16 +236,21 @@ request whose hop count is not zero with the count decremented, and
 serves a request whose count is zero: it performs the access and sends on
 a response. A response passes every later node unchanged. A request with a
 hop count above 8 comes back as a request. A write answers with its write
-data, a read with the data read. Register reads have no side effects.
+data, a read with the data read. Register reads have no side effects, and
+a write to a read-only register is ignored and answered with status 0.
 
 5.2 Access to a node in reset
 -----------------------------
 
 A request to a node whose ``core_clk`` side is in reset is answered at once
-with status 1 and is not performed. A request that arrives while the
-node's ``ring_clk`` side is in reset is lost. After either reset ends, the
-first request is served normally: no earlier access is performed again,
-and no response carries data of an earlier access.
+with status 1 and is not performed, and its data words come back as sent.
+A request that is open when the node's core side enters reset is answered
+either with status 0, when it was performed, or with status 1, when it was
+not. A packet that is cut by a ring reset, at this node or an earlier one,
+is shorter than four words and is dropped, so the host gets no answer and
+must send the request again. After either reset ends, the first request is
+served normally: no earlier access is performed again, and no response
+carries data of an earlier access.
 
 6. Registers
 ============
@@ -440,10 +445,16 @@ to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
      - bits 23:0, budget per receive cycle in wire bytes; writing it
        commits the entry
 
-Writes to words +0 to +2 of an entry are staged and take effect together
-with the next write of its word +3. Reads return the committed entry. A
-frame uses the entry as committed when its VLAN ID is known, and a commit
-does not clear the stream's byte counters.
+Writes to words +0 to +2 of an entry go to one staging register set,
+shared by all entries, and take effect together with the next write of a
+word +3, which commits the staged words to that entry. Software must
+therefore write words +0 to +3 of one entry before it starts another.
+Reads return the committed entry. A frame uses the entry as committed when
+its VLAN ID is known, and a commit does not clear the stream's byte
+counters.
+
+A frame that is dropped for several reasons is counted once, under the
+first of: truncated, MAC error, no match, over budget.
 
 A frame is charged its length plus 20 bytes of preamble and gap against its
 stream's count for the receive cycle of its first word. It is dropped when

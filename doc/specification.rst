@@ -52,8 +52,8 @@ receive boundary is still charged to its own cycle. The frame is charged
 its length plus 20 bytes of preamble and gap when its last word is parsed.
 The budget compare is a 24-bit add and compare in one cycle.
 
-A frame with several faults is counted once, under the first of: no match,
-truncated, MAC error, over budget. Only a frame sent to the top without a
+A frame with several faults is counted once, under the first of:
+truncated, MAC error, no match, over budget. Only a frame sent to the top without a
 drop mark is charged against its budget.
 
 2.2 Cycle schedule

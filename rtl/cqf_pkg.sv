@@ -20,8 +20,11 @@ package cqf_pkg;
   localparam int QUEUES       = PORTS * BINS;
   localparam int DISCARD_Q    = QUEUES;
 
-  // Partition latency from the MAC pins to the bin capture, in ns
-  localparam int RX_LATENCY_NS = 12;
+  // Receive boundary shift in ns. A frame takes the cyc_rx_bin pin 4.8 to
+  // 5.9 ns after its SOF is sampled, and the pin follows the shifted boundary
+  // by 2.2 to 3.3 ns, so frames within -0.7 to +1.5 ns of a boundary may go
+  // to either cycle.
+  localparam int RX_LATENCY_NS = 3;
 
   // Dequeue credits per port after reset
   localparam int DEQ_CREDITS  = 4;

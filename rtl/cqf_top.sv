@@ -281,10 +281,9 @@ module cqf_top
 
   logic                              alloc_valid;
   logic [CELL_ADDR_W-1:0]            alloc_addr;
-  logic                              alloc_none;
-  logic                              alloc_many;
+  logic                              alloc_scarce;
   logic                              alloc_take;
-  logic                              write_hold;
+  logic                              read_yield;
   logic                              release_valid;
   logic [2:0]                        release_port;
 
@@ -318,10 +317,9 @@ module cqf_top
     .cells_held       (cells_held),
     .alloc_valid      (alloc_valid),
     .alloc_addr       (alloc_addr),
-    .alloc_none       (alloc_none),
-    .alloc_many       (alloc_many),
+    .alloc_scarce     (alloc_scarce),
     .alloc_take       (alloc_take),
-    .write_hold       (write_hold),
+    .read_yield       (read_yield),
     .tx_bin           (cyc_tx_bin),
     .rotate           (rotate),
     .release_valid    (release_valid),
@@ -350,20 +348,19 @@ module cqf_top
   logic [CELL_ADDR_W-1:0] free_addr;
 
   top_bufmgr u_bufmgr (
-    .clk         (core_clk),
-    .rst_n       (core_rst_q),
-    .scan_en     (scan_en),
-    .init_done   (init_done),
-    .read_valid  (bank_read_valid),
-    .read_bank   (read_addr[10:8]),
-    .alloc_valid (alloc_valid),
-    .alloc_addr  (alloc_addr),
-    .alloc_take  (alloc_take),
-    .alloc_none  (alloc_none),
-    .alloc_many  (alloc_many),
-    .free_valid  (free_valid),
-    .free_addr   (free_addr),
-    .free_cells  (free_cells)
+    .clk          (core_clk),
+    .rst_n        (core_rst_q),
+    .scan_en      (scan_en),
+    .init_done    (init_done),
+    .read_valid   (bank_read_valid),
+    .read_bank    (read_addr[10:8]),
+    .alloc_valid  (alloc_valid),
+    .alloc_addr   (alloc_addr),
+    .alloc_take   (alloc_take),
+    .alloc_scarce (alloc_scarce),
+    .free_valid   (free_valid),
+    .free_addr    (free_addr),
+    .free_cells   (free_cells)
   );
 
   // ---------------------------------------------------------------------------
@@ -495,7 +492,7 @@ module cqf_top
     .discard_count       (discard_count),
     .discard_head        (discard_head),
     .discard_append_next (op_valid && op_append && op_discard),
-    .write_hold          (write_hold),
+    .read_yield          (read_yield),
     .issue_valid         (issue_valid),
     .issue_discard       (issue_discard),
     .issue_port          (issue_port),

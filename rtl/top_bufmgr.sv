@@ -16,8 +16,7 @@ module top_bufmgr
   output logic                   alloc_valid,
   output logic [CELL_ADDR_W-1:0] alloc_addr,
   input  logic                   alloc_take,
-  output logic                   alloc_none,
-  output logic                   alloc_many,
+  output logic                   alloc_scarce,
 
   // Frees
   input  logic                   free_valid,
@@ -93,8 +92,7 @@ module top_bufmgr
   assign chosen_bank = use_second ? second_bank : first_bank;
   assign alloc_valid = use_second ? second_found : first_found;
   assign alloc_addr  = {chosen_bank, candidate[chosen_bank]};
-  assign alloc_many  = (allocatable_count >= 4'd4);
-  assign alloc_none  = (free_cells == 12'd0);
+  assign alloc_scarce = (allocatable_count <= 4'd2) && (free_cells != 12'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

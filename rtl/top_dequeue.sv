@@ -23,8 +23,8 @@ module top_dequeue
   input  logic [CELL_ADDR_W-1:0]            discard_head,
   input  logic                              discard_append_next,
 
-  // Cell write waiting for its bank
-  input  logic                              write_hold,
+  // Bank read left to a cell write
+  input  logic                              read_yield,
 
   // Walk issue and advance, to the queue manager
   output logic                              issue_valid,
@@ -89,16 +89,15 @@ module top_dequeue
   logic             discard_request;
 
   // No issue for a port in its boundary-compare and rotation cycles, and no
-  // bank read in the cycle after a cell write had to wait for its bank. A
-  // stopped port finishes the frame it has begun, so the partition never
-  // gets a frame cut by the stop.
+  // bank read in a cycle left to a cell write. A stopped port finishes the
+  // frame it has begun, so the partition never gets a frame cut by the stop.
   logic [PORTS-1:0] in_frame;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       request[port] = (running[port] || in_frame[port]) && drain_ready[port]
                       && credits[port] != 3'd0 && !boundary_near[port] && !rotate[port]
-                      && !write_hold;
+                      && !read_yield;
     end
   end
 

@@ -26,10 +26,9 @@ module top_enqueue
   // Allocation and bank write in E2
   input  logic                              alloc_valid,
   input  logic [CELL_ADDR_W-1:0]            alloc_addr,
-  input  logic                              alloc_none,
-  input  logic                              alloc_many,
+  input  logic                              alloc_scarce,
   output logic                              alloc_take,
-  output logic                              write_hold,
+  output logic                              read_yield,
 
   // Re-link at rotation
   input  logic [PORTS-1:0][1:0]             tx_bin,
@@ -78,7 +77,6 @@ module top_enqueue
   logic             grant_allowed;
   logic [2:0]       op_count;
   logic             e2_valid;
-  logic             hold_q;
 
   // A port's valid is registered, so it is not asked again until the valid
   // seen belongs to a cell after its last transfer.
@@ -99,11 +97,10 @@ module top_enqueue
     end
   end
 
-  // With fewer than four banks able to allocate, a cell may have to wait for
-  // its bank, so cells are then let in one at a time.
-  assign grant_allowed = init_done && !hold_q
-                         && ({1'b0, op_count} + {3'd0, |enq_ready} + {3'd0, e2_valid}) < 4'(OP_DEPTH)
-                         && (alloc_many || (!(|enq_ready) && !(|ready_previous) && !e2_valid));
+  // A cell never waits for its bank, so grants depend only on the room in
+  // the operation queue.
+  assign grant_allowed = init_done
+                         && ({1'b0, op_count} + {3'd0, |enq_ready} + {3'd0, e2_valid}) < 4'(OP_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,29 +131,39 @@ module top_enqueue
   logic [2:0] e2_dest;
   logic [1:0] e2_bin;
   logic       e2_drop;
-  logic       hold;
+  logic       transfer;
+
+  assign transfer = |(enq_ready & enq_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
-    end else if (!hold) begin
-      e2_valid <= |(enq_ready & enq_valid);
+    end else begin
+      e2_valid <= transfer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (enq_ready[port]) begin
-          e2_port  <= 3'(port);
-          e2_first <= enq_first[port];
-          e2_last  <= enq_last[port];
-          e2_bytes <= enq_bytes[port];
-          e2_dest  <= enq_dest[port];
-          e2_bin   <= enq_bin[port];
-          e2_drop  <= enq_drop[port];
-        end
+    for (int port = 0; port < PORTS; port++) begin
+      if (enq_ready[port]) begin
+        e2_port  <= 3'(port);
+        e2_first <= enq_first[port];
+        e2_last  <= enq_last[port];
+        e2_bytes <= enq_bytes[port];
+        e2_dest  <= enq_dest[port];
+        e2_bin   <= enq_bin[port];
+        e2_drop  <= enq_drop[port];
       end
+    end
+  end
+
+  // With two or fewer banks able to allocate, the dequeue skips its bank read
+  // in the cycle of the write, so the read bank never takes the last free bank.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_yield <= 1'b0;
+    end else begin
+      read_yield <= transfer && alloc_scarce;
     end
   end
 
@@ -194,12 +201,12 @@ module top_enqueue
   assign cells_before     = e2_first ? 5'd0 : frame_cells[e2_port];
   assign over_cap         = cells_held[egress] >= cfg_cell_cap[egress];
 
-  // The last cell of a dropped frame is not written
+  // The last cell of a dropped frame is not written. A cell that finds no
+  // bank able to allocate discards its frame rather than wait.
   assign wanted     = e2_valid && !discarded_before && !over_cap && !(e2_last && e2_drop);
-  assign no_cell    = wanted && alloc_none;
-  assign hold       = wanted && !alloc_none && !alloc_valid;
+  assign no_cell    = wanted && !alloc_valid;
   assign alloc_take = wanted && alloc_valid;
-  assign complete   = e2_valid && !hold;
+  assign complete   = e2_valid;
 
   assign discarded   = discarded_before || over_cap || no_cell || (e2_last && e2_drop);
   assign cells_after = cells_before + {4'd0, alloc_take};
@@ -211,16 +218,6 @@ module top_enqueue
   assign append_now      = complete && cells_after != 5'd0 && (discard_now || (e2_last && !discarded));
   assign op_push         = (complete && alloc_take && cells_before != 5'd0) || append_now;
   assign discard_release = discard_now && cells_after != 5'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_q <= 1'b0;
-    end else begin
-      hold_q <= hold;
-    end
-  end
-
-  assign write_hold = hold_q;
 
   // In-flight frames, with the re-link of frames whose bin starts draining
   logic [PORTS-1:0][2:0] egress_next;
@@ -353,9 +350,6 @@ module top_enqueue
   assign op_tail       = op_slot[0].tail;
   assign op_cells      = op_slot[0].cells;
   assign op_last_bytes = op_slot[0].last_bytes;
-
-  single_hold : assert property (@(posedge clk) disable iff (!rst_n)
-    !(hold && |enq_ready));
 
   op_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(op_push && op_base == 3'(OP_DEPTH)));

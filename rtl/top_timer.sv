@@ -35,43 +35,114 @@ module top_timer
   output logic [PORTS-1:0]       rotate_first
 );
 
+  // Countdown width: T and R are below 2^24 and a start is loaded within 2^24 ns
+  localparam int COUNT_W  = 26;
+  localparam int EPOCH_LO = 23;
+
+  // Largest time step counted per cycle. At 900 MHz the step is 1 or 2 ns.
+  localparam int STEP_MAX = 3;
+
+  // The open level reaches the MAC gate 2.2 to 3.3 ns (timer) plus 3.7 to
+  // 6.2 ns (partition) after the close point, so it is lowered this early.
+  localparam int GATE_LEAD_NS = 10;
+
+  localparam int TX = 0;
+  localparam int RX = 1;
+
   function automatic logic [1:0] next_bin(input logic [1:0] bin);
     return (bin == 2'd2) ? 2'd0 : bin + 2'd1;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Time register
+  // Time register and step
   // ---------------------------------------------------------------------------
 
   logic [63:0] time_q;
-  logic [63:0] time_ahead_q;
-  logic [1:0]  time_previous;
-  logic [1:0]  time_step;
+  logic [3:0]  time_delta;
+  logic [1:0]  step;
 
+  assign time_delta = time_ns[3:0] - time_q[3:0];
+
+  // A step of 4 to 15 ns is counted as STEP_MAX, so the port's later
+  // boundaries fall late by the excess until it is committed again.
   always_ff @(posedge clk) begin
-    time_q        <= time_ns;
-    time_ahead_q  <= time_ns + 64'd2;
-    time_previous <= time_q[1:0];
+    time_q <= time_ns;
+    step   <= (time_delta > 4'(STEP_MAX)) ? 2'(STEP_MAX) : time_delta[1:0];
   end
 
-  assign time_step = time_q[1:0] - time_previous;
-
   // ---------------------------------------------------------------------------
-  // Start check
+  // Commit, stage 1: selected port's settings
   // ---------------------------------------------------------------------------
 
-  // A ring access commits one port at a time, so one compare serves all eight
-  logic [63:0] commit_start;
-  logic        start_late;
+  // A ring access commits one port at a time, so one datapath serves all eight
+  logic [63:0]              select_start;
+  logic [31:0]              select_offset;
+  logic [23:0]              select_cycle;
+  logic [23:0]              select_guard;
 
   always_comb begin
-    commit_start = '0;
+    select_start  = '0;
+    select_offset = '0;
+    select_cycle  = '0;
+    select_guard  = '0;
     for (int port = 0; port < PORTS; port++) begin
-      commit_start = commit_start | (cfg_start[port] & {64{cfg_commit[port]}});
+      select_start  = select_start  | (cfg_start[port]      & {64{cfg_commit[port]}});
+      select_offset = select_offset | (cfg_rx_offset[port]  & {32{cfg_commit[port]}});
+      select_cycle  = select_cycle  | (cfg_cycle_time[port] & {24{cfg_commit[port]}});
+      select_guard  = select_guard  | (cfg_guard[port]      & {24{cfg_commit[port]}});
     end
   end
 
-  assign start_late = commit_start <= time_q;
+  logic [PORTS-1:0]         commit_port;
+  logic [63:0]              commit_start;
+  logic [COUNT_W-1:0]       commit_shift;
+  logic [COUNT_W-1:0]       commit_limit;
+  logic [23:0]              commit_cycle;
+  logic                     commit_guarded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_port <= '0;
+    end else begin
+      commit_port <= cfg_commit;
+    end
+    if (|cfg_commit) begin
+      commit_start   <= select_start;
+      commit_shift   <= COUNT_W'(select_offset) + COUNT_W'(RX_LATENCY_NS);
+      commit_limit   <= COUNT_W'(select_guard) + COUNT_W'(GATE_LEAD_NS + STEP_MAX);
+      commit_cycle   <= select_cycle;
+      commit_guarded <= (select_guard != 24'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit, stage 2: start check and first distances
+  // ---------------------------------------------------------------------------
+
+  logic [PORTS-1:0]         load_port;
+  logic                     load_late;
+  logic                     load_far;
+  logic [63-EPOCH_LO:0]     load_epoch;
+  logic                     load_guarded;
+  logic                     load_shut;
+  logic [COUNT_W-1:0]       load_limit;
+  logic [1:0][COUNT_W-1:0]  load_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_port <= '0;
+    end else begin
+      load_port <= commit_port;
+    end
+    load_late         <= commit_start <= time_q;
+    load_far          <= commit_start[63:EPOCH_LO] != time_q[63:EPOCH_LO];
+    load_epoch        <= commit_start[63:EPOCH_LO] - 1'b1;
+    load_guarded      <= commit_guarded;
+    load_shut         <= commit_guarded && commit_limit >= COUNT_W'(commit_cycle);
+    load_limit        <= commit_limit;
+    load_left[TX]     <= commit_start[COUNT_W-1:0] - time_q[COUNT_W-1:0];
+    load_left[RX]     <= commit_start[COUNT_W-1:0] + commit_shift - time_q[COUNT_W-1:0];
+  end
 
   one_commit : assert property (@(posedge clk) disable iff (!rst_n)
     (cfg_commit & (cfg_commit - 1'b1)) == '0);
@@ -82,49 +153,80 @@ module top_timer
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
 
-    logic        running;
-    logic        pending;
-    logic        rx_active;
-    logic [63:0] next_tx;
-    logic [63:0] next_rx;
-    logic [23:0] period;
-    logic [23:0] open_span;
-    logic [24:0] open_left;
-    logic [24:0] open_now;
-    logic [1:0]  tx_bin_next;
-    logic [1:0]  rx_bin_next;
-    logic        near;
-    logic [1:0]  past;
-    logic        tx_hit;
-    logic        rx_hit;
-    logic [63:0] rx_sum;
+    logic                     running;
+    logic                     pending;
+    logic                     far;
+    logic                     rx_active;
+    logic                     guarded;
+    logic                     shut;
+    logic [63-EPOCH_LO:0]     epoch;
+    logic [23:0]              period;
+    logic [COUNT_W-1:0]       close_limit;
+    logic [1:0]               tx_bin_next;
+    logic [1:0]               rx_bin_next;
 
-    // One compare against time_q + 2 serves both flags. Time moves at most
-    // 2 ns a cycle, so once near is set time_q + 2 - next_tx is 0 to 3 and
-    // its two low bits tell whether the boundary itself is reached.
-    assign near   = time_ahead_q >= next_tx;
-    assign past   = time_ahead_q[1:0] - next_tx[1:0];
-    assign tx_hit = (running || pending) && near && past[1];
-    assign rx_hit = rx_active && (time_q >= next_rx);
+    // Nanoseconds from the previous cycle's registered time to the next
+    // transmit and receive boundaries
+    logic [1:0][COUNT_W-1:0]  left;
+    logic [1:0][COUNT_W-1:0]  left_next;
+    logic [1:0]               due;
+    logic [1:0]               hit;
 
-    // Receive boundary adder, shared with the commit
-    logic [31:0] rx_shift;
-    logic [63:0] rx_base;
-    logic [63:0] rx_step;
+    logic                     armed;
+    logic                     near;
+    logic                     closing;
+    logic                     tx_hit;
+    logic                     rx_hit;
 
-    assign rx_shift = cfg_rx_offset[port] + 32'(RX_LATENCY_NS);
-    assign rx_base  = cfg_commit[port] ? cfg_start[port] : next_rx;
-    assign rx_step  = cfg_commit[port] ? {{32{rx_shift[31]}}, rx_shift} : {40'd0, period};
-    assign rx_sum   = rx_base + rx_step;
+    assign armed = running || (pending && !far);
 
-    // Gate countdown in ns, exact because time_q moves by time_step
-    assign open_now = open_left - {23'd0, time_step};
+    // At a boundary the count is at most a few ns below zero, so the reload
+    // adds T to a short signed remainder. A receive boundary already past at
+    // the commit leaves at most L + STEP_MAX, well inside 7 bits.
+    for (genvar event_index = 0; event_index < 2; event_index++) begin : g_count
+
+      logic [COUNT_W-1:0] minus;
+      logic [COUNT_W-1:0] wrapped;
+
+      assign due[event_index]       = $signed(left[event_index]) <= $signed(COUNT_W'(step));
+      assign minus                  = left[event_index] - COUNT_W'(step);
+      assign wrapped                = COUNT_W'(period) + COUNT_W'($signed(minus[6:0]));
+      assign left_next[event_index] = hit[event_index] ? wrapped : minus;
+
+    end
+
+    assign hit[TX] = armed && due[TX];
+    assign hit[RX] = rx_active && !far && due[RX];
+
+    assign tx_hit  = hit[TX];
+    assign rx_hit  = hit[RX];
+    assign near    = $signed(left[TX]) <= $signed(COUNT_W'(step) + COUNT_W'(STEP_MAX));
+
+    // Compared before the step is taken, so the gate closes 0 to STEP_MAX ns
+    // ahead of its close point
+    assign closing = $signed(left[TX]) <= $signed(close_limit);
+
+    // Counters run free while stopped and modulo 2^26 while the start is far
+    always_ff @(posedge clk) begin
+      if (load_port[port]) begin
+        left[TX]    <= load_left[TX] - COUNT_W'(step);
+        left[RX]    <= load_left[RX] - COUNT_W'(step);
+        epoch       <= load_epoch;
+        period      <= cfg_cycle_time[port];
+        close_limit <= load_limit;
+      end else begin
+        left <= left_next;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         running               <= 1'b0;
         pending               <= 1'b0;
+        far                   <= 1'b0;
         rx_active             <= 1'b0;
+        guarded               <= 1'b0;
+        shut                  <= 1'b0;
         port_start_late[port] <= 1'b0;
         cyc_tx_open[port]     <= 1'b0;
         rotate[port]          <= 1'b0;
@@ -133,7 +235,7 @@ module top_timer
         cyc_rx_start[port]    <= 1'b0;
         cyc_tx_bin[port]      <= 2'd0;
         cyc_rx_bin[port]      <= 2'd0;
-      end else if (cfg_stop[port]) begin
+      end else if (cfg_stop[port] || cfg_commit[port]) begin
         running             <= 1'b0;
         pending             <= 1'b0;
         rx_active           <= 1'b0;
@@ -142,45 +244,42 @@ module top_timer
         rotate_first[port]  <= 1'b0;
         boundary_near[port] <= 1'b0;
         cyc_rx_start[port]  <= 1'b0;
-      end else if (cfg_commit[port]) begin
-        running               <= 1'b0;
-        pending               <= !start_late;
-        rx_active             <= !start_late;
-        port_start_late[port] <= start_late;
-        cyc_tx_open[port]     <= 1'b0;
-        rotate[port]          <= 1'b0;
-        rotate_first[port]    <= 1'b0;
-        boundary_near[port]   <= 1'b0;
-        cyc_rx_start[port]    <= 1'b0;
-        next_tx               <= cfg_start[port];
+      end else if (load_port[port]) begin
+        pending               <= !load_late;
+        far                   <= !load_late && load_far;
+        rx_active             <= !load_late;
+        guarded               <= load_guarded;
+        shut                  <= load_shut;
+        port_start_late[port] <= load_late;
         tx_bin_next           <= cfg_start_index[port];
-        period                <= cfg_cycle_time[port];
-        open_span             <= cfg_cycle_time[port] - cfg_guard[port];
-        next_rx               <= rx_sum;
         rx_bin_next           <= next_bin(next_bin(cfg_start_index[port]));
         cyc_rx_bin[port]      <= next_bin(cfg_start_index[port]);
       end else begin
 
+        // Far start
+        if (far && time_q[63:EPOCH_LO] == epoch) begin
+          far <= 1'b0;
+        end
+
         // Transmit boundaries
         rotate[port]        <= tx_hit;
         rotate_first[port]  <= tx_hit && pending;
-        boundary_near[port] <= (running || pending) && near;
-        cyc_tx_open[port]   <= tx_hit || (running && !open_now[24] && open_now != 25'd0);
-        open_left           <= tx_hit ? {1'b0, open_span} - {23'd0, past - 2'd2} : open_now;
+        boundary_near[port] <= armed && near;
         if (tx_hit) begin
           running          <= 1'b1;
           pending          <= 1'b0;
           cyc_tx_bin[port] <= tx_bin_next;
           tx_bin_next      <= next_bin(tx_bin_next);
-          next_tx          <= next_tx + {40'd0, period};
         end
 
-        // Receive boundaries, shifted by the partition's pin-to-parse latency
+        // Gate
+        cyc_tx_open[port] <= !shut && (tx_hit || (running && !(guarded && closing)));
+
+        // Receive boundaries, shifted by the partition's pin-to-bin latency
         cyc_rx_start[port] <= rx_hit;
         if (rx_hit) begin
           cyc_rx_bin[port] <= rx_bin_next;
           rx_bin_next      <= next_bin(rx_bin_next);
-          next_rx          <= rx_sum;
         end
 
       end
