@@ -36,12 +36,12 @@ model, bench run or report that covers it.
 |       |          | or a chain leaks.                            |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
 | DR-3  | serious  | At a boundary with a backlog, frames already | At frame start the partition admits the  | 2.4      | bench runs workload          |
-|       |          | in the partition carry the old bin's tag. A  | draining bin's tag and the previous      |          | (bench_fwd_gbps) and         |
-|       |          | gate that admits only the draining bin's tag | draining bin's tag, and drops and counts |          | leftovers                    |
+|       |          | in the partition carry the old bin's tag. A  | draining bin's tag and the previous      |          | (bench_fwd_gbps) and start   |
+|       |          | gate that admits only the draining bin's tag | draining bin's tag, and drops and counts |          |                              |
 |       |          | stops the port for two cycles, and the       | any other.                               |          |                              |
 |       |          | sustained workload collapses.                |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
-| DR-4  | serious  | One counter per stream, cleared at each      | Two counters per stream, selected by the | 2.1      | bench run budget             |
+| DR-4  | serious  | One counter per stream, cleared at each      | Two counters per stream, selected by the | 2.1      | bench run offsets            |
 |       |          | receive-cycle start, charged a frame that    | parity of the first word's receive       |          |                              |
 |       |          | starts in cycle k and ends in k + 1 to cycle | cycle. Only the counter of the starting  |          |                              |
 |       |          | k + 1. A conforming stream then loses its    | cycle is cleared.                        |          |                              |
@@ -81,15 +81,15 @@ model, bench run or report that covers it.
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
 | DR-10 | minor    | The gate's cyc_tx_open and cyc_tx_bin are on | The bin check is made on the core side   | 2.4, 8   | sign-off clock-domain        |
 |       |          | core_clk while the gate is on tx_clk, and    | at frame start. Only the open level      |          | crossing check, bench run    |
-|       |          | the crossing was not listed. A 2-bit bin     | crosses into tx_clk, as a listed         |          | leftovers                    |
+|       |          | the crossing was not listed. A 2-bit bin     | crosses into tx_clk, as a listed         |          | start                        |
 |       |          | index cannot be synchronized as a Gray code. | crossing, and the gate closes early by   |          |                              |
 |       |          |                                              | its delay.                               |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
-| DR-11 | minor    | At line rate with 65-byte frames the buffer  | The range is stated, and the workload    | 7        | bench run workload           |
+| DR-11 | minor    | At word rate with 65-byte frames the buffer  | The range is stated, and the workload    | 7        | bench run workload           |
 |       |          | holds about 2T, so a T above 1.47 us drops   | uses T = 1.2 us.                         |          |                              |
 |       |          | frames. T must also be at least 987 ns.      |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
-| DR-12 | minor    | Budgets in frame bytes let bins overfill by  | Budgets are in wire bytes, and a frame   | 2.1      | bench run budget             |
+| DR-12 | minor    | Budgets in frame bytes let bins overfill by  | Budgets are in wire bytes, and a frame   | 2.1      | bench run offsets            |
 |       |          | the 20 bytes of preamble and gap per frame,  | is charged its length plus 20.           |          |                              |
 |       |          | up to 31% with 64-byte frames.               |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
@@ -115,7 +115,7 @@ model, bench run or report that covers it.
 |       |          | cells, so the buffer runs out and they lose  |                                          |          |                              |
 |       |          | frames.                                      |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
-| DR-17 | serious  | A port whose mac_tx_ready stays low across   | Fixed in the plan. At each transmit      | 2.4      | bench run leftovers          |
+| DR-17 | serious  | A port whose mac_tx_ready stays low across   | Fixed in the plan. At each transmit      | 2.4      | bench run start              |
 |       |          | two boundaries keeps leftovers in its        | boundary the partition retags the cells  |          |                              |
 |       |          | transmit buffer with the tag of the bin      | waiting in its transmit buffer with the  |          |                              |
 |       |          | drained two cycles before. At the second     | new draining bin. At frame start it      |          |                              |

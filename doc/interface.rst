@@ -156,11 +156,16 @@ its last word, when it is shorter than 64 or longer than 1522 bytes, or
 when SOF arrives before its EOF. SOF inside a frame ends the old frame as
 an error and starts a new one. A word outside a frame, and every word that
 arrives while the receive side is in reset, is discarded and not counted,
-so the rest of a frame whose SOF was discarded is not seen at all.
+so the rest of a frame whose SOF was discarded is not seen at all. A SOF
+that finds the receive FIFO completely full is lost in the same way, with
+its frame. This needs the core side to stall for more than 7 words, which
+the top's enqueue grants exclude.
 
 On transmit, the engine holds ``macN_tx_valid`` and the word until
 ``macN_tx_ready`` is high. Ready may be low for any time. Each transmitted
 frame is sent as consecutive transfers, but valid may be low between them.
+A frame cut by a core or transmit reset stops without an EOF word, and the
+next frame begins with SOF.
 
 4. Cycle schedule
 =================
@@ -169,22 +174,40 @@ Each port runs its own cycle schedule, on the chip time ``time_ns``. A
 port is started by software with a start time S in the future, the index
 I (modulo 3) of the transmit cycle that begins at S, a cycle time T, a
 receive offset R and a guard window G, committed together by writing RUN.
-A start time that is not later than ``time_ns`` when RUN is written is
-rejected: the port stays stopped and START_LATE is set.
+The commit takes effect 4 core cycles after the PORT_CTRL write. S is
+compared with ``time_ns`` 2 core cycles after the write, and a start time
+that is not later is rejected: the port stays stopped and START_LATE is
+set. R must lie from -26 ns to T - 26 ns (Cairns-CQF specification,
+section 6.2), and outside that range the schedule is not defined.
+
+``time_ns`` advances by 1 or 2 ns in each ``core_clk`` cycle at 900 MHz. A
+step of 4 to 15 ns is counted as 3 ns, so the boundaries of every running
+port fall late by the excess until it is committed again. After a step of
+16 ns or more, or a step backwards, the schedule is not defined until the
+port is committed again.
 
 Transmit cycle m begins at S + (m - I) * T. Bin b drains during transmit
 cycle m when m mod 3 = b. Receive cycle k begins at S + R + (k - I) * T,
 and a frame whose first word reaches the MAC pins during receive cycle k
-goes to bin (k + 2) mod 3 of its egress port. Ports that forward to each
-other must be given start times that differ by a whole number of cycle
-times, with indices that differ by the same number modulo 3, and one cycle
-time.
+goes to bin (k + 2) mod 3 of its egress port. A frame whose first word
+reaches the pins within 2 ns of a receive boundary may go to either cycle.
+Ports that forward to each other must be given start times that differ by
+a whole number of cycle times, with indices that differ by the same number
+modulo 3, and one cycle time.
 
-The transmit gate of port N opens at each transmit boundary and closes G
-nanoseconds before the next. A frame starts on ``macN_tx_*`` only while the
-gate is open, and once started it is sent to its end. Frames of the
-draining bin that are still waiting when the next boundary comes are sent
-in the next cycle ahead of that cycle's frames, and are counted as overrun.
+Within a bin, frames from one ingress port leave in their order of arrival,
+and frames from different ingress ports leave in the order in which the
+top appended them. A frame that is still arriving when its bin starts
+draining goes out one cycle late, with the next bin.
+
+The transmit gate of port N opens at each transmit boundary. With G above
+zero it closes early enough that no frame starts on ``macN_tx_*`` in the
+last G nanoseconds of a cycle. With G = 0 it stays open up to the
+boundary, and a guard with G + 13 ns equal to or above T keeps it shut. A
+frame starts on ``macN_tx_*`` only while the gate is open, and once started
+it is sent to its end. Frames of the draining bin that are still waiting
+when the next boundary comes are sent in the next cycle ahead of that
+cycle's frames, and are counted as overrun.
 
 5. Ring
 =======
@@ -239,18 +262,43 @@ hop count above 8 comes back as a request. A write answers with its write
 data, a read with the data read. Register reads have no side effects, and
 a write to a read-only register is ignored and answered with status 0.
 
+Each node stores a packet whole before it sends it on. The latencies below
+run from the edge at which one node samples word 0 to the edge at which the
+next node samples it, in ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet at the node
+     - Cycles
+   * - passed on
+     - 5
+   * - request served
+     - 9
+   * - request refused, core side in reset
+     - 6
+
+An access to any node therefore takes about 0.54 us around the nine nodes.
+
 5.2 Access to a node in reset
 -----------------------------
 
 A request to a node whose ``core_clk`` side is in reset is answered at once
 with status 1 and is not performed, and its data words come back as sent.
 A request that is open when the node's core side enters reset is answered
-either with status 0, when it was performed, or with status 1, when it was
-not. A packet that is cut by a ring reset, at this node or an earlier one,
-is shorter than four words and is dropped, so the host gets no answer and
-must send the request again. After either reset ends, the first request is
-served normally: no earlier access is performed again, and no response
-carries data of an earlier access.
+with status 0 when it was performed and with status 1 when it was not,
+without exception. A request that finds the node's previous access still
+unfinished on the core side is refused in the same way with status 1.
+While the node's ``core_clk`` is stopped, a request for it is held at the
+node until a ring reset.
+
+A packet that is cut by a ring reset, at this node or an earlier one, is
+shorter than four words and is dropped, so the host gets no answer and
+must send the request again. A ring reset does not withdraw an access that
+the node has already passed to its core side. That access is performed
+exactly once and its result is discarded. After either reset ends, the
+first request is served normally: no earlier access is performed again,
+and no response carries data of an earlier access.
 
 6. Registers
 ============
@@ -331,7 +379,9 @@ reset. Unlisted addresses answer with status 2.
      - CELLS_HELD
      - R
      - 0
-     - bits 11:0, cells now charged to egress port N
+     - bits 11:0, cells now charged to egress port N, without the cells
+       already read into the partition (up to four in its transmit buffer
+       and the words in its transmit FIFO)
    * - +0x10
      - OVERRUN_CELLS
      - R
@@ -350,8 +400,12 @@ reset. Unlisted addresses answer with status 2.
 
 The schedule registers are read by the timer only at a commit, so a write
 to them while the port runs changes nothing until the next commit. Stopping
-a port closes its gate and stops its rotations. Frames already in its bins
-stay there and drain after the next start.
+a port closes its gate and stops its rotations, but the frame that the top
+has begun to read is read to its end. Frames already in its bins stay there
+and drain after the next start. Frames can leave in a different order
+across a stop and restart, and each still leaves whole and once. The top
+node registers its status and event inputs, so its counters and status
+bits lag the engine by one core cycle.
 
 6.2 Partition node (hops 1 to 8)
 --------------------------------
@@ -412,7 +466,7 @@ to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
      - TX_FRAMES
      - R
      - 0
-     - frames passed to the transmit FIFO
+     - frames that passed the bin check into the transmit FIFO
    * - 0x017
      - DROP_TAG
      - R
@@ -422,7 +476,8 @@ to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
      - DROP_TX_RESET
      - R
      - 0
-     - frames dropped because the transmit side was in reset
+     - frames dropped because the transmit side was in reset. A frame
+       cut in progress is counted here and in TX_FRAMES.
    * - +0
      - STREAM_DA_LO
      - RW
@@ -449,16 +504,17 @@ Writes to words +0 to +2 of an entry go to one staging register set,
 shared by all entries, and take effect together with the next write of a
 word +3, which commits the staged words to that entry. Software must
 therefore write words +0 to +3 of one entry before it starts another.
-Reads return the committed entry. A frame uses the entry as committed when
-its VLAN ID is known, and a commit does not clear the stream's byte
-counters.
+Reads return the committed entry. A frame uses the entry as it stood in
+the compare cycle, one core cycle after the edge that captures the frame's
+bin (section 8.1), and a commit does not clear the stream's byte counters.
 
 A frame that is dropped for several reasons is counted once, under the
 first of: truncated, MAC error, no match, over budget.
 
 A frame is charged its length plus 20 bytes of preamble and gap against its
 stream's count for the receive cycle of its first word. It is dropped when
-the count would exceed the budget, and is then not charged.
+the count would exceed the budget, and is then not charged. A frame
+dropped as truncated or for a MAC error is not charged either.
 
 7. Scan
 =======
@@ -550,7 +606,58 @@ synchronous to their clocks.
      - 1, 4, 4
      - scan chains 0 to 3
 
-Both cell buses are registered at both ends. ``enq_ready`` is a register
-output of the top. ``deq_valid`` may be high in any cycle in which the top
-holds a credit for the port, and the port captures the cell in that cycle.
-After a core reset the top holds four credits for each port.
+Both cell buses are registered at both ends. Every enqueue output of the
+partition and ``enq_ready`` of the top are register outputs. A cell is
+transferred at each edge at which ``enq_valid`` and ``enq_ready`` are both
+high, and the next cell of the port can follow at the next edge with no
+gap. ``deq_valid`` may be high in any cycle in which the top holds a credit
+for the port, and the port captures the cell in that cycle. After a core
+reset the top holds four credits for each port.
+
+8.1 Partition timing
+--------------------
+
+A word is parsed at the core edge at which the partition takes it from its
+receive FIFO. For a frame's first word this is the edge that captures the
+frame's bin from the registered ``cyc_rx_bin``. A frame found bad before
+any of its cells has been offered sends nothing, and ``enq_first`` marks
+the first cell that is actually sent. The partition's latencies are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Measured from
+     - Latency
+   * - frame's bin captured
+     - ``rx_clk`` edge that samples SOF at the MAC pins
+     - 5.9 to 7.0 ns, one ``rx_clk`` cycle and 3 to 4 core cycles (4 when
+       the synchronizer resolves late)
+   * - ``cyc_rx_bin`` value taken for the frame
+     - the same edge
+     - 4.8 to 5.9 ns
+   * - stream entry compared
+     - edge that captures the bin
+     - 1 core cycle
+   * - cell offered on ``enq_valid``
+     - its eighth word parsed
+     - 2 core cycles
+   * - first cell offered, at the earliest
+     - frame's first word parsed
+     - 2 core cycles, 3 when a stream-table write lands in the compare cycle
+   * - last cell offered, frame checked against its budget
+     - last word parsed
+     - 3 core cycles
+   * - last cell offered, frame dropped for a MAC error or truncation
+     - last word parsed
+     - 2 core cycles
+   * - first word in the transmit FIFO
+     - edge that captures the first cell
+     - 1 core cycle
+   * - ``mac_tx_valid`` rises, gate open and transmit FIFO empty
+     - edge that captures the first cell
+     - 6.2 to 8.8 ns
+   * - transmit gate follows ``cyc_tx_open``
+     - change of ``cyc_tx_open`` at the pin
+     - 3.7 to 6.2 ns

@@ -19,8 +19,21 @@ open.
 
 The design has two levels. The partition ``cqf_port`` is hardened once and
 placed eight times as ``u_port0`` to ``u_port7``. The top ``cqf_top`` holds
-the partitions, 32 SRAM macros and about 18,000 cells of its own. With
-partitions of about 22,000 cells the block has about 194,000 placed cells.
+the partitions, 32 SRAM macros and the logic of its own units. The plan
+estimated 22,000 cells per partition and 18,000 for the top's own logic.
+Trial synthesis (Yosys, ASAP7 LVT at SS) gives the sizes below, which stand
+until the flow reports its own counts.
+
+=========================  ===========  ==================================================
+Level                      Cells        Breakdown
+=========================  ===========  ==================================================
+``cqf_port``               26,800       8,682 flops, 16 stream entries
+Top, own logic             43,300       timer 10,200, queue manager 7,900, link RAMs
+                                        7,800, buffer 6,600, buffer manager 6,700,
+                                        enqueue 3,500, dequeue 600
+``top_ring``               9,400
+Block                      267,100      eight partitions and the top
+=========================  ===========  ==================================================
 
 The ports, the MAC word format, the cycle schedule, the ring packet and the
 registers are given in the Cairns-CQF interface reference and are not
@@ -52,44 +65,58 @@ receive boundary is still charged to its own cycle. The frame is charged
 its length plus 20 bytes of preamble and gap when its last word is parsed.
 The budget compare is a 24-bit add and compare in one cycle.
 
-A frame with several faults is counted once, under the first of:
-truncated, MAC error, no match, over budget. Only a frame sent to the top without a
-drop mark is charged against its budget.
+The counter that takes a frame with several faults, and the frames that
+are charged against a budget, are given in the Cairns-CQF interface
+reference, section 6.2.
 
 2.2 Cycle schedule
 ------------------
 
-``top_timer`` keeps, for each port, the next transmit boundary with its
-cycle index modulo 3 and the next receive boundary with its index. At each
-boundary it adds T to the boundary time and advances the index. A cycle
-index is never derived from a base time by division, because a 64-bit
-division does not fit the pipeline and stepping from a distant base would
-take millions of cycles before the first boundary (at T = 1.2 us, a base 10
-s in the past is 8.3 million steps).
+``top_timer`` registers ``time_ns`` once for all ports. In each cycle it
+takes the time step from the low four bits of the new value against the
+registered one, capped at 3 ns (at 900 MHz the step is 1 or 2 ns). Each
+port has two 26-bit down-counters, the distances to its next transmit
+boundary and to its next receive boundary, and both are reduced by the step
+in every cycle. When a counter is due it is reloaded by adding T to its
+short remainder, so the boundaries are exact and do not drift, and the
+cycle index advances modulo 3. An index is never derived from a base time
+by division, because a 64-bit division does not fit the pipeline and
+stepping from a distant base would take millions of cycles before the first
+boundary (at T = 1.2 us, a base 10 s in the past is 8.3 million steps).
 
 A port is started by committing S, I, T, R and G together with RUN, as
-given in the Cairns-CQF interface reference, section 4. The commit compares
-S with the registered ``time_ns``. When S is not later, the port stays
-stopped and START_LATE is set. Otherwise the timer loads S with index I as
-the next transmit boundary and S + R with index I as the next receive
-boundary. Until that receive boundary the receive cycle is I - 1. A
-receive boundary that is already past at the commit (R negative) is taken
-in the first cycle after the commit.
+given in the Cairns-CQF interface reference, section 4. The commit pulse
+comes one cycle after the PORT_CTRL write. Because the ring commits one
+port at a time, all eight ports share one commit datapath of two stages.
+The first registers the port's settings. The second checks S against the
+registered time and forms the first distances. When S is not later, the
+port stays stopped and START_LATE is set. Otherwise the counters are loaded
+with the distances to S and to S + R + ``RX_LATENCY_NS``, with index I for
+the transmit cycle at S. Until the first receive boundary the receive cycle
+is I - 1, and a receive boundary already past at the commit (R negative) is
+taken in the first cycle after it.
+
+A start more than 2^23 ns ahead lies in a later epoch of the upper 41 time
+bits. The port is then held by a 41-bit epoch compare until the time
+reaches the epoch before the start's, and its counters run modulo 2^26
+meanwhile, so the distance left when it is released fits them.
 
 A boundary takes effect in the first core cycle whose registered
-``time_ns`` is equal to or later than it. Ports that forward to each other
-have the same cycle time and aligned start times, so their boundaries fall
-in the same core cycle and their rotations run in parallel.
+``time_ns`` is equal to or later than it. The time register takes one
+cycle and the compare another, and ``rotate``, the ``cyc_*`` outputs and
+``boundary_near`` are registered one cycle after the compare. Ports that
+forward to each other have the same cycle time and aligned start times, so
+their boundaries fall in the same core cycle and their rotations run in
+parallel.
 
-The bin is taken by ``port_rx_parse`` from ``cyc_rx_bin`` when the frame's
-first word reaches it. To refer the bin to the MAC pins, the timer shifts
-each receive boundary by a constant (``RX_LATENCY_NS``), set by the RTL to
-the pin-to-parse latency (5 to 7 core cycles, section 6.1) less the cycles
-that the schedule signals take to reach the parser. The spread of the
-synchronizer and of the ``time_ns`` sampling remains, so a frame whose
-first word reaches the pins within 4 ns of a receive boundary may be
-assigned to either cycle. Frames further from a boundary are assigned as
-the interface reference states.
+The partition registers ``cyc_rx_bin`` at its input, so a frame takes the
+value that the pin holds 4.8 to 5.9 ns after its SOF is sampled at the MAC
+pins (Cairns-CQF interface reference, section 8.1). To refer the bin to the
+pins, the timer shifts each receive boundary by ``RX_LATENCY_NS`` = 3 ns,
+and ``cyc_rx_bin`` changes 2.2 to 3.3 ns after the shifted boundary. A
+frame whose SOF is sampled from 0.7 ns before to 1.5 ns after a receive
+boundary can therefore take either cycle, which the 2 ns window of the
+interface reference, section 4, covers.
 
 2.3 Buffer and cell cap
 -----------------------
@@ -123,12 +150,16 @@ dropped and counted in DROP_TAG. The later cells of an admitted frame are
 not checked.
 
 A frame starts when its first word is offered on ``mac_tx_*``, and it
-starts only while the gate is open. The open level ``cyc_tx_open`` crosses
-into ``tx_clk`` through a two-flop synchronizer, which takes 2 to 3
-``tx_clk`` cycles (up to 7.7 ns). The timer therefore lowers it 8 ns
-before the guard window begins, so that no frame starts on the MAC pins in
-the last G nanoseconds of a cycle. The bin check is made on the
-``core_clk`` side, and only the open level crosses.
+starts only while the gate is open. The bin check is made on the
+``core_clk`` side, and only the open level ``cyc_tx_open`` crosses into
+``tx_clk``, through a two-flop synchronizer. The level reaches the pin up
+to 3.33 ns after the timer's close point and the ``tx_clk`` gate 3.7 to 6.2
+ns after the pin. The timer therefore closes the gate when the transmit
+counter reaches G + 10 + 3 ns. The 10 ns lead covers the 9.53 ns of the two
+delays, and the compare is made before the step of up to 3 ns is taken, so
+the gate closes 0 to 3 ns earlier than the lead requires. With G = 0 the
+timer applies no lead. The resulting rules at the MAC pins are given in the
+Cairns-CQF interface reference, section 4.
 
 2.5 Drops
 ---------
@@ -140,9 +171,9 @@ and its counter (Cairns-CQF interface reference, section 6).
 Cause                   Decided in                   Cells                       Counter
 ======================  ===========================  ==========================  ==================
 No matching stream      ``port_classify``            none sent                   DROP_NO_MATCH
-Truncated               ``port_rx_mac``, FIFO abort  sent, ``enq_drop`` on last  DROP_TRUNCATED
-MAC error               ``port_rx_parse``            sent, ``enq_drop`` on last  DROP_MAC_ERROR
-Over budget             ``port_classify``            sent, ``enq_drop`` on last  DROP_OVER_BUDGET
+Truncated               ``port_rx_mac``, FIFO abort  last sent has ``enq_drop``  DROP_TRUNCATED
+MAC error               ``port_rx_parse``            last sent has ``enq_drop``  DROP_MAC_ERROR
+Over budget             ``port_classify``            last sent has ``enq_drop``  DROP_OVER_BUDGET
 Cell cap                ``top_enqueue``, any cell    stored cells discarded      DROP_OVER_CAP
 No free cell            ``top_enqueue``, any cell    stored cells discarded      DROP_NO_CELL
 Bin check               ``port_tx_cells``            dropped, credits returned   DROP_TAG
@@ -227,8 +258,8 @@ Bits    Field        Meaning
 
 The link RAM of bank b holds the entries of the cells of bank b. It is
 addressed by index[7:1], and index[0] selects bits 31:0 (0) or 63:32 (1).
-Writes use the macro's bit mask, so a write can change the whole entry or
-the next field only.
+The macro's bit mask selects the half word, and every write replaces the
+whole entry. No write changes a single field.
 
 The free list of bank b is a FIFO of 256 indices in 32 words. Index j of a
 word is in bits 8j+7:8j. A free is pushed by byte mask into the tail word,
@@ -245,36 +276,42 @@ enqueue accepts no cell before it.
 
 Each ingress port has one frame in flight at the top, holding head, tail,
 cell count, egress port, bin and a discard mark. A bin and the discard
-chain have head, tail and a count of cells. The list operations are listed
-below, with the link writes each one makes. A masked write changes only the
-next field.
+chain have head, tail and a count of cells, and a bin also keeps the byte
+field of its tail cell. A link entry describes its own cell and points to
+the next cell of the chain. The last cell of a frame gets its entry only
+when a later frame is appended behind it, so the tail cell of a bin has no
+entry, and the walk takes its last flag and bytes from the queue manager.
 
-=============================  ================================================  ====================================
+The list operations are listed below with the link writes that each one
+makes. Every link write replaces a whole entry, and one cell makes at most
+two.
+
+=============================  ================================================  ========================================
 Event                          State change                                      Link writes
-=============================  ================================================  ====================================
+=============================  ================================================  ========================================
 First cell                     frame opened, head = tail = cell                  none
-Further cell                   tail = cell                                       whole entry of the old tail
-Last cell                      frame appended to its bin in the next cycle       last cell's entry, next unwritten
-                                                                                 masked write of the bin's old tail
-Last cell with ``enq_drop``    cell not written, stored cells to discard chain   masked write of the discard tail
-Cell over cap or no cell       frame marked discarded, stored cells to discard   masked write of the discard tail
+Further cell                   tail = cell                                       old tail's entry {cell, 0, 63}
+Last cell                      frame appended to its bin, bin's tail bytes set   old tail's entry as for a further cell,
+                                                                                 bin's old tail entry {head, 1, bytes}
+Last cell with ``enq_drop``    cell not written, stored cells to discard chain   discard tail's entry {head, 1, 0}
+Cell over cap or no cell       frame marked discarded, stored cells to discard   discard tail's entry {head, 1, 0}
 Cell of a discarded frame      accepted, not written                             none
-Dequeue read (D1)              head = next, count - 1, cell freed                none
+Dequeue issue (D0)             count - 1                                         none
+Dequeue entry (D1)             head = next, cell freed, charge released          none
 Discard walk                   discard head = next, cell freed                   none
 Rotation                       roles change, leftovers spliced, re-link          none (splice register)
-=============================  ================================================  ====================================
+=============================  ================================================  ========================================
 
-Appending to an empty bin or chain sets its head and makes no link write.
-A whole-entry write for a further cell holds next = the new cell, last = 0
-and bytes = 63. Each stored cell is charged to its frame's egress port
-(CELLS_HELD) when it is accepted, and the charge is released when the cell
-is read or its frame is discarded. A re-link moves a frame between bins of
-one port and leaves the charge as it is.
+In the append write, head is the frame's first cell and bytes is the
+stored byte field of the bin's old tail. Appending to an empty bin or chain
+sets its head and makes no link write. Each stored cell is charged to its
+frame's egress port (CELLS_HELD) when it is accepted, and the charge is
+released when the cell is read or its frame is discarded. A re-link moves a
+frame between bins of one port and leaves the charge as it is.
 
 A frame whose bin is draining at the time of its append is appended to the
 next filling bin, (draining + 1) mod 3. This covers frames whose first cell
-had not reached the top when the bin closed. Appends are held in a cycle in
-which any port rotates.
+had not reached the top when the bin closed.
 
 5.2 Rotation and re-link
 ------------------------
@@ -290,33 +327,55 @@ The rotation writes no link entry. When there are leftovers and the new
 bin is not empty, the leftovers' tail and the new bin's old head are placed
 in the splice register of port p. The chain walk compares the splice
 register as it compares a queued link write, and the splice is written to
-the link RAM through the write queue afterwards. Splices go ahead of new
-enqueue writes, and the enqueue stalls while a splice waits, so a splice is
-written within a few cycles and long before the next boundary of the port
-(at least 888 core cycles later).
+the link RAM through the write queue afterwards. Enqueue operations wait
+while any splice register is valid, so the eight registers drain within a
+few cycles and long before the next boundary of any port (at least 888 core
+cycles later).
 
 The dequeue arbiter does not issue port p in its boundary-compare and
-rotation cycles, and appends are held in a rotation cycle. A rotation
-therefore never meets a walk step or an append of the same bins.
+rotation cycles, and no enqueue operation is executed in a cycle in which
+any port rotates. A rotation therefore never meets a walk step or an append
+of the same bins. The first boundary after a start carries no leftovers,
+because no bin has drained before it.
 
-5.3 Link write queues and bypass
---------------------------------
+5.3 Operations, link write queues and bypass
+--------------------------------------------
+
+The link writes and appends of ``top_enqueue`` pass through an operation
+queue of four entries and are executed in order, one operation per cycle.
+An operation holds the chain write of a cell and, for a last cell, its
+append, so it makes at most two link writes. Operations wait in any
+rotation cycle, while any splice register is valid, and while a bank's
+write queue lacks room for the writes that the operation makes to it.
 
 Each link RAM has one write port, fed by a four-entry queue in issue order.
-The enqueue accepts no cell in a cycle in which its link writes could find
-a queue full. A read of an entry that has a write queued, in the write
-cycle included, or that matches a splice register, returns the newest
-queued value, with a masked write replacing the next field only. The
-compare is an 11-bit match of the read address against the queued
-addresses, prepared a cycle ahead so that it closes within the chain-walk
-cycle (section 12.1).
+Splice registers drain into the queues one per cycle, port 0 first. The
+link entry of a walk step is taken from the first of these that holds its
+address:
+
+1. the eight splice registers,
+2. the four queued writes of its bank, newest first,
+3. the entry written at the edge of the read,
+4. the link RAM.
+
+The compares are 11-bit matches against the registered read address, made
+while the macro reads, so that only the final selection lies in the
+chain-walk cycle (section 12.1).
 
 5.4 Dequeue, credits and allocation
 -----------------------------------
 
-The dequeue arbiter issues one read per cycle, round robin over the ports
-that hold a credit, whose draining bin is not empty, and that are not in a
-boundary-compare or rotation cycle. A port's chain can be walked one cell
+The dequeue arbiter issues one read per cycle, round robin over the ports.
+Port p issues only when all of these hold:
+
+* it is running, or it is in the middle of a frame,
+* its draining bin is not empty,
+* it holds a credit,
+* it is in neither its boundary-compare nor its rotation cycle,
+* no cell write has claimed the bank read of this cycle.
+
+A stopped port therefore finishes the frame it has begun, and the partition
+never receives a frame cut by a stop. A port's chain can be walked one cell
 per cycle, because the link read, the bypass compare and the head mux close
 in one cycle.
 
@@ -329,18 +388,27 @@ cycles, so four credits keep the port busy with a margin and hold the cells
 in flight at a boundary.
 
 The buffer manager chooses the bank of each cell write among the banks with
-a prefetched free index, leaving out the bank read in the same cycle. When
-only the read bank has free cells the enqueue waits a cycle. A cell is
-freed after its read, into the free list of its own bank.
+a prefetched free index, leaving out the bank read in the same cycle. A
+cell that finds no bank able to allocate in its cycle does not wait. It
+discards its frame, which is counted in DROP_NO_CELL, so enqueue grants
+depend only on room in the operation queue and never on the free lists.
+When two or fewer banks can allocate and a free cell remains, the dequeue
+skips its bank read in the cycle of that write, so a read never takes the
+last bank able to allocate. A bank whose prefetch word is being reloaded
+cannot allocate for those 2 cycles, so a frame can be discarded for lack of
+a cell while a few free cells remain. A cell is freed at D1, into the free
+list of its own bank.
 
 5.5 Discard chain
 -----------------
 
 The discard chain is a 25th queue with head, tail and count. The discard
-walker reads its head entry through the link read slots that the dequeue
-leaves unused in that bank, and frees the cell. Its frees take a bank's
-free-list write port only in cycles when the dequeue does not free into
-that bank. The discard chain holds no cell charged to an egress port.
+walker issues only in idle cycles, in which no port issues, and reads the
+head entry through the same D0 and D1 stages without a bank read. It needs
+a count of two or more, or a count of one with no append to the discard
+chain next in the operation queue, so the head is never lost between a walk
+step and an append. Its frees therefore never meet a dequeue free. The
+discard chain holds no cell charged to an egress port.
 
 6. Pipelines and latencies
 ==========================
@@ -348,103 +416,125 @@ that bank. The discard chain holds no cell charged to an egress port.
 6.1 Enqueue and append latency
 ------------------------------
 
-The enqueue path is registered at each level boundary. The partition holds
-``enq_valid`` and the cell until they are accepted. The arbiter sees
-registered valids and answers with a registered ``enq_ready`` one cycle
-ahead of the transfer, so no combinational path crosses a partition pin.
-The write data mux feeds a write register placed next to the banks.
+The enqueue path is registered at both ends of the cell bus (Cairns-CQF
+interface reference, section 8). The top's stages are listed below.
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+E0     round robin over the registered valids, registered ``enq_ready``
+E1     transfer, cell data through a one-hot 8:1 mux into the write register
+E2     cap check, allocation, bank write, operation created
+E3     operations executed from the queue of four, in order
+=====  ===========================================================================
+
+A port that has been granted is not asked again for 2 cycles, because its
+registered valid still belongs to the cell just taken. No combinational
+path crosses a partition pin, and the write register is placed next to the
+banks. From ``enq_valid`` to the append takes 4 cycles without contention.
 
 The latency L from a frame's last word at the MAC pins to its append is
-the sum of the stages below, in core cycles. The first stage is one
-``rx_clk`` cycle (2.56 ns), counted in core cycles with its phase.
+built up below. The partition's share is given in the Cairns-CQF interface
+reference, section 8.1.
 
-==========================================  =================  ==========
-Stage                                       Clock              Cycles
-==========================================  =================  ==========
-MAC input register to FIFO write            ``rx_clk``         2 to 3
-FIFO crossing (two-flop synchronizer)       ``core_clk``       2 to 3
-FIFO read                                   ``core_clk``       1
-Parse                                       ``core_clk``       1
-Classify                                    ``core_clk``       2
-Pack                                        ``core_clk``       1
-Enqueue bus (registered valid and grant)    ``core_clk``       2
-Enqueue                                     ``core_clk``       1
-Link write and append                       ``core_clk``       1
-Without contention                                             13 to 15
-Arbitration behind the other seven ports                       0 to 7
-Append held by a rotation                                      0 to 1
-L                                                              13 to 23
-==========================================  =================  ==========
+==========================================  ============================
+Stage                                       Core cycles
+==========================================  ============================
+Pin to parse (5.9 to 7.0 ns)                5.3 to 6.3
+Last word parsed to last cell offered       3
+Last cell offered to append                 4
+Without contention, to the next core edge   13 to 14
+Arbitration behind the other seven ports    0 to 7
+Operation held by a rotation                0 to 1
+With contention                             13 to 22 (14.4 to 24.4 ns)
+==========================================  ============================
 
-The planned L is therefore 23 core cycles (25.6 ns). The first three stages
-(5 to 7 cycles) are the pin-to-parse latency of section 2.2. A stall for a
-full link write queue is not included, because it needs more than four
-writes waiting for one bank. The RTL fixes the exact stage counts, and L is
-restated from it.
+L is taken as 26 ns. Waits for splices after an overrun at another port's
+boundary, and for room in a link write queue, are not included.
 
 6.2 Receive offset range
 ------------------------
 
-The receive offset R is signed and must lie from -L to T - L. With L taken
-as 26 ns, that is from -26 ns to T - 26 ns. A conforming frame ends before
-its receive cycle does, at most at S + R + (k + 1 - I) T, and is appended at
-most L later. With R no more than T - L the append comes before its bin
-starts draining, at S + (k + 2 - I) T. With R no less than -L, the earliest
-append of a frame that starts in receive cycle k comes after its bin stops
-draining the previous round at S + (k - I) T. A link delay outside the range
-is reduced by whole cycle times.
+The receive offset R is signed and must lie from -L to T - L, with L = 26
+ns from section 6.1. A conforming frame ends before its receive cycle does,
+at most at S + R + (k + 1 - I) T, and is appended at most L later. With R
+no more than T - L the append comes before its bin starts draining, at S +
+(k + 2 - I) T. With R no less than -L, a frame that starts in receive cycle
+k is appended after its bin stops draining the previous round at S + (k -
+I) T. The last word of the shortest frame comes 7 ``rx_clk`` cycles (17.9
+ns) after its first, and the earliest append 13 core cycles (14.4 ns) after
+that, together more than 26 ns. The range is also a limit of the timer,
+because the reload of the receive counter carries only a short remainder. A
+link delay outside it is reduced by whole cycle times.
 
 6.3 Dequeue and boundary latency
 --------------------------------
 
-The dequeue path has three stages. In D0 the arbiter picks a port and
-drives the head address to the bank and to its link RAM. In D1 the bank
+The dequeue path has three stages. In D0 the arbiter picks a port,
+decrements its bin's count and drives the address to the bank and to its
+link RAM. The address is the registered head, or the next pointer from the
+walk loop when the same queue issued in the previous cycle. In D1 the bank
 output passes the 8:1 bank mux into the read data register, and the link
-entry gives the next head. In D2 the read data register drives the
-broadcast ``deq_data`` bus, and the partition captures the cell at the end
-of D2.
+entry, after the bypass of section 5.3, gives the next head, the free and
+the release of the cap charge. In D2 registers drive ``deq_*``, and the
+partition captures the cell at the end of D2.
 
-From a transmit boundary to the first cell in the partition's transmit FIFO
-takes at most 8 core cycles without contention, as the steps below show.
+The steps from a transmit boundary to the first cell in the partition's
+transmit FIFO are listed below. Without contention they take 7 core
+cycles, within the limit of 8.
 
-=====  ==========================  ==============
-Cycle  Step                        Unit
-=====  ==========================  ==============
-1      ``time_ns`` register        ``top_timer``
-2      boundary compare            ``top_timer``
-3      rotation                    ``top_qman``
-4      D0, issue                   ``top_dequeue``
-5      D1, bank and link read      ``top_buffer``
-6      D2, ``deq_data`` bus        ``top_buffer``
-7      capture in the partition    ``port_tx_cells``
-8      transmit FIFO write         ``port_tx_cells``
-=====  ==========================  ==============
+=====  =================================================  ==================
+Cycle  Step                                               Unit
+=====  =================================================  ==================
+1      ``time_ns`` register                               ``top_timer``
+2      boundary compare                                   ``top_timer``
+3      rotation                                           ``top_qman``
+4      D0, issue                                          ``top_dequeue``
+5      D1, bank and link read                             ``top_buffer``
+6      D2, ``deq_valid`` and ``deq_data``, capture        ``port_tx_cells``
+7      transmit FIFO write                                ``port_tx_cells``
+=====  =================================================  ==================
+
+``deq_valid`` rises 5 cycles after the boundary. When all eight ports rotate
+in the same cycle, the arbiter issues them one per cycle, and the last
+port's ``deq_valid`` comes up to 12 cycles after the boundary.
 
 7. Cycle time and buffer capacity
 =================================
 
-The cycle time range is derived below. Line rate here means a MAC word in
-every ``rx_clk`` cycle, which is 25 Gb/s of frame bytes and is the load of
-the sustained workload. A 65-byte frame then takes nine words (23.04 ns)
-and two cells, the most cells per second of any frame size.
+Line rate is a MAC word in every ``rx_clk`` cycle within a frame, with 20
+bytes of preamble and gap between frames (deficit idle), which is 25 Gb/s
+of wire bits. It is the load of the sustained workload. The MAC interface
+also allows frames with no gap, one word in every cycle, and that load is
+called the word rate here. A 65-byte frame takes nine words and two cells,
+the most cells per byte of any frame size, so the bounds are derived for
+it. The cycle time range is derived below.
 
 =================================  ==========================================  ===========
 Quantity                           Arithmetic                                  Value
 =================================  ==========================================  ===========
 Longest frame on the wire          (1522 + 20) x 8 bit / 25 Gb/s               493.4 ns
 Shortest T                         2 x 493.4 ns                                987 ns
-Cell rate, eight ports             8 x 2 cells / 23.04 ns                      0.694 /ns
-Cell rate per core cycle           0.694 x 1.111                               0.77
-Longest T at line rate             2,048 / (2 x 0.694 /ns)                     1.47 us
-Longest T, one port at its cap     256 / (2 x 0.0868 /ns)                      1.47 us
+65-byte frame at line rate         (65 + 20) x 8 bit / 25 Gb/s                 27.2 ns
+65-byte frame at word rate         9 x 2.56 ns                                 23.04 ns
+Cell rate, eight ports             8 x 2 cells / 27.2 ns                       0.588 /ns
+Same at word rate                  8 x 2 cells / 23.04 ns                      0.694 /ns
+Cells per core cycle               0.588 x 1.111                               0.65
+Same at word rate                  0.694 x 1.111                               0.77
+Longest T                          2,048 / (2 x 0.588 /ns)                     1.74 us
+Same at word rate                  2,048 / (2 x 0.694 /ns)                     1.47 us
+Longest T, one port at its cap     256 / (2 x 0.0735 /ns)                      1.74 us
+Same at word rate                  256 / (2 x 0.0868 /ns)                      1.47 us
 =================================  ==========================================  ===========
 
 The guard window must cover the longest frame when frames of all sizes are
 allowed, and the open time must still carry one such frame, which gives
-the shortest T. At line rate the buffer holds about 2T of traffic, one bin
-filling, one full and the draining one emptying at the fill rate, which
-gives the longest T. The cycle time of the sustained workload (section
-15.2) needs about 1,667 cells in all and 208 per port.
+the shortest T. The buffer holds about 2T of traffic, one bin filling, one
+full and the draining one emptying at the fill rate, which gives the
+longest T. It is 1.74 us at line rate and 1.47 us for any word stream that
+the MAC interface allows. At the 1.2 us of the sustained workload (section
+15.2), 65-byte frames need about 1,412 cells in all (176 per port) at line
+rate and 1,667 (208 per port) at word rate.
 
 The caps and budgets must follow a capacity rule. For each egress port p,
 let B(p) be the sum of the budgets, in wire bytes per cycle, of every stream
@@ -458,9 +548,9 @@ The cap is checked at every cell, and not only at a frame's first cell,
 because of cases such as this one. At T = 1.4 us with the default cap,
 egress port 0 is stalled holding 240 cells. Eight 1522-byte frames (24
 cells each) to port 0 all pass a first-cell check and bring it to 240 + 8 x
-24 = 432 cells. The seven healthy ports need 7 x 2 x 1,400 ns x 0.0868 =
-1,701 cells, so the total of 2,133 exceeds the buffer. With the check at
-every cell port 0 stops at 256, and 256 + 1,701 = 1,957 cells fit.
+24 = 432 cells. At word rate the seven healthy ports need 7 x 2 x 1,400 ns
+x 0.0868 = 1,701 cells, so the total of 2,133 exceeds the buffer. With the
+check at every cell port 0 stops at 256, and 256 + 1,701 = 1,957 cells fit.
 
 8. Clocks and crossings
 =======================
@@ -488,10 +578,10 @@ Crossing                         Direction            Scheme
 Receive FIFO, per port           rx to core           8 words, 4-bit Gray pointers synchronized, words behind them
 Transmit FIFO, per port          core to tx           16 words, 5-bit Gray pointers synchronized, words behind them
 Transmit gate, per port          core to tx           open level synchronized (section 2.4)
-FIFO reset request and answer    core to rx, tx       toggle handshake (section 9.3)
+FIFO reset, per FIFO             both ways            reset and in-reset levels, clear request (section 9.3)
 Receive side in reset            rx to core           synchronized reset level
 Transmit side in reset           tx to core           synchronized reset level
-Ring access, per node            ring to core, back   request and answer toggles, held address, data and response
+Ring access, per node            ring to core, back   request and acknowledge toggles, held request and response
 Reset inputs                     pin to each domain   ``cqf_reset_sync``, asserted at once, released after 2 edges
 ===============================  ===================  =============================================================
 
@@ -507,14 +597,13 @@ the partitions as synchronous resets. ``time_ns`` is synchronous to
 
 Each reset input is synchronized in its own domain, and the logic of each
 domain uses the synchronized reset synchronously. No interface accepts a
-transfer while the logic behind it is in reset. The far side of each FIFO
-sees a reset of the near side and aborts the frame in progress. The core
-side of a port FIFO follows the synchronized reset of its MAC-clock side,
-not the pin, so it stays in reset until that side has had clock edges, and
-indefinitely while that clock is stopped. A core reset reaches the
-MAC-clock side through the handshake of section 9.3. Handshake toggles are
-realigned by a reset of one side and are never cleared, so no access is
-performed twice or answered with the data of an earlier one.
+transfer while the logic behind it is in reset. Each side of a port FIFO
+holds, with its pointer cleared, while the other side is in reset, and it
+aborts the frame in progress. A side that leaves reset clears the FIFO with
+the far side through the request of section 9.3, so it stays in reset
+indefinitely while the far clock is stopped. The ring handshake toggles are
+never cleared and are realigned only by the core side (section 9.4), so no
+access is performed twice or answered with the data of an earlier one.
 
 9.2 Reset of one domain alone
 -----------------------------
@@ -527,57 +616,70 @@ Reset               Effect
 ==================  ============================================================================================
 ``core_rst_n``      All ``core_clk`` logic of the top and partitions resets: bins, frames in flight, stream
                     tables, schedules (stopped), counters, four credits per port. Stored frames are lost. The
-                    free lists are refilled before ``enq_ready`` rises. The MAC-clock sides of the FIFOs abort
-                    their frames, and the core side of each FIFO stays in reset until its MAC-clock side has
-                    answered (section 9.3). Ring requests are answered with status 1 while it lasts.
-``macN_rx_rst_n``   The receive side of port N discards every word. The core side of its receive FIFO follows
-                    the synchronized level, ends the frame in progress as truncated and clears its pointer.
-                    PORT_INFO bit 8 is set.
+                    free lists are refilled before ``enq_ready`` rises. The MAC-clock sides of the FIFOs hold
+                    and abort their frames, and the core side of each FIFO stays in reset until its clear
+                    request is answered (section 9.3). Until the reset has crossed into ``tx_clk`` a transmit
+                    side can still start a frame, which is then cut. Ring requests are answered with status 1
+                    while the reset lasts.
+``macN_rx_rst_n``   The receive side of port N discards every word. The core side of its receive FIFO holds,
+                    ends the frame in progress as truncated and clears its pointer. PORT_INFO bit 8 is set.
 ``macN_tx_rst_n``   ``macN_tx_valid`` is low and the frame on the MAC is cut. The core side of the transmit FIFO
-                    follows, clears its pointer and drops the frame in progress. While it lasts frames are
+                    holds, clears its pointer and drops the frame in progress. While the reset lasts frames are
                     dropped at frame start and counted in DROP_TX_RESET, and their credits are returned, so
                     the port's bins keep draining. PORT_INFO bit 9 is set.
 ``ring_rst_n``      The ring side of every node resets. Packets on the ring are lost, and ``ring_out_valid``
-                    is low. Registers keep their values, and each node's request toggle is realigned to its
-                    answer.
+                    is low. Registers keep their values. The request toggles keep theirs too, so an access
+                    already open finishes on the core side once and its result is discarded.
 ==================  ============================================================================================
-
-A frame cut on the MAC by a transmit reset is not completed, and the MAC
-next sees a word with SOF. The bench tests each reset alone in mid-traffic,
-and an access in the first cycle after each reset ends.
 
 9.3 FIFO reset handshake
 ------------------------
 
-After a core reset the core side of each port FIFO stays in reset until
-the MAC-clock side reports, through a synchronizer, that its pointer is
-cleared. The report uses a request toggle from the core side and an answer
-toggle from the MAC-clock side. When the core reset ends, the core side
-waits until any earlier request is answered, then flips the request once
-and waits for that request's answer. The MAC-clock side answers a request
-by clearing its pointer, aborting its frame in progress and returning the
-toggle. A reset of the MAC-clock side clears its pointer and realigns its
-answer to the synchronized request.
+Each side of a port FIFO has its own reset synchronizer and drives an
+in-reset level. The other side holds while it sees either of them. The
+synchronizer asserts without a clock, so the far side follows at once, even
+while the near side's clock is stopped. The far side takes the reset as
+present for one far cycle more after it ends, because the in-reset level
+can rise only one near cycle before the reset ends and the two cross in
+separate synchronizers.
 
-The case that this prevents is a core reset while ``rx_clk`` is stopped.
-The receive side then keeps its old write pointer, and a core side that
-left reset with its read pointer at zero would read the old words again, a
-whole 64-byte frame in an 8-word FIFO. With the handshake the core side
-stays in reset for as long as ``rx_clk`` is stopped, and the other ports
-are not affected.
+When the reset of a side ends, that side clears the FIFO with a four-phase
+request to the far side, in the steps below.
+
+1. It waits until the far side has withdrawn its answer to any earlier
+   request, so a stale answer is never taken.
+2. It raises its request. The far side answers only while it holds with
+   its pointer at zero.
+3. On the answer it clears its own pointer and keeps it at zero for longer
+   than one far clock period, so that the far side has sampled zero before
+   it sees this side leave reset.
+4. It drops its request and its in-reset level.
+
+The far side is therefore holding before the near side's pointer changes,
+and the pointer is stable at zero before the near side reports that it has
+left reset. The case that this prevents is a core reset while ``rx_clk`` is
+stopped. The receive side then keeps its old write pointer, and a core side
+that left reset with its read pointer at zero would read the old words
+again, a whole 64-byte frame in an 8-word FIFO. With the request the core
+side stays in reset for as long as ``rx_clk`` is stopped, and the other
+ports are not affected.
 
 9.4 Ring handshake
 ------------------
 
 A node's ring side holds the address and data of a request for that node
 and flips its request toggle. Its core side sees the synchronized toggle
-differ from its answer toggle, performs the access, loads the response
-status and data, and flips the answer. The ring side sends the response
-when the synchronized answer equals its request. While the core side is in
-reset it answers every request with status 1, without performing it, by
-loading the status and copying the request toggle. While the ring side is
-in reset it copies the synchronized answer into its request toggle. The
-ring side starts a new request only when answer and request are equal.
+differ from its acknowledge toggle, performs the access, loads the response
+status and data, and flips the acknowledge. The ring side sends the
+response when the synchronized acknowledge equals its request. While the
+core side is in reset it copies the request toggle into its acknowledge and
+loads status 1 on the same edge, so a request is answered with status 1
+without being performed. Only the core side realigns the toggles. The ring
+side never withdraws a request, not even in a ring reset, because a request
+that the core side has already seen would otherwise be performed twice. The
+toggles and the held request and response registers have no reset value.
+The ring side starts a new request only when acknowledge and request are
+equal.
 
 10. Floorplan
 =============
@@ -585,25 +687,26 @@ ring side starts a new request only when answer and request are equal.
 10.1 Partition outline
 ----------------------
 
-Partitions are twice as wide as deep and start at 54% utilization. Their
-outline follows from the estimate of 22,000 cells, as shown below. The
-trial synthesis gives the real cell count and area, and the outline is
-redone from it.
+Partitions are twice as wide as deep and start at 54% utilization. The
+plan's outline of 60 x 120 um came from the estimate of 22,000 cells. The
+outline below is derived from the trial synthesis of 26,800 cells, whose
+flops are mapped to a cell of the scan flop's area, and is an estimate until
+the flow's floorplan.
 
 =================================  ===================================  ===============
 Item                               Arithmetic                           Value
 =================================  ===================================  ===============
-Scan flops                         7,400 x 0.36 um2                     2,664 um2
-Other cells                        14,600 x 0.085 um2                   1,241 um2
-Cell area                          2,664 + 1,241                        3,905 um2
-Outline area at 54%                3,905 / 0.54                         7,231 um2
-Depth, width = 2 x depth           sqrt(7,231 / 2)                      60 x 120 um
+Flops                              8,682 x 0.3645 um2                   3,165 um2
+Other cells                        18,118 cells                         1,346 um2
+Cell area                          3,165 + 1,346                        4,511 um2
+Outline area at 54%                4,511 / 0.54                         8,354 um2
+Depth, width = 2 x depth           sqrt(8,354 / 2)                      65 x 129 um
 =================================  ===================================  ===============
 
 In its own frame the partition has the MAC pins on its south edge and the
 cell-bus and schedule pins on its north edge. The north edge carries 1,057
 signal pins (528 enqueue, 523 dequeue, 6 schedule). Placed on M5 at every
-second track (96 nm) they take 101 um of the 120 um edge.
+second track (96 nm) they take 101 um of the 129 um edge.
 
 10.2 Die
 --------
@@ -632,33 +735,35 @@ address and data fanout. The link RAMs (8.36 x 33.6 um) and free lists
 (8.36 x 28 um) are turned so that their pins face the center of the spine,
 one row of four pairs under each bank row. The west column holds the
 ``time_ns`` capture, the timer, the ring node and the clock entry. The die
-estimate is derived below.
+is derived below from the partition outline of section 10.1 and is an
+estimate until the flow's floorplan.
 
 =================================  ===================================  ===============
 Item                               Arithmetic                           Value
 =================================  ===================================  ===============
 Bank                               2 x 33.25 + 16                       82.5 um
 Bank row                           4 x 82.5 + 3 x 4                     342 um
-Partition row                      4 x 120 + 3 x 12                     516 um
+Partition row                      4 x 129 + 3 x 12                     552 um
 West column with its channel       52 + 12                              64 um
-Die width                          516 + 64                             580 um
-Top's own cells                    18,000 x 3,905 / 22,000 / 0.54       5,917 um2
-Spine                              2 x 8.36 macros, 17 um of cells,     78 um
+Die width                          552 + 64                             616 um
+Top's own cells                    52,700 x 4,511 / 26,800 / 0.54       16,430 um2
+Spine                              2 x 8.36 macros, 48 um of cells,     109 um
                                    44 um of cell-bus routing
-Die height                         2 x 60 + 2 x 12 + 2 x 84 + 78        390 um
+Die height                         2 x 65 + 2 x 12 + 2 x 84 + 109       431 um
 =================================  ===================================  ===============
 
-The top's cells are sized at the partition's mix, which spread over the
-342 um spine gives 17 um. The rest of the spine is held for the cell buses
-that converge on it. The trial placement sets the spine height. Channels
-between partitions are at most 12 um.
+The top's cells (its own logic and ``top_ring``) are sized at the
+partition's mix, which spread over the 342 um spine gives 48 um. The rest
+of the spine is held for the cell buses that converge on it. The trial
+placement sets the spine height. Channels between partitions are at most
+12 um.
 
 10.3 Layers
 -----------
 
 Partitions route M1 to M6 and leave a third of their M6 tracks to the top,
-which carries the far ports' cell buses over them. Over a 60 um partition
-that is about 310 tracks. The top routes to M7, and M8 and M9 carry its
+which carries the far ports' cell buses over them. Over a 65 um partition
+that is about 340 tracks. The top routes to M7, and M8 and M9 carry its
 power straps. The macros block M1 to M4, so the bank data buses cross them
 on M5 to M7.
 
@@ -846,20 +951,20 @@ pins with those of the reference model. Its runs are listed below.
 =============  ==========================================================================================
 Run            Content
 =============  ==========================================================================================
-workload       all eight ports at line rate, back-to-back frames, a permutation of ingress to egress,
-               T = 1.2 us, G = 0 and budgets that do not bind. It prints ``FIGURE fwd_gbps``, the forwarded
-               rate in MAC words over its steady-state window, which must reach 199 of the 200 Gb/s
-               (``bench_fwd_gbps``)
+workload       all eight ports at line rate (section 7), mostly short frames that fill whole receive
+               cycles, a permutation of ingress to egress, T = 1.2 us, G = 0 and budgets that do not bind.
+               It prints ``FIGURE fwd_gbps``, the sum over the eight ports of (length + 20) x 8 bits per
+               forwarded frame, counted between frame starts over its steady-state window, which must
+               reach 199 of the 200 Gb/s (``bench_fwd_gbps``)
 resets         each reset alone in mid-traffic, the receive reset also with ``rx_clk`` stopped, a core
                reset with ``rx_clk`` stopped, and an access in the first cycle after each reset ends
 overrun        all eight ports overrunning at one boundary, a read and a last cell in the rotation cycle
-budget         a frame across a receive boundary, then a frame at the budget exactly
 stall          ``mac_tx_ready`` of one port held low while the others run at line rate and lose nothing,
                with eight 1522-byte frames to the stalled port
-offsets        R = T - L and R = -L with frames at the last allowed instant, and the boundary window of
-               section 2.2
+offsets        R = T - L and R = -L with frames at the last allowed instant, the boundary window of
+               section 2.2, a frame across a receive boundary and a frame at its budget exactly
 drops          every drop cause of section 2.5 with its counter
-start          RUN with a future start, a start already past (START_LATE), ports started a cycle apart
-leftovers      a backlog at a boundary, and leftovers that wait in the transmit buffer across two
+start          RUN with a future start, a start already past (START_LATE), ports started a cycle apart,
+               a backlog at a boundary and leftovers that wait in the transmit buffer across two
                boundaries
 =============  ==========================================================================================
