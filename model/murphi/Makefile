@@ -2,7 +2,7 @@
 # Makefile : Murphi models of the linked-list protocol
 # ============================================================================
 
-BUILD   ?= $(abspath $(CURDIR)/../../build/h5)
+BUILD   ?= $(abspath $(CURDIR)/../../build/model)
 THREADS ?= 4
 LIMIT   ?= 300
 
