@@ -129,9 +129,14 @@ module cqf_port
     .fifo_almost_full (rx_fifo_almost_full)
   );
 
+  // A side keeps its cleared pointer for longer than one far clock period
+  // before it leaves reset: 1 x 2.56 ns on the MAC side, 3 x 1.111 ns on
+  // the core side.
   cqf_async_fifo #(
-    .WIDTH (71),
-    .DEPTH (8)
+    .WIDTH        (71),
+    .DEPTH        (8),
+    .WRITE_SETTLE (1),
+    .READ_SETTLE  (3)
   ) u_rx_fifo (
     .write_clk         (rx_clk),
     .write_rst_n       (rx_rst_sync_n),
@@ -330,8 +335,10 @@ module cqf_port
   // The almost-full flag has no use on the transmit side
   /* verilator lint_off PINCONNECTEMPTY */
   cqf_async_fifo #(
-    .WIDTH (69),
-    .DEPTH (16)
+    .WIDTH        (69),
+    .DEPTH        (16),
+    .WRITE_SETTLE (3),
+    .READ_SETTLE  (1)
   ) u_tx_fifo (
     .write_clk         (core_clk),
     .write_rst_n       (core_rst_n),
