@@ -5,7 +5,7 @@
 module cqf_port
   import cqf_pkg::*;
 #(
-  parameter int STREAM_ENTRIES = 16
+  parameter int STREAM_ENTRIES = 8
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
