@@ -64,6 +64,18 @@ module cqf_port
   output logic [PORT_SCAN_CHAINS-1:0] scan_out
 );
 
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // core_rst_n comes from the top's synchronizer across the die, so it is
+  // registered here to keep the long wire off every functional path.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   localparam int INDEX_W = 5;
 
   // ==========================================================================
@@ -90,7 +102,7 @@ module cqf_port
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       rx_start <= 1'b0;
       rx_bin   <= '0;
       tx_bin   <= '0;
@@ -146,7 +158,7 @@ module cqf_port
     .write_almost_full (rx_fifo_almost_full),
     .write_held        (rx_held),
     .read_clk          (core_clk),
-    .read_rst_n        (core_rst_n),
+    .read_rst_n        (core_reset_n),
     .read_enable       (rx_fifo_read),
     .read_valid        (rx_fifo_valid),
     .read_data         (rx_fifo_out),
@@ -173,7 +185,7 @@ module cqf_port
 
   port_rx_parse u_rx_parse (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_reset_n),
     .rx_held       (rx_core_held),
     .fifo_valid    (rx_fifo_valid),
     .fifo_word     (rx_fifo_out),
@@ -231,7 +243,7 @@ module cqf_port
     .INDEX_W        (INDEX_W)
   ) u_classify (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_reset_n),
     .scan_en             (scan_en),
     .rx_start            (rx_start),
     .frame_start         (frame_start),
@@ -269,7 +281,7 @@ module cqf_port
 
   port_pack u_pack (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .pack_ready    (pack_ready),
     .word_write    (word_write),
@@ -314,7 +326,7 @@ module cqf_port
 
   port_tx_cells u_tx_cells (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_reset_n),
     .scan_en          (scan_en),
     .deq_valid        (deq_valid),
     .deq_data         (deq_data),
@@ -341,7 +353,7 @@ module cqf_port
     .READ_SETTLE  (1)
   ) u_tx_fifo (
     .write_clk         (core_clk),
-    .write_rst_n       (core_rst_n),
+    .write_rst_n       (core_reset_n),
     .write_enable      (tx_fifo_write),
     .write_data        (tx_fifo_in),
     .write_full        (tx_fifo_full),
@@ -380,7 +392,7 @@ module cqf_port
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_reset_n),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
     .ring_out_valid      (ring_out_valid),

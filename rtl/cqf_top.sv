@@ -127,6 +127,7 @@ module cqf_top
   logic core_rst_sync;
   logic ring_rst_sync;
   logic core_rst_q;
+  logic core_rst_top_q;
   logic ring_rst_q;
 
   cqf_reset_sync u_core_reset_sync (
@@ -141,10 +142,12 @@ module cqf_top
     .sync_rst_n  (ring_rst_sync)
   );
 
-  // One more stage, shared by the top's units and every partition, so all
-  // levels leave reset in the same cycle
+  // Each partition registers core_rst_q once more at its pin, so the top's
+  // own units take a second stage here and every level leaves reset in the
+  // same cycle.
   always_ff @(posedge core_clk) begin
-    core_rst_q <= core_rst_sync;
+    core_rst_q     <= core_rst_sync;
+    core_rst_top_q <= core_rst_q;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -207,7 +210,7 @@ module cqf_top
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_q),
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_q),
+    .core_rst_n       (core_rst_top_q),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_valid[0]),
@@ -254,7 +257,7 @@ module cqf_top
 
   top_timer u_timer (
     .clk             (core_clk),
-    .rst_n           (core_rst_q),
+    .rst_n           (core_rst_top_q),
     .time_ns         (time_ns),
     .cfg_commit      (cfg_commit),
     .cfg_stop        (cfg_stop),
@@ -303,7 +306,7 @@ module cqf_top
 
   top_enqueue u_enqueue (
     .clk              (core_clk),
-    .rst_n            (core_rst_q),
+    .rst_n            (core_rst_top_q),
     .init_done        (init_done),
     .enq_valid        (enq_valid),
     .enq_first        (enq_first),
@@ -349,7 +352,7 @@ module cqf_top
 
   top_bufmgr u_bufmgr (
     .clk          (core_clk),
-    .rst_n        (core_rst_q),
+    .rst_n        (core_rst_top_q),
     .scan_en      (scan_en),
     .init_done    (init_done),
     .read_valid   (bank_read_valid),
@@ -369,7 +372,7 @@ module cqf_top
 
   top_buffer u_buffer (
     .clk          (core_clk),
-    .rst_n        (core_rst_q),
+    .rst_n        (core_rst_top_q),
     .scan_en      (scan_en),
     .enq_data     (enq_data),
     .write_select (enq_ready),
@@ -394,7 +397,7 @@ module cqf_top
 
   top_linkram u_linkram (
     .clk          (core_clk),
-    .rst_n        (core_rst_q),
+    .rst_n        (core_rst_top_q),
     .scan_en      (scan_en),
     .read_valid   (link_read_valid),
     .read_addr    (read_addr),
@@ -432,7 +435,7 @@ module cqf_top
 
   top_qman u_qman (
     .clk              (core_clk),
-    .rst_n            (core_rst_q),
+    .rst_n            (core_rst_top_q),
     .running          (port_running),
     .tx_bin           (cyc_tx_bin),
     .rotate           (rotate),
@@ -480,7 +483,7 @@ module cqf_top
 
   top_dequeue u_dequeue (
     .clk                 (core_clk),
-    .rst_n               (core_rst_q),
+    .rst_n               (core_rst_top_q),
     .running             (port_running),
     .tx_bin              (cyc_tx_bin),
     .boundary_near       (boundary_near),

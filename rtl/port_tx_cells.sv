@@ -43,7 +43,7 @@ module port_tx_cells
   logic [SLOTS-1:0]                slot_last;
   logic [SLOTS-1:0][5:0]           slot_bytes;
   logic [SLOTS-1:0][1:0]           slot_bin;
-  logic [1:0]                      write_slot;
+  logic [SLOTS-1:0]                write_select;
   logic [1:0]                      read_slot;
   logic [1:0]                      last_tx_bin;
   logic                            boundary;
@@ -57,11 +57,13 @@ module port_tx_cells
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      write_slot <= '0;
-      read_slot  <= '0;
+      write_select <= SLOTS'(1);
+      read_slot    <= '0;
     end else begin
-      write_slot <= write_slot + 2'(deq_valid);
-      read_slot  <= read_slot + 2'(free);
+      if (deq_valid) begin
+        write_select <= {write_select[SLOTS-2:0], write_select[SLOTS-1]};
+      end
+      read_slot    <= read_slot + 2'(free);
     end
   end
 
@@ -72,7 +74,9 @@ module port_tx_cells
     logic                 last_q;
     logic [5:0]           bytes_q;
 
-    assign capture = deq_valid && write_slot == 2'(s);
+    // One-hot slot select, so deq_valid passes one gate to the slot's
+    // clock-gate enable
+    assign capture = deq_valid && write_select[s];
 
     cqf_clock_gate u_gate (
       .clk         (core_clk),
