@@ -43,11 +43,11 @@ TX_RESET_REACH_NS = 300.0
 
 
 def rx_phase_ns(port):
-    return 0.400 + 0.290 * port
+    return 0.400 + 1.160 * (port % 2)
 
 
 def tx_phase_ns(port):
-    return 0.700 + 0.230 * port
+    return 0.700 + 1.150 * (port % 2)
 
 
 def rx_time(port, slot):

@@ -15,7 +15,7 @@ from cqf_model import (  # noqa: E402
     DEFAULT_CAP, DEFAULT_CYCLE, DROP_NO_CELL, DROP_OVER_CAP, Engine, Frame, GUARD,
     OVERRUN_CELLS, PARTITION_CELLS, PART_COUNTERS, PART_ID, PORT_CTRL, PORT_INFO, PORT_STATUS, PORTS,
     RX_OFFSET, RX_PERIOD_NS, START_HI, START_INDEX, START_LO, Schedule, Stream,
-    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, hop_of, rx_phase_ns,
+    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, cells, hop_of, rx_phase_ns,
     stream_reg, top_port_reg, words,
 )
 
@@ -203,8 +203,8 @@ class Case:
         self.op(OP_GATE, addr=port, c=schedule.start, d=schedule.cycle, mask=schedule.guard,
                 e=schedule.index)
 
-    def start_time(self, cycle=DEFAULT_CYCLE, margin=600):
-        return math.ceil((self.t + margin) / cycle) * cycle
+    def start_time(self, margin=600):
+        return math.ceil((self.t + margin) / 100) * 100
 
     # traffic
     def frame(self, port, length, stream=None, at_ns=None, slot=None, da=None, vlan=None,
@@ -351,7 +351,7 @@ def start_all(case, ports, cycle=DEFAULT_CYCLE, offsets=None, caps=None):
     schedules = [Schedule(start=0, cycle=cycle, offset=(offsets or {}).get(port, 0),
                           cap=(caps or {}).get(port, DEFAULT_CAP)) for port in ports]
     ops = sum(case.start_ops(s) for s in schedules) + 1
-    start = case.start_time(cycle, margin=400 + RING_OP_NS * ops)
+    start = case.start_time(margin=200 + RING_OP_NS * ops)
     for port, schedule in zip(ports, schedules):
         schedule.start = start
         case.start(port, schedule, check=port == ports[-1])
@@ -377,7 +377,6 @@ def workload():
     window = (start + 3 * cycle, start + 6 * cycle)
     case.op(OP_FIGURE, c=window[0], d=window[1])
     case.expected_figure = case.engine.expected_rate(*window)
-    case.wait(start + 7 * cycle)
     case.drain(start + 9 * cycle)
     case.read_part_counters(5, ["rx_frames", "tx_frames"])
     case.no_leaks(3000)
@@ -391,17 +390,18 @@ def offsets():
     late = math.floor(cycle - APPEND_LATENCY_NS)
     early = math.ceil(-APPEND_LATENCY_NS)
     streams = plain_streams(case, {0: 1, 1: 0, 2: 3, 3: 2})
-    limited = Stream(da=stream_da(4, 0), vlan=200, egress=5, budget=1340)
-    second = Stream(da=stream_da(4, 1), vlan=201, egress=5, budget=3 * (64 + WIRE_OVERHEAD))
-    back = Stream(da=0, vlan=210, egress=4, budget=BIG_BUDGET)
-    case.stream(4, 0, limited)
-    case.stream(4, 1, second)
-    case.stream(5, 0, back)
+    # Budgets on entries 4 and 5 of port 5, so the table is used past its first entries
+    limited = Stream(da=stream_da(5, 4), vlan=200, egress=4, budget=1340)
+    second = Stream(da=stream_da(5, 5), vlan=201, egress=4, budget=3 * (64 + WIRE_OVERHEAD))
+    back = Stream(da=0, vlan=210, egress=5, budget=BIG_BUDGET)
+    case.stream(5, 4, limited)
+    case.stream(5, 5, second)
+    case.stream(4, 0, back)
     start = start_all(case, range(6), offsets={0: late, 1: early, 2: late, 3: early})
 
     for rep in range(3):
         # Offset T - L: the last word in the last receive clock of cycle rep + 1
-        end = start + late + (rep + 2) * cycle
+        end = start + late + (rep + 1) * cycle
         length = 64 + 37 * rep
         slot = case.links[0].slot_at(end) - 1 - (words(length) - 1)
         frame = case.frame(0, length, streams[0], slot=slot)
@@ -412,7 +412,7 @@ def offsets():
         case.frame(2, 128, streams[2])
         # Offset -L: first words just outside the boundary window, on both sides
         for port in (1, 3):
-            begin = start + early + (rep + 2) * cycle
+            begin = start + early + (rep + 1) * cycle
             slot = case.links[port].slot_at(begin - BOUNDARY_FUZZ_NS - 1) - 1
             case.frame(port, 64, streams[port], slot=slot)
             case.frame(port, 64 + 37 * rep, streams[port], at_ns=begin + BOUNDARY_FUZZ_NS + 1)
@@ -420,34 +420,33 @@ def offsets():
             case.frame(port, 64, streams[port], at_ns=begin + cycle - 100)
 
     # Budget: receive cycle k holds 300 + 1000 bytes, the second crossing into k + 1
-    k = start + cycle
-    case.frame(4, 300, limited, at_ns=k + 100)
-    crossing = case.frame(4, 1000, limited, at_ns=k + cycle - 100)
+    k = start
+    case.frame(5, 300, limited, at_ns=k + 100)
+    crossing = case.frame(5, 1000, limited, at_ns=k + cycle - 100)
     assert crossing.first_ns < k + cycle < crossing.last_ns
 
     # Cycle k + 1: exactly the budget, then one frame over
-    case.frame(4, 600, limited, at_ns=k + cycle + 300)
-    case.frame(4, 700, limited)
-    case.frame(4, 64, limited)
+    case.frame(5, 600, limited, at_ns=k + cycle + 300)
+    case.frame(5, 700, limited)
+    case.frame(5, 64, limited)
 
     # Cycle k + 2: a frame over the budget is not charged
-    case.frame(4, 1400, limited, at_ns=k + 2 * cycle + 30)
-    case.frame(4, 1320, limited)
+    case.frame(5, 1400, limited, at_ns=k + 2 * cycle + 30)
+    case.frame(5, 1320, limited)
 
     # Cycle k + 3: sixteen short frames on one stream, four on another
-    case.frame(4, 64, second, at_ns=k + 3 * cycle + 30)
+    case.frame(5, 64, second, at_ns=k + 3 * cycle + 30)
     for n in range(16):
-        case.frame(4, 64, limited)
+        case.frame(5, 64, limited)
         if n < 3:
-            case.frame(4, 64, second)
-    case.line_rate(5, k, k + 4 * cycle, back, short)
+            case.frame(5, 64, second)
+    case.line_rate(4, k, k + 4 * cycle, back, short)
     case.engine.run()
 
-    case.wait(start + 7 * cycle)
     case.drain(start + 9 * cycle)
     case.read_part_counters(0, ["rx_frames", "fwd_frames"])
     case.read_part_counters(1, ["tx_frames"])
-    case.read_part_counters(4, ["fwd_frames", "drop_over_budget"])
+    case.read_part_counters(5, ["fwd_frames", "drop_over_budget"])
     case.no_leaks(3000)
     case.finish(start + 11 * cycle)
     return case
@@ -461,7 +460,7 @@ def start_case():
     ports = [0, 1, 2, 3, 4]
     schedules = {p: Schedule(start=0, guard=300 if p == 3 else 0) for p in ports}
     ops = sum(case.start_ops(s) for s in schedules.values()) + 1
-    start = case.start_time(margin=400 + RING_OP_NS * ops)
+    start = case.start_time(margin=200 + RING_OP_NS * ops)
     for port in ports:
         schedules[port].start = start
         case.start(port, schedules[port], check=port == ports[-1])
@@ -476,15 +475,15 @@ def start_case():
     late = start + 4 * cycle
     case.start(7, Schedule(start=late, index=4 % 3), check=False)
     case.read(0, top_port_reg(7, PORT_STATUS), 0x2, mask=0x7)
-    case.line_rate(1, start + 20, late + 3 * cycle, streams[1], short)
-    case.line_rate(2, start + 20, late + 3 * cycle, streams[2], short)
-    case.line_rate(0, late + 20, late + 3 * cycle, streams[0], short)
-    case.line_rate(7, late + 20, late + 3 * cycle, streams[7], short)
+    case.line_rate(1, start + 20, late + 2 * cycle, streams[1], short)
+    case.line_rate(2, start + 20, late + 2 * cycle, streams[2], short)
+    case.line_rate(0, late + 20, late + 2 * cycle, streams[0], short)
+    case.line_rate(7, late + 20, late + 2 * cycle, streams[7], short)
 
-    # Egress 4 stalls before one boundary and stays stalled across the next,
-    # while egress 3 has a guard window
-    stall_begin = start + 4 * cycle - 300
-    stall_end = start + 6 * cycle + 200
+    # Egress 4 stalls 100 ns before one boundary and stays stalled across the
+    # next, while egress 3 has a guard window
+    stall_begin = start + 4 * cycle - 100
+    stall_end = stall_begin + 1400
     case.engine.add_stall(4, stall_begin, stall_end)
     case.line_rate(3, start + 20, start + 6 * cycle, streams[3], short, idle_ns=120)
     case.line_rate(4, start + 20, start + 6 * cycle, streams[4], short)
@@ -494,7 +493,6 @@ def start_case():
     case.tx_mode(4, READY_LOW)
     case.wait(stall_end)
     case.tx_mode(4, READY_PACED)
-    case.wait(late + 5 * cycle)
     case.drain(late + 7 * cycle)
     case.read(0, top_port_reg(7, PORT_STATUS), 0x1, mask=0x7)
     case.read_part_counters(7, ["rx_frames", "tx_frames"])
@@ -538,9 +536,12 @@ def overrun():
     for port in range(PORTS):
         case.tx_mode(port, READY_PACED)
     case.drain(start + 8 * cycle)
+    # At most every cell to the port is carried, and only once, at the stalled boundary
     for port in range(PORTS):
-        case.read(0, top_port_reg(port, OVERRUN_CELLS), 1, 0xFFFFFFFF)
+        carried = sum(cells(f.length) for f in case.engine.frames if port in f.egress and f.fate == "fwd")
+        case.read(0, top_port_reg(port, OVERRUN_CELLS), 1, carried)
     case.read_part_counters(0, ["drop_tag"])
+    case.read_part_counters(6, ["rx_frames"])
     case.no_leaks(3000)
     case.finish(start + 12 * cycle)
     return case
@@ -561,11 +562,16 @@ def stall():
     for port in healthy:
         case.tx_mode(port, READY_PACED)
 
-    # Egress 0 stalled: eleven long frames, the last one over the cap
-    fill = [case.frame(0, 1522, streams[0], at_ns=start + 20)]
-    for n in range(10):
-        fill.append(case.frame(0, 1522, streams[0]))
-    contest = fill[-1].last_ns + 300
+    # Egress 0 stalled: ten long frames from five ports fill it to 240 cells,
+    # then an eleventh runs over the cap. The ports start 100 ns apart, so the
+    # order of appends, and with it the order of transmission, is fixed.
+    fill = []
+    for order, port in enumerate((0, 4, 5, 6, 7)):
+        stream = streams[0] if port == 0 else to_zero[port]
+        fill.append(case.frame(port, 1522, stream, at_ns=start + 20 + 100 * order))
+        fill.append(case.frame(port, 1522, stream))
+    over = case.frame(0, 1522, streams[0], at_ns=max(f.last_ns for f in fill) + 200)
+    contest = over.last_ns + 300
 
     # Then every ingress port starts a long frame to egress 0 at once
     for port in healthy:
@@ -589,6 +595,7 @@ def stall():
     case.tx_mode(0, READY_PACED)
     case.drain(release + 6000 + cycle)
     case.read_top_counters(0)
+    case.read_part_counters(0, ["tx_frames"])
     case.read_part_counters(4, ["fwd_frames"])
     case.no_leaks(3000)
     case.finish(release + 6000 + 4 * cycle)
@@ -598,12 +605,14 @@ def stall():
 def drops():
     case = Case("drops", seed=7)
     cycle = DEFAULT_CYCLE
-    mapping = {0: 1, 1: 0, 2: 3, 3: 2, 4: 5, 5: 4}
+    mapping = {0: 1, 1: 0, 2: 3, 4: 5, 5: 4}
     streams = plain_streams(case, mapping)
     streams[3] = Stream(da=stream_da(3, 0), vlan=103, egress=2, budget=BIG_BUDGET)
     case.stream(3, 0, streams[3])
     small = Stream(da=0, vlan=111, egress=0, budget=2 * (128 + WIRE_OVERHEAD))
     case.stream(1, 1, small)
+    refill = Stream(da=0, vlan=112, egress=3, budget=BIG_BUDGET)
+    case.stream(2, 1, refill)
     start = start_all(case, range(6), caps={p: 4095 for p in range(6)})
     case.engine.cap_exact.update(range(6))
 
@@ -628,15 +637,15 @@ def drops():
     # Over budget on a second stream of port 1
     for n in range(4):
         case.frame(1, 128, small, at_ns=t + 200 if n == 0 else None)
-    case.line_rate(1, t + 600, start + 4 * cycle, streams[1], short)
+    case.line_rate(1, t + 600, start + 3 * cycle, streams[1], short)
 
-    case.line_rate(4, t, start + 4 * cycle, streams[4], short)
+    case.line_rate(4, t, start + 3 * cycle, streams[4], short)
 
     # Entry 0 of port 2 is rewritten from egress 3 to egress 4 in mid-traffic
     rewrite = start + 2 * cycle + 200
     moved = Stream(da=streams[2].da, vlan=streams[2].vlan, egress=4, budget=BIG_BUDGET)
-    case.line_rate(2, t, start + 4 * cycle, streams[2], short)
-    case.engine.add_table(2, {0: moved}, rewrite, rewrite + 4 * RING_MAX_NS)
+    case.line_rate(2, t, start + 3 * cycle, streams[2], short)
+    case.engine.add_table(2, {0: moved, 1: refill}, rewrite, rewrite + 4 * RING_MAX_NS)
 
     case.wait(rewrite)
     case.tables[2][0] = moved
@@ -644,19 +653,40 @@ def drops():
                                   moved.vlan | (moved.egress << 16) | (1 << 31), moved.budget)):
         if value:
             case.write(hop_of(2), stream_reg(0, word), value)
-    case.drain(start + 9 * cycle)
+
+    # Just over the length limit, and past the word where a long frame is cut, on every port
+    for port in range(6):
+        case.frame(port, 1523, case.tables[port][0], at_ns=start + 3 * cycle + 600)
+        case.frame(port, 1531, case.tables[port][0])
+
+    # Bursts of two-cell frames with a MAC error on an idle buffer. Ports of one
+    # clock phase send the same lengths from the same slot, so their stored
+    # cells reach the discard chain in consecutive core cycles, and an append
+    # meets the discard walker taking the only cell of the chain.
+    burst = start + 5 * cycle + 300
+    bad = []
+    for group in ((0, 2, 4), (1, 3, 5)):
+        slot = max(max(case.links[port].slot_at(burst), case.links[port].free_slot) for port in group)
+        for port in group:
+            bad.append(case.frame(port, 72, case.tables[port][0], error=True, slot=slot))
+            for n in range(1, 12):
+                bad.append(case.frame(port, 72 + 5 * n, case.tables[port][0], error=True))
+    case.wait(max(f.last_ns for f in bad) + 200)
     case.read_part_counters(0, ["drop_mac_error"])
-    case.read_part_counters(1, ["drop_over_budget"])
+    case.read_part_counters(1, ["drop_mac_error", "drop_over_budget"])
     case.read_part_counters(3, ["drop_no_match"])
     case.no_leaks(3000)
 
-    # The buffer runs out of cells behind six stalled egress ports without a cap
-    full = max(case.t, start + 6 * cycle + 4 * RING_OP_NS) + 500
+    # The buffer runs out of cells behind six stalled egress ports without a
+    # cap, then drains. The fill takes every free-list entry, so a cell freed
+    # twice by the discard walker would be given to two frames here.
+    full = max(case.t, start + 5 * cycle + 4 * RING_OP_NS) + 500
+    release = full + 9000 + 10 * RING_OP_NS
     for port in range(6):
-        case.engine.add_stall(port, full - 200)
+        case.engine.add_stall(port, full - 200, release)
     offered = []
     for port in range(6):
-        stream = moved if port == 2 else streams[port]
+        stream = refill if port == 2 else streams[port]
         offered += case.line_rate(port, full, full + 8000, stream, fixed(1522))
     case.engine.run()
     case.wait(full - 200)
@@ -671,7 +701,12 @@ def drops():
     case.op(OP_SUM, c=len(offered) - stored, d=len(offered))
     for port in (0, 4):
         case.read_part_counters(port, ["drop_truncated"])
-    case.finish(full + 9000)
+    case.wait(release)
+    for port in range(6):
+        case.tx_mode(port, READY_HIGH)
+    case.drain(release + 12000)
+    case.no_leaks(3000)
+    case.finish(release + 14000)
     return case
 
 
@@ -685,19 +720,34 @@ def resets():
     for port in range(4):
         case.tx_mode(port, READY_HIGH)
 
+    # Ring reset while idle, released between a rising and a falling ring edge,
+    # then an access in the first ring cycle after
+    case.write(0, probe, 0x55)
+    release = math.ceil((case.t + 50) / 10) * 10 + 4
+    case.reset(RESET_RING, 0)
+    case.wait(release)
+    case.reset(RESET_RING, 1)
+    case.write(0, probe, 0xAA, status=OK | LOST)
+    case.read(0, probe, 0xAA)
+    case.read(hop_of(6), PART_ID, PART_ID_REG)
+
     t_tx = start + 3 * cycle + 400
-    t_rx = start + 4 * cycle + 300
-    t_stop = start + 5 * cycle + 300
+    t_rx = t_tx + 600
+    t_stop = t_rx + 600
     t_run = t_stop + 900
-    t_ring = t_run + 300
-    t_core = t_ring + 6600
+    t_core = t_run + 300 + 5 * RING_OP_NS
     case.engine.add_window("tx", 1, t_tx, t_tx + 100)
+    case.engine.add_window("tx", 2, t_tx + 300, t_tx + 400)
     case.engine.add_window("rx", 2, t_rx, t_rx + 100)
     case.engine.add_window("rx", 3, t_stop, t_run + 20)
 
+    # Port 0 sends an odd number of 64-byte frames before its clock stops, so
+    # its receive FIFO pointers are half a lap apart from their reset value
+    sent = case.line_rate(0, start + 20, t_core - 600, streams[0], fixed(64))
+    if len(sent) % 2 == 0:
+        case.frame(0, 64, streams[0])
+
     # Traffic up to the core reset, with one frame in the first clock after each receive reset
-    case.line_rate(0, start + 20, t_core - 600, streams[0], short)
-    case.frame(0, 1200, streams[0], at_ns=t_core - 150)
     case.line_rate(1, start + 20, t_core - 1500, streams[1], short)
     case.line_rate(2, start + 20, t_rx - 200, streams[2], short)
     case.frame(2, 400, streams[2], at_ns=t_rx - 60)
@@ -713,6 +763,10 @@ def resets():
     case.reset(RESET_TX | 1, 0)
     case.wait(t_tx + 100)
     case.reset(RESET_TX | 1, 1)
+    case.wait(t_tx + 300)
+    case.reset(RESET_TX | 2, 0)
+    case.wait(t_tx + 400)
+    case.reset(RESET_TX | 2, 1)
     case.wait(t_rx)
     case.reset(RESET_RX | 2, 0)
     case.wait(t_rx + 100)
@@ -729,24 +783,13 @@ def resets():
     case.wait(t_run)
     case.rx_clock(3, 1)
 
-    # Ring reset while idle, released between a rising and a falling ring edge,
-    # then an access in the first ring cycle after
-    case.wait(t_ring)
-    case.write(0, probe, 0x55)
-    release = math.ceil((case.t + 50) / 10) * 10 + 4
-    case.reset(RESET_RING, 0)
-    case.wait(release)
-    case.reset(RESET_RING, 1)
-    case.write(0, probe, 0xAA, status=OK | LOST)
-    case.read(0, probe, 0xAA)
-    case.read(hop_of(5), PART_ID, PART_ID_REG)
-
     # Counters of the reset events, before the core reset clears them
     case.read_part_counters(1, ["drop_tx_reset"], epoch=0)
+    case.read_part_counters(2, ["drop_tx_reset"], epoch=0)
     case.read_part_counters(2, ["drop_truncated"], epoch=0)
     case.read_part_counters(3, ["drop_truncated"], epoch=0)
 
-    # Core reset with port 0's receive clock stopped in mid-frame
+    # Core reset with port 0's receive clock stopped between frames
     case.write(0, probe, 0x33)
     case.wait(t_core - 100)
     case.rx_clock(0, 0)
@@ -779,7 +822,6 @@ def resets():
         case.line_rate(port, again + 20, again + 2 * cycle, again_streams[port], short)
     case.engine.run()
 
-    case.wait(again + 4 * cycle)
     case.drain(again + 6 * cycle)
     case.read_part_counters(0, ["rx_frames", "fwd_frames"])
     case.read_part_counters(1, ["tx_frames"])

@@ -320,6 +320,8 @@ module cqf_tb;
   // Receive clocks tick on time while stopped, so the drivers keep their slots.
   // Stimulus changes at the falling edge: Verilator lets a process resumed by a
   // rising edge update its nonblocking targets before the design samples them.
+  // Even and odd ports share two phases per MAC clock, because every distinct
+  // edge time costs a full evaluation and eight phases halve the speed.
   bit     rx_run  [PORTS];
   longint rx_slot [PORTS];
   event   rx_tick [PORTS];
@@ -331,7 +333,7 @@ module cqf_tb;
       rx_run[p] = 1'b1;
       rx_slot[p] = 0;
       forever begin
-        #(0.400 + 0.290 * p + rx_slot[p] * RX_PERIOD - $realtime);
+        #(0.400 + 1.160 * (p % 2) + rx_slot[p] * RX_PERIOD - $realtime);
         if (rx_run[p]) rx_clk[p] = 1'b1;
         #(RX_PERIOD / 2.0);
         rx_clk[p] = 1'b0;
@@ -344,7 +346,7 @@ module cqf_tb;
       tx_clk[p] = 1'b0;
       tx_edges[p] = 0;
       forever begin
-        #(0.700 + 0.230 * p + tx_edges[p] * TX_PERIOD - $realtime);
+        #(0.700 + 1.150 * (p % 2) + tx_edges[p] * TX_PERIOD - $realtime);
         tx_clk[p] = 1'b1;
         #(TX_PERIOD / 2.0);
         tx_clk[p] = 1'b0;
