@@ -586,7 +586,10 @@ Reset inputs                     pin to each domain   ``cqf_reset_sync``, assert
 ===============================  ===================  =============================================================
 
 ``core_rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach
-the partitions as synchronous resets. ``time_ns`` is synchronous to
+the partitions as synchronous resets. Each partition registers
+``core_rst_n`` once more at its pin, to keep the wire from the west column
+off its functional paths, and the top's own units take the same extra
+stage, so every level leaves reset in the same cycle. ``time_ns`` is synchronous to
 ``core_clk`` and is not a crossing.
 
 9. Resets
