@@ -183,9 +183,12 @@ module top_bufmgr
       issue_push_index <= free_addr[7:0];
     end
 
+    // Every lane decodes its own write-through. Yosys reads a write to
+    // pop_word[8*push_ptr[2:0] +: 8] as a select from a negative offset, and
+    // a Verilator run of the Yosys output puts that byte in lane 0.
     always_ff @(posedge clk) begin
-      if (load_capture) begin
-        for (int lane = 0; lane < 8; lane++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (load_capture) begin
           if (push && push_ptr[7:3] == pop_ptr[7:3] && push_ptr[2:0] == 3'(lane)) begin
             pop_word[8*lane +: 8] <= free_addr[7:0];
           end else if (issue_push && issue_push_byte == 3'(lane)) begin
@@ -193,9 +196,10 @@ module top_bufmgr
           end else begin
             pop_word[8*lane +: 8] <= read_data[8*lane +: 8];
           end
+        end else if (pop_word_valid && push && push_ptr[7:3] == pop_ptr[7:3]
+                     && push_ptr[2:0] == 3'(lane)) begin
+          pop_word[8*lane +: 8] <= free_addr[7:0];
         end
-      end else if (pop_word_valid && push && push_ptr[7:3] == pop_ptr[7:3]) begin
-        pop_word[8*push_ptr[2:0] +: 8] <= free_addr[7:0];
       end
     end
 
