@@ -58,6 +58,7 @@ RESET_TX = 0x20
 READY_HIGH = 0
 READY_PACED = 1
 READY_LOW = 2
+READY_FOLLOW = 3
 
 # Frame flags
 FLAG_ERROR = 0x1
@@ -171,6 +172,35 @@ class Case:
         self.tables[port][entry] = stream
         lo, hi = commit_window if commit_window else (before, self.t)
         self.engine.add_table(port, self.tables[port], lo, hi)
+
+    def fill(self, port, entries, da, vlan, egress, budgets, address=True):
+        # The staged address and match words are committed to every entry by
+        # its budget write alone, so one staging fills the whole table
+        hop = hop_of(port)
+        before = self.t
+        for word, value in ((0, da & 0xFFFFFFFF), (1, da >> 32), (2, vlan | (egress << 16) | (1 << 31))):
+            if word < 2 and not address:
+                if value != self.staged[port].get(word, 0):
+                    raise ValueError(f"port {port}: the staged address is not {da:012x}")
+                continue
+            self.write(hop, stream_reg(entries[0], word), value)
+            if word < 2:
+                self.staged[port][word] = value
+                for entry in entries:
+                    self.staged[port][(entry, word)] = value
+        for entry in entries:
+            self.write(hop, stream_reg(entry, 3), budgets[entry])
+            self.tables[port][entry] = Stream(da=da, vlan=vlan, egress=egress, budget=budgets[entry])
+        self.engine.add_table(port, self.tables[port], before, self.t)
+
+    def read_entry(self, port, entry, words=(0, 1, 2, 3)):
+        stream = self.tables[port].get(entry)
+        values = (0, 0, 0, 0)
+        if stream is not None:
+            values = (stream.da & 0xFFFFFFFF, stream.da >> 32,
+                      (stream.vlan & 0xFFF) | (stream.egress << 16) | (int(stream.valid) << 31), stream.budget)
+        for word in words:
+            self.read(hop_of(port), stream_reg(entry, word), values[word])
 
     def start_ops(self, schedule):
         return 2 + sum(1 for n in (schedule.start >> 32, schedule.index, schedule.offset, schedule.guard,
@@ -375,8 +405,9 @@ def workload():
         case.tiled(port, case.schedules[port], 0, 5, streams[port], mostly_short)
     case.engine.run()
     window = (start + 3 * cycle, start + 6 * cycle)
-    case.op(OP_FIGURE, c=window[0], d=window[1])
     case.expected_figure = case.engine.expected_rate(*window)
+    # The bench fails below 99% of the model's rate, in units of 10 Mb/s
+    case.op(OP_FIGURE, c=window[0], d=window[1], mask=math.floor(case.expected_figure * 99))
     case.drain(start + 9 * cycle)
     case.read_part_counters(5, ["rx_frames", "tx_frames"])
     case.no_leaks(3000)
@@ -396,8 +427,15 @@ def offsets():
     back = Stream(da=0, vlan=210, egress=5, budget=BIG_BUDGET)
     case.stream(5, 4, limited)
     case.stream(5, 5, second)
+    # The first and last entries bind at two 64-byte frames, in both counter parities
+    edges = {entry: Stream(da=stream_da(5, 0), vlan=220 + entry, egress=4, budget=2 * (64 + WIRE_OVERHEAD))
+             for entry in (0, 7)}
+    for entry, stream in edges.items():
+        case.stream(5, entry, stream)
     case.stream(4, 0, back)
     start = start_all(case, range(6), offsets={0: late, 1: early, 2: late, 3: early})
+    # Egress 4 takes a word only after it sees valid, so valid must never wait for ready
+    case.tx_mode(4, READY_FOLLOW)
 
     for rep in range(3):
         # Offset T - L: the last word in the last receive clock of cycle rep + 1
@@ -422,6 +460,8 @@ def offsets():
     # Budget: receive cycle k holds 300 + 1000 bytes, the second crossing into k + 1
     k = start
     case.frame(5, 300, limited, at_ns=k + 100)
+    for n in range(6):
+        case.frame(5, 64, edges[7 * (n % 2)], at_ns=k + 450 if n == 0 else None)
     crossing = case.frame(5, 1000, limited, at_ns=k + cycle - 100)
     assert crossing.first_ns < k + cycle < crossing.last_ns
 
@@ -429,10 +469,13 @@ def offsets():
     case.frame(5, 600, limited, at_ns=k + cycle + 300)
     case.frame(5, 700, limited)
     case.frame(5, 64, limited)
+    for n in range(6):
+        case.frame(5, 64, edges[7 * (n % 2)], at_ns=k + cycle + 800 if n == 0 else None)
 
     # Cycle k + 2: a frame over the budget is not charged
     case.frame(5, 1400, limited, at_ns=k + 2 * cycle + 30)
     case.frame(5, 1320, limited)
+    case.frame(5, 64, limited)
 
     # Cycle k + 3: sixteen short frames on one stream, four on another
     case.frame(5, 64, second, at_ns=k + 3 * cycle + 30)
@@ -440,8 +483,23 @@ def offsets():
         case.frame(5, 64, limited)
         if n < 3:
             case.frame(5, 64, second)
+    # Cycle k + 5: a frame over the budget whose last word arrives in the
+    # first receive clock of k + 6, so its end meets the next receive start
+    case.frame(5, 1200, limited, at_ns=k + 5 * cycle + 100)
+    last = case.links[5].slot_at(k + 6 * cycle)
+    case.frame(5, 200, limited, slot=last - (words(200) - 1))
     case.line_rate(4, k, k + 4 * cycle, back, short)
     case.engine.run()
+
+    # A read of an entry's budget word must not commit what is staged
+    case.write(hop_of(6), stream_reg(1, 2), 0x80010123)
+    case.read_entry(6, 1, (3, 2))
+
+    # Every entry of port 7 with every field bit set, budgets apart in their low bits
+    entries = list(range(8))
+    case.fill(7, entries, 0xFFFFFFFFFFFF, 0xFFF, 7, {e: 0xFFFFFF - 3 * e for e in entries})
+    for entry in entries:
+        case.read_entry(7, entry, (2, 3) if entry % 2 else (0, 1, 2, 3))
 
     case.drain(start + 9 * cycle)
     case.read_part_counters(0, ["rx_frames", "fwd_frames"])
@@ -735,7 +793,7 @@ def resets():
     t_rx = t_tx + 600
     t_stop = t_rx + 600
     t_run = t_stop + 900
-    t_core = t_run + 300 + 5 * RING_OP_NS
+    t_core = t_run + 300 + 13 * RING_OP_NS
     case.engine.add_window("tx", 1, t_tx, t_tx + 100)
     case.engine.add_window("tx", 2, t_tx + 300, t_tx + 400)
     case.engine.add_window("rx", 2, t_rx, t_rx + 100)
@@ -789,6 +847,10 @@ def resets():
     case.read_part_counters(2, ["drop_truncated"], epoch=0)
     case.read_part_counters(3, ["drop_truncated"], epoch=0)
 
+    # Entries 1 to 7 of port 3 are filled, and must read as zero after the core reset
+    spare = list(range(1, 8))
+    case.fill(3, spare, 0, 0xFFF, 7, {e: 0xFFFFFF - 5 * e for e in spare}, address=False)
+
     # Core reset with port 0's receive clock stopped between frames
     case.write(0, probe, 0x33)
     case.wait(t_core - 100)
@@ -808,6 +870,7 @@ def resets():
     for port in range(4):
         case.engine.schedules[port][0].valid_to = t_core
     case.staged = {p: {} for p in range(PORTS)}
+    case.tables = {p: {} for p in range(PORTS)}
     again_streams = {0: Stream(da=0, vlan=100, egress=1, budget=BIG_BUDGET),
                      1: Stream(da=0, vlan=101, egress=0, budget=BIG_BUDGET)}
     for port, stream in again_streams.items():
@@ -815,12 +878,16 @@ def resets():
     reset_end = case.t
     case.engine.add_core_reset(t_core, reset_end)
     for port in range(4):
-        case.engine.tables[port][0].valid_to = t_core
+        for version in case.engine.tables[port]:
+            if version.commit_lo < t_core:
+                version.valid_to = min(version.valid_to, t_core)
     again = start_all(case, [0, 1])
     case.rx_clock(0, 1)
     for port in (0, 1):
         case.line_rate(port, again + 20, again + 2 * cycle, again_streams[port], short)
     case.engine.run()
+    for entry in spare:
+        case.read_entry(3, entry, (2, 3))
 
     case.drain(again + 6 * cycle)
     case.read_part_counters(0, ["rx_frames", "fwd_frames"])

@@ -44,9 +44,10 @@ module cqf_tb;
   localparam int STATUS_LOST = 3;
 
   // Transmit ready modes
-  localparam int READY_HIGH  = 0;
-  localparam int READY_PACED = 1;
-  localparam int READY_LOW   = 2;
+  localparam int READY_HIGH   = 0;
+  localparam int READY_PACED  = 1;
+  localparam int READY_LOW    = 2;
+  localparam int READY_FOLLOW = 3;
 
   // Frame and expectation flags
   localparam int FLAG_ERROR  = 0;
@@ -467,6 +468,7 @@ module cqf_tb;
   longint gate_guard  [PORTS];
   real    window_begin;
   real    window_end;
+  real    window_floor;
   bit     window_set;
   real    rate_first  [PORTS];
   real    rate_last   [PORTS];
@@ -661,11 +663,13 @@ module cqf_tb;
         end
       end
 
-      // Ready for the next edge: a MAC with 20 bytes of preamble and gap
+      // Ready for the next edge: a MAC with 20 bytes of preamble and gap,
+      // or one that raises ready only after it sees valid
       case (ready_mode[p])
-        READY_LOW:   tx_ready[p] <= 1'b0;
-        READY_PACED: tx_ready[p] <= in_frame || slot + 1 >= allowed;
-        default:     tx_ready[p] <= 1'b1;
+        READY_LOW:    tx_ready[p] <= 1'b0;
+        READY_PACED:  tx_ready[p] <= in_frame || slot + 1 >= allowed;
+        READY_FOLLOW: tx_ready[p] <= tx_valid[p];
+        default:      tx_ready[p] <= 1'b1;
       endcase
     end
   end
@@ -745,7 +749,6 @@ module cqf_tb;
   task automatic finish_run();
     real total;
     if (finished) return;
-    finished = 1'b1;
     if (window_set) begin
       total = 0.0;
       for (int p = 0; p < PORTS; p++) begin
@@ -753,7 +756,13 @@ module cqf_tb;
           total += rate_bits[p] / (rate_last[p] - rate_first[p]);
       end
       $display("FIGURE fwd_gbps %0.2f", total);
+      if (total < window_floor) begin
+        errors++;
+        if (errors == 1) first_error = "forwarded rate below the floor";
+        $display("ERROR forwarded %0.2f Gb/s, below the %0.2f Gb/s floor", total, window_floor);
+      end
     end
+    finished = 1'b1;
     for (int p = 0; p < PORTS; p++) $display("port %0d sent %0d frames", p, tx_frames[p]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
@@ -900,6 +909,7 @@ module cqf_tb;
         OP_FIGURE: begin
           window_begin = real'(op[127:96]);
           window_end = real'(op[95:64]);
+          window_floor = real'(op[63:32]) / 100.0;
           window_set = 1'b1;
         end
         OP_GATE: begin
