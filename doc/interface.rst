@@ -162,7 +162,8 @@ its frame. This needs the core side to stall for more than 7 words, which
 the top's enqueue grants exclude.
 
 On transmit, the engine holds ``macN_tx_valid`` and the word until
-``macN_tx_ready`` is high. Ready may be low for any time. Each transmitted
+``macN_tx_ready`` is high. Valid never waits for ready, so a MAC may raise
+ready only after it sees valid. Ready may be low for any time. Each transmitted
 frame is sent as consecutive transfers, but valid may be low between them.
 A frame cut by a core or transmit reset stops without an EOF word, and the
 next frame begins with SOF.
