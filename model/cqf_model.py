@@ -284,7 +284,9 @@ class Engine:
     def drain_of(self, frame, egress, strict=True):
         rx = self.schedule_at(frame.ingress, frame.first_ns)
         tx = self.schedule_at(egress, frame.first_ns)
-        if rx is None or tx is None or frame.first_ns < rx.start + rx.offset:
+        # A frame taken while the port is pending belongs to receive cycle I - 1
+        opened = max(rx.valid_from, rx.start + rx.offset - rx.cycle) if rx else 0
+        if rx is None or tx is None or frame.first_ns < opened:
             raise ValueError(f"frame {frame.ident}: a port is not running at {frame.first_ns:.1f} ns")
         k = rx.rx_cycle(frame.first_ns)
         near = False

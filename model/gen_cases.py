@@ -515,6 +515,8 @@ def start_case():
     cycle = DEFAULT_CYCLE
     mapping = {0: 7, 7: 0, 1: 2, 2: 1, 3: 4, 4: 3}
     streams = plain_streams(case, mapping)
+    tight = Stream(da=0, vlan=127, egress=0, budget=2 * (64 + WIRE_OVERHEAD))
+    case.stream(7, 1, tight)
     ports = [0, 1, 2, 3, 4]
     schedules = {p: Schedule(start=0, guard=300 if p == 3 else 0) for p in ports}
     ops = sum(case.start_ops(s) for s in schedules.values()) + 1
@@ -536,6 +538,11 @@ def start_case():
     case.line_rate(1, start + 20, late + 2 * cycle, streams[1], short)
     case.line_rate(2, start + 20, late + 2 * cycle, streams[2], short)
     case.line_rate(0, late + 20, late + 2 * cycle, streams[0], short)
+
+    # Port 7 is committed again while pending. Its budget counter of receive
+    # cycle I - 1 must carry over, so the third frame is over the budget.
+    carried = [case.frame(7, 64, tight, at_ns=late - 1100), case.frame(7, 64, tight),
+               case.frame(7, 64, tight, at_ns=late - 200)]
     case.line_rate(7, late + 20, late + 2 * cycle, streams[7], short)
 
     # Egress 4 stalls 100 ns before one boundary and stays stalled across the
@@ -546,14 +553,18 @@ def start_case():
     case.line_rate(3, start + 20, start + 6 * cycle, streams[3], short, idle_ns=120)
     case.line_rate(4, start + 20, start + 6 * cycle, streams[4], short)
     case.engine.run()
+    if [f.fate for f in carried] != ["fwd", "fwd", "drop"]:
+        raise ValueError("start: port 7's third frame is not over its budget")
 
+    case.wait(late - 850)
+    case.write(0, top_port_reg(7, PORT_CTRL), 1)
     case.wait(stall_begin)
     case.tx_mode(4, READY_LOW)
     case.wait(stall_end)
     case.tx_mode(4, READY_PACED)
     case.drain(late + 7 * cycle)
     case.read(0, top_port_reg(7, PORT_STATUS), 0x1, mask=0x7)
-    case.read_part_counters(7, ["rx_frames", "tx_frames"])
+    case.read_part_counters(7, ["rx_frames", "tx_frames", "drop_over_budget"])
     case.read_part_counters(4, ["tx_frames", "drop_tag"])
     case.read(0, top_port_reg(4, OVERRUN_CELLS), 1, 0xFFFFFFFF)
     case.no_leaks(3000)
