@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : Cairns-CQF builds, flow stages and checks
+# ============================================================================
+
+PROJECT_ROOT := $(CURDIR)
+BUILD        := $(PROJECT_ROOT)/build
+FLOW_BUILD   ?= $(BUILD)/flow
+PYTHON       ?= python3
+STAGE        := $(PYTHON) $(PROJECT_ROOT)/flow/scripts/stage.py
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 is barred so that flops map to DFFHQN, which has a scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all model ci-flow early place check-floorplan
+all: place
+
+model:
+	$(MAKE) -C model/murphi model
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+# Files listed by a design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+PLATFORM_MK       := flow/platform/asap7.mk
+FLOORPLAN_SCRIPTS := flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/set_rc.tcl
+PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+
+# orfs LEVEL TARGETS: ORFS for one level, results in build/flow/LEVEL
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  RESULTS_DIR=$(FLOW_BUILD)/$(1) \
+  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  $(2)
+
+# ----------------------------------------------------------------------------
+# cqf_port
+# ----------------------------------------------------------------------------
+PORT      := $(FLOW_BUILD)/cqf_port
+PORT_JSON ?= designs/cqf_port.json
+PORT_RTL   = $(call design_files,$(PORT_JSON))
+PORT_ORFS  = $(call orfs,cqf_port,DESIGN_JSON=$(PROJECT_ROOT)/$(PORT_JSON) $(1))
+
+.PHONY: port-synth port-floorplan port-place port-abstract port-typical port-report
+port-synth:
+	@mkdir -p $(PORT)
+	@$(STAGE) $(PORT)/synth.stamp --key '$(DONT_USE)' \
+	  --input $(PORT_JSON) $(PORT_RTL) flow/cqf_port/func.sdc \
+	  --settings flow/cqf_port/config.mk:-,Synthesis '$(PLATFORM_MK):-,Libraries and corners,Synthesis' \
+	  --output $(PORT)/1_synth.odb -- \
+	  $(call PORT_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
+
+port-floorplan: port-synth
+	@$(STAGE) $(PORT)/floorplan.stamp --after $(PORT)/synth.stamp \
+	  --input flow/cqf_port/floorplan.tcl flow/cqf_port/pdn.tcl $(FLOORPLAN_SCRIPTS) \
+	  --settings flow/cqf_port/config.mk:Floorplan $(PLATFORM_MK):Floorplan \
+	  --output $(PORT)/2_floorplan.odb -- \
+	  $(call PORT_ORFS,do-floorplan)
+
+port-place: port-floorplan
+	@$(STAGE) $(PORT)/place.stamp --after $(PORT)/floorplan.stamp \
+	  --input $(PLACE_SCRIPTS) \
+	  --settings flow/cqf_port/config.mk:Placement $(PLATFORM_MK):Placement \
+	  --output $(PORT)/3_place.odb -- \
+	  $(call PORT_ORFS,do-place)
+
+port-report: port-place
+	$(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_PATHS_TCL=$(PROJECT_ROOT)/flow/cqf_port/paths.tcl)
+
+# The partition's views for the top, one corner a session
+port-abstract: port-place
+	@$(STAGE) $(PORT)/abstract.stamp --after $(PORT)/place.stamp --input flow/scripts/abstract.tcl \
+	  --output $(PORT)/cqf_port.lef $(PORT)/cqf_port_slow.lib $(PORT)/cqf_port_fast.lib -- sh -c "\
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast) && \
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow)"
+
+# Sign-off also wants a typical view, which the top's flow does not read.
+# TYPICAL_LIB_FILES is expanded inside ORFS, where the platform defines it.
+port-typical: port-place
+	@$(STAGE) $(PORT)/typical.stamp --after $(PORT)/place.stamp --input flow/scripts/abstract.tcl \
+	  --output $(PORT)/cqf_port_typical.lib -- \
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=3_place ABSTRACT_CORNER=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
+
+# ----------------------------------------------------------------------------
+# cqf_top
+# ----------------------------------------------------------------------------
+TOP       := $(FLOW_BUILD)/cqf_top
+TOP_JSON  ?= design.json
+TOP_RTL    = $(call design_files,$(TOP_JSON))
+TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT) $(1))
+
+.PHONY: top-synth top-floorplan top-place top-report
+top-synth: port-abstract
+	@mkdir -p $(TOP)
+	@$(STAGE) $(TOP)/synth.stamp --after $(PORT)/abstract.stamp --key '$(DONT_USE)' \
+	  --input $(TOP_JSON) $(TOP_RTL) flow/cqf_top/func.sdc \
+	  --settings 'flow/cqf_top/config.mk:-,Macros and the partition,Synthesis' '$(PLATFORM_MK):-,Libraries and corners,Synthesis' \
+	  --output $(TOP)/1_synth.odb -- \
+	  $(call TOP_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	@$(STAGE) $(TOP)/floorplan.stamp --after $(TOP)/synth.stamp \
+	  --input flow/cqf_top/floorplan.tcl flow/cqf_top/pdn.tcl $(FLOORPLAN_SCRIPTS) \
+	  --settings flow/cqf_top/config.mk:Floorplan $(PLATFORM_MK):Floorplan \
+	  --output $(TOP)/2_floorplan.odb -- \
+	  $(call TOP_ORFS,do-floorplan)
+
+top-place: top-floorplan
+	@$(STAGE) $(TOP)/place.stamp --after $(TOP)/floorplan.stamp \
+	  --input $(PLACE_SCRIPTS) \
+	  --settings flow/cqf_top/config.mk:Placement $(PLATFORM_MK):Placement \
+	  --output $(TOP)/3_place.odb -- \
+	  $(call TOP_ORFS,do-place)
+
+top-report: top-place
+	$(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_PATHS_TCL=$(PROJECT_ROOT)/flow/cqf_top/paths.tcl)
+
+place: port-place top-place
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# CI: the partition through global placement, then its constraints, macros,
+# supplies, floorplan and scan targets
+CI_CHECK = $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$(1) CI_STEP=$(1))
+
+ci-flow: port-floorplan
+	@$(STAGE) $(PORT)/global_place.stamp --after $(PORT)/floorplan.stamp \
+	  --input flow/scripts/scan_stitch.tcl \
+	  --settings flow/cqf_port/config.mk:Placement $(PLATFORM_MK):Placement \
+	  --output $(PORT)/3_3_place_gp.odb -- \
+	  $(call PORT_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call CI_CHECK,supply)
+	$(call CI_CHECK,func)
+	$(call CI_CHECK,shift)
+	openroad -python -exit scripts/check_floorplan.py cqf_port $(PORT) 3_3_place_gp
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py cqf_port $(PORT)
+	openroad -python -exit scripts/check_floorplan.py cqf_top $(TOP)
+
+# Constraints and taps of each placed level, against its sign-off limits
+early:
+	signoff run signoff/cqf_port.toml --early $(PORT)/3_place.odb
+	signoff run signoff/cqf_top.toml --early $(TOP)/3_place.odb

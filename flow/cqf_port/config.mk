@@ -1,0 +1,44 @@
+# ============================================================================
+# config.mk : cqf_port flow settings
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/platform/asap7.mk
+
+export DESIGN_NAME     = cqf_port
+export DESIGN_NICKNAME = cqf_port
+export LEVEL_DIR       = $(PROJECT_ROOT)/flow/cqf_port
+
+DESIGN_JSON ?= $(PROJECT_ROOT)/designs/cqf_port.json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE      = $(LEVEL_DIR)/func.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline twice as wide as deep at 54% of the synthesized cell area
+export PORT_WIDTH  ?= 136.08
+export PORT_HEIGHT ?= 68.04
+export DIE_AREA    = 0 0 $(PORT_WIDTH) $(PORT_HEIGHT)
+export CORE_AREA   = 0.864 1.08 $(shell $(PYTHON_EXE) -c "print(round($(PORT_WIDTH) - 0.864, 3), round($(PORT_HEIGHT) - 1.08, 3))")
+
+export FOOTPRINT_TCL      = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS          = core_clk:0 rx_clk:1 tx_clk:2 ring_clk:3

@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk : cqf_top flow settings
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/platform/asap7.mk
+
+export DESIGN_NAME     = cqf_top
+export DESIGN_NICKNAME = cqf_top
+export LEVEL_DIR       = $(PROJECT_ROOT)/flow/cqf_top
+
+# The partition's own RTL stays out: it enters as a hard block.
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+DESIGN_RTL   = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/cqf_port.sv rtl/port_%.sv,$(DESIGN_RTL)))
+export SDC_FILE      = $(LEVEL_DIR)/func.sdc
+
+# ----------------------------------------------------------------------------
+# Macros and the partition
+# ----------------------------------------------------------------------------
+
+# The partition enters as a hard block: its abstract LEF and one Liberty
+# view a corner, written from its placed database.
+PORT_VIEWS ?= $(PROJECT_ROOT)/build/flow/cqf_port
+RAMS        = fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64
+
+export ADDITIONAL_LEFS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(PORT_VIEWS)/cqf_port.lef
+export ADDITIONAL_LIBS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(PORT_VIEWS)/cqf_port_slow.lib
+export MACRO_SLOW_LIBS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(PORT_VIEWS)/cqf_port_slow.lib
+export MACRO_FAST_LIBS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(PORT_VIEWS)/cqf_port_fast.lib
+export SYNTH_BLACKBOXES = cqf_port
+
+# fakeregfile has no GDS of its own
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Across: the 40 um west column, four partitions and three 8 um channels.
+# Up: two partition rows, two 12 um channels, two bank rows of 84 um and
+# the spine. A 2 um gap on every side holds the pins.
+export TOP_WIDTH  ?= 612.72
+export TOP_HEIGHT ?= 396.63
+export DIE_AREA    = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA   = 2.16 2.16 $(shell $(PYTHON_EXE) -c "print(round($(TOP_WIDTH) - 2.16, 3), round($(TOP_HEIGHT) - 2.16, 3))")
+
+export FOOTPRINT_TCL      = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# Setup repair before placement cannot buffer, and the top's unplaced
+# fanout nets (free-list push data reaches 64 pins) kept it at -811 ps for
+# minutes. Only the synthesis buffers are removed here.
+export REMOVE_ABC_BUFFERS = 1
+
+# The stock metrics reports took over two minutes a stage at this size.
+# flow/scripts/report_place.tcl gives the timing that is needed.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.55
+
+# In timing-driven global placement each of the two repair passes took
+# 15 minutes here (23,554 buffers on 6,646 nets, 5,859 long wires). The
+# resize step and the setup repair after detailed placement do that work
+# once instead.
+export GPL_TIMING_DRIVEN = 0
+
+# The routability loop reverted 14 times with 27% of its tiles over
+# capacity and the weighted congestion stuck at 1.25. That congestion comes
+# from the macro fields and the cell buses, which spreading 10,000 um2 of
+# cells over a die at 8% cannot change, so the loop is off.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# improve_placement stopped with "bad optional access" after DPL-0200 on
+# this die (rows cut around the turned register files). Legalization alone
+# places every cell.
+export ENABLE_DPO = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS           = core_clk:32,33 ring_clk:34

@@ -1,0 +1,175 @@
+# ============================================================================
+# floorplan.tcl : top macro placement and pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+# Instances of one master, in the natural order of their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "floorplan: no instance of $master_name"
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Macros sit on the placement grid, 0.054 um by 0.27 um.
+proc place {inst x y orientation} {
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {round($y / 0.27) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Four partitions along each long edge, the north row mirrored (MX) so that
+# every partition has its MAC pins on the die edge and its cell-bus pins
+# towards the banks. The west column holds the timer, the ring node and the
+# clock entry.
+set west_column  40.0
+set port_channel 8.0
+lassign [size_of cqf_port] port_width port_height
+
+set ports [instances_of cqf_port]
+if {[llength $ports] != 8} {
+  error "floorplan: [llength $ports] partitions, 8 expected"
+}
+foreach inst $ports {
+  if {![regexp {u_port([0-7])$} [$inst getName] -> index]} {
+    error "floorplan: unexpected partition [$inst getName]"
+  }
+  set column [expr {$index % 4}]
+  set x [expr {$core_left + $west_column + $column * ($port_width + $port_channel)}]
+  if {$index < 4} {
+    place $inst $x [expr {$core_top - $port_height}] MX
+  } else {
+    place $inst $x $core_bottom R0
+  }
+}
+set row_left  [expr {$core_left + $west_column}]
+set row_right [expr {$row_left + 4 * $port_width + 3 * $port_channel}]
+set row_center [expr {($row_left + $row_right) / 2}]
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Bank b is a pair of 256x256 macros, the left one mirrored (MY), so that
+# both pin edges face a 16 um channel that holds the bank's address and data
+# fanout. Banks 0 to 3 form the north row and 4 to 7 the south row, west to
+# east, centred under the partitions.
+set row_channel  12.0
+set bank_channel 16.0
+set bank_gap     4.0
+lassign [size_of fakeram7_256x256] ram_width ram_height
+set bank_width [expr {2 * $ram_width + $bank_channel}]
+set bank_row_left [expr {$row_center - (4 * $bank_width + 3 * $bank_gap) / 2}]
+set north_banks [expr {$core_top - $port_height - $row_channel - $ram_height}]
+set south_banks [expr {$core_bottom + $port_height + $row_channel}]
+
+set rams [instances_of fakeram7_256x256]
+if {[llength $rams] != 16} {
+  error "floorplan: [llength $rams] bank macros, 16 expected"
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set x [expr {$bank_row_left + ($bank % 4) * ($bank_width + $bank_gap)}]
+  set y [expr {$bank < 4 ? $north_banks : $south_banks}]
+  place [lindex $rams [expr {2 * $bank}]] $x $y MY
+  place [lindex $rams [expr {2 * $bank + 1}]] [expr {$x + $ram_width + $bank_channel}] $y R0
+}
+
+# ----------------------------------------------------------------------------
+# Spine
+# ----------------------------------------------------------------------------
+
+# Link RAMs and free lists lie on their sides in two rows, pins towards the
+# spine's centre line: R90 turns the pin edge south in the upper row, R270
+# north in the lower row. Each row holds the four banks above or below it,
+# link RAMs in the middle for the chain walk loop and free lists outside.
+set spine_gap 4.0
+set macro_gap 4.0
+set links [instances_of fakeregfile_128x64]
+set frees [instances_of fakeregfile_64x64]
+if {[llength $links] != 8 || [llength $frees] != 8} {
+  error "floorplan: [llength $links] link RAMs and [llength $frees] free lists, 8 each expected"
+}
+lassign [size_of fakeregfile_128x64] link_width link_length
+lassign [size_of fakeregfile_64x64] free_width free_length
+
+foreach {row first orientation} {upper 0 R90 lower 4 R270} {
+  set order [list \
+    [lindex $frees $first] [lindex $frees [expr {$first + 1}]] \
+    {*}[lrange $links $first [expr {$first + 3}]] \
+    [lindex $frees [expr {$first + 2}]] [lindex $frees [expr {$first + 3}]]]
+  set total [expr {4 * $link_length + 4 * $free_length + 7 * $macro_gap}]
+  set x [expr {$row_center - $total / 2}]
+  if {$row eq "upper"} {
+    set y [expr {$north_banks - $spine_gap - $link_width}]
+  } else {
+    set y [expr {$south_banks + $ram_height + $spine_gap}]
+  }
+  foreach inst $order {
+    place $inst $x $y $orientation
+    set length [expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $link_length : $free_length}]
+    set x [expr {$x + $length + $macro_gap}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# M5 supply straps of pdn.tcl, as offsets within their pitch
+set ::strap_pitch 10.8
+set ::m5_straps {{0.25 0.67}}
+source $::env(FLOW_SCRIPTS)/pins.tcl
+
+# MAC pins face their partition's pins across the edge gap: same layer and
+# same x, so each is one short straight wire.
+foreach inst $ports {
+  regexp {u_port([0-7])$} [$inst getName] -> index
+  set edge [expr {$index < 4 ? "top" : "bottom"}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(mac_|rx_|tx_)} $pin]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    edge_pin [regsub {^(mac_)?} $pin "mac${index}_"] $edge $layer $x
+  }
+}
+
+# West edge: ring, scan, resets, clock and time from south to north
+pin_group left 0.04 0.18 {ring_out_valid ring_out_data*}
+pin_group left 0.18 0.32 {scan_out*}
+pin_group left 0.32 0.46 {scan_en scan_in*}
+pin_group left 0.46 0.54 {core_rst_n} core_clk
+pin_group left 0.54 0.82 {time_ns*}
+pin_group left 0.82 0.96 {ring_rst_n ring_in_valid ring_in_data*} ring_clk

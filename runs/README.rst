@@ -1,0 +1,132 @@
+=================
+Cairns-CQF runs
+=================
+
+1. Runs
+=======
+
+Every implementation run of either level is listed below, newest last.
+Timing is at the slow corner (SS, 0.63 V, 100 C) after placement, with
+scan flops, clock gates, the 5% and 10% derates and the specification's
+uncertainty, and with ideal clocks, so hold is indicative only. Overflow
+and DRC count wait for routing. Area is the placed standard-cell area
+without taps. A run with a record of its own is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - port-01
+     - cqf_port, 16 entries
+     - place
+     - +5.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 5,486
+     - port-01.rst
+   * - port-02
+     - cqf_port, 16 entries
+     - place
+     - +11.6
+     - 0
+     - +10.9
+     - \-
+     - \-
+     - 5,475
+     - port-01.rst
+   * - port-03
+     - cqf_port, 16 entries
+     - place
+     - +0.2
+     - 0
+     - +7.2
+     - \-
+     - \-
+     - 5,518
+     - port-03.rst
+   * - ci-01
+     - cqf_port, 16 entries
+     - global place
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci-01.rst
+   * - port-04
+     - cqf_port, 8 entries
+     - place
+     - +29.5
+     - 0
+     - +9.8
+     - \-
+     - \-
+     - 4,758
+     - port-04.rst
+   * - top-01
+     - cqf_top
+     - global place, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-01.rst
+   * - top-02
+     - cqf_top
+     - global place, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-02.rst
+   * - port-05
+     - cqf_port, 8 entries
+     - place
+     - +30.6
+     - 0
+     - +9.8
+     - \-
+     - \-
+     - 4,757
+     - \-
+   * - top-03
+     - cqf_top
+     - place, no setup repair
+     - -1,846
+     - -2,442,000
+     - +18.3
+     - \-
+     - \-
+     - 12,761
+     - top-03.rst
+
+2. Reproducing
+==============
+
+Each stage of a level is one make target, and runs again only when the
+content of its inputs changed::
+
+    make port-synth port-floorplan port-place port-abstract port-report
+    make top-synth top-floorplan top-place top-report
+    make ci-flow check-floorplan early
+
+The databases are ``build/flow/LEVEL/1_synth.odb``, ``2_floorplan.odb``
+and ``3_place.odb``, with ``3_3_place_gp.odb`` after global placement.
+The timing summaries above come from ``reports/place_timing.rpt`` in the
+same folder.
