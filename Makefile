@@ -157,3 +157,29 @@ check-floorplan:
 early:
 	signoff run signoff/cqf_port.toml --early $(PORT)/3_place.odb
 	signoff run signoff/cqf_top.toml --early $(TOP)/3_place.odb
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci check-floorplan-bad early-port early-top
+
+# The test command: both levels' function checks beside the partition's
+# flow, its checks and the early constraint runs
+ci:
+	bash scripts/ci.sh
+
+# The floorplan check must fail on the partition with one pin moved
+check-floorplan-bad: ci-flow
+	@mkdir -p $(BUILD)/ci
+	openroad -python -exit tests/cases/floorplan_bad/move_pin.py $(PORT) $(BUILD)/ci/floorplan_bad 3_3_place_gp
+	! openroad -python -exit scripts/check_floorplan.py cqf_port $(BUILD)/ci/floorplan_bad 3_3_place_gp \
+	  > $(BUILD)/ci/floorplan_bad.log 2>&1
+	grep -q "FAIL  every pin on its edge (1 wrong: mac_rx_valid" $(BUILD)/ci/floorplan_bad.log
+
+early-port: ci-flow
+	signoff run signoff/cqf_port.toml --early $(PORT)/3_3_place_gp.odb
+
+# The top is not placed in CI: its synthesized netlist stands in
+early-top: top-synth
+	signoff run signoff/cqf_top.toml --early $(TOP)/1_2_yosys.v

@@ -12,3 +12,53 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["flow/cqf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cqf_top/shift.sdc"]
+
+# ============================================================================
+# Ports beyond the specification's budgets
+# ============================================================================
+
+# Scan ports in functional mode: the tightest chain budget, half a core cycle
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# Scan shift: every port at 4 ns of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# ============================================================================
+# The hardened partition
+# ============================================================================
+
+# Views from the partition's own flow; the GDS comes with its routing.
+[[macro]]
+name = "cqf_port"
+lef = "build/flow/cqf_port/cqf_port.lef"
+gds = "build/flow/cqf_port/6_final.gds"
+lib = { slow = "build/flow/cqf_port/cqf_port_slow.lib", typical = "build/flow/cqf_port/cqf_port_typical.lib", fast = "build/flow/cqf_port/cqf_port_fast.lib" }
