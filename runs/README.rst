@@ -130,3 +130,11 @@ The databases are ``build/flow/LEVEL/1_synth.odb``, ``2_floorplan.odb``
 and ``3_place.odb``, with ``3_3_place_gp.odb`` after global placement.
 The timing summaries above come from ``reports/place_timing.rpt`` in the
 same folder.
+
+3. Pictures
+===========
+
+The pictures in ``runs/pictures`` are drawn from the placed databases by
+``flow/scripts/plot_layout.py``: ``top-03-place.png`` from run top-03 and
+``port-05-place.png`` from run port-05 (standard cells as a density map,
+macros by kind, pins in red).
