@@ -706,6 +706,12 @@ Outline area at 54%                4,511 / 0.54                         8,354 um
 Depth, width = 2 x depth           sqrt(8,354 / 2)                      65 x 129 um
 =================================  ===================================  ===============
 
+The flow's floorplan replaced this estimate. At 8 stream-table entries the
+partition synthesizes to 29,818 cells (7,631 flops, 4,233 um2); the scan
+flops add 556 um2, so 4,791 um2 enter placement and need 8,872 um2 of core
+at 54%. The outline is 136.08 x 68.04 um (a core of 134.35 x 65.88 um,
+2,520 sites by 252 rows), which starts at 54.1%.
+
 In its own frame the partition has the MAC pins on its south edge and the
 cell-bus and schedule pins on its north edge. The north edge carries 1,057
 signal pins (528 enqueue, 523 dequeue, 6 schedule). Placed on M5 at every
@@ -754,6 +760,10 @@ Spine                              2 x 8.36 macros, 48 um of cells,     109 um
                                    44 um of cell-bus routing
 Die height                         2 x 65 + 2 x 12 + 2 x 84 + 109       431 um
 =================================  ===================================  ===============
+
+The flow's floorplan, built on the partition outline of 136.08 x 68.04 um
+with 8 um channels between partitions, a 40 um west column, two bank rows
+of 84 um and a spine of 64.2 um, has a die of 612.72 x 396.63 um.
 
 The top's cells (its own logic and ``top_ring``) are sized at the
 partition's mix, which spread over the 342 um spine gives 48 um. The rest
