@@ -240,11 +240,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cqf_model.py",
-  "macros": [
-    "fakeram7_256x256",
-    "fakeregfile_128x64",
-    "fakeregfile_64x64"
-  ],
+  "macros": ["fakeram7_256x256", "fakeregfile_128x64", "fakeregfile_64x64", "cqf_port"],
   "platform": "asap7",
   "flow": {
     "config": "flow/cqf_top/config.mk",

@@ -345,6 +345,7 @@ module cqf_top
   );
 
   logic                   bank_read_valid;
+  logic [CELL_ADDR_W-1:0] bank_read_addr;
   logic                   link_read_valid;
   logic [CELL_ADDR_W-1:0] read_addr;
   logic                   free_valid;
@@ -356,7 +357,7 @@ module cqf_top
     .scan_en      (scan_en),
     .init_done    (init_done),
     .read_valid   (bank_read_valid),
-    .read_bank    (read_addr[10:8]),
+    .read_bank    (bank_read_addr[10:8]),
     .alloc_valid  (alloc_valid),
     .alloc_addr   (alloc_addr),
     .alloc_take   (alloc_take),
@@ -379,7 +380,7 @@ module cqf_top
     .write_valid  (alloc_take),
     .write_addr   (alloc_addr),
     .read_valid   (bank_read_valid),
-    .read_addr    (read_addr),
+    .read_addr    (bank_read_addr),
     .read_data    (deq_data)
   );
 
@@ -505,9 +506,10 @@ module cqf_top
     .advance_bin         (advance_bin),
     .advance_head        (advance_head),
     .link_read_valid     (link_read_valid),
-    .bank_read_valid     (bank_read_valid),
     .read_addr           (read_addr),
     .link_entry          (link_entry),
+    .bank_read_valid     (bank_read_valid),
+    .bank_read_addr      (bank_read_addr),
     .free_valid          (free_valid),
     .free_addr           (free_addr),
     .release_valid       (release_valid),

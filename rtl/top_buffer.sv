@@ -17,7 +17,7 @@ module top_buffer
   input  logic                               write_valid,
   input  logic [CELL_ADDR_W-1:0]             write_addr,
 
-  // Bank read in D0, data out in D2
+  // Bank read in D1, data out in D3
   input  logic                               read_valid,
   input  logic [CELL_ADDR_W-1:0]             read_addr,
   output logic [CELL_BITS-1:0]               read_data

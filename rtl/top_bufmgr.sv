@@ -86,13 +86,12 @@ module top_bufmgr
     end
   end
 
-  // The read bank arrives late from the walk loop, so it only picks between
-  // two candidates prepared from registers.
+  // The read bank is a D1 register, so it only picks between two candidates
   assign use_second  = read_valid && (read_bank == first_bank);
   assign chosen_bank = use_second ? second_bank : first_bank;
   assign alloc_valid = use_second ? second_found : first_found;
   assign alloc_addr  = {chosen_bank, candidate[chosen_bank]};
-  assign alloc_scarce = (allocatable_count <= 4'd2) && (free_cells != 12'd0);
+  assign alloc_scarce = (allocatable_count <= 4'd3) && (free_cells != 12'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,11 +105,20 @@ module top_bufmgr
   // Free count
   // ---------------------------------------------------------------------------
 
+  // Both sums come from registers, so the late alloc_take only selects
+  logic [11:0] free_kept;
+  logic [11:0] free_taken;
+
+  assign free_kept  = free_valid ? free_cells + 12'd1 : free_cells;
+  assign free_taken = free_valid ? free_cells : free_cells - 12'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_cells <= 12'(CELLS);
+    end else if (alloc_take) begin
+      free_cells <= free_taken;
     end else begin
-      free_cells <= free_cells + {11'd0, free_valid} - {11'd0, alloc_take};
+      free_cells <= free_kept;
     end
   end
 
@@ -143,13 +151,19 @@ module top_bufmgr
     assign load_issue        = !init_active && !pop_word_valid && !load_capture;
 
     // Pointers and count
+    logic [8:0] count_kept;
+    logic [8:0] count_popped;
+
+    assign count_kept   = push ? count + 9'd1 : count;
+    assign count_popped = push ? count : count - 9'd1;
+
     always_ff @(posedge clk) begin
       if (!rst_n || init_active) begin
         count    <= 9'(BANK_CELLS);
         push_ptr <= 8'd0;
         pop_ptr  <= 8'd0;
       end else begin
-        count <= count + {8'd0, push} - {8'd0, pop};
+        count <= pop ? count_popped : count_kept;
         if (push) begin
           push_ptr <= push_ptr + 8'd1;
         end

@@ -36,11 +36,12 @@ module top_dequeue
   output logic [1:0]                        advance_bin,
   output logic [CELL_ADDR_W-1:0]            advance_head,
 
-  // Link RAM and bank read in D0, link entry in D1
+  // Link RAM read in D0, link entry and bank read in D1
   output logic                              link_read_valid,
-  output logic                              bank_read_valid,
   output logic [CELL_ADDR_W-1:0]            read_addr,
   input  link_entry_t                       link_entry,
+  output logic                              bank_read_valid,
+  output logic [CELL_ADDR_W-1:0]            bank_read_addr,
 
   // Frees and released charge in D1
   output logic                              free_valid,
@@ -48,7 +49,7 @@ module top_dequeue
   output logic                              release_valid,
   output logic [2:0]                        release_port,
 
-  // Dequeue cell bus, data from the read data register
+  // Dequeue cell bus in D3, data from the read data register
   output logic [PORTS-1:0]                  deq_valid,
   output logic                              deq_last,
   output logic [5:0]                        deq_bytes,
@@ -159,7 +160,6 @@ module top_dequeue
   assign read_addr       = use_loop ? link_entry.next : registered_head;
 
   assign link_read_valid = issue_valid;
-  assign bank_read_valid = port_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,6 +185,11 @@ module top_dequeue
   assign advance_bin     = d1_bin;
   assign advance_head    = link_entry.next;
 
+  // The bank read waits for D1, so the allocation in the same cycle sees
+  // the read bank from a register and never from the walk loop.
+  assign bank_read_valid = d1_valid && !d1_discard;
+  assign bank_read_addr  = d1_addr;
+
   assign free_valid    = d1_valid;
   assign free_addr     = d1_addr;
   assign release_valid = d1_valid && !d1_discard;
@@ -200,6 +205,30 @@ module top_dequeue
   end
 
   // The bin's last cell has no link entry yet, so its tag comes from the bin
+  logic [PORTS-1:0] d2_valid;
+  logic             d2_last;
+  logic [5:0]       d2_bytes;
+  logic [1:0]       d2_bin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2_valid <= '0;
+      d2_last  <= 1'b0;
+      d2_bytes <= 6'd0;
+      d2_bin   <= 2'd0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        d2_valid[port] <= d1_valid && !d1_discard && d1_port == 3'(port);
+      end
+      if (d1_valid) begin
+        d2_last  <= d1_more ? link_entry.last : 1'b1;
+        d2_bytes <= d1_more ? link_entry.bytes : d1_tail_bytes;
+        d2_bin   <= d1_bin;
+      end
+    end
+  end
+
+  // Tag in step with the read data register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deq_valid <= '0;
@@ -207,14 +236,10 @@ module top_dequeue
       deq_bytes <= 6'd0;
       deq_bin   <= 2'd0;
     end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        deq_valid[port] <= d1_valid && !d1_discard && d1_port == 3'(port);
-      end
-      if (d1_valid) begin
-        deq_last  <= d1_more ? link_entry.last : 1'b1;
-        deq_bytes <= d1_more ? link_entry.bytes : d1_tail_bytes;
-        deq_bin   <= d1_bin;
-      end
+      deq_valid <= d2_valid;
+      deq_last  <= d2_last;
+      deq_bytes <= d2_bytes;
+      deq_bin   <= d2_bin;
     end
   end
 

@@ -157,13 +157,14 @@ module top_enqueue
     end
   end
 
-  // With two or fewer banks able to allocate, the dequeue skips its bank read
-  // in the cycle of the write, so the read bank never takes the last free bank.
+  // With three or fewer banks able to allocate, the dequeue skips the bank
+  // read that meets this grant's write in E2. Up to two pops come first and
+  // each takes at most one bank, so the read never takes the last one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_yield <= 1'b0;
     end else begin
-      read_yield <= transfer && alloc_scarce;
+      read_yield <= grant_allowed && grant_found && alloc_scarce;
     end
   end
 
@@ -217,7 +218,7 @@ module top_enqueue
   assign discard_now     = complete && !discarded_before && discarded;
   assign append_now      = complete && cells_after != 5'd0 && (discard_now || (e2_last && !discarded));
   assign op_push         = (complete && alloc_take && cells_before != 5'd0) || append_now;
-  assign discard_release = discard_now && cells_after != 5'd0;
+  assign discard_release = discard_now && cells_before != 5'd0;
 
   // In-flight frames, with the re-link of frames whose bin starts draining
   logic [PORTS-1:0][2:0] egress_next;
@@ -256,16 +257,34 @@ module top_enqueue
     end
   end
 
-  // Cells held per egress port
+  // Cells held per egress port. A discard never takes a cell, so its frame
+  // holds cells_before, and the late charge and discard only pick a sum.
+  logic [PORTS-1:0]       released;
+  logic [PORTS-1:0][11:0] held_kept;
+  logic [PORTS-1:0][11:0] held_charged;
+  logic [PORTS-1:0][11:0] held_discarded;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      released[port]       = release_valid && release_port == 3'(port);
+      held_kept[port]      = released[port] ? cells_held[port] - 12'd1 : cells_held[port];
+      held_charged[port]   = released[port] ? cells_held[port] : cells_held[port] + 12'd1;
+      held_discarded[port] = cells_held[port] - {7'd0, cells_before} - {11'd0, released[port]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cells_held <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        cells_held[port] <= cells_held[port]
-                            + {11'd0, alloc_take && egress == 3'(port)}
-                            - {11'd0, release_valid && release_port == 3'(port)}
-                            - ((discard_release && egress == 3'(port)) ? {7'd0, cells_after} : 12'd0);
+        if (alloc_take && egress == 3'(port)) begin
+          cells_held[port] <= held_charged[port];
+        end else if (discard_release && egress == 3'(port)) begin
+          cells_held[port] <= held_discarded[port];
+        end else begin
+          cells_held[port] <= held_kept[port];
+        end
       end
     end
   end

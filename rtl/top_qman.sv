@@ -130,11 +130,18 @@ module top_qman
 
   assign append_write = op_append && (target_count != 12'd0);
 
+  // New count of the target bin
+  logic [11:0] appended;
+
+  assign appended = target_count + {7'd0, op_cells};
+
+  // Room is checked as if an append wrote every bank. This keeps the bin
+  // lookup off the op_done path, at the cost of a rare wait.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_room[bank] = ({1'b0, queue_count[bank]}
                          + {3'd0, op_chain && op_chain_addr[10:8] == 3'(bank)}
-                         + {3'd0, append_write && target_tail[10:8] == 3'(bank)}) <= 4'd4;
+                         + {3'd0, op_append}) <= 4'd4;
     end
   end
 
@@ -191,6 +198,11 @@ module top_qman
 
     assign splice_new = rotate[port] && leftovers && (count[port][new_drain] != 12'd0);
 
+    // Leftover cells join the bin that starts draining
+    logic [11:0] carried;
+
+    assign carried = count[port][new_drain] + count[port][old_drain];
+
     for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
 
       logic decrement;
@@ -201,26 +213,18 @@ module top_qman
       assign append    = op_done && op_append && !op_discard && op_port == port
                          && target_bin == bin;
 
-      // One adder per bin: a walk, an append and a rotation never meet on it
-      logic [11:0] count_change;
-
-      always_comb begin
-        if (rotate[port] && leftovers && bin == new_drain) begin
-          count_change = count[port][old_drain];
-        end else if (append) begin
-          count_change = {7'd0, op_cells};
-        end else if (decrement) begin
-          count_change = 12'hFFF;
-        end else begin
-          count_change = 12'd0;
-        end
-      end
-
+      // Every sum is prepared from registers, so the walk issue and the
+      // append only select one. A walk, an append and a rotation never meet
+      // on a bin.
       always_ff @(posedge clk) begin
         if (!rst_n || (rotate[port] && leftovers && bin == old_drain)) begin
           count[port][bin] <= 12'd0;
-        end else begin
-          count[port][bin] <= count[port][bin] + count_change;
+        end else if (rotate[port] && leftovers && bin == new_drain) begin
+          count[port][bin] <= carried;
+        end else if (append) begin
+          count[port][bin] <= appended;
+        end else if (decrement) begin
+          count[port][bin] <= count[port][bin] - 12'd1;
         end
       end
 
@@ -284,12 +288,20 @@ module top_qman
   assign discard_decrement = issue_valid && issue_discard;
   assign discard_append    = op_done && op_append && op_discard;
 
+  // The walk issue comes late, so it selects between two prepared sums
+  logic [11:0] discard_added;
+  logic [11:0] discard_walked;
+
+  assign discard_added  = discard_count + (discard_append ? {7'd0, op_cells} : 12'd0);
+  assign discard_walked = discard_count + (discard_append ? {7'd0, op_cells} : 12'd0) - 12'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard_count <= 12'd0;
+    end else if (discard_decrement) begin
+      discard_count <= discard_walked;
     end else begin
-      discard_count <= discard_count - {11'd0, discard_decrement}
-                       + (discard_append ? {7'd0, op_cells} : 12'd0);
+      discard_count <= discard_added;
     end
   end
 
