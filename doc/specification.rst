@@ -297,7 +297,7 @@ Last cell with ``enq_drop``    cell not written, stored cells to discard chain  
 Cell over cap or no cell       frame marked discarded, stored cells to discard   discard tail's entry {head, 1, 0}
 Cell of a discarded frame      accepted, not written                             none
 Dequeue issue (D0)             count - 1                                         none
-Dequeue entry (D1)             head = next, cell freed, charge released          none
+Dequeue entry (D1)             head = next, cell read, freed, charge released    none
 Discard walk                   discard head = next, cell freed                   none
 Rotation                       roles change, leftovers spliced, re-link          none (splice register)
 =============================  ================================================  ========================================
@@ -346,7 +346,11 @@ queue of four entries and are executed in order, one operation per cycle.
 An operation holds the chain write of a cell and, for a last cell, its
 append, so it makes at most two link writes. Operations wait in any
 rotation cycle, while any splice register is valid, and while a bank's
-write queue lacks room for the writes that the operation makes to it.
+write queue lacks room. The room check counts a chain write against its
+own bank and an append against the queue of every bank, whether or not the
+append writes an entry. This keeps the bin lookup out of the check, at the
+cost of an occasional wait of one cycle while the append's own bank still
+has room.
 
 Each link RAM has one write port, fed by a four-entry queue in issue order.
 Splice registers drain into the queues one per cycle, port 0 first. The
@@ -372,7 +376,7 @@ Port p issues only when all of these hold:
 * its draining bin is not empty,
 * it holds a credit,
 * it is in neither its boundary-compare nor its rotation cycle,
-* no cell write has claimed the bank read of this cycle.
+* no cell write has claimed the bank read of its D1 (the read yield below).
 
 A stopped port therefore finishes the frame it has begun, and the partition
 never receives a frame cut by a stop. A port's chain can be walked one cell
@@ -383,21 +387,31 @@ A port's credits count free slots of its four-cell transmit buffer. The top
 holds four after a core reset, takes one at each issue and gets one back
 at each ``deq_credit`` pulse. The transmit FIFO takes a cell as 8 words at
 one word per core cycle, and ``tx_clk`` drains a cell in 20.5 ns (18.4 core
-cycles). The credit loop (pulse, issue, D0 to D2, capture) takes about 6
+cycles). The credit loop (pulse, issue, D0 to D3, capture) takes about 7
 cycles, so four credits keep the port busy with a margin and hold the cells
 in flight at a boundary.
 
-The buffer manager chooses the bank of each cell write among the banks with
-a prefetched free index, leaving out the bank read in the same cycle. A
-cell that finds no bank able to allocate in its cycle does not wait. It
-discards its frame, which is counted in DROP_NO_CELL, so enqueue grants
-depend only on room in the operation queue and never on the free lists.
-When two or fewer banks can allocate and a free cell remains, the dequeue
-skips its bank read in the cycle of that write, so a read never takes the
-last bank able to allocate. A bank whose prefetch word is being reloaded
-cannot allocate for those 2 cycles, so a frame can be discarded for lack of
-a cell while a few free cells remain. A cell is freed at D1, into the free
-list of its own bank.
+The buffer manager chooses the bank of each cell write (E2) among the
+banks with a prefetched free index, leaving out the bank read of the same
+cycle, which it takes from the D1 registers. A cell that finds no bank able
+to allocate in its cycle does not wait. It discards its frame, which is
+counted in DROP_NO_CELL, so enqueue grants depend only on room in the
+operation queue and never on the free lists.
+
+The read yield is decided at the grant (E0). When three or fewer banks can
+allocate and a free cell remains, ``read_yield`` is registered from the
+grant and no port issues in the next cycle, so no bank read meets the
+granted cell's write in E2. Two pops can fall between E0 and E2, and each
+removes at most one bank. A grant made with four or more banks able to
+allocate therefore still finds one for its write after a read has taken
+another, and drops for lack of a cell stay limited to nearly empty free
+lists. A bank whose prefetch word is being reloaded cannot allocate for
+those 2 cycles, so a frame can be discarded for lack of a cell while a few
+free cells remain.
+
+A cell is freed at D1 into the free list of its own bank and is read from
+its bank in the same cycle. The earliest it can be written again is the
+next cycle.
 
 5.5 Discard chain
 -----------------
@@ -422,7 +436,7 @@ interface reference, section 8). The top's stages are listed below.
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-E0     round robin over the registered valids, registered ``enq_ready``
+E0     round robin over the registered valids, registered ``enq_ready``, read yield
 E1     transfer, cell data through a one-hot 8:1 mux into the write register
 E2     cap check, allocation, bank write, operation created
 E3     operations executed from the queue of four, in order
@@ -470,18 +484,23 @@ link delay outside it is reduced by whole cycle times.
 6.3 Dequeue and boundary latency
 --------------------------------
 
-The dequeue path has three stages. In D0 the arbiter picks a port,
-decrements its bin's count and drives the address to the bank and to its
-link RAM. The address is the registered head, or the next pointer from the
-walk loop when the same queue issued in the previous cycle. In D1 the bank
-output passes the 8:1 bank mux into the read data register, and the link
+The dequeue path has four stages. In D0 the arbiter picks a port,
+decrements its bin's count and drives the address to the link RAM of its
+bank. The address is the registered head, or the next pointer from the walk
+loop when the same queue issued in the previous cycle. In D1 the link
 entry, after the bypass of section 5.3, gives the next head, the free and
-the release of the cap charge. In D2 registers drive ``deq_*``, and the
-partition captures the cell at the end of D2.
+the release of the cap charge. The bank is read in D1 from the D1
+registers (``bank_read_addr`` is the D1 address, and ``bank_read_valid``
+is the D1 valid unless the issue is a discard walk). The walk loop
+therefore does not reach the bank macros or the allocation. In D2 the bank
+output passes the 8:1 bank mux into the read data register, and
+``deq_valid``, ``deq_last``, ``deq_bytes`` and ``deq_bin`` take one more
+register stage to stay in step with it. In D3 registers drive ``deq_*``,
+and the partition captures the cell at the end of D3.
 
 The steps from a transmit boundary to the first cell in the partition's
-transmit FIFO are listed below. Without contention they take 7 core
-cycles, within the limit of 8.
+transmit FIFO are listed below. Without contention they take 8 core
+cycles, which meets the limit of 8 with no margin.
 
 =====  =================================================  ==================
 Cycle  Step                                               Unit
@@ -489,15 +508,16 @@ Cycle  Step                                               Unit
 1      ``time_ns`` register                               ``top_timer``
 2      boundary compare                                   ``top_timer``
 3      rotation                                           ``top_qman``
-4      D0, issue                                          ``top_dequeue``
-5      D1, bank and link read                             ``top_buffer``
-6      D2, ``deq_valid`` and ``deq_data``, capture        ``port_tx_cells``
-7      transmit FIFO write                                ``port_tx_cells``
+4      D0, issue and link RAM read                        ``top_dequeue``
+5      D1, link entry and bank read                       ``top_buffer``
+6      D2, bank mux into the read data register           ``top_buffer``
+7      D3, ``deq_valid`` and ``deq_data``, capture        ``port_tx_cells``
+8      transmit FIFO write                                ``port_tx_cells``
 =====  =================================================  ==================
 
-``deq_valid`` rises 5 cycles after the boundary. When all eight ports rotate
+``deq_valid`` rises 6 cycles after the boundary. When all eight ports rotate
 in the same cycle, the arbiter issues them one per cycle, and the last
-port's ``deq_valid`` comes up to 12 cycles after the boundary.
+port's ``deq_valid`` comes up to 13 cycles after the boundary.
 
 7. Cycle time and buffer capacity
 =================================
@@ -832,8 +852,9 @@ changed.
 -----------------------------
 
 The two critical loops are budgeted at SS with 3% uncertainty and sign-off
-derates (5% on cells and nets, 10% on macros). A bank read is registered
-after the 8:1 bank mux in the cycle of its access. Its budget is below.
+derates (5% on cells and nets, 10% on macros). A bank is addressed from
+the D1 registers, and its read is registered after the 8:1 bank mux in D2.
+Its budget is below.
 
 ========================================  ======
 Bank read                                 ps
@@ -865,6 +886,14 @@ Total, of 1,111                           698
 The rotation updates one port's three bins, its splice register and the
 retargets of eight frames in flight, all from registered state, in one
 cycle.
+
+The counters (the bin counts, CELLS_HELD, the free-cell count, the
+free-list counts and the discard chain's count) take their late inputs
+(the walk issue, the allocation and the append) only as selects. Each sum
+that can occur is prepared from registers, and the late inputs pick one.
+No sum is needed for a walk, an append and a rotation on the same bin
+(sections 5.1 and 5.2), or for a charge and a discard in the same cycle,
+which never meet because a cell that discards its frame is not written.
 
 12.2 Cell buses and partition ports
 -----------------------------------
