@@ -26,7 +26,8 @@ MAC word format, cycle schedule, ring packets and registers) and
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far. Function figures come from the bench at commit `eaa1a0f`;
+measured so far. Function figures come from the bench and mutants at
+commit `b75c8bf`;
 flow figures come from runs port-05 and top-03 (records in `runs/`), built
 from the RTL of commit `78f398e` by the flow as it stood just before
 commit `233506c`. Figures that rest on the macros' typical-only views are
@@ -34,7 +35,7 @@ estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Forwarded rate, sustained workload | at least 199 Gb/s | 199.57 Gb/s | bench run `workload` |
+| Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
 | Partition setup at SS, placed | WNS within 5% of 1.111 ns | +30.6 ps | port-05 |
 | Top setup at SS, placed | WNS at least -55 ps | -1,846 ps (no repair) | top-03 |
 | Partition size | about 22,000 cells (estimate) | 29,818 cells at 8 stream entries | port-05 |
@@ -43,7 +44,7 @@ estimates.
 | M6 left to the top | a third of the tracks | 32.8% of the core height | port-05 |
 | Channels between partitions | at most 12 um | 8 um | top-03 |
 | Mutants, all modules | 26 of 30 | partition 24, top 26 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 12 | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 14 | `signoff --only mutants` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Clock trees, skew schedule | 595 ps, 100 ps; 350 ps, 80 ps | not yet | |
 | Hold buffers, SLVT share | under 10%, at most 35% | not yet | |
@@ -72,8 +73,8 @@ What is open:
   allocation uses it and the boundary flags before the arbiter uses them.
 - Both levels are larger than the plan's estimates, the top by a factor
   of almost four.
-- The mutant bars: the partition catches 24 of 30 (bar 26), the top 12 of
-  20 in control logic (bar 14). `tb/pending` lists the survivors.
+- The partition's mutant bar: it catches 24 of 30 (bar 26). `tb/pending`
+  lists the survivors. The top meets both bars (26 of 30, 14 of 20).
 - Clock trees, routing, GDS, the partition's final views and every sign-off
   check after placement have not been run.
 
