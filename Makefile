@@ -181,5 +181,5 @@ early-port: ci-flow
 	signoff run signoff/cqf_port.toml --early $(PORT)/3_3_place_gp.odb
 
 # The top is not placed in CI: its synthesized netlist stands in
-early-top: top-synth
+early-top: top-synth port-typical
 	signoff run signoff/cqf_top.toml --early $(TOP)/1_2_yosys.v
