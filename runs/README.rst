@@ -115,6 +115,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 12,761
      - top-03.rst
+   * - top-04
+     - cqf_top
+     - place, setup repair stopped
+     - -922.7 (-356.8 when stopped)
+     - -1,317,397
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-04.rst
 
 2. Reproducing
 ==============

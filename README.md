@@ -27,17 +27,17 @@ MAC word format, cycle schedule, ring packets and registers) and
 
 The table gives each target of the specification against what has been
 measured so far. Function figures come from the bench and mutants at
-commit `b75c8bf`;
-flow figures come from runs port-05 and top-03 (records in `runs/`), built
+commit `b75c8bf`. Flow figures come from runs port-05 and top-03, built
 from the RTL of commit `78f398e` by the flow as it stood just before
-commit `233506c`. Figures that rest on the macros' typical-only views are
-estimates.
+commit `233506c`, and from run top-04, built from the RTL of `b75c8bf` by
+the flow of `233506c` (records in `runs/`). Figures that rest on the
+macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
 | Partition setup at SS, placed | WNS within 5% of 1.111 ns | +30.6 ps | port-05 |
-| Top setup at SS, placed | WNS at least -55 ps | -1,846 ps (no repair) | top-03 |
+| Top setup at SS, placed | WNS at least -55 ps | -922.7 ps before repair, -356.8 ps when repair was stopped | top-04 |
 | Partition size | about 22,000 cells (estimate) | 29,818 cells at 8 stream entries | port-05 |
 | Top's own logic | about 18,000 cells (estimate) | 69,551 cells | top-02 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 54.1% | port-05 |
@@ -67,10 +67,13 @@ Neither level is signed off. What is in place:
 
 What is open:
 
-- The top misses setup by 1.85 ns at placement on paths that cross the
-  timer, queue manager, dequeue, buffer manager and enqueue in one cycle
-  (run top-03). The RTL fix is to register the issued bank before the
-  allocation uses it and the boundary flags before the arbiter uses them.
+- The top misses setup at placement. Run top-03 missed by 1.85 ns on a
+  path through the timer, queue manager, dequeue, buffer manager and
+  enqueue in one cycle; commit `b75c8bf` took the read decision out of the
+  allocation, and run top-04 misses by 0.92 ns before repair (0.36 ns when
+  repair was stopped). The next RTL changes are named in top-04: the bank
+  address near the banks, the cap flags at E1, the bank candidates a cycle
+  ahead and the drain flags from the counts' next state.
 - Both levels are larger than the plan's estimates, the top by a factor
   of almost four.
 - The partition's mutant bar: it catches 24 of 30 (bar 26). `tb/pending`
