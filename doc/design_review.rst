@@ -9,7 +9,8 @@ floorplan, timing budgets across level boundaries and corners, the clock
 and power plans, and the hazards of the design itself. Only faults that
 could be shown with a failing case were reported, and each was fixed in the
 plan as stated before the RTL was written. Findings DR-16 to DR-19 come from
-a later review of the revised plan.
+a later review of the revised plan, and DR-20 from the four-state reset
+check.
 
 The findings are listed below. The section column gives the section of the
 Cairns-CQF specification that holds the fix, and the last column names the
@@ -138,4 +139,10 @@ model, bench run or report that covers it.
 |       |          | pointer at zero and reads the old words      | its pointer cleared through a            |          |                              |
 |       |          | again, which can be a whole 64-byte frame in | synchronizer, indefinitely while that    |          |                              |
 |       |          | the 8-word FIFO.                             | clock is stopped.                        |          |                              |
++-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
+| DR-20 | moderate | The ring request toggle had no reset value,  | The request toggle is cleared while both | 9.4      | four-state reset check       |
+|       |          | so after power-on the core side copied an    | sides are in reset, and both resets must |          | (make xcheck)                |
+|       |          | unknown value into its acknowledge. In a     | overlap by 5 ring_clk cycles when they   |          |                              |
+|       |          | four-state simulation every schedule output  | are asserted together. A reset of one    |          |                              |
+|       |          | and tx_valid at the top stayed unknown.      | side alone still leaves it as it is.     |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+

@@ -700,9 +700,13 @@ loads status 1 on the same edge, so a request is answered with status 1
 without being performed. Only the core side realigns the toggles. The ring
 side never withdraws a request, not even in a ring reset, because a request
 that the core side has already seen would otherwise be performed twice. The
-toggles and the held request and response registers have no reset value.
-The ring side starts a new request only when acknowledge and request are
-equal.
+held request and response registers have no reset value. The request
+toggle is cleared only while both sides are in reset, so that both toggles
+are known after power-on. When ``ring_rst_n`` and ``core_rst_n`` are
+asserted together, they must overlap for at least 5 ``ring_clk`` cycles
+(50 ns), so that the cleared toggle reaches the acknowledge before the core
+side leaves reset. The ring side starts a new request only when
+acknowledge and request are equal.
 
 10. Floorplan
 =============

@@ -38,10 +38,9 @@ module cqf_ring_node
   // Crossing signals
   // --------------------------------------------------------------------------
 
-  // The toggles and the held request and response registers have no reset
-  // value.
-  // A reset of one side must not move them, or the other side would see a
-  // new request or acknowledge.
+  // The held request and response registers have no reset value, and the
+  // toggles none of their own side alone. A reset of one side must not move
+  // them, or the other side would see a new request or acknowledge.
   logic        request_toggle;
   logic        request_write;
   logic [15:0] request_address;
@@ -184,13 +183,23 @@ module cqf_ring_node
   end
 
   // Request issue
-  // The toggle moves only here, never in a ring reset, because a request
-  // already seen by the core would otherwise be performed twice. After a ring
-  // reset the open request finishes on the core side, and SERVE refuses new
-  // ones until the acknowledge has caught up.
+  // The toggle never moves in a ring reset alone, because a request already
+  // seen by the core would otherwise be performed twice. After a ring reset
+  // the open request finishes on the core side, and SERVE refuses new ones
+  // until the acknowledge has caught up. Only while both sides are in reset
+  // is it cleared, so that it has a known value after power-on. The core
+  // side copies it into its acknowledge before it leaves reset, given the
+  // overlap of both resets that the specification requires.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && core_in_reset_sync) begin
+      request_toggle <= 1'b0;
+    end else if (state == SERVE && !refuse) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (state == SERVE && !refuse) begin
-      request_toggle  <= !request_toggle;
       request_write   <= words[0][RING_WRITE];
       request_address <= words[1];
       request_data    <= {words[3], words[2]};
