@@ -51,7 +51,7 @@ PORT_JSON ?= designs/cqf_port.json
 PORT_RTL   = $(call design_files,$(PORT_JSON))
 PORT_ORFS  = $(call orfs,cqf_port,DESIGN_JSON=$(PROJECT_ROOT)/$(PORT_JSON) $(1))
 
-.PHONY: port-synth port-floorplan port-place port-abstract port-typical port-report
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract port-typical port-report
 port-synth:
 	@mkdir -p $(PORT)
 	@$(STAGE) $(PORT)/synth.stamp --key '$(DONT_USE)' \
@@ -74,23 +74,42 @@ port-place: port-floorplan
 	  --output $(PORT)/3_place.odb -- \
 	  $(call PORT_ORFS,do-place)
 
+port-cts: port-place
+	@$(STAGE) $(PORT)/cts.stamp --after $(PORT)/place.stamp \
+	  --input flow/scripts/cts_repair.tcl flow/scripts/set_rc.tcl \
+	  --settings flow/cqf_port/config.mk:'Clock tree' '$(PLATFORM_MK):Clock tree' \
+	  --output $(PORT)/4_cts.odb -- \
+	  $(call PORT_ORFS,do-cts)
+
+port-route: port-cts
+	@$(STAGE) $(PORT)/route.stamp --after $(PORT)/cts.stamp \
+	  --settings flow/cqf_port/config.mk:Routing $(PLATFORM_MK):Routing \
+	  --output $(PORT)/5_route.odb -- \
+	  $(call PORT_ORFS,do-route)
+
+port-final: port-route
+	@$(STAGE) $(PORT)/final.stamp --after $(PORT)/route.stamp \
+	  --settings flow/cqf_port/config.mk:Finishing $(PLATFORM_MK):Finishing \
+	  --output $(PORT)/6_final.odb $(PORT)/6_final.gds $(PORT)/6_final.v -- \
+	  $(call PORT_ORFS,do-finish do-gds)
+
 port-report: port-place
 	$(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_PATHS_TCL=$(PROJECT_ROOT)/flow/cqf_port/paths.tcl)
 
-# The partition's views for the top, one corner a session
-port-abstract: port-place
-	@$(STAGE) $(PORT)/abstract.stamp --after $(PORT)/place.stamp --input flow/scripts/abstract.tcl \
+# The routed partition's views for the top, one corner a session
+port-abstract: port-final
+	@$(STAGE) $(PORT)/abstract.stamp --after $(PORT)/final.stamp --input flow/scripts/abstract.tcl \
 	  --output $(PORT)/cqf_port.lef $(PORT)/cqf_port_slow.lib $(PORT)/cqf_port_fast.lib -- sh -c "\
-	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast) && \
-	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow)"
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast) && \
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow)"
 
 # Sign-off also wants a typical view, which the top's flow does not read.
 # TYPICAL_LIB_FILES is expanded inside ORFS, where the platform defines it.
-port-typical: port-place
-	@$(STAGE) $(PORT)/typical.stamp --after $(PORT)/place.stamp --input flow/scripts/abstract.tcl \
+port-typical: port-final
+	@$(STAGE) $(PORT)/typical.stamp --after $(PORT)/final.stamp --input flow/scripts/abstract.tcl \
 	  --output $(PORT)/cqf_port_typical.lib -- \
-	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=3_place ABSTRACT_CORNER=typical \
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
 
 # ----------------------------------------------------------------------------
@@ -101,7 +120,7 @@ TOP_JSON  ?= design.json
 TOP_RTL    = $(call design_files,$(TOP_JSON))
 TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report
 top-synth: port-abstract
 	@mkdir -p $(TOP)
 	@$(STAGE) $(TOP)/synth.stamp --after $(PORT)/abstract.stamp --key '$(DONT_USE)' \
@@ -124,11 +143,79 @@ top-place: top-floorplan
 	  --output $(TOP)/3_place.odb -- \
 	  $(call TOP_ORFS,do-place)
 
+top-cts: top-place
+	@$(STAGE) $(TOP)/cts.stamp --after $(TOP)/place.stamp \
+	  --input flow/scripts/clock_branches.tcl flow/scripts/clock_balance.tcl flow/scripts/top_cts.tcl \
+	    flow/scripts/cts_repair.tcl flow/scripts/set_rc.tcl \
+	  --settings flow/cqf_top/config.mk:'Clock tree' '$(PLATFORM_MK):Clock tree' \
+	  --output $(TOP)/4_cts.odb -- \
+	  $(call TOP_ORFS,do-cts)
+
+top-route: top-cts
+	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp \
+	  --settings flow/cqf_top/config.mk:Routing $(PLATFORM_MK):Routing \
+	  --output $(TOP)/5_route.odb -- \
+	  $(call TOP_ORFS,do-route)
+
+top-final: top-route
+	@$(STAGE) $(TOP)/final.stamp --after $(TOP)/route.stamp \
+	  --input flow/scripts/top_layer_rc.tcl \
+	  --settings flow/cqf_top/config.mk:Finishing $(PLATFORM_MK):Finishing \
+	  --output $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v -- \
+	  $(call TOP_ORFS,do-finish do-gds)
+
 top-report: top-place
 	$(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_PATHS_TCL=$(PROJECT_ROOT)/flow/cqf_top/paths.tcl)
 
 place: port-place top-place
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS with their views, then the sign-off command on each
+# (the partition first, since the top reads its run) and the own scripts.
+# A level that fails does not stop the rest; the target fails at the end.
+.PHONY: signoff views signoff-port signoff-top
+views: port-abstract port-typical top-final
+
+signoff-port: port-abstract port-typical
+	signoff run signoff/cqf_port.toml --out $(BUILD)/signoff/cqf_port
+
+signoff-top: top-final
+	signoff run signoff/cqf_top.toml --out $(BUILD)/signoff/cqf_top
+
+signoff: views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode,
+# for each level, under build/handoff. The top's timing views are written
+# one corner a session, as the partition's are.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW = $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(HANDOFF)/cqf_top $(2))
+
+.PHONY: handoff
+handoff: port-abstract port-typical top-final
+	@mkdir -p $(HANDOFF)/cqf_port $(HANDOFF)/cqf_top
+	cp $(PORT)/6_final.gds $(PORT)/6_final.v $(PORT)/6_final.spef $(PORT)/cqf_port.lef \
+	  $(PORT)/cqf_port_slow.lib $(PORT)/cqf_port_fast.lib $(PORT)/cqf_port_typical.lib \
+	  flow/cqf_port/func.sdc flow/cqf_port/shift.sdc $(HANDOFF)/cqf_port/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
+	  flow/cqf_top/func.sdc flow/cqf_top/shift.sdc $(HANDOFF)/cqf_top/
+	$(call TOP_VIEW,fast)
+	$(call TOP_VIEW,slow)
+	$(call TOP_VIEW,typical,TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_SLOW_LIBS)')
+	ls -l $(HANDOFF)/cqf_port $(HANDOFF)/cqf_top
 
 # ============================================================================
 # Checks
@@ -183,3 +270,8 @@ early-port: ci-flow
 # The top is not placed in CI: its synthesized netlist stands in
 early-top: top-synth port-typical
 	signoff run signoff/cqf_top.toml --early $(TOP)/1_2_yosys.v
+
+# ============================================================================
+# Further targets
+# ============================================================================
+-include $(sort $(wildcard mk/*.mk))

@@ -12,6 +12,7 @@ export LEVEL_DIR       = $(PROJECT_ROOT)/flow/cqf_port
 DESIGN_JSON ?= $(PROJECT_ROOT)/designs/cqf_port.json
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE      = $(LEVEL_DIR)/func.sdc
+export LEVEL_SDC     = $(LEVEL_DIR)/func.sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -42,3 +43,21 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS          = core_clk:0 rx_clk:1 tx_clk:2 ring_clk:3
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The gated branches (transmit slots, packer words, stream entries) came out
+# later than the free registers, so ports and scan paths into them needed
+# 6,000 hold buffers. Levels are balanced across the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 DESIGN_RTL   = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/cqf_port.sv rtl/port_%.sv,$(DESIGN_RTL)))
 export SDC_FILE      = $(LEVEL_DIR)/func.sdc
+export LEVEL_SDC     = $(LEVEL_DIR)/func.sdc
 
 # ----------------------------------------------------------------------------
 # Macros and the partition
@@ -30,7 +31,9 @@ export MACRO_SLOW_LIBS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).
 export MACRO_FAST_LIBS  = $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) $(PORT_VIEWS)/cqf_port_fast.lib
 export SYNTH_BLACKBOXES = cqf_port
 
-# fakeregfile has no GDS of its own
+# The partitions' routed GDS is merged into the top's. The kit's fakeram
+# and fakeregfile come without a GDS, so they stay empty cells.
+export ADDITIONAL_GDS  = $(PORT_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
@@ -64,9 +67,6 @@ export MAX_ROUTING_LAYER  = M7
 # minutes. Only the synthesis buffers are removed here.
 export REMOVE_ABC_BUFFERS = 1
 
-# The stock metrics reports took over two minutes a stage at this size.
-# flow/scripts/report_place.tcl gives the timing that is needed.
-export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -91,3 +91,31 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# core_clk gets three trees, one a branch (clock_branches.tcl), whose
+# arrivals clock_balance.tcl sets at SS: the partitions' pins at 300 ps,
+# the registers at the partitions' mean sink arrival, and the macros' clock
+# pins 80 ps before the registers (the skew schedule).
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_branches.tcl
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/top_cts.tcl
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export PORT_PIN_PS      = 300
+export MACRO_OFFSET_PS  = -80
+export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis. They get the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

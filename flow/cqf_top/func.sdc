@@ -55,8 +55,14 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# The clock ports get one too, except while the hand-off timing model is
+# written, which would count it into every arc.
+if {![info exists ::env(ABSTRACT_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk mac*_rx_clk mac*_tx_clk}]
+}
 
 # ----------------------------------------------------------------------------
 # core_clk: chip timer

@@ -50,4 +50,23 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+
+# The stock step repairs before the SDC sees the tree. cts_repair.tcl reads
+# the SDC again with propagated clocks and repairs there.
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The stock metrics reports took over two minutes a stage at the top.
+# flow/scripts/report_place.tcl and sign-off give the timing that is needed.
+export SKIP_REPORT_METRICS = 1
+

@@ -1,0 +1,120 @@
+# ============================================================================
+# clock_balance.tcl : branch arrivals of core_clk set by delay chains
+# ============================================================================
+
+# Windows at SS from the skew plan: the partitions' clock pins at
+# PORT_PIN_PS, the top's registers at the partitions' mean sink arrival
+# (pin plus the partition's own tree), and the macros' clock pins
+# MACRO_OFFSET_PS from the registers. Each branch can only be delayed, so a
+# branch already later than its target is reported and left.
+
+set block [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+
+proc arrival_ps {pin} {
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set path [sta::vertex_worst_arrival_path $vertex max]
+  if {$path eq "NULL"} {
+    error "clock_balance: no arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Mean arrival at the clock pins behind a branch's sinks
+proc branch_arrival {branch} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[ord::get_db_block] findNet core_clk_$branch] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pins [clock_sinks_below [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    foreach pin $pins {
+      set total [expr {$total + [arrival_ps $pin]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Register and macro clock pins reached from a pin through the tree
+proc clock_sinks_below {pin} {
+  set inst [sta::Pin_instance $pin]
+  set cell [get_property $inst ref_name]
+  if {[sta::Pin_is_top_level_port $pin]} {
+    return {}
+  }
+  if {$cell eq "cqf_port" || [string match fakeram* $cell] || [string match fakeregfile* $cell]} {
+    return [list $pin]
+  }
+  if {![regexp {^(BUF|INV|ICG|CKINV)} $cell]} {
+    return [list $pin]
+  }
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set found {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    lappend found {*}[clock_sinks_below $load]
+  }
+  return $found
+}
+
+# Delay cells between the port's net and a branch's root buffer
+proc delay_branch {branch count} {
+  set block [ord::get_db_block]
+  set root [$block findInst core_clk_${branch}_root]
+  set input [$root findITerm A]
+  set source [$input getNet]
+  set location [$root getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block $::chain_master core_clk_${branch}_delay_$index]
+    $cell setLocation [lindex $location 0] [lindex $location 1]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block core_clk_${branch}_delay_$index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell findITerm Y] connect $net
+    set source $net
+  }
+  $input disconnect
+  $input connect $source
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+set port_tree [string trim [read [open $::env(PORT_CLOCK_TREE)]]]
+set targets [dict create partitions $::env(PORT_PIN_PS)]
+dict set targets registers [expr {$::env(PORT_PIN_PS) + $port_tree}]
+dict set targets macros [expr {[dict get $targets registers] + $::env(MACRO_OFFSET_PS)}]
+
+# One cell first, to learn its delay at this load
+set before {}
+foreach branch {partitions registers macros} {
+  dict set before $branch [branch_arrival $branch]
+}
+foreach branch {partitions registers macros} {
+  delay_branch $branch 1
+}
+estimate_parasitics -placement
+
+foreach branch {partitions registers macros} {
+  set now    [branch_arrival $branch]
+  set step   [expr {$now - [dict get $before $branch]}]
+  set target [dict get $targets $branch]
+  set more   [expr {int(round(($target - $now) / $step))}]
+  if {$more > 0} {
+    delay_branch $branch $more
+  }
+  puts [format "clock_balance: %-10s before %6.1f ps, cell %5.1f ps, %3d more cells, target %6.1f ps" \
+    $branch [dict get $before $branch] $step $more $target]
+}
+
+estimate_parasitics -placement
+foreach branch {partitions registers macros} {
+  puts [format "clock_balance: %-10s arrival %6.1f ps, target %6.1f ps" \
+    $branch [branch_arrival $branch] [dict get $targets $branch]]
+}

@@ -1,0 +1,35 @@
+# ============================================================================
+# cts_repair.tcl : timing repair on the built clock tree
+# ============================================================================
+
+# The stock step repairs before the SDC sees the tree, which leaves the port
+# budgets on ideal clocks. The SDC is read again with propagated clocks, so
+# the budgets follow the tree's arrivals. SDC_FILE is unset by now.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+set repair_args {}
+if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
+  lappend repair_args -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+}
+repair_timing_helper -setup {*}$repair_args
+
+# Hold repair may use the kit's hold buffers, which give three times the
+# delay of a BUFx2 for their area. The platform bars them with every *xp*
+# cell.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -hold -max_buffer_percent 30 {*}$repair_args
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+puts "cts_repair: placement violations [check_placement -verbose]"
+estimate_parasitics -placement
+
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+report_tns
