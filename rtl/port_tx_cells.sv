@@ -32,7 +32,9 @@ module port_tx_cells
   output logic                 ev_drop_tx_reset
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS      = 4;
+  localparam int SLOT_LANES = 8;
+  localparam int LANE_BITS  = CELL_BITS / SLOT_LANES;
 
   // ==========================================================================
   // Transmit buffer
@@ -68,7 +70,6 @@ module port_tx_cells
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic                 slot_clk;
     logic                 capture;
     logic [CELL_BITS-1:0] data_q;
     logic                 last_q;
@@ -78,17 +79,30 @@ module port_tx_cells
     // clock-gate enable
     assign capture = deq_valid && write_select[s];
 
-    cqf_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (capture),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
+    // A gate for each 64-bit lane keeps every gated tree shallow, so the
+    // gates are clocked close to the registers. Behind one gate for the
+    // whole slot the gate was clocked 150 ps early at SS, and deq_valid
+    // missed its enable.
+    for (genvar l = 0; l < SLOT_LANES; l++) begin : g_lane
+      logic lane_clk;
 
-    always_ff @(posedge slot_clk) begin
-      data_q  <= deq_data;
-      last_q  <= deq_last;
-      bytes_q <= deq_bytes;
+      cqf_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        data_q[l*LANE_BITS +: LANE_BITS] <= deq_data[l*LANE_BITS +: LANE_BITS];
+      end
+
+      if (l == 0) begin : g_sideband
+        always_ff @(posedge lane_clk) begin
+          last_q  <= deq_last;
+          bytes_q <= deq_bytes;
+        end
+      end
     end
 
     assign slot_data[s]  = data_q;
