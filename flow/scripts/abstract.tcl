@@ -54,9 +54,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 if {$corner eq "slow" && $stage eq "6_final"} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -clock_pins -clocks core_clk] {
-    set path [sta::vertex_worst_arrival_path [lindex [sta::Pin_vertices $pin] 0] max]
-    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
   set depth [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_core_clk.txt w]

@@ -12,12 +12,11 @@ set block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
 proc arrival_ps {pin} {
-  set vertex [lindex [sta::Pin_vertices $pin] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
-  if {$path eq "NULL"} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
     error "clock_balance: no arrival at [get_full_name $pin]"
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return $arrival
 }
 
 # Mean arrival at the clock pins behind a branch's sinks
