@@ -13,6 +13,17 @@ name = "shift"
 sdc = ["flow/cqf_port/shift.sdc"]
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# The RTL has the scan ports, with scan_in unread and scan_out tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+
+# ============================================================================
 # Port budgets, derived from the top's wire lengths
 # ============================================================================
 
@@ -72,3 +83,11 @@ load_ff = 4
 name = ["core_clk", "rx_clk", "tx_clk", "ring_clk", "rx_rst_n", "tx_rst_n", "scan_en"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# ============================================================================
+# Built files
+# ============================================================================
+[files]
+synth = "build/flow/cqf_port/1_2_yosys.v"
+odb = "build/flow/cqf_port/6_final.odb"
+gds = "build/flow/cqf_port/6_final.gds"

@@ -26,6 +26,18 @@ name = "shift"
 sdc = ["flow/cqf_top/shift.sdc"]
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# The RTL has the scan ports. The top's own chains (32 to 34) are stitched
+# in the layout, and the partitions' scan_out pins are not functional.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan, and its chains are stitched after global placement"
+
+# ============================================================================
 # Ports beyond the specification's budgets
 # ============================================================================
 
@@ -62,3 +74,11 @@ name = "cqf_port"
 lef = "build/flow/cqf_port/cqf_port.lef"
 gds = "build/flow/cqf_port/6_final.gds"
 lib = { slow = "build/flow/cqf_port/cqf_port_slow.lib", typical = "build/flow/cqf_port/cqf_port_typical.lib", fast = "build/flow/cqf_port/cqf_port_fast.lib" }
+
+# ============================================================================
+# Built files
+# ============================================================================
+[files]
+synth = "build/flow/cqf_top/1_2_yosys.v"
+odb = "build/flow/cqf_top/6_final.odb"
+gds = "build/flow/cqf_top/6_final.gds"

@@ -2,10 +2,10 @@
 # scan_swap.tcl : plain flops to their scan twins
 # ============================================================================
 
-# scan_replace crashes on this platform, so each DFFHQN (DFFLQN) is rebuilt
-# as the SDFH (SDFL) of the same drive. SI stays open until the chains are
-# stitched after global placement. Flops with asynchronous reset (the reset
-# synchronizers) have no twin and stay off the chains.
+# scan_replace crashes on this platform, so each DFFHQN is rebuilt as the
+# SDFH of the same drive. SI stays open until the chains are stitched after
+# global placement. Flops with asynchronous reset (the reset synchronizers)
+# have no twin and stay off the chains.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -16,17 +16,22 @@ if {$scan_en_port eq "NULL"} {
 }
 set scan_en_net [$scan_en_port getNet]
 
+# Only clock gates and flops with asynchronous reset or set may stay. A
+# falling-edge flop would need a lockup latch in its chain, so it stops here.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(S?L|R)$} $master -> edge drive vt]} {
-    if {[[$inst getMaster] isSequential]} {
+  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(S?L|R)$} $master -> drive vt]} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      if {![regexp {^(ICG|DFFASR)} $master]} {
+        error "scan_swap: [$inst getName] is a $master, which has no scan twin"
+      }
       incr kept
     }
     continue
   }
-  set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
     error "scan_swap: no scan twin for $master"
   }
@@ -51,4 +56,4 @@ foreach inst [$block getInsts] {
 if {$swapped == 0} {
   error "scan_swap: no flop was swapped"
 }
-puts "scan_swap: $swapped flops now scan flops, $kept other sequential cells kept"
+puts "scan_swap: $swapped flops now scan flops, $kept clock gates and reset synchronizer flops kept"
