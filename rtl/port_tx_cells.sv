@@ -32,9 +32,7 @@ module port_tx_cells
   output logic                 ev_drop_tx_reset
 );
 
-  localparam int SLOTS      = 4;
-  localparam int SLOT_LANES = 8;
-  localparam int LANE_BITS  = CELL_BITS / SLOT_LANES;
+  localparam int SLOTS = 4;
 
   // ==========================================================================
   // Transmit buffer
@@ -74,35 +72,30 @@ module port_tx_cells
     logic [CELL_BITS-1:0] data_q;
     logic                 last_q;
     logic [5:0]           bytes_q;
+    logic                 open;
+    logic                 slot_clk;
 
-    // One-hot slot select, so deq_valid passes one gate to the slot's
-    // clock-gate enable
     assign capture = deq_valid && write_select[s];
 
-    // A gate for each 64-bit lane keeps every gated tree shallow, so the
-    // gates are clocked close to the registers. Behind one gate for the
-    // whole slot the gate was clocked 150 ps early at SS, and deq_valid
-    // missed its enable.
-    for (genvar l = 0; l < SLOT_LANES; l++) begin : g_lane
-      logic lane_clk;
+    // The next slot to be written takes deq_data in every cycle while it is
+    // free, so its gate is enabled from registers alone. deq_valid, which
+    // arrives with the partition's port budget, only marks the slot valid:
+    // as the gate's enable it missed setup by 65 ps at SS, since the gate is
+    // clocked ahead of its registers. A credit returns only after its slot
+    // is freed, so no cell arrives for a slot that is still valid.
+    assign open = write_select[s] && !slot_valid[s];
 
-      cqf_clock_gate u_gate (
-        .clk         (core_clk),
-        .enable      (capture),
-        .test_enable (scan_en),
-        .gated_clk   (lane_clk)
-      );
+    cqf_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (open),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-      always_ff @(posedge lane_clk) begin
-        data_q[l*LANE_BITS +: LANE_BITS] <= deq_data[l*LANE_BITS +: LANE_BITS];
-      end
-
-      if (l == 0) begin : g_sideband
-        always_ff @(posedge lane_clk) begin
-          last_q  <= deq_last;
-          bytes_q <= deq_bytes;
-        end
-      end
+    always_ff @(posedge slot_clk) begin
+      data_q  <= deq_data;
+      last_q  <= deq_last;
+      bytes_q <= deq_bytes;
     end
 
     assign slot_data[s]  = data_q;
