@@ -51,7 +51,7 @@ PORT_JSON ?= designs/cqf_port.json
 PORT_RTL   = $(call design_files,$(PORT_JSON))
 PORT_ORFS  = $(call orfs,cqf_port,DESIGN_JSON=$(PROJECT_ROOT)/$(PORT_JSON) $(1))
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract port-typical port-report
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract port-typical port-report port-cts-views
 port-synth:
 	@mkdir -p $(PORT)
 	@$(STAGE) $(PORT)/synth.stamp --key '$(DONT_USE)' \
@@ -104,6 +104,19 @@ port-abstract: port-final
 	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast) && \
 	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow)"
 
+# Views of the partition after its clock tree, so that the top can start
+# while the partition routes. Its LEF is the routed one's: the outline and
+# pins are fixed at the floorplan. make -o port-abstract top-route
+# PORT_VIEWS_DIR=... takes the top through routing on them.
+PORT_CTS_VIEWS := $(FLOW_BUILD)/cqf_port_cts
+port-cts-views: port-cts
+	@mkdir -p $(PORT_CTS_VIEWS)
+	$(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_cts_fast \
+	  ABSTRACT_STAGE=4_cts ABSTRACT_CORNER=fast ABSTRACT_DIR=$(PORT_CTS_VIEWS))
+	$(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_cts_slow \
+	  ABSTRACT_STAGE=4_cts ABSTRACT_CORNER=slow ABSTRACT_DIR=$(PORT_CTS_VIEWS))
+	cp $(PORT)/cts.stamp $(PORT_CTS_VIEWS)/abstract.stamp
+
 # Sign-off also wants a typical view, which the top's flow does not read.
 # TYPICAL_LIB_FILES is expanded inside ORFS, where the platform defines it.
 port-typical: port-final
@@ -118,12 +131,13 @@ port-typical: port-final
 TOP       := $(FLOW_BUILD)/cqf_top
 TOP_JSON  ?= design.json
 TOP_RTL    = $(call design_files,$(TOP_JSON))
-TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT) $(1))
+PORT_VIEWS_DIR ?= $(PORT)
+TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT_VIEWS_DIR) $(1))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report
 top-synth: port-abstract
 	@mkdir -p $(TOP)
-	@$(STAGE) $(TOP)/synth.stamp --after $(PORT)/abstract.stamp --key '$(DONT_USE)' \
+	@$(STAGE) $(TOP)/synth.stamp --after $(PORT_VIEWS_DIR)/abstract.stamp --key '$(DONT_USE)' \
 	  --input $(TOP_JSON) $(TOP_RTL) flow/cqf_top/func.sdc \
 	  --settings 'flow/cqf_top/config.mk:-,Macros and the partition,Synthesis' '$(PLATFORM_MK):-,Libraries and corners,Synthesis' \
 	  --output $(TOP)/1_synth.odb -- \

@@ -89,6 +89,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # this die (rows cut around the turned register files). Legalization alone
 # places every cell.
 export ENABLE_DPO = 0
+
+# Setup repair gained about 0.2 ps an iteration after 700 iterations here,
+# so each repair is bounded and the rest is left to the next stage.
+export PLACE_REPAIR_ITERATIONS = 400
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 
@@ -102,8 +106,13 @@ export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 # pins 80 ps before the registers (the skew schedule).
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_branches.tcl
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/top_cts.tcl
-export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The builder is given the branch nets: left to itself, it rebuilt the
+# net above the three root buffers and left two of them unconnected.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -clk_nets {core_clk_registers core_clk_partitions core_clk_macros ring_clk}
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_REPAIR_ITERATIONS = 400
 export PORT_PIN_PS      = 300
 export MACRO_OFFSET_PS  = -80
 export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt

@@ -19,43 +19,41 @@ proc arrival_ps {pin} {
   return $arrival
 }
 
-# Mean arrival at the clock pins behind a branch's sinks
-proc branch_arrival {branch} {
-  set total 0.0
-  set count 0
-  foreach iterm [[[ord::get_db_block] findNet core_clk_$branch] getITerms] {
+# Clock pins of registers, macros and partitions behind a net, through
+# the tree's buffers, inverters and clock gates
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set pins [clock_sinks_below [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-    foreach pin $pins {
-      set total [expr {$total + [arrival_ps $pin]}]
-      incr count
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return [expr {$total / $count}]
+  return $found
 }
 
-# Register and macro clock pins reached from a pin through the tree
-proc clock_sinks_below {pin} {
-  set inst [sta::Pin_instance $pin]
-  set cell [get_property $inst ref_name]
-  if {[sta::Pin_is_top_level_port $pin]} {
-    return {}
+# Mean arrival at the clock pins behind a branch
+proc branch_arrival {branch} {
+  set total 0.0
+  set count 0
+  foreach name [clock_sinks [[ord::get_db_block] findNet core_clk_$branch]] {
+    set total [expr {$total + [arrival_ps [get_pins $name]]}]
+    incr count
   }
-  if {$cell eq "cqf_port" || [string match fakeram* $cell] || [string match fakeregfile* $cell]} {
-    return [list $pin]
+  if {!$count} {
+    error "clock_balance: no clock pin behind branch $branch"
   }
-  if {![regexp {^(BUF|INV|ICG|CKINV)} $cell]} {
-    return [list $pin]
-  }
-  set out [get_pins -of_objects $inst -filter "direction == output"]
-  set found {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-    lappend found {*}[clock_sinks_below $load]
-  }
-  return $found
+  return [expr {$total / $count}]
 }
 
 # Delay cells between the port's net and a branch's root buffer
