@@ -235,7 +235,8 @@
       "+test=stall",
       "+test=offsets",
       "+test=drops",
-      "+test=start"
+      "+test=start",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,7 +96,8 @@
       "+test=stall",
       "+test=offsets",
       "+test=drops",
-      "+test=start"
+      "+test=start",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

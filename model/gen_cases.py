@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cqf_model import (  # noqa: E402
-    APPEND_LATENCY_NS, BOUNDARY_FUZZ_NS, CELL_CAP, CELLS, CELLS_HELD, CYCLE_TIME,
+    APPEND_LATENCY_NS, BOUNDARY_FUZZ_NS, CELL_CAP, CELLS, CELLS_HELD, CORE_PERIOD_NS, CYCLE_TIME,
     DEFAULT_CAP, DEFAULT_CYCLE, DROP_NO_CELL, DROP_OVER_CAP, Engine, Frame, GUARD,
     OVERRUN_CELLS, PARTITION_CELLS, PART_COUNTERS, PART_ID, PORT_CTRL, PORT_INFO, PORT_STATUS, PORTS,
     RX_OFFSET, RX_PERIOD_NS, START_HI, START_INDEX, START_LO, Schedule, Stream,
@@ -41,6 +41,7 @@ OP_FIGURE = 0x08
 OP_GATE = 0x09
 OP_DRAIN = 0x0B
 OP_SUM = 0x0C
+OP_CORE_CLOCK = 0x0D
 
 # Ring status masks
 OK = 0x1
@@ -151,6 +152,9 @@ class Case:
 
     def rx_clock(self, port, run):
         self.op(OP_RX_CLOCK, addr=port, c=run)
+
+    def core_clock(self, run, period_ps=0):
+        self.op(OP_CORE_CLOCK, c=run, d=period_ps)
 
     def tx_mode(self, port, mode):
         self.op(OP_TX_MODE, addr=port, c=mode)
@@ -908,7 +912,116 @@ def resets():
     return case
 
 
-RUNS = [workload, resets, overrun, stall, offsets, drops, start_case]
+def fill():
+    case = Case("fill", seed=9)
+    unknown = dict(da=0x0A0B0C0D0E0F, vlan=77)
+
+    # With core_clk held the receive FIFO of 8 words only fills. Seven words
+    # go in, and the eighth entry takes only a closing word: a 64-byte frame
+    # fits whole, a longer one is cut at its eighth word, and a SOF that finds
+    # the FIFO full is lost with its frame. No schedule runs, because the held
+    # clock makes time_ns jump. Frames match no stream, so every frame that
+    # reaches the parser is counted as truncated or as unmatched. Every port
+    # sends the same frames.
+    begin = case.t + 300
+    counted = [case.frame(port, 64, at_ns=begin, **unknown) for port in range(PORTS)]
+
+    # A frame that takes the last entry, then one that finds the FIFO full
+    held = max(f.last_ns for f in counted) + 200
+    whole = [case.frame(port, 64, at_ns=held + 30, **unknown) for port in range(PORTS)]
+    lost = [case.frame(port, 100, **unknown) for port in range(PORTS)]
+    resume = max(f.last_ns for f in lost) + 40
+    case.wait(held)
+    case.core_clock(0)
+    case.wait(resume)
+    case.core_clock(1)
+
+    # A frame cut at the entry kept free
+    held = resume + 200
+    cut = [case.frame(port, 200, at_ns=held + 30, **unknown) for port in range(PORTS)]
+    resume = max(f.last_ns for f in cut) + 40
+    case.wait(held)
+    case.core_clock(0)
+    case.wait(resume)
+    case.core_clock(1)
+
+    # A frame whose SOF falls in a receive reset is not seen at all. Its tail
+    # arrives after the reset, with core_clk held, and must leave the FIFO
+    # empty for the 64-byte frame behind it.
+    reset = resume + 200
+    tail = [case.frame(port, 1522, at_ns=reset + 20, **unknown) for port in range(PORTS)]
+    behind = [case.frame(port, 64, **unknown) for port in range(PORTS)]
+    held = reset + 250
+    resume = max(f.last_ns for f in behind) + 40
+    assert max(f.first_ns for f in tail) < reset + 100 and min(f.last_ns for f in tail) > held + 200
+    case.wait(reset)
+    for port in range(PORTS):
+        case.reset(RESET_RX | port, 0)
+    case.wait(reset + 100)
+    for port in range(PORTS):
+        case.reset(RESET_RX | port, 1)
+    case.wait(held)
+    case.core_clock(0)
+    case.wait(resume)
+    case.core_clock(1)
+
+    # Seen: counted, whole, cut and behind. Unmatched: all of them but cut.
+    case.wait(resume + 300)
+    for port in range(PORTS):
+        case.read(hop_of(port), PART_COUNTERS["rx_frames"], 4)
+        case.read(hop_of(port), PART_COUNTERS["drop_truncated"], 1)
+    hop = hop_of(0)
+    case.read(hop, PART_COUNTERS["drop_no_match"], 3)
+    case.read(hop, PART_COUNTERS["drop_mac_error"], 0)
+
+    # A write held at the node while core_clk is stopped survives a ring
+    # reset and is performed once when the clock returns. A request that
+    # meets it unfinished is refused with status 1 and not performed.
+    held = case.t + 100
+    case.wait(held)
+    case.core_clock(0)
+    case.write(hop, stream_reg(7, 3), 0x1234, status=LOST)
+    case.reset(RESET_RING, 0)
+    case.wait(case.t + 100)
+    case.reset(RESET_RING, 1)
+    case.wait(case.t + 50)
+    case.write(hop, stream_reg(7, 3), 0x5678, status=IN_RESET)
+    case.core_clock(1)
+    case.wait(case.t + 100)
+    case.read(hop, stream_reg(7, 3), 0x1234)
+    case.read(hop, stream_reg(7, 2), 0)
+
+    # Every port then sends two-cell frames at line rate with core_clk slowed
+    # to 2.9 ns. That asks the enqueue for 1.6 cells per core cycle, where it
+    # grants one, so last cells wait behind full output buffers. Every frame
+    # is over its budget of 64 wire bytes, or cut by a full receive FIFO, and
+    # none may be stored. Steps of 2 and 3 ns keep the schedules exact.
+    streams = {}
+    for ingress in range(PORTS):
+        streams[ingress] = Stream(da=0, vlan=400 + ingress, egress=PERMUTATION[ingress], budget=64)
+        case.stream(ingress, 0, streams[ingress])
+    start = start_all(case, range(PORTS))
+    slow = start + 200
+    for ingress in range(PORTS):
+        case.line_rate(ingress, slow + 100, slow + 1600, streams[ingress], lambda rng: rng.randint(65, 80))
+    case.engine.run()
+    if any(f.fate != "drop" for f in case.engine.frames):
+        raise ValueError("fill: a frame is expected to leave")
+    case.wait(slow)
+    case.core_clock(1, 2900)
+    case.wait(slow + 1900)
+    case.core_clock(1, round(CORE_PERIOD_NS * 1000))
+
+    # Stored frames would drain by the fourth boundary after the start
+    case.wait(start + 5 * DEFAULT_CYCLE)
+    case.read(hop, PART_COUNTERS["fwd_frames"], 0)
+    case.read(hop, PART_COUNTERS["drop_over_budget"], 1, 0xFFFFFFFF)
+    case.no_leaks(3000)
+    case.finish(case.t + 2000)
+    return case
+
+
+RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill]
 
 
 def main():

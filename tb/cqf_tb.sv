@@ -27,18 +27,19 @@ module cqf_tb;
   localparam int  WAIT_SLACK_NS   = 50;
 
   // Control operations
-  localparam logic [7:0] OP_END      = 8'h00;
-  localparam logic [7:0] OP_WAIT     = 8'h01;
-  localparam logic [7:0] OP_WRITE    = 8'h02;
-  localparam logic [7:0] OP_READ     = 8'h03;
-  localparam logic [7:0] OP_POLL     = 8'h04;
-  localparam logic [7:0] OP_RESET    = 8'h05;
-  localparam logic [7:0] OP_RX_CLOCK = 8'h06;
-  localparam logic [7:0] OP_TX_MODE  = 8'h07;
-  localparam logic [7:0] OP_FIGURE   = 8'h08;
-  localparam logic [7:0] OP_GATE     = 8'h09;
-  localparam logic [7:0] OP_DRAIN    = 8'h0B;
-  localparam logic [7:0] OP_SUM      = 8'h0C;
+  localparam logic [7:0] OP_END        = 8'h00;
+  localparam logic [7:0] OP_WAIT       = 8'h01;
+  localparam logic [7:0] OP_WRITE      = 8'h02;
+  localparam logic [7:0] OP_READ       = 8'h03;
+  localparam logic [7:0] OP_POLL       = 8'h04;
+  localparam logic [7:0] OP_RESET      = 8'h05;
+  localparam logic [7:0] OP_RX_CLOCK   = 8'h06;
+  localparam logic [7:0] OP_TX_MODE    = 8'h07;
+  localparam logic [7:0] OP_FIGURE     = 8'h08;
+  localparam logic [7:0] OP_GATE       = 8'h09;
+  localparam logic [7:0] OP_DRAIN      = 8'h0B;
+  localparam logic [7:0] OP_SUM        = 8'h0C;
+  localparam logic [7:0] OP_CORE_CLOCK = 8'h0D;
 
   // Ring status, and the status mask bit for a lost packet
   localparam int STATUS_LOST = 3;
@@ -287,20 +288,36 @@ module cqf_tb;
   // --------------------------------------------------------------------------
 
   real    core_period;
+  real    core_period_next;
+  real    core_base;
+  longint core_base_edge;
   longint core_edges;
   longint ring_edges;
+  bit     core_run;
 
+  // A held core clock skips its rising edges, so time_ns jumps when it
+  // returns. A new period is taken up after a falling edge.
   initial begin
     core_period = 1.111;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period_next = 0.0;
     core_clk = 1'b0;
+    core_base = 0.3;
+    core_base_edge = 0;
     core_edges = 0;
+    core_run = 1'b1;
     forever begin
-      #(0.3 + core_edges * core_period - $realtime);
-      core_clk = 1'b1;
+      #(core_base + (core_edges - core_base_edge) * core_period - $realtime);
+      if (core_run) core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
       core_edges++;
+      if (core_period_next != 0.0) begin
+        core_base = core_base + (core_edges - core_base_edge) * core_period;
+        core_base_edge = core_edges;
+        core_period = core_period_next;
+        core_period_next = 0.0;
+      end
     end
   end
 
@@ -794,6 +811,8 @@ module cqf_tb;
     forever begin
       ring_access(hop, write, address, low, status, read_data, lost);
       if (lost) begin
+        // A request held at a node whose core_clk is stopped gets no answer
+        if (allowed == 4'(1 << STATUS_LOST)) return;
         if (allowed[STATUS_LOST]) begin
           allowed[STATUS_LOST] = 1'b0;
           continue;
@@ -905,6 +924,10 @@ module cqf_tb;
         OP_POLL: run_ring(op, 1'b1);
         OP_RESET: set_reset(port, op[96]);
         OP_RX_CLOCK: rx_run[port] = op[96];
+        OP_CORE_CLOCK: begin
+          core_run = op[96];
+          if (op[95:64] != 0) core_period_next = real'(op[95:64]) / 1000.0;
+        end
         OP_TX_MODE: ready_mode[port] = int'(op[127:96]);
         OP_FIGURE: begin
           window_begin = real'(op[127:96]);
