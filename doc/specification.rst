@@ -1013,4 +1013,8 @@ drops          every drop cause of section 2.5 with its counter
 start          RUN with a future start, a start already past (START_LATE), ports started a cycle apart,
                a backlog at a boundary and leftovers that wait in the transmit buffer across two
                boundaries
+fill           ``core_clk`` held so that each receive FIFO fills (a frame in the last entry, a frame cut
+               at the entry kept free, a SOF lost, the tail after a receive reset), a ring write held at a
+               stopped node across a ring reset and performed once, and ``core_clk`` at 2.9 ns with all
+               eight ports sending frames over budget, none of which is stored
 =============  ==========================================================================================

@@ -22,19 +22,26 @@ step() {
   fi
 }
 
-# Function lane: lock, design, bench and mutants at both levels
+# Function lane: lock, design, bench, coverage and mutants at both levels, and the
+# four-state reset check with its bad case
 function_lane() {
-  step port-function signoff run signoff/cqf_port.toml --only lock,design,bench,mutants --out "$out/port-function"
-  step top-function signoff run signoff/cqf_top.toml --only lock,design,bench,mutants --out "$out/top-function"
+  step port-function signoff run signoff/cqf_port.toml --only lock,design,bench,coverage,mutants --out "$out/port-function"
+  step top-function signoff run signoff/cqf_top.toml --only lock,design,bench,coverage,mutants --out "$out/top-function"
+  step xcheck make xcheck
+  step xcheck-fails make xcheck-bad
 }
 
 # Flow lane: the partition through global placement with its checks, the
-# floorplan check on a bad input, and the early constraint runs
+# scan flush of its chains and on a cut chain, the floorplan check on a bad
+# input, and the partition's early constraint run. The top's early run is
+# left out: its views now come from the routed partition, which takes
+# longer than CI allows.
 flow_lane() {
   step port-flow make ci-flow
+  step scan-flush make scan-flush-port PORT_SCAN_DB=build/flow/cqf_port/3_3_place_gp.odb
+  step scan-flush-fails make scan-flush-bad PORT_SCAN_DB=build/flow/cqf_port/3_3_place_gp.odb
   step floorplan-check-fails make check-floorplan-bad
   step port-early make early-port
-  step top-early make early-top
 }
 
 function_lane &
