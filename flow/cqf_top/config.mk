@@ -90,9 +90,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # places every cell.
 export ENABLE_DPO = 0
 
-# Setup repair gained about 0.2 ps an iteration after 700 iterations here,
-# so each repair is bounded and the rest is left to the next stage.
-export PLACE_REPAIR_ITERATIONS = 400
+# Setup repair gained about 0.2 ps an iteration after 700 iterations here
+# (-560 ps at the worst endpoint), and -max_iterations did not bound it.
+# Until the RTL closes these paths, setup is left unrepaired at the top.
+export PLACE_REPAIR_SETUP = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 
@@ -107,12 +108,13 @@ export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_branches.tcl
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/top_cts.tcl
 # The builder is given the branch nets: left to itself, it rebuilt the
-# net above the three root buffers and left two of them unconnected.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+# net above the three root buffers and left two of them unconnected. Its
+# clock-net repair buffers the wire from each root to its tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -clk_nets {core_clk_registers core_clk_partitions core_clk_macros ring_clk}
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
-export CTS_REPAIR_ITERATIONS = 400
+export CTS_REPAIR_SETUP = 0
 export PORT_PIN_PS      = 300
 export MACRO_OFFSET_PS  = -80
 export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
@@ -120,6 +122,9 @@ export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# The repair after global routing is left out for the same reason.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Finishing

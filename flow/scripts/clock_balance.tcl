@@ -9,7 +9,8 @@
 # branch already later than its target is reported and left.
 
 set block [ord::get_db_block]
-set chain_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set ::chain_length [dict create]
+set ::chain_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
 proc arrival_ps {pin} {
   set arrival [get_property $pin arrival_max_rise]
@@ -63,7 +64,8 @@ proc delay_branch {branch count} {
   set input [$root findITerm A]
   set source [$input getNet]
   set location [$root getLocation]
-  for {set index 0} {$index < $count} {incr index} {
+  for {set added 0} {$added < $count} {incr added} {
+    set index [dict incr ::chain_length $branch]
     set cell [odb::dbInst_create $block $::chain_master core_clk_${branch}_delay_$index]
     $cell setLocation [lindex $location 0] [lindex $location 1]
     $cell setPlacementStatus PLACED
@@ -84,21 +86,34 @@ source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
 set port_tree [string trim [read [open $::env(PORT_CLOCK_TREE)]]]
-set targets [dict create partitions $::env(PORT_PIN_PS)]
-dict set targets registers [expr {$::env(PORT_PIN_PS) + $port_tree}]
-dict set targets macros [expr {[dict get $targets registers] + $::env(MACRO_OFFSET_PS)}]
 
-# One cell first, to learn its delay at this load
 set before {}
 foreach branch {partitions registers macros} {
   dict set before $branch [branch_arrival $branch]
 }
+
+# The partitions' pins can only be delayed, so when their branch comes out
+# later than its window, the others follow it to keep the skew across the
+# hierarchy, and the window's miss is reported.
+set pins [expr {max($::env(PORT_PIN_PS), [dict get $before partitions])}]
+if {$pins > $::env(PORT_PIN_PS) + 10} {
+  puts [format "clock_balance: partition pins at %.1f ps, later than their window at %s ps" $pins $::env(PORT_PIN_PS)]
+}
+set targets [dict create partitions $pins]
+dict set targets registers [expr {$pins + $port_tree}]
+dict set targets macros [expr {[dict get $targets registers] + $::env(MACRO_OFFSET_PS)}]
+
+# One cell first, to learn its delay at this load
+set late {}
 foreach branch {partitions registers macros} {
-  delay_branch $branch 1
+  if {[dict get $targets $branch] > [dict get $before $branch] + 5} {
+    delay_branch $branch 1
+    lappend late $branch
+  }
 }
 estimate_parasitics -placement
 
-foreach branch {partitions registers macros} {
+foreach branch $late {
   set now    [branch_arrival $branch]
   set step   [expr {$now - [dict get $before $branch]}]
   set target [dict get $targets $branch]

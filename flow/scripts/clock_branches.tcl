@@ -13,6 +13,40 @@ set port  [$block findBTerm core_clk]
 set clock_net [$port getNet]
 set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# Buffers that repair put on a clock port's net before the tree, removed
+# with their nets. They had strung core_clk across the die to the middle,
+# where the tree builder then started.
+proc absorb_buffers {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
+}
+
+foreach name {core_clk ring_clk} {
+  puts "clock_branches: [absorb_buffers [[$block findBTerm $name] getNet]] buffers removed from $name"
+}
+
 # Clock gates that clock a macro
 proc gates_macro {inst} {
   if {![string match ICG* [[$inst getMaster] getName]]} {

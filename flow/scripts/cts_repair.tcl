@@ -10,17 +10,15 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
-set repair_args {}
-if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
-  lappend repair_args -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+if {![info exists ::env(CTS_REPAIR_SETUP)] || $::env(CTS_REPAIR_SETUP)} {
+  repair_timing_helper -setup
 }
-repair_timing_helper -setup {*}$repair_args
 
 # Hold repair may use the kit's hold buffers, which give three times the
 # delay of a BUFx2 for their area. The platform bars them with every *xp*
 # cell.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper -hold -max_buffer_percent 30 {*}$repair_args
+repair_timing_helper -hold -max_buffer_percent 30
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
