@@ -91,3 +91,71 @@ driver = "BUFx4_ASAP7_75t_L"
 synth = "build/flow/cqf_port/1_2_yosys.v"
 odb = "build/flow/cqf_port/6_final.odb"
 gds = "build/flow/cqf_port/6_final.gds"
+
+# ============================================================================
+# Ports that the interface leaves constant or unread
+# ============================================================================
+[[allow]]
+what = "constant_output"
+names = ["mac_tx_ctrl[2]", "mac_tx_ctrl[6]", "mac_tx_ctrl[7]"]
+reason = "ERR is not sent on transmit and control bits 7:6 are 0 (interface reference, MAC word format)"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_rx_ctrl[6]", "mac_rx_ctrl[7]"]
+reason = "control bits 7:6 are 0 and not read (interface reference, MAC word format)"
+
+# ============================================================================
+# Clock-domain crossings (specification, section 8)
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_open", "u_ring.u_node.ack_toggle", "u_ring.u_node.request_toggle",
+        "u_rx_fifo.read_answer", "u_rx_fifo.read_gray", "u_rx_fifo.read_in_reset", "u_rx_fifo.read_request",
+        "u_rx_fifo.write_answer", "u_rx_fifo.write_gray", "u_rx_fifo.write_in_reset", "u_rx_fifo.write_ptr[3]",
+        "u_rx_fifo.write_request",
+        "u_tx_fifo.read_answer", "u_tx_fifo.read_gray", "u_tx_fifo.read_in_reset", "u_tx_fifo.read_request",
+        "u_tx_fifo.write_answer", "u_tx_fifo.write_gray", "u_tx_fifo.write_in_reset", "u_tx_fifo.write_ptr[4]",
+        "u_tx_fifo.write_request"]
+reason = "FIFO Gray pointers (the top bit is shared with the binary pointer), the FIFOs' reset handshakes, the transmit gate level and the ring node's toggles, each into a two-stage cqf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.stage1", "u_tx_reset_sync.sync_rst_n"]
+reason = "MAC transmit reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.sync_rst_n"]
+reason = "MAC receive reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "u_ring.u_node.core_in_reset", "u_rx_reset_sync.sync_rst_n", "u_tx_reset_sync.sync_rst_n"]
+reason = "each domain's reset level reaches another domain only through a synchronizer (specification, section 9)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.memory"]
+to = ["u_tx_mac.in_frame", "u_tx_mac.mac_tx_ctrl", "u_tx_mac.mac_tx_data"]
+reason = "transmit FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory"]
+to = ["u_rx_parse.word"]
+reason = "receive FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.held_data", "u_ring.u_node.held_status"]
+to = ["u_ring.u_node.words"]
+reason = "ring response held until the synchronized acknowledge toggle shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.request_write", "u_ring.u_node.request_data", "u_ring.u_node.request_address"]
+to = ["u_ring.u_node.access_write", "u_ring.u_node.access_data", "u_ring.u_node.access_address"]
+reason = "ring request held until the synchronized request toggle shows it"
