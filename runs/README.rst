@@ -6,9 +6,11 @@ Cairns-CQF runs
 =======
 
 Every implementation run of either level is listed below, newest last.
-Timing is at the slow corner (SS, 0.63 V, 100 C) after placement, with
-scan flops, clock gates, the 5% and 10% derates and the specification's
-uncertainty, and with ideal clocks, so hold is indicative only. Overflow
+Timing is at the slow corner (SS, 0.63 V, 100 C), with scan flops, clock
+gates, the 5% and 10% derates and the specification's uncertainty. Up to
+top-04 it is taken after placement with ideal clocks, so hold is
+indicative only; from port-06 on it is the stage named, with the tree
+built. Overflow
 and DRC count wait for routing. Area is the placed standard-cell area
 without taps. A run with a record of its own is named in the last column.
 
@@ -125,6 +127,26 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - \-
      - top-04.rst
+   * - port-06
+     - cqf_port, 8 entries
+     - GDS, sign-off run
+     - -26.5 (sign-off, SS)
+     - -48.2
+     - 0 or better (sign-off)
+     - 0
+     - 0
+     - 5,427
+     - port-06.rst
+   * - top-05
+     - cqf_top
+     - clock tree, routing running
+     - -1,098 after the tree
+     - -1,787,136
+     - -3.6
+     - \-
+     - \-
+     - 12,844 placed
+     - top-05.rst
 
 2. Reproducing
 ==============
@@ -132,8 +154,10 @@ without taps. A run with a record of its own is named in the last column.
 Each stage of a level is one make target, and runs again only when the
 content of its inputs changed::
 
-    make port-synth port-floorplan port-place port-abstract port-report
-    make top-synth top-floorplan top-place top-report
+    make port-synth port-floorplan port-place port-cts port-route port-final
+    make port-abstract port-typical
+    make top-synth top-floorplan top-place top-cts top-route top-final
+    make signoff handoff
     make ci-flow check-floorplan early
 
 The databases are ``build/flow/LEVEL/1_synth.odb``, ``2_floorplan.odb``
@@ -146,5 +170,7 @@ same folder.
 
 The pictures in ``runs/pictures`` are drawn from the placed databases by
 ``flow/scripts/plot_layout.py``: ``top-03-place.png`` from run top-03 and
-``port-05-place.png`` from run port-05 (standard cells as a density map,
-macros by kind, pins in red).
+``port-05-place.png`` from run port-05 and ``top-05-cts.png`` from run
+top-05 after its clock tree (standard cells as a density map, macros by
+kind, pins in red). ``port-06-route.png`` is the flow's own final picture
+of run port-06, scaled down.

@@ -126,6 +126,10 @@ export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
 # The repair after global routing is left out for the same reason.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The partition took 89 minutes to route on 12 threads. The top's routing is
+# cut after its sixth pass, and what is left stands as DRC misses.
+export DETAILED_ROUTE_END_ITERATION = 6
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -11,75 +11,90 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_top after placement (run top-03)](runs/pictures/top-03-place.png)
+![cqf_port routed (run port-06)](runs/pictures/port-06-route.png)
 
-The picture shows run top-03: the eight partitions along the north and
-south edges, the bank macros in pairs facing their channels, the link RAMs
-and free lists along the spine, and the top's logic drawn towards the west
-column and the spine.
+The picture shows the routed partition of run port-06 (136.08 x 68.04 um),
+with its MAC pins on the south edge, its cell-bus and schedule pins on the
+north edge, and the M6 bands it leaves to the top.
 
 The design is described in `doc/specification.rst` (the datasheet, with
 floorplan, clocking and the derived sizes), `doc/interface.rst` (ports,
 MAC word format, cycle schedule, ring packets and registers) and
 `doc/design_review.rst` (the review findings and what covers each).
 
+## RTL freeze
+
+The RTL is frozen at this commit. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded with it. At the
+freeze the die is 612.72 x 396.63 um, the partition 136.08 x 68.04 um with
+5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
+logic 12,844 um2 (81,187 cells after placement, run top-05) beside 40
+macros. The changes already called for by the runs are listed under
+"Open" below.
+
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far. Function figures come from the bench and mutants at
-commit `b75c8bf`. Flow figures come from runs port-05 and top-03, built
-from the RTL of commit `78f398e` by the flow as it stood just before
-commit `233506c`, and from run top-04, built from the RTL of `b75c8bf` by
-the flow of `233506c` (records in `runs/`). Figures that rest on the
-macros' typical-only views are estimates.
+measured. Function figures come from the bench, coverage and mutants at
+the freeze. Flow figures come from runs port-06 (the partition, routed and
+run through `signoff`) and top-05 (the top, on the partition's views after
+its clock tree), whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
-| Partition setup at SS, placed | WNS within 5% of 1.111 ns | +30.6 ps | port-05 |
-| Top setup at SS, placed | WNS at least -55 ps | -922.7 ps before repair, -356.8 ps when repair was stopped | top-04 |
-| Partition size | about 22,000 cells (estimate) | 29,818 cells at 8 stream entries | port-05 |
-| Top's own logic | about 18,000 cells (estimate) | 69,551 cells | top-02 |
-| Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 54.1% | port-05 |
-| M6 left to the top | a third of the tracks | 32.8% of the core height | port-05 |
-| Channels between partitions | at most 12 um | 8 um | top-03 |
-| Mutants, all modules | 26 of 30 | partition 24, top 26 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 14 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.62% / 97.61% | `signoff --only coverage` |
+| Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
+| Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` |
+| Top setup at SS, placed | not negative | -560 ps, setup repair off | top-05 |
+| Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
+| Top's own logic | about 18,000 cells (estimate) | 81,187 cells placed | top-05 |
+| Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
+| core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
+| core_clk, partition pins | 290 to 310 ps | 460 ps | top-05 |
+| core_clk insertion, any sink | at most 595 ps | about 676 ps (460 + 215.4) | top-05 |
+| Macro clock pins, scheduled | 80 ps before the registers | 88 ps before | top-05 |
+| Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
+| Hold buffers | under 10% of cell area | partition 7.7% | port-06 |
+| SLVT share | at most 35% of cells | partition 14.8%, top 12.0% placed | port-06, top-05 |
+| Channels between partitions | at most 12 um | 8 um | top-05 |
+| Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
+| Scan chains | every chain flushes | 4 partition chains pass | `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Clock trees, skew schedule | 595 ps, 100 ps; 350 ps, 80 ps | not yet | |
-| Hold buffers, SLVT share | under 10%, at most 35% | not yet | |
-| Static IR drop | under 3% (2% top, 1% partition) | not yet | |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not yet | |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached | |
 
 ## Status
 
-Neither level is signed off. What is in place:
+Neither level is signed off. The partition has been routed, streamed and
+run through `signoff` once (run port-06): every check that ran passed
+except setup, which the rows of `signoff/pending` list. The top has been
+placed and its clock tree built on the partition's views (run top-05);
+its routing, GDS and sign-off run are open.
 
-- the specification, interface reference and review table (DR-1 to DR-19);
-- the whole RTL at full size, every unit of the plan and all 32 macros
-  behind the project's wrappers, with the project's own macro models;
-- the Python reference model, the generated cases and the self-checking
-  bench (seven runs, about 18 s), passing at both levels;
-- two Murphi models of the linked-list protocol (`make model`, outside CI),
-  at reduced scope as `model/murphi/FINDINGS.rst` states;
-- constraints for both modes at both levels, and the flow of both levels
-  through placement on designed floorplans.
+Open:
 
-What is open:
+- Partition setup: the packer's output gates take `enq_ready` in their
+  enable and miss by 26.5 ps. They should be enabled from registers, as
+  the transmit slots are since commit `a702ec3`.
+- Top setup: about -560 ps at placement. Repair did not converge and is
+  off at the top. The RTL changes named in run top-04 (the bank address
+  near the banks, cap flags at E1, bank candidates a cycle ahead, drain
+  flags from the counts' next state) are the next step.
+- Top clock tree: the partitions' branch reaches their pins at 460 ps
+  against the 290 to 310 ps window, so insertion to the partitions' sinks
+  is about 676 ps against 595 ps. The registers and macros follow it to
+  keep the skew across the levels.
+- Top routing, GDS, hand-off views, sign-off, flat timing and the
+  hierarchy-wide clock report have not been run to the end.
+- Both levels are larger than the plan's estimates, the top by a factor of
+  about four.
 
-- The top misses setup at placement. Run top-03 missed by 1.85 ns on a
-  path through the timer, queue manager, dequeue, buffer manager and
-  enqueue in one cycle; commit `b75c8bf` took the read decision out of the
-  allocation, and run top-04 misses by 0.92 ns before repair (0.36 ns when
-  repair was stopped). The next RTL changes are named in top-04: the bank
-  address near the banks, the cap flags at E1, the bank candidates a cycle
-  ahead and the drain flags from the counts' next state.
-- Both levels are larger than the plan's estimates, the top by a factor
-  of almost four.
-- The partition's mutant bar: it catches 24 of 30 (bar 26). `tb/pending`
-  lists the survivors. The top meets both bars (26 of 30, 14 of 20).
-- Clock trees, routing, GDS, the partition's final views and every sign-off
-  check after placement have not been run.
+Weaknesses known and not yet covered: the bench does not catch a walk
+issued in the rotation cycle when only that mask is removed; the bench's
+run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
+keep the receive FIFO from, which is outside the operating point.
 
 ## Tools
 
@@ -88,13 +103,18 @@ The project needs these installed tools:
 | Tool | Used for |
 |---|---|
 | `signoff` | the project's sign-off: every check of `signoff/*.toml` |
-| OpenROAD-flow-scripts, OpenROAD, Yosys | synthesis, floorplan, placement |
+| OpenROAD-flow-scripts, OpenROAD, Yosys | synthesis, floorplan, placement, clock trees, routing, GDS |
+| OpenSTA (`sta`) | flat timing across both levels (`make flat-timing`) |
 | Verilator | the testbench, through `signoff` |
+| Icarus Verilog | the four-state reset check and the scan flush |
 | rumur | the Murphi models (`make model`, outside CI) |
-| Python 3 | the reference model, case generator and flow scripts |
+| Python 3 | the reference model, case generator, flow and check scripts |
 
 Only `signoff` decides sign-off, and only its `SIGNOFF PASS` signs a level
-off.
+off. The project's own scripts measure only what it does not: the scan
+flush, the four-state reset check, flat timing, the clock trees across the
+hierarchy, the skew schedule, the hold-buffer and SLVT shares, and the
+partition's geometry.
 
 ## Use
 
@@ -102,14 +122,25 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition's flow through global placement with its constraint, macro,
-supply, floorplan and scan checks, the floorplan check on a partition with
-a pin moved (which must fail), and `signoff run --early` at both levels. It
-ends with a line of the form `N passed, N failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the four-state reset check with its bad case, the partition's flow
+through global placement with its constraint, macro, supply, floorplan and
+scan checks, the scan flush of its chains and on a cut chain, the
+floorplan check on a partition with a pin moved (which must fail), and
+`signoff run --early` on the partition. It ends with a line of the form
+`N passed, N failed`. The top's early run is not in CI, since its views
+now come from the routed partition.
 
-Other targets: `make place` builds both levels through placement, and each
-stage reruns when the content of its inputs changes. `make model` runs the
-Murphi models. `python3 model/gen_cases.py` writes the bench's cases from
-the reference model. `build/` may be a link to a folder outside the
-checkout.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make signoff` | both levels to GDS, `signoff run` on each (partition first), then the own checks |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode, under `build/handoff` |
+| `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
+| `make own`, `make own-bad` | the own checks, and each on its bad input |
+| `make scan-flush`, `make xcheck` | the scan flush and the four-state reset check |
+| `make model` | the Murphi models |
+
+`python3 model/gen_cases.py` writes the bench's cases from the reference
+model. `build/` may be a link to a folder outside the checkout.
