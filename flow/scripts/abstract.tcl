@@ -28,8 +28,9 @@ foreach lib $::env($lib_key) {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# A routed partition is timed on its built tree and extracted wires
-if {$stage eq "6_final"} {
+# After the tree the views are timed on it, and a routed partition on its
+# extracted wires
+if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
@@ -51,14 +52,14 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 # ----------------------------------------------------------------------------
 # core_clk tree depth for the top's schedule, at SS
 # ----------------------------------------------------------------------------
-if {$corner eq "slow" && $stage eq "6_final"} {
+if {$corner eq "slow" && ![string match 3_* $stage]} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock core_clk] {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
-  set depth [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_core_clk.txt w]
+  set depth [open $output/$::env(DESIGN_NAME)_core_clk.txt w]
   puts $depth [format %.1f [expr {$total / $count}]]
   close $depth
   puts [format "abstract: core_clk pin to %d sinks, mean %.1f ps" $count [expr {$total / $count}]]
