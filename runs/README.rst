@@ -139,7 +139,7 @@ without taps. A run with a record of its own is named in the last column.
      - port-06.rst
    * - top-05
      - cqf_top
-     - clock tree, routing running
+     - clock tree; global routing stopped at pin access
      - -1,098 after the tree
      - -1,787,136
      - -3.6

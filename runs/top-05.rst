@@ -1,6 +1,6 @@
-==============================================
-top-05: cqf_top with its clock tree, routing on
-==============================================
+==========================================================
+top-05: cqf_top with its clock tree, stopped at pin access
+==========================================================
 
 1. Cause and fix
 ================
@@ -70,10 +70,28 @@ estimated wires.
 Setup is worse after the tree, since the macros are clocked 88 ps before
 the registers and the partitions' pins 245 ps before them.
 
-3. Not checked
+3. Routing
+==========
+
+Global routing stops in pin access, before any net is routed::
+
+    [ERROR DRT-0073] No access point for u_linkram/g_bank\[0\].u_rf/u_macro/rdata_out[0] (fakeregfile_128x64).
+    [ERROR DRT-0073] No access point for u_linkram/g_bank\[1\].u_rf/u_macro/rdata_out[0] (fakeregfile_128x64).
+    [ERROR DRT-0073] No access point for u_linkram/g_bank\[4\].u_rf/u_macro/rdata_out[0] (fakeregfile_128x64).
+    [ERROR DRT-0073] No access point for u_linkram/g_bank\[5\].u_rf/u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The four link RAMs lie on their sides (R90, R270), so their M4 pins run
+north to south. Banks 2, 3, 6 and 7, with the same master and
+orientation, are reached. Moving banks 1 and 5 left by 0.432 um, to the
+offset within the 10.8 um M5 strap pitch that bank 3 has, gave them access.
+Banks 0 and 4 failed at bank 2's offset and at every shift from -0.216 to
++0.216 um in steps of 0.054 um, so the strap offset is not their only
+cause; the nearer free-list macro on their west side is the next suspect.
+The shifts were tried on the database after the tree, and the floorplan
+script is unchanged.
+
+4. Not checked
 ==============
 
-Global and detailed routing were running when this record was written
-(detailed routing cut after its sixth pass). The GDS, the hand-off views,
-the sign-off run, flat timing and the hierarchy-wide clock report wait for
-them.
+Routing, the GDS, the hand-off views, the sign-off run, flat timing and the
+hierarchy-wide clock report, all of which wait for the top's routing.

@@ -48,7 +48,7 @@ its clock tree), whose records are in `runs/`.
 | Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` |
-| Top setup at SS, placed | not negative | -560 ps, setup repair off | top-05 |
+| Top setup at SS | not negative | -722 ps placed, -1,098 ps after the tree, setup repair off | top-05 |
 | Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
 | Top's own logic | about 18,000 cells (estimate) | 81,187 cells placed | top-05 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
@@ -63,31 +63,37 @@ its clock tree), whose records are in `runs/`.
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | 4 partition chains pass | `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached | |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: pin access fails on two turned link RAMs (DRT-0073) | top-05 |
 
 ## Status
 
 Neither level is signed off. The partition has been routed, streamed and
 run through `signoff` once (run port-06): every check that ran passed
 except setup, which the rows of `signoff/pending` list. The top has been
-placed and its clock tree built on the partition's views (run top-05);
-its routing, GDS and sign-off run are open.
+placed and its clock tree built on the partition's views (run top-05).
+Its global routing stops in pin access on two turned link RAMs, so its
+routing, GDS and sign-off run are open.
 
 Open:
 
 - Partition setup: the packer's output gates take `enq_ready` in their
   enable and miss by 26.5 ps. They should be enabled from registers, as
   the transmit slots are since commit `a702ec3`.
-- Top setup: about -560 ps at placement. Repair did not converge and is
-  off at the top. The RTL changes named in run top-04 (the bank address
+- Top setup: -722 ps at placement and -1,098 ps after the tree. Repair
+  did not converge (-560 ps after 740 iterations) and is off at the top. The RTL changes named in run top-04 (the bank address
   near the banks, cap flags at E1, bank candidates a cycle ahead, drain
   flags from the counts' next state) are the next step.
 - Top clock tree: the partitions' branch reaches their pins at 460 ps
   against the 290 to 310 ps window, so insertion to the partitions' sinks
   is about 676 ps against 595 ps. The registers and macros follow it to
   keep the skew across the levels.
-- Top routing, GDS, hand-off views, sign-off, flat timing and the
-  hierarchy-wide clock report have not been run to the end.
+- Top routing: pin access finds no access point for `rdata_out[0]` of
+  link RAM banks 0 and 4 (and of 1 and 5 until they were moved by 0.432
+  um within the M5 strap pitch). The GDS, hand-off views, sign-off run,
+  flat timing and the hierarchy-wide clock report wait for it.
+- Gate-level simulation of the partition: the top's RTL assertions fire
+  at time 0 when registers start at random values, since the top's
+  registered core reset starts unknown (`signoff/pending`).
 - Both levels are larger than the plan's estimates, the top by a factor of
   about four.
 
