@@ -84,9 +84,11 @@ The four link RAMs lie on their sides (R90, R270), so their M4 pins run
 north to south. Banks 2, 3, 6 and 7, with the same master and
 orientation, are reached. Moving banks 1 and 5 left by 0.432 um, to the
 offset within the 10.8 um M5 strap pitch that bank 3 has, gave them access.
-Banks 0 and 4 failed at bank 2's offset and at every shift from -0.216 to
-+0.216 um in steps of 0.054 um, so the strap offset is not their only
-cause; the nearer free-list macro on their west side is the next suspect.
+Banks 0 and 4 failed at bank 2's offset, at every shift from -0.216 to
++0.216 um in steps of 0.054 um and at -2.16, -1.08, -0.54, +0.54, +1.08
+and +2.16 um. With banks 0 and 4 moved 1.08 um east, banks 1 and 5 failed
+again, so a neighbour's position matters and the strap offset is not the
+only cause.
 The shifts were tried on the database after the tree, and the floorplan
 script is unchanged.
 
