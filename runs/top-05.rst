@@ -88,7 +88,9 @@ Banks 0 and 4 failed at bank 2's offset, at every shift from -0.216 to
 +0.216 um in steps of 0.054 um and at -2.16, -1.08, -0.54, +0.54, +1.08
 and +2.16 um. With banks 0 and 4 moved 1.08 um east, banks 1 and 5 failed
 again, so a neighbour's position matters and the strap offset is not the
-only cause.
+only cause. Allowing vias inside pins on M4 and M5 (VIA_IN_PIN_MIN_LAYER
+and VIA_IN_PIN_MAX_LAYER) made it worse: rdata_out[0] or [1] of four free
+lists then had no access point either, so the setting was not kept.
 The shifts were tried on the database after the tree, and the floorplan
 script is unchanged.
 
