@@ -46,7 +46,7 @@ failures = []
 
 
 def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
+    print(("PASS  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
 

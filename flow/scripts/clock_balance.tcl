@@ -65,11 +65,12 @@ proc delay_branch {branch count} {
   set source [$input getNet]
   set location [$root getLocation]
   for {set added 0} {$added < $count} {incr added} {
-    set index [dict incr ::chain_length $branch]
+    dict incr ::chain_length $branch
+    set index [dict get $::chain_length $branch]
     set cell [odb::dbInst_create $block $::chain_master core_clk_${branch}_delay_$index]
     $cell setLocation [lindex $location 0] [lindex $location 1]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block core_clk_${branch}_delay_$index]
+    set net [odb::dbNet_create $block core_clk_${branch}_delayed_$index]
     $net setSigType CLOCK
     [$cell findITerm A] connect $source
     [$cell findITerm Y] connect $net

@@ -54,15 +54,17 @@ its clock tree), whose records are in `runs/`.
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
 | core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
 | core_clk, partition pins | 290 to 310 ps | 460 ps | top-05 |
-| core_clk insertion, any sink | at most 595 ps | about 676 ps (460 + 215.4) | top-05 |
-| Macro clock pins, scheduled | 80 ps before the registers | 88 ps before | top-05 |
+| core_clk insertion, any sink | at most 595 ps | 792.9 ps, unscheduled skew 213.6 ps (estimated wires) | top-05, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 22 of 48 within 20 ps, +16 to -142 ps | top-05, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 7.7% | port-06 |
+| Hold buffers | under 10% of cell area | partition 7.98% (HB and BUF cells) | port-06, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 14.8%, top 12.0% placed | port-06, top-05 |
-| Channels between partitions | at most 12 um | 8 um | top-05 |
+| M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-05, `make geometry` |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | 4 partition chains pass | `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
+| Flat timing, both levels | not negative | setup -1,200.9 ps, hold -641.7 ps (top not routed) | top-05, `make flat-timing` |
 | Top routing, GDS, sign-off | SIGNOFF PASS | not reached: pin access fails on two turned link RAMs (DRT-0073) | top-05 |
 
 ## Status
@@ -94,6 +96,9 @@ Open:
 - Gate-level simulation of the partition: the top's RTL assertions fire
   at time 0 when registers start at random values, since the top's
   registered core reset starts unknown (`signoff/pending`).
+- The partition's abstract leaves 30.1% of its M6 tracks to the top,
+  against a third, and flat timing needs exceptions of its own for the
+  partitions' crossings, which the top's SDC does not see.
 - Both levels are larger than the plan's estimates, the top by a factor of
   about four.
 
