@@ -24,8 +24,8 @@ MAC word format, cycle schedule, ring packets and registers) and
 
 ## RTL freeze
 
-The RTL is frozen at this commit. Later RTL changes need a reason from a
-report, a review or a failing test, and each is recorded with it. At the
+The RTL is frozen as of commit `a702ec3`. Later RTL changes need a reason
+from a report, a review or a failing test, and each is recorded with it. At the
 freeze the die is 612.72 x 396.63 um, the partition 136.08 x 68.04 um with
 5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
 logic 12,844 um2 (81,187 cells after placement, run top-05) beside 40
@@ -62,7 +62,7 @@ its clock tree), whose records are in `runs/`.
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-05, `make geometry` |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | 4 partition chains pass | `make scan-flush-port` |
+| Scan chains | every chain flushes | the routed partition's 4 chains pass; the top's chains passed only on a trial placement | port-06, `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,200.9 ps, hold -641.7 ps (top not routed) | top-05, `make flat-timing` |
 | Top routing, GDS, sign-off | SIGNOFF PASS | not reached: pin access fails on two turned link RAMs (DRT-0073) | top-05 |
