@@ -94,7 +94,19 @@ lists then had no access point either, so the setting was not kept.
 The shifts were tried on the database after the tree, and the floorplan
 script is unchanged.
 
-4. Not checked
+4. Early sign-off
+=================
+
+``signoff run signoff/cqf_top.toml --early build/flow/cqf_top/4_cts.odb``
+on the top after its tree, with the routed partition's views, passes
+every check it runs::
+
+    PASS  placement    2 of 2 items passed, 61 s
+    PASS  exceptions   3 of 3 items passed, 382 s
+    PASS  constrained  19 of 19 items passed, 383 s
+    PASS  sdc          37 of 37 items passed, 385 s
+
+5. Not checked
 ==============
 
 Routing, the GDS, the hand-off views, the sign-off run, flat timing and the
