@@ -26,6 +26,7 @@ PORT_ASPECT = 2.0
 M6_RESERVED = (0.31, 0.36)
 PORT_CHANNEL_MAX = 12.0
 BANK_CHANNEL = 16.0
+LINK_CHANNEL = 10.0
 ROUTING_LAYERS = {"cqf_port": ("M2", "M6"), "cqf_top": ("M2", "M7")}
 SUPPLY_TOP_LAYER = {"cqf_port": "M6", "cqf_top": "M9"}
 CHAINS = {"cqf_port": {0: "core_clk", 1: "rx_clk", 2: "tx_clk", 3: "ring_clk"},
@@ -200,12 +201,21 @@ def check_macros(block):
     spine = block.getCoreArea()
     middle = (spine.yMin() + spine.yMax()) / 2
     wrong = []
-    for name in ("fakeregfile_128x64", "fakeregfile_64x64"):
-        for inst in macros_of(block, name):
-            upper = inst.getBBox().yMin() > middle
-            if inst.getOrient() != ("R90" if upper else "R270"):
-                wrong.append(inst.getName())
-    check(not wrong, f"register files turned to the spine's centre line ({len(wrong)} wrong)")
+    for inst in macros_of(block, "fakeregfile_64x64"):
+        upper = inst.getBBox().yMin() > middle
+        if inst.getOrient() != ("R90" if upper else "R270"):
+            wrong.append(inst.getName())
+    check(not wrong, f"free lists turned to the spine's centre line ({len(wrong)} wrong)")
+
+    links = macros_of(block, "fakeregfile_128x64")
+    wrong = []
+    for pair in range(len(links) // 2):
+        left, right = links[pair], links[pair + len(links) // 2]
+        channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
+        if left.getOrient() != "MY" or right.getOrient() != "R0" or abs(channel - LINK_CHANNEL) > 0.1:
+            wrong.append(f"link RAMs {pair} and {pair + len(links) // 2}")
+    check(len(links) == 8 and not wrong,
+          f"link RAMs upright: left MY, right R0, {LINK_CHANNEL:.0f} um channel ({len(wrong)} wrong)")
 
 
 def check_keepouts(block):

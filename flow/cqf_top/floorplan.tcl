@@ -101,12 +101,21 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # Spine
 # ----------------------------------------------------------------------------
 
-# Link RAMs and free lists lie on their sides in two rows, pins towards the
-# spine's centre line: R90 turns the pin edge south in the upper row, R270
-# north in the lower row. Each row holds the four banks above or below it,
-# link RAMs in the middle for the chain walk loop and free lists outside.
-set spine_gap 4.0
-set macro_gap 4.0
+# Free lists lie on their sides in two rows, pins towards the spine's
+# centre line: R90 turns the pin edge south in the upper row, R270 north in
+# the lower row. Each row holds the free lists of the four banks above or
+# below it, two at each end.
+#
+# Link RAMs stand upright in the band between the two rows, in pairs whose
+# pin edges face a shared channel (MY, then R0), west to east banks 0 and 4,
+# 1 and 5, 2 and 6, 3 and 7. On their sides, the global router's pin access
+# found no access point for rdata_out[0] (DRT-0073): that pin lies 0.048 um
+# from the macro's corner, and turned, the M4 via enclosure has no room
+# there. The free lists' corner pin lies 0.096 um in and is reached.
+set spine_gap    4.0
+set macro_gap    4.0
+set link_channel 10.0
+set link_gap     6.0
 set links [instances_of fakeregfile_128x64]
 set frees [instances_of fakeregfile_64x64]
 if {[llength $links] != 8 || [llength $frees] != 8} {
@@ -115,23 +124,34 @@ if {[llength $links] != 8 || [llength $frees] != 8} {
 lassign [size_of fakeregfile_128x64] link_width link_length
 lassign [size_of fakeregfile_64x64] free_width free_length
 
-foreach {row first orientation} {upper 0 R90 lower 4 R270} {
-  set order [list \
-    [lindex $frees $first] [lindex $frees [expr {$first + 1}]] \
-    {*}[lrange $links $first [expr {$first + 3}]] \
-    [lindex $frees [expr {$first + 2}]] [lindex $frees [expr {$first + 3}]]]
-  set total [expr {4 * $link_length + 4 * $free_length + 7 * $macro_gap}]
-  set x [expr {$row_center - $total / 2}]
-  if {$row eq "upper"} {
-    set y [expr {$north_banks - $spine_gap - $link_width}]
-  } else {
-    set y [expr {$south_banks + $ram_height + $spine_gap}]
+set upper_row [expr {$north_banks - $spine_gap - $free_width}]
+set lower_row [expr {$south_banks + $ram_height + $spine_gap}]
+foreach {row first orientation y} [list upper 0 R90 $upper_row lower 4 R270 $lower_row] {
+  set half [expr {2 * $link_length + 2 * $free_length + 3.5 * $macro_gap}]
+  set x [expr {$row_center - $half}]
+  foreach offset {0 1} {
+    place [lindex $frees [expr {$first + $offset}]] $x $y $orientation
+    set x [expr {$x + $free_length + $macro_gap}]
   }
-  foreach inst $order {
-    place $inst $x $y $orientation
-    set length [expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $link_length : $free_length}]
-    set x [expr {$x + $length + $macro_gap}]
+  set x [expr {$row_center + $half - 2 * $free_length - $macro_gap}]
+  foreach offset {2 3} {
+    place [lindex $frees [expr {$first + $offset}]] $x $y $orientation
+    set x [expr {$x + $free_length + $macro_gap}]
   }
+}
+
+set band_bottom [expr {$lower_row + $free_width}]
+set band_top    $upper_row
+if {$band_top - $band_bottom < $link_length + 4.0} {
+  error "floorplan: spine band of [expr {$band_top - $band_bottom}] um is too low for upright link RAMs"
+}
+set link_y [expr {($band_bottom + $band_top - $link_length) / 2}]
+set pair_width [expr {2 * $link_width + $link_channel}]
+set x [expr {$row_center - (4 * $pair_width + 3 * $link_gap) / 2}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  place [lindex $links $pair] $x $link_y MY
+  place [lindex $links [expr {$pair + 4}]] [expr {$x + $link_width + $link_channel}] $link_y R0
+  set x [expr {$x + $pair_width + $link_gap}]
 }
 
 foreach inst [$block getInsts] {

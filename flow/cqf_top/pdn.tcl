@@ -39,12 +39,22 @@ define_pdn_grid -name ram_upright -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -cells {fakeram7_256x256}
 add_pdn_connect -grid ram_upright -layers {M4 M5}
 
-# Turned register files: their M4 supply pins now run north to south, so
-# they are reached from the M6 straps across them.
+# Turned free lists: their M4 supply pins now run north to south, so they
+# are reached from the M6 straps across them.
 define_pdn_grid -name regfile_turned -voltage_domains CORE -macro \
   -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeregfile_128x64 fakeregfile_64x64}
+  -cells {fakeregfile_64x64}
 add_pdn_connect -grid regfile_turned -layers {M4 M6}
+
+# Upright link RAMs: 8.36 um wide, narrower than the core's 10.8 um M5
+# pitch, so they get M5 straps of their own across their M4 supply pins,
+# joined to the core's M6 straps.
+define_pdn_grid -name regfile_upright -voltage_domains CORE -macro \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} \
+  -cells {fakeregfile_128x64}
+add_pdn_stripe -grid regfile_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0
+add_pdn_connect -grid regfile_upright -layers {M4 M5}
+add_pdn_connect -grid regfile_upright -layers {M5 M6}
 
 # Partitions: their M6 straps are their supply pins
 define_pdn_grid -name partition -voltage_domains CORE -macro \
