@@ -38,6 +38,53 @@ stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and its chains are stitched after global placement"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The top's ring node, as in each partition
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.ack_toggle", "u_ring.u_node.request_toggle"]
+reason = "the ring node's request and acknowledge toggles, each into a two-stage cqf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.sync_rst_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.sync_rst_n"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_node.core_in_reset"]
+reason = "the core reset level reaches the ring domain only through a synchronizer (specification, section 9)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.held_data", "u_ring.u_node.held_status"]
+to = ["u_ring.u_node.words"]
+reason = "ring response held until the synchronized acknowledge toggle shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.request_write", "u_ring.u_node.request_data", "u_ring.u_node.request_address"]
+to = ["u_ring.u_node.access_write", "u_ring.u_node.access_data", "u_ring.u_node.access_address"]
+reason = "ring request held until the synchronized request toggle shows it"
+
+# The MAC resets pass straight to the partitions, whose own synchronizers
+# release them (the partition's run checks those).
+[[crossing]]
+scheme = "other"
+from = ["mac*_rx_rst_n", "mac*_tx_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+reason = "MAC resets wired to the partition's reset pins, where the partition's rx and tx reset synchronizers take them"
+
+# ============================================================================
 # Ports beyond the specification's budgets
 # ============================================================================
 
