@@ -73,6 +73,10 @@ export REMOVE_ABC_BUFFERS = 1
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.55
 
+# Repair buffers can land over a bank, up to 43 um from the nearest row,
+# beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
 # In timing-driven global placement each of the two repair passes took
 # 15 minutes here (23,554 buffers on 6,646 nets, 5,859 long wires). The
 # resize step and the setup repair after detailed placement do that work

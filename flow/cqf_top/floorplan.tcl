@@ -76,10 +76,12 @@ set row_center [expr {($row_left + $row_right) / 2}]
 # Bank b is a pair of 256x256 macros, the left one mirrored (MY), so that
 # both pin edges face a 16 um channel that holds the bank's address and data
 # fanout. Banks 0 to 3 form the north row and 4 to 7 the south row, west to
-# east, centred under the partitions.
+# east, centred under the partitions. Banks stand 2 um apart, inside their
+# halos, so that no row is left between them: cells packed in the 2 um of
+# row that a 4 um gap kept could not be legalized after the clock tree.
 set row_channel  12.0
 set bank_channel 16.0
-set bank_gap     4.0
+set bank_gap     2.0
 lassign [size_of fakeram7_256x256] ram_width ram_height
 set bank_width [expr {2 * $ram_width + $bank_channel}]
 set bank_row_left [expr {$row_center - (4 * $bank_width + 3 * $bank_gap) / 2}]
