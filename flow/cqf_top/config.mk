@@ -130,9 +130,16 @@ export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
 # The repair after global routing is left out for the same reason.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The partition took 89 minutes to route on 12 threads. The top's routing is
-# cut after its sixth pass, and what is left stands as DRC misses.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Global routing leaves 1.18 million tracks of overflow (155 at worst on
+# one M4 edge), mostly in the channels between the partition and bank rows,
+# where the cell buses run west to the buffer's logic. Its extra iterations
+# had reached 4 of 30 after 25 minutes, so the top is routed with the
+# congestion left in, a single detailed pass and no antenna repair after
+# it. What is left stands as routing and DRC misses.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ----------------------------------------------------------------------------
 # Finishing
