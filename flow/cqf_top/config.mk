@@ -134,10 +134,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # one M4 edge), mostly in the channels between the partition and bank rows,
 # where the cell buses run west to the buffer's logic. Its extra iterations
 # had reached 4 of 30 after 25 minutes, so the top is routed with the
-# congestion left in, a single detailed pass and no antenna repair after
-# it. What is left stands as routing and DRC misses.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# congestion left in (top_global_route.tcl), two extra iterations, the
+# clock nets on the default rule, no antenna repair and a single detailed
+# pass. What is left stands as routing, antenna and DRC misses.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 2 -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 
