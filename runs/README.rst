@@ -147,6 +147,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 12,844 placed
      - top-05.rst
+   * - top-06
+     - cqf_top
+     - detailed routing, congestion allowed
+     - -1,516.8 at global route
+     - \-
+     - -34.8 at global route
+     - 744,072
+     - \-
+     - 12,833 placed
+     - top-06.rst
 
 2. Reproducing
 ==============
@@ -170,7 +180,7 @@ same folder.
 
 The pictures in ``runs/pictures`` are drawn from the placed databases by
 ``flow/scripts/plot_layout.py``: ``top-03-place.png`` from run top-03 and
-``port-05-place.png`` from run port-05 and ``top-05-cts.png`` from run
-top-05 after its clock tree (standard cells as a density map, macros by
+``port-05-place.png`` from run port-05 and ``top-05-cts.png`` and
+``top-06-cts.png`` from runs top-05 and top-06 after their clock trees (standard cells as a density map, macros by
 kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down.

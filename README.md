@@ -28,7 +28,7 @@ The RTL is frozen as of commit `a702ec3`. Later RTL changes need a reason
 from a report, a review or a failing test, and each is recorded with it. At the
 freeze the die is 612.72 x 396.63 um, the partition 136.08 x 68.04 um with
 5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
-logic 12,844 um2 (81,187 cells after placement, run top-05) beside 40
+logic 12,833 um2 (81,186 cells after placement, run top-06) beside 40
 macros. The changes already called for by the runs are listed under
 "Open" below.
 
@@ -37,8 +37,8 @@ macros. The changes already called for by the runs are listed under
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants at
 the freeze. Flow figures come from runs port-06 (the partition, routed and
-run through `signoff`) and top-05 (the top, on the partition's views after
-its clock tree), whose records are in `runs/`.
+run through `signoff`) and top-06 (the top on the routed partition's views,
+routed with its congestion left in), whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,54 +48,60 @@ its clock tree), whose records are in `runs/`.
 | Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` |
-| Top setup at SS | not negative | -722 ps placed, -1,098 ps after the tree, setup repair off | top-05 |
+| Top setup at SS | not negative | -1,127.5 ps after the tree, -1,516.8 ps at global route, setup repair off | top-06 |
 | Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
-| Top's own logic | about 18,000 cells (estimate) | 81,187 cells placed | top-05 |
+| Top's own logic | about 18,000 cells (estimate) | 81,186 cells placed | top-06 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
 | core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
-| core_clk, partition pins | 290 to 310 ps | 460 ps | top-05 |
+| core_clk, partition pins | 290 to 310 ps | 591 ps (estimated wires) | top-06, tree step |
 | core_clk insertion, any sink | at most 595 ps | 792.9 ps, unscheduled skew 213.6 ps (estimated wires) | top-05, `make clock-tree` |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | 22 of 48 within 20 ps, +16 to -142 ps | top-05, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
 | Hold buffers | under 10% of cell area | partition 7.98% (HB and BUF cells) | port-06, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 14.8%, top 12.0% placed | port-06, top-05 |
+| SLVT share | at most 35% of cells | partition 14.8%, top 11.5% after the tree | port-06, top-06 |
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
-| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-05, `make geometry` |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-06 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains pass; the top's chains passed only on a trial placement | port-06, `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,200.9 ps, hold -641.7 ps (top not routed) | top-05, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: pin access fails on two turned link RAMs (DRT-0073) | top-05 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 744,072 tracks of global-route overflow, detailed routing with the congestion left in | top-06 |
 
 ## Status
 
 Neither level is signed off. The partition has been routed, streamed and
 run through `signoff` once (run port-06): every check that ran passed
-except setup, which the rows of `signoff/pending` list. The top has been
-placed and its clock tree built on the partition's views (run top-05).
-Its global routing stops in pin access on two turned link RAMs, so its
-routing, GDS and sign-off run are open.
+except setup and gate-level simulation, which the rows of
+`signoff/pending` list. The top (run top-06) has been placed, its clock
+tree built and its global routing done on the routed partition's views,
+with every macro pin reached once the link RAMs stand upright. Its global
+routing leaves 744,072 tracks of overflow in the channels between the
+partition and bank rows, so it is routed with the congestion allowed and
+one detailed pass. The top's GDS, hand-off views, sign-off run and the
+own checks on a routed top are open.
 
 Open:
 
+- Top congestion: the cell buses and the banks' data run west along the
+  12 um channels to the buffer's logic, which the placer puts in the open
+  area west of the banks. The logic is to be held near the banks and the
+  spine, or the channels widened, and judged at global routing.
 - Partition setup: the packer's output gates take `enq_ready` in their
   enable and miss by 26.5 ps. They should be enabled from registers, as
   the transmit slots are since commit `a702ec3`.
-- Top setup: -722 ps at placement and -1,098 ps after the tree. Repair
-  did not converge (-560 ps after 740 iterations) and is off at the top. The RTL changes named in run top-04 (the bank address
-  near the banks, cap flags at E1, bank candidates a cycle ahead, drain
-  flags from the counts' next state) are the next step.
-- Top clock tree: the partitions' branch reaches their pins at 460 ps
-  against the 290 to 310 ps window, so insertion to the partitions' sinks
-  is about 676 ps against 595 ps. The registers and macros follow it to
-  keep the skew across the levels.
-- Top routing: pin access finds no access point for `rdata_out[0]` of
-  link RAM banks 0 and 4 (and of 1 and 5 until they were moved by 0.432
-  um within the M5 strap pitch). The GDS, hand-off views, sign-off run,
-  flat timing and the hierarchy-wide clock report wait for it.
+- Top setup: -1,127.5 ps after the tree and -1,516.8 ps at global route.
+  Repair did not converge at placement in run top-05 (-560 ps after 740
+  iterations) and is off at the top. The RTL changes named in run top-04
+  (the bank address near the banks, cap flags at E1, bank candidates a
+  cycle ahead, drain flags from the counts' next state) are the next step.
+- Top clock tree: the partitions' branch reaches their pins at 591 ps
+  (460 ps in run top-05) against the 290 to 310 ps window. The registers
+  and macros follow it to keep the skew across the levels.
 - Gate-level simulation of the partition: the top's RTL assertions fire
-  at time 0 when registers start at random values, since the top's
-  registered core reset starts unknown (`signoff/pending`).
+  when registers start at random values, and the bench's ring reset check
+  fails from random starts where the reset has no falling edge
+  (`signoff/pending`). Guarding the assertions changes the top's netlist,
+  so it waits for the next top build.
 - The partition's abstract leaves 30.1% of its M6 tracks to the top,
   against a third, and flat timing needs exceptions of its own for the
   partitions' crossings, which the top's SDC does not see.
