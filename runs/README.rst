@@ -149,7 +149,7 @@ without taps. A run with a record of its own is named in the last column.
      - top-05.rst
    * - top-06
      - cqf_top
-     - detailed routing, congestion allowed
+     - global route; detailed routing stopped at 40%
      - -1,516.8 at global route
      - \-
      - -34.8 at global route

@@ -30,9 +30,9 @@ Global routing then met 1.18 million tracks of overflow, nearly all of it
 horizontal (M2, M4, M6) in the two 12 um channels between the partition
 rows and the bank rows, and in the bank rows' west half. The nets there
 are the partitions' cell buses (``enq_data``, ``deq_data``) and the banks'
-data (``u_buffer/bank_data``), which run west to the buffer's logic: the
-placer puts most of the top's logic in the open area west of the banks
-(picture below). The router's extra iterations had reached 4 of 30 after
+data (``u_buffer/bank_data``). The placer puts most of the top's logic in
+the open area west of the banks; section 3 shows that this is not the
+cause. The router's extra iterations had reached 4 of 30 after
 25 minutes, and under congestion it drops the clock tree's non-default
 rules one net a round, each round with its full set of iterations. The
 stock step also routes again after power recovery without allowing
@@ -102,27 +102,56 @@ iterations, summed over 40 x 30 um tiles, put the overflow in the rows at y = 60
 (the channels) and at x = 200 to 360 um inside the bank rows. With global
 routing parasitics, setup at SS is -1,516.8 ps and hold -34.8 ps. Global
 routing took 10 minutes and pin access 5 on 14 threads. The detailed pass
-reported 7,827 violations at 10% of its first iteration, after 10
-minutes.
+reported 7,827 violations at 10% of its first iteration after 10
+minutes, and 920,240 at 40% after 63 minutes.
 
 The layout after the tree, drawn by ``flow/scripts/plot_layout.py``
 (``runs/pictures/top-06-cts.png``), shows the top's logic in the open area
 west of the banks and along the bank channels.
 
-3. Not checked
+3. Trial: the logic held near the banks
+========================================
+
+To see whether the logic's place causes the overflow, the floorplan was
+tried with no rows in the open area west of the banks (between the
+partition rows, east of the 40 um west column), in a scratch build that
+was not committed. Global placement then put the logic in the spine and
+the bank channels. Global routing without extra iterations, on each
+design after global placement, gave::
+
+    design                  M2        M4        M6     Total overflow
+    floorplan of top-06   289,536   540,138   188,497   1,081,970
+    west area without rows 302,610   578,231   187,515   1,160,298
+
+The overflow did not fall, and it stayed in the two channels across the
+whole width (x = 80 to 600 um). The nets named there are ``deq_data``,
+``enq_data``, ``u_buffer/write_data_q`` and ``u_buffer/bank_data``. The
+dequeue bus (``deq_data``, 512 bits) is one net a bit that reaches all
+eight partitions, so every bit runs the length of both partition rows,
+and each partition's 512-bit ``enq_data`` runs along its row to the
+buffer's write path. Near the west end of a row that is 2,000 to 2,500
+wires, against about 860 horizontal tracks: some 540 in the 12 um channel
+on M2, M4 and M6 after the router's derating, and the 320 M6 tracks that
+each partition leaves to the top.
+
+4. Not checked
 ==============
 
 Detailed routing, the GDS, the hand-off views, the sign-off run, flat
 timing and the hierarchy-wide clock and skew reports on a routed top are
-not in this record: the detailed pass had not ended when it was written.
-Placement was not run through the early sign-off checks this time.
+not in this record: the single detailed pass was stopped at 40% of its
+first iteration with 920,240 violations, since the trial above showed
+that the floorplan has to change first. Placement was not run through
+the early sign-off checks this time.
 
-4. Next change
+5. Next change
 ==============
 
-The cell buses must reach the buffer's logic without running along the
-channels. Either the logic is held near the banks and the spine (a fence
-or blockages over the open area west of the banks), so that the buses
-cross the bank rows on M5 to M7 as the plan has them, or the channels
-between the partition and bank rows grow. Both need a run judged at
-global routing before the next detailed route.
+The cell buses need about three times the horizontal tracks that the
+floorplan gives them along the partition rows. The ways out are to bring
+the buses to each partition across the bank rows, where M5 and M7 run
+over the macros with little use (registered copies of the dequeue bus in
+each bank column, kept apart in synthesis), to widen the channels between
+the partition and bank rows, or to narrow the buses with more beats a
+cell. Each is to be judged at global routing before the next detailed
+route.

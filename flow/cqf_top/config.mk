@@ -132,7 +132,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global routing leaves 1.18 million tracks of overflow (155 at worst on
 # one M4 edge), mostly in the channels between the partition and bank rows,
-# where the cell buses run west to the buffer's logic. Its extra iterations
+# along which the partitions' cell buses run. Its extra iterations
 # had reached 4 of 30 after 25 minutes, so the top is routed with the
 # congestion left in (top_global_route.tcl), two extra iterations, the
 # clock nets on the default rule, no antenna repair and a single detailed

@@ -65,7 +65,7 @@ routed with its congestion left in), whose records are in `runs/`.
 | Scan chains | every chain flushes | the routed partition's 4 chains pass; the top's chains passed only on a trial placement | port-06, `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,200.9 ps, hold -641.7 ps (top not routed) | top-05, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 744,072 tracks of global-route overflow, detailed routing with the congestion left in | top-06 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 744,072 tracks of global-route overflow, detailed routing stopped | top-06 |
 
 ## Status
 
@@ -76,16 +76,21 @@ except setup and gate-level simulation, which the rows of
 tree built and its global routing done on the routed partition's views,
 with every macro pin reached once the link RAMs stand upright. Its global
 routing leaves 744,072 tracks of overflow in the channels between the
-partition and bank rows, so it is routed with the congestion allowed and
-one detailed pass. The top's GDS, hand-off views, sign-off run and the
+partition and bank rows, where the cell buses run. Its detailed pass,
+with the congestion allowed, was stopped at 40% of the first iteration
+(920,240 violations). The top's GDS, hand-off views, sign-off run and the
 own checks on a routed top are open.
 
 Open:
 
-- Top congestion: the cell buses and the banks' data run west along the
-  12 um channels to the buffer's logic, which the placer puts in the open
-  area west of the banks. The logic is to be held near the banks and the
-  spine, or the channels widened, and judged at global routing.
+- Top congestion: the cell buses need about three times the horizontal
+  tracks that the floorplan gives them along the partition rows. The
+  512-bit dequeue bus reaches all eight partitions, so each bit runs the
+  length of both rows, and each partition's enqueue bus runs along its
+  row. Holding the logic near the banks did not lower the overflow (run
+  top-06, section 3). The buses are to cross the bank rows on M5 and M7
+  instead, or the channels are to widen, or the buses to narrow, judged
+  at global routing.
 - Partition setup: the packer's output gates take `enq_ready` in their
   enable and miss by 26.5 ps. They should be enabled from registers, as
   the transmit slots are since commit `a702ec3`.
