@@ -22,6 +22,9 @@
     "rtl/port_tx_cells.sv",
     "rtl/port_tx_mac.sv",
     "rtl/top_buffer.sv",
+    "rtl/top_cell_merge.sv",
+    "rtl/top_cell_mux.sv",
+    "rtl/top_cell_select.sv",
     "rtl/top_bufmgr.sv",
     "rtl/top_dequeue.sv",
     "rtl/top_enqueue.sv",

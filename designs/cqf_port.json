@@ -71,6 +71,9 @@
       "rtl/cqf_sram_256x256.sv",
       "rtl/cqf_top.sv",
       "rtl/top_buffer.sv",
+      "rtl/top_cell_merge.sv",
+      "rtl/top_cell_mux.sv",
+      "rtl/top_cell_select.sv",
       "rtl/top_bufmgr.sv",
       "rtl/top_dequeue.sv",
       "rtl/top_enqueue.sv",

@@ -212,7 +212,7 @@ Unit               Function
 ``top_timer``      ``time_ns`` register, boundaries and indices per port, gate, start check
 ``top_enqueue``    enqueue arbiter, frames in flight, cell cap, link writes, append
 ``top_bufmgr``     eight free lists, allocation away from the read bank, frees, initialization
-``top_buffer``     eight banks, write data register, 8:1 read mux and read data register
+``top_buffer``     eight banks, 8:1 write and read muxes, write and read data registers
 ``top_linkram``    eight link RAMs, a four-entry write queue per bank, read bypass
 ``top_qman``       head, tail and count of 24 bins and the discard chain, splice registers, rotation
 ``top_dequeue``    dequeue arbiter, chain walk, credits, discard walker

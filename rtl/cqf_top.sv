@@ -150,8 +150,15 @@ module cqf_top
     core_rst_top_q <= core_rst_q;
   end
 
-  always_ff @(posedge ring_clk) begin
-    ring_rst_q <= ring_rst_sync;
+  // ring_rst_q is cleared with the synchronizer rather than one edge later,
+  // so every node drops ring_out_valid at the first ring_clk edge of a reset.
+  // Its release cannot go metastable, because ring_rst_sync is still low.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_rst_q <= 1'b0;
+    end else begin
+      ring_rst_q <= ring_rst_sync;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -169,7 +176,7 @@ module cqf_top
   logic [PORTS-1:0]                 enq_ready;
 
   logic [PORTS-1:0]                 deq_valid;
-  logic [CELL_BITS-1:0]             deq_data;
+  logic [3:0][CELL_BITS-1:0]        deq_data;
   logic                             deq_last;
   logic [5:0]                       deq_bytes;
   logic [1:0]                       deq_bin;
@@ -551,7 +558,7 @@ module cqf_top
     .enq_drop       (enq_drop[0]),
     .enq_ready      (enq_ready[0]),
     .deq_valid      (deq_valid[0]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[0]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -595,7 +602,7 @@ module cqf_top
     .enq_drop       (enq_drop[1]),
     .enq_ready      (enq_ready[1]),
     .deq_valid      (deq_valid[1]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[1]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -639,7 +646,7 @@ module cqf_top
     .enq_drop       (enq_drop[2]),
     .enq_ready      (enq_ready[2]),
     .deq_valid      (deq_valid[2]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[2]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -683,7 +690,7 @@ module cqf_top
     .enq_drop       (enq_drop[3]),
     .enq_ready      (enq_ready[3]),
     .deq_valid      (deq_valid[3]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[3]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -727,7 +734,7 @@ module cqf_top
     .enq_drop       (enq_drop[4]),
     .enq_ready      (enq_ready[4]),
     .deq_valid      (deq_valid[4]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[0]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -771,7 +778,7 @@ module cqf_top
     .enq_drop       (enq_drop[5]),
     .enq_ready      (enq_ready[5]),
     .deq_valid      (deq_valid[5]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[1]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -815,7 +822,7 @@ module cqf_top
     .enq_drop       (enq_drop[6]),
     .enq_ready      (enq_ready[6]),
     .deq_valid      (deq_valid[6]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[2]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),
@@ -859,7 +866,7 @@ module cqf_top
     .enq_drop       (enq_drop[7]),
     .enq_ready      (enq_ready[7]),
     .deq_valid      (deq_valid[7]),
-    .deq_data       (deq_data),
+    .deq_data       (deq_data[3]),
     .deq_last       (deq_last),
     .deq_bytes      (deq_bytes),
     .deq_bin        (deq_bin),

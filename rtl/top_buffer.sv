@@ -20,26 +20,31 @@ module top_buffer
   // Bank read in D1, data out in D3
   input  logic                               read_valid,
   input  logic [CELL_ADDR_W-1:0]             read_addr,
-  output logic [CELL_BITS-1:0]               read_data
+  output logic [3:0][CELL_BITS-1:0]          read_data
 );
 
   // ---------------------------------------------------------------------------
   // Write data register
   // ---------------------------------------------------------------------------
 
-  logic [CELL_BITS-1:0] write_mux;
-  logic [CELL_BITS-1:0] write_data_q;
+  logic [CELL_BITS-1:0]      write_mux;
+  logic [3:0][CELL_BITS-1:0] write_data_q;
 
-  always_comb begin
-    write_mux = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      write_mux = write_mux | (enq_data[port] & {CELL_BITS{write_select[port]}});
-    end
-  end
+  top_cell_mux u_write_mux (
+    .data     (enq_data),
+    .select   (write_select),
+    .selected (write_mux)
+  );
 
-  always_ff @(posedge clk) begin
-    if (|write_select) begin
-      write_data_q <= write_mux;
+  // One copy of the register for each column of banks, kept apart in
+  // synthesis: a single register would send every bit along the spine to
+  // all 16 macros.
+  for (genvar column = 0; column < 4; column++) begin : g_write_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (|write_select) begin
+        write_data_q[column] <= write_mux;
+      end
     end
   end
 
@@ -66,13 +71,25 @@ module top_buffer
         .enable       (read_here || write_here),
         .write_enable (write_here),
         .address      (address),
-        .write_data   (write_data_q[256*half +: 256]),
+        .write_data   (write_data_q[bank % 4][256*half +: 256]),
         .read_data    (bank_data[bank][256*half +: 256])
       );
     end
 
-    one_access : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Registers start in any state, so the check waits until rst_n has
+    // been low once. Synthesis never sees the flag.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    one_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(read_here && write_here));
+`endif
 
   end
 
@@ -89,16 +106,20 @@ module top_buffer
     end
   end
 
-  always_comb begin
-    read_mux = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      read_mux = read_mux | (bank_data[bank] & {CELL_BITS{read_select_q[bank]}});
-    end
-  end
+  top_cell_mux u_read_mux (
+    .data     (bank_data),
+    .select   (read_select_q),
+    .selected (read_mux)
+  );
 
-  // Loaded in every cycle, since the partition takes it only with deq_valid
-  always_ff @(posedge clk) begin
-    read_data <= read_mux;
+  // Loaded in every cycle, since the partition takes it only with
+  // deq_valid. One copy drives the two partitions of each column, so that
+  // the dequeue bus drops from the spine instead of running along the rows.
+  for (genvar column = 0; column < 4; column++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_data[column] <= read_mux;
+    end
   end
 
 endmodule

@@ -248,8 +248,20 @@ module top_bufmgr
       .write_mask    (write_mask)
     );
 
-    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Registers start in any state, so the check waits until rst_n has
+    // been low once. Synthesis never sees the flag.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(push && count == 9'(BANK_CELLS)));
+`endif
 
   end
 

@@ -370,7 +370,19 @@ module top_enqueue
   assign op_cells      = op_slot[0].cells;
   assign op_last_bytes = op_slot[0].last_bytes;
 
-  op_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Registers start in any state, so the check waits until rst_n has
+  // been low once. Synthesis never sees the flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  op_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(op_push && op_base == 3'(OP_DEPTH)));
+`endif
 
 endmodule

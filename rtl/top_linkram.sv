@@ -147,8 +147,20 @@ module top_linkram
     );
 
 
-    overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Registers start in any state, so the check waits until rst_n has
+    // been low once. Synthesis never sees the flag.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       ({1'b0, count} + {3'd0, push0} + {3'd0, push1} - {3'd0, pop}) <= 4'(DEPTH));
+`endif
 
   end
 

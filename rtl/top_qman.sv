@@ -273,8 +273,20 @@ module top_qman
       end
     end
 
-    splice_free : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Registers start in any state, so the check waits until rst_n has
+    // been low once. Synthesis never sees the flag.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    splice_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(splice_new && splice_valid[port]));
+`endif
 
   end
 

@@ -144,8 +144,20 @@ module top_timer
     load_left[RX]     <= commit_start[COUNT_W-1:0] + commit_shift - time_q[COUNT_W-1:0];
   end
 
-  one_commit : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Registers start in any state, so the check waits until rst_n has
+  // been low once. Synthesis never sees the flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_commit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (cfg_commit & (cfg_commit - 1'b1)) == '0);
+`endif
 
   // ---------------------------------------------------------------------------
   // Port schedules

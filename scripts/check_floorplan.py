@@ -25,7 +25,7 @@ PLACED_UTILIZATION_MAX = 0.75
 PORT_ASPECT = 2.0
 M6_RESERVED = (0.31, 0.36)
 PORT_CHANNEL_MAX = 12.0
-BANK_CHANNEL = 16.0
+BANK_CHANNEL = 24.0
 LINK_CHANNEL = 10.0
 ROUTING_LAYERS = {"cqf_port": ("M2", "M6"), "cqf_top": ("M2", "M7")}
 SUPPLY_TOP_LAYER = {"cqf_port": "M6", "cqf_top": "M9"}
@@ -196,7 +196,7 @@ def check_macros(block):
         channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
         if left.getOrient() != "MY" or right.getOrient() != "R0" or abs(channel - BANK_CHANNEL) > 0.1:
             wrong.append(f"bank {bank}")
-    check(len(rams) == 16 and not wrong, f"banks: left MY, right R0, 16 um channel ({len(wrong)} wrong)")
+    check(len(rams) == 16 and not wrong, f"banks: left MY, right R0, {BANK_CHANNEL:.0f} um channel ({len(wrong)} wrong)")
 
     spine = block.getCoreArea()
     middle = (spine.yMin() + spine.yMax()) / 2

@@ -878,8 +878,11 @@ module cqf_tb;
   endtask
 
   initial begin
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // Resets are high for the first 0.1 ns, before any clock edge. In
+    // simulation an asynchronous clear acts only on the falling edge, which
+    // at power-on the low level does by itself.
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     scan_en = 1'b0;
@@ -893,13 +896,21 @@ module cqf_tb;
     window_set = 1'b0;
     must_seen = 0;
     for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 1'b0;
-      tx_rst_n[p] = 1'b0;
+      rx_rst_n[p] = 1'b1;
+      tx_rst_n[p] = 1'b1;
       cut_until[p] = -1.0;
       gate_on[p] = 1'b0;
     end
+    #0.1;
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1'b0;
+      tx_rst_n[p] = 1'b0;
+    end
     wait (loaded);
-    #40;
+    #(40.0 - $realtime);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     for (int p = 0; p < PORTS; p++) begin

@@ -47,10 +47,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 400
 # ----------------------------------------------------------------------------
 
 # Across: the 40 um west column, four partitions and three 8 um channels.
-# Up: two partition rows, two 12 um channels, two bank rows of 84 um and
+# Up: two partition rows, two 33.6 um channels, two bank rows of 84 um and
 # the spine. A 2 um gap on every side holds the pins.
 export TOP_WIDTH  ?= 612.72
-export TOP_HEIGHT ?= 396.63
+export TOP_HEIGHT ?= 439.83
 export DIE_AREA    = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA   = 2.16 2.16 $(shell $(PYTHON_EXE) -c "print(round($(TOP_WIDTH) - 2.16, 3), round($(TOP_HEIGHT) - 2.16, 3))")
 
@@ -130,16 +130,16 @@ export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
 # The repair after global routing is left out for the same reason.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Global routing leaves 1.18 million tracks of overflow (155 at worst on
-# one M4 edge), mostly in the channels between the partition and bank rows,
-# along which the partitions' cell buses run. Its extra iterations
-# had reached 4 of 30 after 25 minutes, so the top is routed with the
-# congestion left in (top_global_route.tcl), two extra iterations, the
-# clock nets on the default rule, no antenna repair and a single detailed
-# pass. What is left stands as routing, antenna and DRC misses.
+# With the cell-bus muxes in column trees and the data registers copied per
+# column, global routing after placement still leaves about 150,000 tracks
+# of overflow (at most 18 on one edge), in the bank channels and along the
+# read mux. The top is routed with that congestion allowed
+# (top_global_route.tcl), two extra iterations, the clock nets on the
+# default rule, no antenna repair and three detailed iterations. What is
+# left stands as routing, antenna and DRC misses.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 2 -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -74,13 +74,18 @@ set row_center [expr {($row_left + $row_right) / 2}]
 # ----------------------------------------------------------------------------
 
 # Bank b is a pair of 256x256 macros, the left one mirrored (MY), so that
-# both pin edges face a 16 um channel that holds the bank's address and data
+# both pin edges face a 24 um channel that holds the bank's address and data
 # fanout. Banks 0 to 3 form the north row and 4 to 7 the south row, west to
 # east, centred under the partitions. Banks stand 2 um apart, inside their
 # halos, so that no row is left between them: cells packed in the 2 um of
 # row that a 4 um gap kept could not be legalized after the clock tree.
-set row_channel  12.0
-set bank_channel 16.0
+#
+# The 1,024 data wires of a bank enter its channel, which at 16 um had about
+# 730 vertical tracks. The channels between the partition and bank rows are
+# 33.6 um, 12 um plus two pitches of the M6 supply straps, so that the
+# turned free lists keep their place on those straps.
+set row_channel  33.6
+set bank_channel 24.0
 set bank_gap     2.0
 lassign [size_of fakeram7_256x256] ram_width ram_height
 set bank_width [expr {2 * $ram_width + $bank_channel}]
