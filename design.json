@@ -239,7 +239,9 @@
       "+test=offsets",
       "+test=drops",
       "+test=start",
-      "+test=fill"
+      "+test=fill",
+      "+test=links",
+      "+test=init"
     ]
   },
   "spec": "doc/specification.rst",

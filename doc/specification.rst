@@ -763,7 +763,7 @@ banks.
     +-------+---------------+---------------+---------------+---------------+
 
 Each bank is a pair of 33.25 x 84 um macros. The left one is mirrored (MY),
-so both pin edges face a 16 um channel between them that holds the bank's
+so both pin edges face a 24 um channel between them that holds the bank's
 address and data fanout. The link RAMs (8.36 x 33.6 um) and free lists
 (8.36 x 28 um) are turned so that their pins face the center of the spine,
 one row of four pairs under each bank row. The west column holds the
@@ -774,8 +774,8 @@ estimate until the flow's floorplan.
 =================================  ===================================  ===============
 Item                               Arithmetic                           Value
 =================================  ===================================  ===============
-Bank                               2 x 33.25 + 16                       82.5 um
-Bank row                           4 x 82.5 + 3 x 4                     342 um
+Bank                               2 x 33.25 + 24                       90.5 um
+Bank row                           4 x 90.5 + 3 x 2                     368 um
 Partition row                      4 x 129 + 3 x 12                     552 um
 West column with its channel       52 + 12                              64 um
 Die width                          552 + 64                             616 um
@@ -787,7 +787,10 @@ Die height                         2 x 65 + 2 x 12 + 2 x 84 + 109       431 um
 
 The flow's floorplan, built on the partition outline of 136.08 x 68.04 um
 with 8 um channels between partitions, a 40 um west column, two bank rows
-of 84 um and a spine of 64.2 um, has a die of 612.72 x 396.63 um.
+of 84 um, a spine of 64.2 um and 33.6 um channels between the partition
+and bank rows, has a die of 612.72 x 439.83 um. The channels between the
+rows are wider than the 12 um first planned because the banks' data enter
+their channels from both ends (section 10.4).
 
 The top's cells (its own logic and ``top_ring``) are sized at the
 partition's mix, which spread over the 342 um spine gives 48 um. The rest
@@ -803,6 +806,36 @@ which carries the far ports' cell buses over them. Over a 65 um partition
 that is about 340 tracks. The top routes to M7, and M8 and M9 carry its
 power straps. The macros block M1 to M4, so the bank data buses cross them
 on M5 to M7.
+
+10.4 Cell buses
+---------------
+
+Both 8:1 muxes of the buffer are one-hot AND-OR trees that follow the
+floorplan's columns. Partitions k and k + 4, and banks b and b + 4, stand in
+one column, north and south. Each column first selects between its two
+sources (``top_cell_select``), the two western and the two eastern columns
+then merge (``top_cell_merge``), and the halves merge at the center. The
+tree's modules are kept in synthesis, so that no partial bus crosses the
+die's center line more than once.
+
+The write and read data registers have one copy for each column. A write
+copy drives the four macros of its column, and a read copy drives the
+``deq_data`` pins of its two partitions. Each bit of a copy therefore runs
+north and south from the spine over the bank rows on M5 and M7, and the
+dequeue bus does not run along the rows. The copies cost 3,072 flops.
+
+The table below gives the global router's overflow for these steps, on the
+top after global placement and without extra iterations.
+
+=========================================  ==================
+Step                                       Overflow (tracks)
+=========================================  ==================
+Single registers, flat muxes               1,081,970
+Column trees                               944,533
+Column trees and register copies           282,908
+Channels between rows of 33.6 um           219,923
+Bank channels of 24 um                     153,512
+=========================================  ==================
 
 11. Clock tree and skew schedule
 ================================
@@ -1017,4 +1050,8 @@ fill           ``core_clk`` held so that each receive FIFO fills (a frame in the
                at the entry kept free, a SOF lost, the tail after a receive reset), a ring write held at a
                stopped node across a ring reset and performed once, and ``core_clk`` at 2.9 ns with all
                eight ports sending frames over budget, none of which is stored
+links          last cells of frames in two bins placed so that one bank's link write queue holds three
+               entries, eight times, in every bank (sections 5.3 and 5.4)
+init           ENGINE_STATUS read during the free-list fill after a core reset (it must read 0) and
+               after it (1), then all eight ports at line rate with 65-byte frames, none of which is lost
 =============  ==========================================================================================

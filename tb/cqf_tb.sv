@@ -860,6 +860,21 @@ module cqf_tb;
     end
   endtask
 
+  // A reset change due at a later time runs beside the control sequence, so
+  // it can land while a ring request is on its way to the node.
+  task automatic set_reset_at(input int which, input bit level, input longint at_ns);
+    if ($realtime >= real'(at_ns)) begin
+      fail($sformatf("control reached its reset change due at %0d ns late, at %0.0f ns", at_ns, $realtime));
+      return;
+    end
+    fork
+      begin
+        #(real'(at_ns) - $realtime);
+        set_reset(which, level);
+      end
+    join_none
+  endtask
+
   task automatic wait_drain(input longint deadline_ns);
     while (must_seen < must_total && $realtime < real'(deadline_ns)) #100;
     if (must_seen < must_total) begin
@@ -933,7 +948,10 @@ module cqf_tb;
         end
         OP_WRITE, OP_READ: run_ring(op, 1'b0);
         OP_POLL: run_ring(op, 1'b1);
-        OP_RESET: set_reset(port, op[96]);
+        OP_RESET: begin
+          if (op[31:0] == 0) set_reset(port, op[96]);
+          else set_reset_at(port, op[96], longint'(op[31:0]));
+        end
         OP_RX_CLOCK: rx_run[port] = op[96];
         OP_CORE_CLOCK: begin
           core_run = op[96];
