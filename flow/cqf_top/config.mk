@@ -134,10 +134,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # column, global routing after placement still leaves about 150,000 tracks
 # of overflow (at most 18 on one edge), in the bank channels and along the
 # read mux. The top is routed with that congestion allowed
-# (top_global_route.tcl), two extra iterations, the clock nets on the
+# (top_global_route.tcl), eight extra iterations, the clock nets on the
 # default rule, no antenna repair and three detailed iterations. What is
 # left stands as routing, antenna and DRC misses.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 2 -verbose
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 3
 
