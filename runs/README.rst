@@ -157,6 +157,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 12,833 placed
      - top-06.rst
+   * - top-07
+     - cqf_top
+     - global route; detailed routing stopped at 10% (DRT-0255)
+     - -1,196.2 at global route
+     - \-
+     - -153.9 at global route
+     - 40,405
+     - \-
+     - 13,910 placed
+     - top-07.rst
 
 2. Reproducing
 ==============
@@ -181,6 +191,7 @@ same folder.
 The pictures in ``runs/pictures`` are drawn from the placed databases by
 ``flow/scripts/plot_layout.py``: ``top-03-place.png`` from run top-03 and
 ``port-05-place.png`` from run port-05 and ``top-05-cts.png`` and
-``top-06-cts.png`` from runs top-05 and top-06 after their clock trees (standard cells as a density map, macros by
-kind, pins in red). ``port-06-route.png`` is the flow's own final picture
+``top-06-cts.png`` and ``top-07-cts.png`` from runs top-05, top-06 and
+top-07 after their clock trees (standard cells as a density map, macros
+by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down.

@@ -59,3 +59,100 @@ dequeue bits lay in the row of global-routing cells at the partitions'
 pins, whatever the channel's width. The column copies removed that. What
 is left lies in the bank channels (write data copies and bank outputs)
 and along the read mux between the south channel and the south banks.
+
+3. Figures
+==========
+
+The table gives the figures after each stage. Timing is at SS, with
+estimated wires after placement and the tree and global-route parasitics
+after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - After the tree and hold repair
+     - Global routing
+   * - Standard cells
+     - 90,239
+     - 98,594 (6,934 hold buffers)
+     - \-
+   * - Standard-cell area
+     - 13,910 um2
+     - 15,061 um2
+     - \-
+   * - SLVT share of cells
+     - 19.8%
+     - 18.5%
+     - \-
+   * - core_clk setup WNS
+     - \-
+     - -1,065.7 ps
+     - -1,196.2 ps
+   * - Hold WNS
+     - \-
+     - -45.7 ps
+     - -153.9 ps
+   * - Overflow (tracks)
+     - 132,487 without extra iterations
+     - \-
+     - 40,405 after eight
+   * - Stage time
+     - 14 min
+     - 19.3 min
+     - 56 min (pin access and eight extra iterations)
+
+Synthesis gives 79,132 cells, 10,089 more than run top-06. The register
+copies account for 3,072 of them, and the column trees, kept as modules
+(eight two-way selects and six merges of 512 bits), for most of the rest. Hold buffers are 4.69% of the top's
+standard-cell area (``make hold-buffers``).
+
+Global routing with eight extra iterations reported::
+
+    M2             3991278        938357           23.51%             7 /  0 / 8257
+    M4             3926186        928573           23.65%             8 /  1 / 4680
+    M6             3542389        896202           25.30%             5 /  1 / 4302
+    M7             3776744        721016           19.09%             1 /  4 / 20867
+    Total         24817049       7012770           28.26%            22 / 17 / 40405
+
+The tree's balance step measured::
+
+    clock_balance: partition pins at 483.1 ps, later than their window at 300 ps
+    clock_balance: partitions arrival  482.0 ps, target  483.1 ps
+    clock_balance: registers  arrival  698.4 ps, target  698.5 ps
+    clock_balance: macros     arrival  617.4 ps, target  618.5 ps
+
+``make clock-tree``, ``skew-schedule`` and ``flat-timing`` on the top after
+its tree (estimated wires, views of ``4_cts.odb``) and the routed partition
+give partition pins at 380 to 487 ps, insertion up to 866.7 ps and 285.6 ps
+of unscheduled skew, 15 of 48 macro clock pins within 20 ps of plan, and
+flat setup of -1,220.4 ps and hold of -661.3 ps at SS. These stand in
+``signoff/pending``.
+
+4. Detailed routing
+===================
+
+The detailed router stopped at 10% of its first iteration, after 5
+minutes, with 3,114 violations and seven errors of one kind::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bufmgr/g_bank\[4\].read_data\[43\] in worker of routeBox ( 191520 199500 ) ( 195510 203490 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bufmgr/g_bank\[5\].read_data\[23\] in worker of routeBox ( 223440 199500 ) ( 227430 203490 ).
+
+Every failing net has a pin on the north edge of the turned free lists of
+banks 4 and 5 (y = 200.06 um). Another router seed failed on the same seven
+nets, so the failure does not depend on the order of rip-up. With vias
+allowed inside pins on M4 and M5, pin access lost the free lists' corner
+pins instead (DRT-0073). No supply shape lies in the failing windows
+besides the rails of the rows. The 4 um strip above the two free lists
+holds 888 cells, 138.6 of its 244 um2 (57%), starting 1 um from about 150
+pins, so the pins have no room to spread before they meet the cells. The
+next run keeps the rows 4 um from the macros' north and south edges
+(commit ``f7d9163``).
+
+5. Not checked
+==============
+
+The top's GDS, hand-off views, sign-off run and the own checks on a routed
+top are not in this record, since detailed routing did not finish. The
+early sign-off run was not repeated on this placement.
