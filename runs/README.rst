@@ -167,6 +167,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 13,910 placed
      - top-07.rst
+   * - top-08
+     - cqf_top, rows 4 um off the macros
+     - tree; detailed routing trial on its placement stopped at 10% (DRT-0255)
+     - -1,118.6 after the tree
+     - \-
+     - -108.7 after the tree
+     - \-
+     - \-
+     - 14,046 placed
+     - top-07.rst
 
 2. Reproducing
 ==============

@@ -146,9 +146,26 @@ allowed inside pins on M4 and M5, pin access lost the free lists' corner
 pins instead (DRT-0073). No supply shape lies in the failing windows
 besides the rails of the rows. The 4 um strip above the two free lists
 holds 888 cells, 138.6 of its 244 um2 (57%), starting 1 um from about 150
-pins, so the pins have no room to spread before they meet the cells. The
-next run keeps the rows 4 um from the macros' north and south edges
-(commit ``f7d9163``).
+pins.
+
+Two trials followed, each a global route without extra iterations and a
+detailed pass on a placed database, stopped at 10% of the first
+iteration:
+
+* Rows 4 um off every macro's north and south edges (commit ``f7d9163``,
+  placed and through the tree as run top-08, setup -1,118.6 ps and hold
+  -108.7 ps after the tree). The strip above the two free lists then held
+  58 cells (4.8 um2), and the same DRT-0255 errors came back in the same
+  windows, with 5,558 violations.
+* The two free lists turned MXR90 on the same placement, so that their
+  pins face south. The errors moved with the pins, to the windows at
+  y = 191.5 to 195.5 um on the south edge, with 5,626 violations.
+
+The failure therefore follows the pin edges of the free lists of banks 4
+and 5, whichever way they face and however far the cells stand, while the
+free lists of banks 6 and 7 in the same row and those of banks 0 to 3 are
+routed. Its cause is not found. The flow stays at run top-07's settings
+(commit ``2b5974e``) until it is.
 
 5. Not checked
 ==============

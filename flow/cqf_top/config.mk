@@ -58,12 +58,7 @@ export FOOTPRINT_TCL      = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X  = 1.0
-
-# The turned free lists have about 150 pins along a 28 um edge. With rows
-# 1 um from that edge, the detailed router found no path from several of
-# them through the cells above (DRT-0255, run top-07), so the rows stand
-# 4 um off every macro's north and south edges.
-export MACRO_ROWS_HALO_Y  = 4.0
+export MACRO_ROWS_HALO_Y  = 1.0
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
@@ -139,13 +134,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # column, global routing after placement still leaves about 150,000 tracks
 # of overflow (at most 18 on one edge), in the bank channels and along the
 # read mux. The top is routed with that congestion allowed
-# (top_global_route.tcl), three extra iterations, the clock nets on the
-# default rule, no antenna repair and two detailed iterations. Eight extra
-# iterations took 56 minutes for 40,405 tracks (run top-07). What is left
-# stands as routing, antenna and DRC misses.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 3 -verbose
+# (top_global_route.tcl), eight extra iterations, the clock nets on the
+# default rule, no antenna repair and three detailed iterations. What is
+# left stands as routing, antenna and DRC misses.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ----------------------------------------------------------------------------
 # Finishing
