@@ -160,11 +160,21 @@ iteration:
 * The two free lists turned MXR90 on the same placement, so that their
   pins face south. The errors moved with the pins, to the windows at
   y = 191.5 to 195.5 um on the south edge, with 5,626 violations.
+* The two free lists moved 0.03 um west on the same placement, so that an
+  M5 track crosses every pin of the free list of bank 4 inside its
+  0.024 um square, as it does at bank 6. The errors stayed (5,584
+  violations).
+
+The pins of a free list are 0.024 um squares on M4, 0.096 um apart along
+the edge, with the macro's M4 blockage 0.1 um inside it.
 
 The failure therefore follows the pin edges of the free lists of banks 4
-and 5, whichever way they face and however far the cells stand, while the
-free lists of banks 6 and 7 in the same row and those of banks 0 to 3 are
-routed. Its cause is not found. The flow stays at run top-07's settings
+and 5, whichever way they face, however far the cells stand and wherever
+the pins fall on the track grid. No error was reported at the other six
+free lists within the first 10% of the iteration, which does not show
+that they route. Run top-06's detailed pass had reached 40% of its first
+iteration with the free lists 4 um above lower bank rows 16 um narrower
+and 21.6 um lower, without this error. Its cause is not found. The flow stays at run top-07's settings
 (commit ``2b5974e``) until it is.
 
 5. Not checked

@@ -24,99 +24,104 @@ MAC word format, cycle schedule, ring packets and registers) and
 
 ## RTL freeze
 
-The RTL is frozen as of commit `a702ec3`. Later RTL changes need a reason
-from a report, a review or a failing test, and each is recorded with it. At the
-freeze the die is 612.72 x 396.63 um, the partition 136.08 x 68.04 um with
+The RTL was frozen at commit `a702ec3`. Later RTL changes need a reason
+from a report, a review or a failing test, and each is recorded with it.
+Since the freeze:
+
+- Commit `07f586e` builds the buffer's 8:1 muxes as column trees and copies
+  the write and read data registers per column, because global routing in
+  run top-06 left 1.18 million tracks of overflow along the cell buses
+  (`runs/top-07.rst`, specification section 10.4).
+- The same commit guards the top's assertions until the first reset and
+  clears `ring_rst_q` with the ring reset synchronizer, because the
+  partition's gate-level simulation passed 0 of 16 (`signoff/pending` of
+  run port-06).
+
+The die is now 612.72 x 439.83 um, the partition 136.08 x 68.04 um with
 5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
-logic 12,833 um2 (81,186 cells after placement, run top-06) beside 40
-macros. The changes already called for by the runs are listed under
-"Open" below.
+logic 13,910 um2 (90,239 cells after placement, run top-07) beside 40
+macros.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants at
 the freeze. Flow figures come from runs port-06 (the partition, routed and
-run through `signoff`) and top-06 (the top on the routed partition's views,
-routed with its congestion left in), whose records are in `runs/`.
+run through `signoff`) and top-07 (the top on the routed partition's views,
+through global routing), whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
-| Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.62% / 97.61% | `signoff --only coverage` |
+| Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` |
-| Top setup at SS | not negative | -1,127.5 ps after the tree, -1,516.8 ps at global route, setup repair off | top-06 |
+| Top setup at SS | not negative | -1,065.7 ps after the tree, -1,196.2 ps at global route, setup repair off | top-07 |
 | Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
-| Top's own logic | about 18,000 cells (estimate) | 81,186 cells placed | top-06 |
+| Top's own logic | about 18,000 cells (estimate) | 90,239 cells placed | top-07 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
 | core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
-| core_clk, partition pins | 290 to 310 ps | 591 ps (estimated wires) | top-06, tree step |
-| core_clk insertion, any sink | at most 595 ps | 792.9 ps, unscheduled skew 213.6 ps (estimated wires) | top-05, `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | 22 of 48 within 20 ps, +16 to -142 ps | top-05, `make skew-schedule` |
+| core_clk, partition pins | 290 to 310 ps | 380 to 487 ps (estimated wires) | top-07, `make clock-tree` |
+| core_clk insertion, any sink | at most 595 ps | 866.7 ps, unscheduled skew 285.6 ps (estimated wires) | top-07, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 15 of 48 within 20 ps, -17 to -143 ps | top-07, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 7.98% (HB and BUF cells) | port-06, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 14.8%, top 11.5% after the tree | port-06, top-06 |
+| Hold buffers | under 10% of cell area | partition 7.98%, top 4.69% after the tree | port-06, top-07, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 14.8%, top 18.5% after the tree | port-06, top-07, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
-| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-06 floorplan |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains pass; the top's chains passed only on a trial placement | port-06, `make scan-flush-port` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | setup -1,200.9 ps, hold -641.7 ps (top not routed) | top-05, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 744,072 tracks of global-route overflow, detailed routing stopped | top-06 |
+| Flat timing, both levels | not negative | setup -1,220.4 ps, hold -661.3 ps (top after its tree) | top-07, `make flat-timing` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 40,405 tracks of global-route overflow, detailed routing stops with DRT-0255 at two free lists | top-07 |
 
 ## Status
 
 Neither level is signed off. The partition has been routed, streamed and
 run through `signoff` once (run port-06): every check that ran passed
-except setup and gate-level simulation, which the rows of
-`signoff/pending` list. The top (run top-06) has been placed, its clock
-tree built and its global routing done on the routed partition's views,
-with every macro pin reached once the link RAMs stand upright. Its global
-routing leaves 744,072 tracks of overflow in the channels between the
-partition and bank rows, where the cell buses run. Its detailed pass,
-with the congestion allowed, was stopped at 40% of the first iteration
-(920,240 violations). The top's GDS, hand-off views, sign-off run and the
-own checks on a routed top are open.
+except setup, which `signoff/pending` lists; its gate-level simulation
+passed 16 of 16 with the reset fixes of commit `07f586e` on the top's
+earlier RTL. The top (run top-07) has been placed, its clock tree built
+and its global routing done on the routed partition's views. With the
+cell-bus muxes in column trees and the data registers copied per column,
+global routing leaves 40,405 tracks of overflow, against 744,072 in run
+top-06. Detailed routing stops at 10% of its first iteration (DRT-0255) on
+the pin edges of the free lists of banks 4 and 5, whichever way they face
+and however far the cells stand (run top-08 and two trials). The top's
+GDS, hand-off views, sign-off run and the own checks on a routed top are
+open.
 
 Open:
 
-- Top congestion: the cell buses need about three times the horizontal
-  tracks that the floorplan gives them along the partition rows. The
-  512-bit dequeue bus reaches all eight partitions, so each bit runs the
-  length of both rows, and each partition's enqueue bus runs along its
-  row. Holding the logic near the banks did not lower the overflow (run
-  top-06, section 3). The buses are to cross the bank rows on M5 and M7
-  instead, or the channels are to widen, or the buses to narrow, judged
-  at global routing.
+- Top detailed routing: find why no path reaches the pin edges of the
+  free lists of banks 4 and 5 (`runs/top-07.rst`, section 4), then route
+  the top, stream it and run it through `signoff`.
 - Partition setup: the packer's output gates take `enq_ready` in their
   enable and miss by 26.5 ps. They should be enabled from registers, as
   the transmit slots are since commit `a702ec3`.
-- Top setup: -1,127.5 ps after the tree and -1,516.8 ps at global route.
-  Repair did not converge at placement in run top-05 (-560 ps after 740
-  iterations) and is off at the top. The RTL changes named in run top-04
-  (the bank address near the banks, cap flags at E1, bank candidates a
-  cycle ahead, drain flags from the counts' next state) are the next step.
-- Top clock tree: the partitions' branch reaches their pins at 591 ps
-  (460 ps in run top-05) against the 290 to 310 ps window. The registers
-  and macros follow it to keep the skew across the levels.
-- Gate-level simulation of the partition: the top's RTL assertions fire
-  when registers start at random values, and the bench's ring reset check
-  fails from random starts where the reset has no falling edge
-  (`signoff/pending`). Guarding the assertions changes the top's netlist,
-  so it waits for the next top build.
+- Top setup: -1,065.7 ps after the tree and -1,196.2 ps at global route
+  (run top-07), with setup repair off. Branch `top-timing` restructures
+  the paths named in run top-04 (-617 ps against -865 ps at placement
+  before repair). With the bench runs `links` and `init`, now on main,
+  its mutants met the bar in a trial (26 of 30). It is not merged and
+  not yet built on the column trees.
+- Top clock tree: the partitions' branch reaches their pins at 380 to
+  487 ps against the 290 to 310 ps window, insertion is 866.7 ps and
+  unscheduled skew 285.6 ps (`signoff/pending`).
 - The partition's abstract leaves 30.1% of its M6 tracks to the top,
   against a third, and flat timing needs exceptions of its own for the
   partitions' crossings, which the top's SDC does not see.
 - Both levels are larger than the plan's estimates, the top by a factor of
-  about four.
+  about five.
 
 Weaknesses known and not yet covered: the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
-keep the receive FIFO from, which is outside the operating point.
+keep the receive FIFO from, which is outside the operating point; the
+core reset registers `core_rst_q` and `core_rst_top_q` assert one edge
+after the synchronizer, which no check observes.
 
 ## Tools
 
