@@ -172,10 +172,10 @@ The failure therefore follows the pin edges of the free lists of banks 4
 and 5, whichever way they face, however far the cells stand and wherever
 the pins fall on the track grid. No error was reported at the other six
 free lists within the first 10% of the iteration, which does not show
-that they route. Run top-06's detailed pass had reached 40% of its first
-iteration with the free lists 4 um above lower bank rows 16 um narrower
-and 21.6 um lower, without this error. Its cause is not found. The flow stays at run top-07's settings
-(commit ``2b5974e``) until it is.
+that they route. Run top-06's detailed pass, with 16 um bank channels and
+the spine 21.6 um lower, had reached 40% of its first iteration without
+this error. Its cause is not found. The flow stays at run top-07's
+settings (commit ``2b5974e``) until it is.
 
 5. Not checked
 ==============
