@@ -81,17 +81,17 @@ through global routing), whose records are in `runs/`.
 
 Neither level is signed off. The partition has been routed, streamed and
 run through `signoff` once (run port-06): every check that ran passed
-except setup, which `signoff/pending` lists; its gate-level simulation
-passed 16 of 16 with the reset fixes of commit `07f586e` on the top's
-earlier RTL. The top (run top-07) has been placed, its clock tree built
-and its global routing done on the routed partition's views. With the
-cell-bus muxes in column trees and the data registers copied per column,
-global routing leaves 40,405 tracks of overflow, against 744,072 in run
-top-06. Detailed routing stops at 10% of its first iteration (DRT-0255) on
-the pin edges of the free lists of banks 4 and 5, whichever way they face
-and however far the cells stand (run top-08 and two trials). The top's
-GDS, hand-off views, sign-off run and the own checks on a routed top are
-open.
+except setup, which `signoff/pending` lists. Its gate-level simulation,
+which failed there, passes 16 of 16 on the present RTL (`signoff run
+signoff/cqf_port.toml --only gatesim`, commit `4aa0c9f`). The top (run
+top-07) has been placed, its clock tree built and its global routing done
+on the routed partition's views. With the cell-bus muxes in column trees
+and the data registers copied per column, global routing leaves 40,405
+tracks of overflow, against 744,072 in run top-06. Detailed routing stops
+at 10% of its first iteration (DRT-0255) on the pin edges of the free
+lists of banks 4 and 5, whichever way they face and however far the cells
+stand (run top-08 and two trials). The top's GDS, hand-off views, sign-off
+run and the own checks on a routed top are open.
 
 Open:
 
