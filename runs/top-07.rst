@@ -166,7 +166,13 @@ iteration:
   violations).
 
 The pins of a free list are 0.024 um squares on M4, 0.096 um apart along
-the edge, with the macro's M4 blockage 0.1 um inside it.
+the edge, with the macro's M4 blockage 0.1 um inside it. The router's
+maze log of one failing window (the seed trial, ``wmask_in[2]`` of the
+free list of bank 5) shows the pin's access point at x = 239.400 um, a
+via from M4 up to M5 between two M5 tracks (239.388 and 239.436 um). The
+maze grid has no M5 edge through that point, so the via is a dead end,
+and M4 along the edge is taken by the neighbouring pins. Whether every
+failing pin has such an off-track access point was not checked.
 
 The failure therefore follows the pin edges of the free lists of banks 4
 and 5, whichever way they face, however far the cells stand and wherever
