@@ -148,8 +148,8 @@ besides the rails of the rows. The 4 um strip above the two free lists
 holds 888 cells, 138.6 of its 244 um2 (57%), starting 1 um from about 150
 pins.
 
-Two trials followed, each a global route without extra iterations and a
-detailed pass on a placed database, stopped at 10% of the first
+Three trials followed, each a global route without extra iterations and
+a detailed pass on a placed database, stopped at 10% of the first
 iteration:
 
 * Rows 4 um off every macro's north and south edges (commit ``f7d9163``,
@@ -162,8 +162,8 @@ iteration:
   y = 191.5 to 195.5 um on the south edge, with 5,626 violations.
 * The two free lists moved 0.03 um west on the same placement, so that an
   M5 track crosses every pin of the free list of bank 4 inside its
-  0.024 um square, as it does at bank 6. The errors stayed (5,584
-  violations).
+  0.024 um square, 6 nm from its centre, as at bank 6. The errors stayed
+  (5,584 violations).
 
 The pins of a free list are 0.024 um squares on M4, 0.096 um apart along
 the edge, with the macro's M4 blockage 0.1 um inside it. The router's
@@ -171,17 +171,18 @@ maze log of one failing window (the seed trial, ``wmask_in[2]`` of the
 free list of bank 5) shows the pin's access point at x = 239.400 um, a
 via from M4 up to M5 between two M5 tracks (239.388 and 239.436 um). The
 maze grid has no M5 edge through that point, so the via is a dead end,
-and M4 along the edge is taken by the neighbouring pins. Whether every
-failing pin has such an off-track access point was not checked.
+and M4 along the edge is taken by the neighbouring pins.
 
-The failure therefore follows the pin edges of the free lists of banks 4
-and 5, whichever way they face, however far the cells stand and wherever
-the pins fall on the track grid. No error was reported at the other six
-free lists within the first 10% of the iteration, which does not show
-that they route. Run top-06's detailed pass, with 16 um bank channels and
-the spine 21.6 um lower, had reached 40% of its first iteration without
-this error. Its cause is not found. The flow stays at run top-07's
-settings (commit ``2b5974e``) until it is.
+A fourth trial moved the free lists of banks 4 and 5 0.036 and 0.042 um
+west, so that their pins' centres lie exactly on M5 tracks. The first 10%
+of the iteration then passed without DRT-0255 (5,480 violations), and the
+same error came next at the free list of bank 6, whose pins' centres lie
+6 nm off the tracks. The pins must therefore be centred on the M5 tracks
+exactly. Run top-06's detailed pass, with the free lists at the same x
+positions, had reached 40% of its first iteration without the error; why
+it did was not found. The floorplan now
+moves every free list, by less than half a track pitch, until its pins
+are centred on M5 tracks.
 
 5. Not checked
 ==============

@@ -147,6 +147,37 @@ foreach {row first orientation y} [list upper 0 R90 $upper_row lower 4 R270 $low
   }
 }
 
+# A turned free list has its M4 pins, 0.024 um squares, on a horizontal
+# edge, where each is reached only by a via up to M5 as wide as the pin.
+# Where the pins' centres missed the M5 tracks, the access vias fell
+# between tracks and the detailed router found no path from them
+# (DRT-0255, run top-07). Each free list therefore moves along its row, by
+# less than half a track pitch, until its pins' centres lie on M5 tracks
+# (0.012 um plus a multiple of 0.048 um).
+proc center_pins_on_m5 {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set box [$iterm getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pitch  [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  set shift  [expr {$offset + round(double($center - $offset) / $pitch) * $pitch - $center}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus LOCKED
+  puts [format "floorplan: %s moved %+.3f um to put its pins on M5 tracks" \
+    [$inst getName] [expr {double($shift) / $dbu}]]
+}
+
+foreach inst $frees {
+  center_pins_on_m5 $inst
+}
+
 set band_bottom [expr {$lower_row + $free_width}]
 set band_top    $upper_row
 if {$band_top - $band_bottom < $link_length + 4.0} {
