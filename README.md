@@ -89,15 +89,17 @@ on the routed partition's views. With the cell-bus muxes in column trees
 and the data registers copied per column, global routing leaves 40,405
 tracks of overflow, against 744,072 in run top-06. Detailed routing stops
 at 10% of its first iteration (DRT-0255) on the pin edges of the free
-lists of banks 4 and 5, whichever way they face and however far the cells
-stand (run top-08 and two trials). The top's GDS, hand-off views, sign-off
-run and the own checks on a routed top are open.
+lists of banks 4 and 5, whose pins' centres miss the M5 tracks (run top-08
+and four trials). The top's GDS, hand-off views, sign-off run and the own
+checks on a routed top are open.
 
 Open:
 
-- Top detailed routing: find why no path reaches the pin edges of the
-  free lists of banks 4 and 5 (`runs/top-07.rst`, section 4), then route
-  the top, stream it and run it through `signoff`.
+- Top detailed routing: the free lists' pins are 0.024 um squares on M4
+  whose access vias must sit on M5 tracks. The floorplan now centres them
+  on the tracks (commit `f23747f`); in a trial this cleared the stop at
+  banks 4 and 5. The top is to be routed with it, streamed and run
+  through `signoff`.
 - Partition setup: the packer's output gates take `enq_ready` in their
   enable and miss by 26.5 ps. They should be enabled from registers, as
   the transmit slots are since commit `a702ec3`.
