@@ -185,9 +185,8 @@ moves every free list, by less than half a track pitch, until its pins
 are centred on M5 tracks. A fifth trial with all eight free lists moved
 so (+0.020 to -0.006 um, as the floorplan script now moves them) reached
 30% of the first iteration without DRT-0255 (62,079 violations on a
-global route without extra iterations) and was then stopped, since the
-session's time was spent. The top has not been placed and routed again
-with the new floorplan.
+global route without extra iterations) and was then stopped. The top
+has not been placed and routed again with the new floorplan.
 
 5. Not checked
 ==============
