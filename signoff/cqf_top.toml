@@ -56,8 +56,8 @@ reason = "core reset, asserted asynchronously and released through its synchroni
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.sync_rst_n"]
-reason = "ring reset, asserted asynchronously and released through its synchronizer"
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.sync_rst_n", "ring_rst_q"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer and then ring_rst_q, the ring's distributed reset, which is cleared with it"
 
 [[crossing]]
 scheme = "reset"
