@@ -70,3 +70,35 @@ registers, with ``enq_ready`` only choosing what is kept, as in commit
 The sign-off run's own list of results is in ``runs/README.rst``. The
 structure and crossing entries were added after this run and are checked
 by a run of their own.
+
+5. Second sign-off run
+======================
+
+The layout of run port-06 was run through ``signoff`` again in full on
+commit ``cd92899`` (``signoff run signoff/cqf_port.toml -j 4 --record``),
+after the RTL changes of commit ``07f586e``, which touch only the top's
+files, the bench runs ``links`` and ``init``, and the structure and
+crossing entries. The verdict was SIGNOFF OPEN: 25 checks passed, and
+setup is the one open item, with the same figure as before. A first run
+the same day failed only ``record``, because ``runs/signoff.csv`` did not
+yet hold all fourteen of the run's figures. The second run wrote them.
+
+The tool's lines from the second run::
+
+    PASS  crossings    10 of 10 items passed, 977 s
+    PASS  bench        14 of 14 items passed, 1016 s
+    OPEN  slack        35 of 36 items passed, 1042 s
+            fail setup/func/SS: -0.026466 ns (at least 0), enq_ready to u_pack/u_enq_gate.u_icg/ENA; 2 of 15276 endpoints miss, by 0.0482 ns in all
+    PASS  gatesim      16 of 16 items passed, 2722 s
+    PASS  drc          3 of 3 items passed, 2789 s
+    PASS  rtl          5 of 5 items passed, 2826 s
+    PASS  mutants      2 of 2 items passed, 3237 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cqf_port (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The other eighteen checks that ran passed as well (lock, placement, size,
+structure, design, equiv, lvs, grid, parasitics, electrical, corners,
+power, routing, coverage, ir, constrained, clocks, exceptions, sdc). The
+DRC deck ran on 36 of the die's 98 windows, as the tool samples them,
+and 14,613 markers in 15 rules that stock blocks also break were not
+judged. Power is 7.36 mW at the workload.
