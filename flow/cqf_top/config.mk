@@ -135,15 +135,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # of overflow (at most 18 on one edge), in the bank channels and along the
 # read mux. The top is routed with that congestion allowed
 # (top_global_route.tcl), eight extra iterations, the clock nets on the
-# default rule, no antenna repair and one detailed iteration. What is left
+# default rule, no antenna repair and two detailed iterations. What is left
 # stands as routing, antenna and DRC misses.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The first detailed iteration takes about 70 minutes on 14 threads and
-# leaves 112,409 violations, and the second went on for 90 minutes from
-# there. Further iterations cannot clear what the global route's overflow
-# leaves, so the run stops after the first.
+# Each detailed iteration takes 70 to 90 minutes on 14 threads: the first
+# leaves 112,409 violations, and the second was at 82,845 after 60% of it.
+# Further iterations cannot clear what the global route's overflow leaves,
+# so the router stops after the second. The end iteration counts from
+# zero.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ----------------------------------------------------------------------------
