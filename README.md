@@ -47,8 +47,9 @@ macros.
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants at
 the freeze. Flow figures come from runs port-06 (the partition, routed and
-run through `signoff`) and top-07 (the top on the routed partition's views,
-through global routing), whose records are in `runs/`.
+run through `signoff` twice), top-07 and top-09 (the top on the routed
+partition's views, through the tree and global routing), whose records
+are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -57,73 +58,93 @@ through global routing), whose records are in `runs/`.
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` |
-| Top setup at SS | not negative | -1,065.7 ps after the tree, -1,196.2 ps at global route, setup repair off | top-07 |
+| Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` on commit `cd92899` |
+| Top setup at SS | not negative | -1,083.9 ps after the tree, -1,326.5 ps at global route, setup repair off | top-09 |
 | Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
-| Top's own logic | about 18,000 cells (estimate) | 90,239 cells placed | top-07 |
+| Top's own logic | about 18,000 cells (estimate) | 72,780 cells synthesized without buffers (54,000 at most), 97,841 after the tree | `signoff --only size`, top-09 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
 | core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
 | core_clk, partition pins | 290 to 310 ps | 380 to 487 ps (estimated wires) | top-07, `make clock-tree` |
 | core_clk insertion, any sink | at most 595 ps | 866.7 ps, unscheduled skew 285.6 ps (estimated wires) | top-07, `make clock-tree` |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | 15 of 48 within 20 ps, -17 to -143 ps | top-07, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 7.98%, top 4.69% after the tree | port-06, top-07, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 14.8%, top 18.5% after the tree | port-06, top-07, `make slvt-share` |
+| Hold buffers | under 10% of cell area | partition 7.98%, top 4.21% after the tree | port-06, top-09, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 14.8%, top 18.6% after the tree | port-06, top-09, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | the routed partition's 4 chains pass; the top's chains passed only on a trial placement | port-06, `make scan-flush-port` |
+| Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,220.4 ps, hold -661.3 ps (top after its tree) | top-07, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 40,405 tracks of global-route overflow, detailed routing stops with DRT-0255 at two free lists | top-07 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 40,434 tracks of global-route overflow, 112,409 violations after the first detailed iteration | top-09 |
 
 ## Status
 
 Neither level is signed off. The partition has been routed, streamed and
-run through `signoff` once (run port-06): every check that ran passed
-except setup, which `signoff/pending` lists. Its gate-level simulation,
-which failed there, passes 16 of 16 on the present RTL (`signoff run
-signoff/cqf_port.toml --only gatesim`, commit `4aa0c9f`). The top (run
-top-07) has been placed, its clock tree built and its global routing done
-on the routed partition's views. With the cell-bus muxes in column trees
-and the data registers copied per column, global routing leaves 40,405
-tracks of overflow, against 744,072 in run top-06. Detailed routing stops
-at 10% of its first iteration (DRT-0255) on the pin edges of the free
-lists of banks 4 and 5, whose pins' centres miss the M5 tracks (run top-08
-and four trials). The top's GDS, hand-off views, sign-off run and the own
-checks on a routed top are open.
+run through `signoff` twice (run port-06). On commit `cd92899` the whole
+run ended SIGNOFF OPEN: 25 checks passed, gate-level simulation among
+them, and setup is the one open item (`signoff/pending`).
+
+The top (run top-09) has been placed, its clock tree built and its global
+routing done on the routed partition's views, with every free list's pins
+centred on M5 tracks. Global routing leaves 40,434 tracks of overflow,
+and detailed routing passed its first iteration without the DRT-0255
+stop of run top-07, with 112,409 violations. Its second iteration, GDS,
+hand-off views, sign-off run and the own checks on a routed top are open.
+
+On the netlist of run top-07 after its tree, `signoff run --only logic`
+and `--only gatesim` gave: structure, equiv and crossings pass (crossings
+once `ring_rst_q` joined the ring reset's entry), gate-level simulation
+passes 20 of 20 on the synthesized and placed netlists, size fails with
+72,780 cells against 54,000, and rtl fails on names (below). Both misses
+stand in `signoff/pending`.
 
 Open:
 
-- Top detailed routing: the free lists' pins are 0.024 um squares on M4
-  whose access vias must sit on M5 tracks. The floorplan now centres them
-  on the tracks (commit `f23747f`); in a trial this cleared the stop at
-  banks 4 and 5. The top is to be routed with it, streamed and run
-  through `signoff`.
+- Top routing and sign-off: the second detailed iteration, GDS, hand-off
+  views (`make handoff`), `signoff run signoff/cqf_top.toml` and the own
+  checks on the routed top.
+- Top rtl check: 107 registers and 64 macro inputs are paired wrongly or
+  not at all. Synthesis turns the queue manager's unpacked `head` array
+  into two memory words of 132 bits, which the check names per port, so
+  port 4's heads meet port 1's. The splice registers' constant `last`
+  flags and a merged copy of the link RAM's read address leave the rest
+  unpaired. Gate-level simulation passes on the same netlists. Branch
+  `top-timing-2` packs the arrays, drops the constant flags from the
+  registers and keeps `read_addr_q`, and its rtl check passes 6 of 6 on a
+  synthesized netlist with nothing unproved.
 - Partition setup: the packer's output gates take `enq_ready` in their
-  enable and miss by 26.5 ps. They should be enabled from registers, as
-  the transmit slots are since commit `a702ec3`.
-- Top setup: -1,065.7 ps after the tree and -1,196.2 ps at global route
-  (run top-07), with setup repair off. Branch `top-timing` restructures
-  the paths named in run top-04 (-617 ps against -865 ps at placement
-  before repair). With the bench runs `links` and `init`, now on main,
-  its mutants met the bar in a trial (26 of 30). It is not merged and
-  not yet built on the column trees.
-- Top clock tree: the partitions' branch reaches their pins at 380 to
-  487 ps against the 290 to 310 ps window, insertion is 866.7 ps and
-  unscheduled skew 285.6 ps (`signoff/pending`).
-- The partition's abstract leaves 30.1% of its M6 tracks to the top,
-  against a third, and flat timing needs exceptions of its own for the
-  partitions' crossings, which the top's SDC does not see.
-- Both levels are larger than the plan's estimates, the top by a factor of
-  about five.
+  enable and miss by 26.5 ps. Branch `pack-enable` makes the output and
+  spare banks a two-entry ping-pong whose gates are enabled from
+  registers: at the tree the gates gain about 600 ps, but one endpoint
+  misses by 3.2 ps behind a hold buffer and the `enq_data` outputs keep
+  only 6.6 ps of their budget. It is not routed.
+- Top setup: -1,083.9 ps after the tree and -1,326.5 ps at global route
+  (run top-09), with setup repair off. Branch `top-timing-2` carries the
+  restructuring of branch `top-timing` onto the column trees: placed at
+  SS before repair, -651.0 ps on 5,068 endpoints against -983.8 ps on
+  4,824 for main's RTL. Its bench passes 30 of 30 with every output equal
+  to main's, and its mutants meet both bars (26 of 30, 14 of 20). Its
+  worst path is then `enq_ready` through the write mux into
+  `write_data_q`.
+- Top clock tree: the partitions' branch reaches their pins at about
+  483 ps against the 290 to 310 ps window (`signoff/pending`, figures of
+  run top-07).
+- The top's cell count (72,780 against 54,000) and the partition's
+  abstract, which leaves 30.1% of its M6 tracks to the top against a
+  third. Flat timing needs exceptions of its own for the partitions'
+  crossings, which the top's SDC does not see.
 
 Weaknesses known and not yet covered: the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
 core reset registers `core_rst_q` and `core_rst_top_q` assert one edge
-after the synchronizer, which no check observes.
+after the synchronizer, which no check observes. On branch
+`top-timing-2`, a mutant that changes the order in which the free lists
+are filled at reset survives, and no test was found that sees it; on
+branch `pack-enable`, one that loads transmit slot 3 while it is free
+survives. Neither was proved equivalent.
 
 ## Tools
 
