@@ -177,6 +177,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 14,046 placed
      - top-07.rst
+   * - top-09
+     - cqf_top, free lists' pins centred on M5 tracks
+     - detailed routing, first iteration (the second under way)
+     - -1,326.5 at global route
+     - \-
+     - -93.9 at global route
+     - 40,434
+     - 112,409 after the first iteration
+     - 14,981 after the tree
+     - top-09.rst
 
 2. Reproducing
 ==============
