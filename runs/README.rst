@@ -179,12 +179,12 @@ without taps. A run with a record of its own is named in the last column.
      - top-07.rst
    * - top-09
      - cqf_top, free lists' pins centred on M5 tracks
-     - detailed routing, first iteration (the second under way)
+     - detailed routing, two iterations
      - -1,326.5 at global route
      - \-
      - -93.9 at global route
      - 40,434
-     - 112,409 after the first iteration
+     - 65,877 after the second iteration
      - 14,981 after the tree
      - top-09.rst
 

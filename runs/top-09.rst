@@ -15,11 +15,13 @@ of commit ``c36da80`` (``make top-final NUM_CORES=14``), on the views of
 the routed partition of run port-06.
 
 The first detailed iteration passed without DRT-0255 and ended with
-112,409 violations after about 70 minutes. The second had reached 60%
-(82,845 violations) after another 55 minutes, and was stopped so that the
-top could reach its GDS and sign-off run in the time at hand. Commit
-``c36da80`` sets one detailed iteration, and the route stage was run again
-from the global route with it.
+112,409 violations after about 70 minutes. With four iterations set, the
+second had reached 60% (82,845 violations) after another 55 minutes, and
+the run was stopped so that the top could reach its GDS sooner. Commit
+``c36da80`` set the router's end iteration to 1, which counts from zero,
+so the route stage, run again from the global route, did two iterations:
+112,409 and then 65,877 violations, in 8,695 s on 14 threads (peak
+35.5 GB).
 
 2. Figures
 ==========
@@ -68,3 +70,14 @@ The tree's balance step measured::
 The scan flush (``make scan-flush-top`` on ``3_place.odb``) passed every
 chain of the placed top: chains 32 and 33 on ``core_clk`` with 6,071 and
 6,072 flops, chain 34 on ``ring_clk`` with 142.
+
+3. Routed top
+=============
+
+The route stage ended with 65,877 violations, and the finishing stage
+streamed the GDS (``6_final.gds``, 286 MB) with the routed partitions
+merged. The flow's final report measured a static drop of 13.69% on VDD
+and 23.22% on VSS with its own supply model, against the 2% of the
+specification at the top. ``runs/pictures/top-09-route.png`` is the
+flow's final picture, scaled down: the router's violations lie mostly
+along the spine between the bank rows and at the partitions' pins.

@@ -76,7 +76,7 @@ are in `runs/`.
 | Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,220.4 ps, hold -661.3 ps (top after its tree) | top-07, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached: 40,434 tracks of global-route overflow, 112,409 violations after the first detailed iteration | top-09 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | routed with 65,877 violations after two detailed iterations (40,434 tracks of global-route overflow) and streamed; no whole sign-off run yet | top-09 |
 
 ## Status
 
@@ -87,10 +87,17 @@ them, and setup is the one open item (`signoff/pending`).
 
 The top (run top-09) has been placed, its clock tree built and its global
 routing done on the routed partition's views, with every free list's pins
-centred on M5 tracks. Global routing leaves 40,434 tracks of overflow,
-and detailed routing passed its first iteration without the DRT-0255
-stop of run top-07, with 112,409 violations. Its second iteration, GDS,
-hand-off views, sign-off run and the own checks on a routed top are open.
+centred on M5 tracks. Global routing leaves 40,434 tracks of overflow.
+Detailed routing passed without the DRT-0255 stop of run top-07 and left
+65,877 violations after two iterations, and the top was streamed to GDS
+(the picture below). Its whole sign-off run and hand-off views are open.
+
+![cqf_top routed (run top-09)](runs/pictures/top-09-route.png)
+
+The picture is the flow's final view of run top-09, scaled down. The
+white crosses are the detailed router's violations, most of them along
+the spine between the bank rows, where the cell buses and free-list
+pins meet.
 
 On the netlist of run top-07 after its tree, `signoff run --only logic`
 and `--only gatesim` gave: structure, equiv and crossings pass (crossings
@@ -101,9 +108,10 @@ stand in `signoff/pending`.
 
 Open:
 
-- Top routing and sign-off: the second detailed iteration, GDS, hand-off
-  views (`make handoff`), `signoff run signoff/cqf_top.toml` and the own
-  checks on the routed top.
+- Top sign-off: a whole `signoff run signoff/cqf_top.toml` on the routed
+  top, its hand-off views (`make handoff`) and the own checks on it. The
+  flow's own drop analysis in the final report reads 13.7% on VDD and
+  23.2% on VSS, against 2% at the top.
 - Top rtl check: 107 registers and 64 macro inputs are paired wrongly or
   not at all. Synthesis turns the queue manager's unpacked `head` array
   into two memory words of 132 bits, which the check names per port, so
