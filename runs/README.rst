@@ -214,4 +214,4 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 ``top-06-cts.png`` and ``top-07-cts.png`` from runs top-05, top-06 and
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
-of run port-06, scaled down.
+of run port-06, scaled down, and ``top-09-route.png`` that of run top-09.
