@@ -81,3 +81,8 @@ and 23.22% on VSS with its own supply model, against the 2% of the
 specification at the top. ``runs/pictures/top-09-route.png`` is the
 flow's final picture, scaled down: the router's violations lie mostly
 along the spine between the bank rows and at the partitions' pins.
+
+``make handoff`` then wrote the views of both levels under
+``build/handoff``: the top's Liberty for each corner, in a session of its
+own, and its abstract LEF, beside the GDS, netlist, SPEF and both modes'
+SDC.

@@ -90,7 +90,9 @@ routing done on the routed partition's views, with every free list's pins
 centred on M5 tracks. Global routing leaves 40,434 tracks of overflow.
 Detailed routing passed without the DRT-0255 stop of run top-07 and left
 65,877 violations after two iterations, and the top was streamed to GDS
-(the picture below). Its whole sign-off run and hand-off views are open.
+(the picture below). `make handoff` wrote both levels' views (GDS, LEF,
+Liberty for each corner in a session of its own, netlist, SPEF and the
+SDC of each mode). The top's whole sign-off run is open.
 
 ![cqf_top routed (run top-09)](runs/pictures/top-09-route.png)
 
@@ -109,7 +111,7 @@ stand in `signoff/pending`.
 Open:
 
 - Top sign-off: a whole `signoff run signoff/cqf_top.toml` on the routed
-  top, its hand-off views (`make handoff`) and the own checks on it. The
+  top, and the own checks on it. The
   flow's own drop analysis in the final report reads 13.7% on VDD and
   23.2% on VSS, against 2% at the top.
 - Top rtl check: 107 registers and 64 macro inputs are paired wrongly or
