@@ -86,3 +86,35 @@ along the spine between the bank rows and at the partitions' pins.
 ``build/handoff``: the top's Liberty for each corner, in a session of its
 own, and its abstract LEF, beside the GDS, netlist, SPEF and both modes'
 SDC.
+
+4. Sign-off checks on the routed top
+====================================
+
+The top's whole sign-off run has not been made. Two partial runs on the
+routed database (``signoff run signoff/cqf_top.toml --only timing`` and
+``--only placement,macros,grid,routing,antenna``, each with its own
+``--out``) gave these lines before the routing check had ended::
+
+    PASS  placement    4 of 4 items passed, 136 s
+    PASS  grid         7 of 7 items passed, 683 s
+    PASS  macros       19 of 19 items passed, 1302 s
+    PASS  parasitics   3 of 3 items passed, 1480 s
+    PASS  corners      11 of 11 items passed, 1484 s
+    FAIL  electrical   1 of 13 items passed, 1480 s
+            fail slew/func/SS: 4791 pins over; worst u_buffer/u_write_mux.g_column[3].u_select/_736_/B1 0.9107 ns (at most 0.32)
+            fail capacitance/func/SS: 56 pins over; worst u_buffer/_09826_/Y 111.9 fF (at most 92.16)
+    FAIL  slack        30 of 42 items passed, 1484 s
+            fail setup/func/SS: -1.3941 ns (at least 0), u_bufmgr/round_robin[1]$_SDFFE_PN0P_/QN to u_buffer/g_bank[7].g_half[1].u_sram/u_macro/addr_in[4]; 6082 of 35933 endpoints miss, by 3423 ns in all
+            fail output_setup/func/SS: -0.20202 ns (at least 0), u_port3/scan_out[0] to scan_out[12]; 3 of 612 endpoints miss, by 0.2743 ns in all
+            fail hold/func/SS: -0.06219 ns (at least 0), u_linkram/g_bank[6].slot_index[0]$_DFFE_PP_/QN to u_linkram/g_bank[6].u_rf/u_macro/wmask_in[32]; 131 of 35914 endpoints miss, by 2.926 ns in all
+            fail hold/func/FF: -0.10018 ns (at least 0), u_linkram/g_bank[2].slot_index[0]$_DFFE_PP_/QN to u_linkram/g_bank[2].u_rf/u_macro/wmask_in[32]; 856 of 35914 endpoints miss, by 18.26 ns in all
+
+The slack and electrical misses stand in ``signoff/pending``. The worst
+setup path is the one that branch ``top-timing-2`` removes. The routing,
+DRC, LVS, power, drop and function checks of the top were not run on
+this layout.
+
+Flat timing of both routed levels (``make own``) gave setup -1,394.1 ps
+on 6,945 endpoints and hold -619.6 ps on 832 at SS, and setup -815.5 ps
+and hold -470.8 ps at FF. Shift setup passes (+698.9 ps). The other own
+checks of that run had not ended when this record was written.

@@ -75,7 +75,7 @@ are in `runs/`.
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | setup -1,220.4 ps, hold -661.3 ps (top after its tree) | top-07, `make flat-timing` |
+| Flat timing, both levels | not negative | setup -1,394.1 ps, hold -619.6 ps at SS (routed) | top-09, `make flat-timing` |
 | Top routing, GDS, sign-off | SIGNOFF PASS | routed with 65,877 violations after two detailed iterations (40,434 tracks of global-route overflow) and streamed; no whole sign-off run yet | top-09 |
 
 ## Status
@@ -92,7 +92,11 @@ Detailed routing passed without the DRT-0255 stop of run top-07 and left
 65,877 violations after two iterations, and the top was streamed to GDS
 (the picture below). `make handoff` wrote both levels' views (GDS, LEF,
 Liberty for each corner in a session of its own, netlist, SPEF and the
-SDC of each mode). The top's whole sign-off run is open.
+SDC of each mode). The top's whole sign-off run is open. Partial runs on
+the routed top pass placement, grid, macros, parasitics and corners, and
+fail slack (setup -1,394.1 ps at SS on 6,082 endpoints, hold -62.2 ps at
+SS and -100.2 ps at FF) and electrical (slew over its limit on 4,791 pins
+at SS); both stand in `signoff/pending` (`runs/top-09.rst`).
 
 ![cqf_top routed (run top-09)](runs/pictures/top-09-route.png)
 
