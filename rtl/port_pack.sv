@@ -78,7 +78,7 @@ module port_pack
   // ==========================================================================
 
   logic sent_any;
-  logic spare_valid;
+  logic banks_full;
   logic send;
   logic discard;
   logic leave;
@@ -96,7 +96,7 @@ module port_pack
     end
   end
 
-  assign send_now   = cell_full && send && !spare_valid;
+  assign send_now   = cell_full && send && !banks_full;
   assign leave      = send_now || (cell_full && discard);
   assign pack_ready = !cell_full;
 
@@ -122,66 +122,78 @@ module port_pack
   // Output buffer
   // ==========================================================================
 
+  // Two banks with registered pointers, so that every gate enable comes from
+  // registers. enq_ready arrives with the port budget and missed the enables
+  // of gates clocked 160 ps ahead of their registers. A hold mux at the
+  // register inputs would put it on 526 selects, while the outputs had about
+  // 115 ps to spare for a mux with a registered select.
+  localparam int READ_COPIES = CELL_WORDS + 1;
+
   // Cell attributes: {first, last, bytes, dest, bin, drop}
-  logic [13:0]          cell_attr;
-  logic [CELL_BITS-1:0] spare_data;
-  logic [13:0]          spare_attr;
-  logic                 transfer;
-  logic                 load_enq;
-  logic                 load_spare;
-  logic                 enq_from_spare;
-  logic                 enq_clk;
-  logic                 spare_clk;
+  logic [13:0]                 cell_attr;
+  logic [1:0][CELL_BITS-1:0]   bank_data;
+  logic [1:0][13:0]            bank_attr;
+  logic                        transfer;
+  logic                        write_bank;
+  logic [READ_COPIES-1:0][1:0] read_select;
 
   assign cell_attr = {!sent_any, cell_last, cell_bytes, frame_egress, frame_bin,
                       cell_last && verdict_drop};
 
-  assign transfer       = enq_valid && enq_ready;
-  assign enq_from_spare = transfer && spare_valid;
-  assign load_enq       = enq_from_spare || (send_now && (!enq_valid || transfer));
-  assign load_spare     = send_now && enq_valid && !transfer;
+  assign transfer = enq_valid && enq_ready;
 
+  // Occupancy and write pointer
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      enq_valid   <= 1'b0;
-      spare_valid <= 1'b0;
+      enq_valid  <= 1'b0;
+      banks_full <= 1'b0;
+      write_bank <= 1'b0;
     end else begin
-      enq_valid   <= load_enq || (enq_valid && !transfer);
-      spare_valid <= load_spare || (spare_valid && !transfer);
+      enq_valid  <= send_now || banks_full || (enq_valid && !transfer);
+      banks_full <= (send_now && enq_valid && !transfer) || (banks_full && !transfer);
+      write_bank <= write_bank ^ send_now;
     end
   end
 
-  // Output register bank
-  cqf_clock_gate u_enq_gate (
-    .clk         (core_clk),
-    .enable      (load_enq),
-    .test_enable (scan_en),
-    .gated_clk   (enq_clk)
-  );
-
-  // The source is chosen by spare_valid alone, to keep enq_ready off the
-  // select of the wide data mux
-  always_ff @(posedge enq_clk) begin
-    if (spare_valid) begin
-      enq_data <= spare_data;
-      {enq_first, enq_last, enq_bytes, enq_dest, enq_bin, enq_drop} <= spare_attr;
-    end else begin
-      enq_data <= cell_words;
-      {enq_first, enq_last, enq_bytes, enq_dest, enq_bin, enq_drop} <= cell_attr;
+  // One-hot read pointer, one copy for each output word and one for the
+  // attributes, kept apart in synthesis. Each copy drives at most 64 selects,
+  // and two flops per copy let the output mux map to AND-OR cells.
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        read_select[c] <= 2'b01;
+      end else if (transfer) begin
+        read_select[c] <= {read_select[c][0], read_select[c][1]};
+      end
     end
   end
 
-  // Spare register bank
-  cqf_clock_gate u_spare_gate (
-    .clk         (core_clk),
-    .enable      (load_spare),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+  // Banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_clk;
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= cell_words;
-    spare_attr <= cell_attr;
+    cqf_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (send_now && write_bank == 1'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_data[b] <= cell_words;
+      bank_attr[b] <= cell_attr;
+    end
   end
+
+  // Output mux
+  for (genvar w = 0; w < CELL_WORDS; w++) begin : g_out_word
+    assign enq_data[w*64 +: 64] = {64{read_select[w][0]}} & bank_data[0][w*64 +: 64]
+                                | {64{read_select[w][1]}} & bank_data[1][w*64 +: 64];
+  end
+
+  assign {enq_first, enq_last, enq_bytes, enq_dest, enq_bin, enq_drop} =
+      {14{read_select[CELL_WORDS][0]}} & bank_attr[0]
+    | {14{read_select[CELL_WORDS][1]}} & bank_attr[1];
 
 endmodule
