@@ -391,9 +391,17 @@ cycles). The credit loop (pulse, issue, D0 to D3, capture) takes about 7
 cycles, so four credits keep the port busy with a margin and hold the cells
 in flight at a boundary.
 
-The buffer manager chooses the bank of each cell write (E2) among the
-banks with a prefetched free index, leaving out the bank read of the same
-cycle, which it takes from the D1 registers. A cell that finds no bank able
+The buffer manager chooses the bank of each cell write (E2) among the banks
+with a prefetched free index, leaving out the bank read of the same cycle.
+It keeps its own read flag for each bank, loaded from the D0 issue. The two
+candidate banks, the next two in round-robin order with their prefetched
+indices, are prepared a cycle ahead for each outcome of the allocation
+before them (no cell taken, the first taken, the second taken), and the
+registered outcome selects one set. The E2 decision therefore passes only
+the compare with the read flags and a select. The free lists, the round
+robin and the free-cell count apply an allocation one cycle after it is
+made, from that registered outcome, and are read through it, so every value
+they give is the one of the current cycle. A cell that finds no bank able
 to allocate in its cycle does not wait. It discards its frame, which is
 counted in DROP_NO_CELL, so enqueue grants depend only on room in the
 operation queue and never on the free lists.
@@ -489,14 +497,15 @@ decrements its bin's count and drives the address to the link RAM of its
 bank. The address is the registered head, or the next pointer from the walk
 loop when the same queue issued in the previous cycle. In D1 the link
 entry, after the bypass of section 5.3, gives the next head, the free and
-the release of the cap charge. The bank is read in D1 from the D1
-registers (``bank_read_addr`` is the D1 address, and ``bank_read_valid``
-is the D1 valid unless the issue is a discard walk). The walk loop
-therefore does not reach the bank macros or the allocation. In D2 the bank
-output passes the 8:1 bank mux into the read data register, and
-``deq_valid``, ``deq_last``, ``deq_bytes`` and ``deq_bin`` take one more
-register stage to stay in step with it. In D3 registers drive ``deq_*``,
-and the partition captures the cell at the end of D3.
+the release of the cap charge. The bank is read in D1 from D1 registers of
+its own, loaded from the D0 issue: a copy of the cell index for each bank
+row, placed next to its banks, and a read flag for each bank, which a
+discard walk leaves clear. The walk loop therefore does not reach the bank
+macros or the allocation. In D2 the bank output passes the 8:1 bank mux
+into the read data register, and ``deq_valid``, ``deq_last``, ``deq_bytes``
+and ``deq_bin`` take one more register stage to stay in step with it. In D3
+registers drive ``deq_*``, and the partition captures the cell at the end
+of D3.
 
 The steps from a transmit boundary to the first cell in the partition's
 transmit FIFO are listed below. Without contention they take 8 core
@@ -924,13 +933,46 @@ The rotation updates one port's three bins, its splice register and the
 retargets of eight frames in flight, all from registered state, in one
 cycle.
 
-The counters (the bin counts, CELLS_HELD, the free-cell count, the
-free-list counts and the discard chain's count) take their late inputs
-(the walk issue, the allocation and the append) only as selects. Each sum
-that can occur is prepared from registers, and the late inputs pick one.
-No sum is needed for a walk, an append and a rotation on the same bin
-(sections 5.1 and 5.2), or for a charge and a discard in the same cycle,
-which never meet because a cell that discards its frame is not written.
+The counters (the bin counts, CELLS_HELD and the discard chain's count)
+take their late inputs (the walk issue, the allocation and the append)
+only as selects. Each sum that can occur is prepared from registers, and
+the late inputs pick one. No sum is needed for a walk, an append and a
+rotation on the same bin (sections 5.1 and 5.2), or for a charge and a
+discard in the same cycle, which never meet because a cell that discards
+its frame is not written. The free-cell count and the free lists take the
+allocation one cycle late, from its registered outcome (section 5.4), so
+the allocation ends in a single register there.
+
+The arbiter reads each port's draining bin (its head and whether it holds
+none, one or more cells) from registers loaded with the bin's next state,
+without a bin select or a count compare. The draining bin changes only in
+a rotation cycle, in which the port does not issue, so these registers
+follow the bin that drained before for one cycle without effect.
+
+Operation slots and link write slots above the queue's count are written
+in every cycle, with the new operation or entry whether or not it is
+pushed, so the late push only counts it and picks data. An operation's
+execution picks between the queue shifted and the queue held. It waits on
+a registered flag of any port rotating, which the timer loads together
+with the ports' own rotation flags. The bank write enable is formed next
+to the banks from the cell's request and the buffer manager's choice,
+without a detour through the enqueue.
+
+Registers whose fanout spans the spine are kept in copies next to their
+loads (the synthesis keep attribute stops them from being merged). They
+are listed below.
+
+===================================  ======  ================================================
+Register                             Copies  Loads of each copy
+===================================  ======  ================================================
+D1 cell index, buffer                2       the four banks of one row
+D1 cell index, link RAMs             8       the bypass compares of one bank's write queue
+Free-list initialization state       8       one free list's macro write port
+Allocation taken                     2       the next choice, or the round robin and count
+Rotation flag of each port           2       the queue manager, or the dequeue and enqueue
+Write data, buffer                   4       the four macros of one bank column (section 10.4)
+Read data, buffer                    4       ``deq_data`` of one column's two partitions
+===================================  ======  ================================================
 
 12.2 Cell buses and partition ports
 -----------------------------------

@@ -260,6 +260,8 @@ module cqf_top
 
   logic [PORTS-1:0] boundary_near;
   logic [PORTS-1:0] rotate;
+  logic [PORTS-1:0] rotate_queue;
+  logic             rotate_any;
   logic [PORTS-1:0] rotate_first;
 
   top_timer u_timer (
@@ -282,6 +284,8 @@ module cqf_top
     .cyc_tx_open     (cyc_tx_open),
     .boundary_near   (boundary_near),
     .rotate          (rotate),
+    .rotate_queue    (rotate_queue),
+    .rotate_any      (rotate_any),
     .rotate_first    (rotate_first)
   );
 
@@ -291,6 +295,8 @@ module cqf_top
 
   logic                              alloc_valid;
   logic [CELL_ADDR_W-1:0]            alloc_addr;
+  logic [BANKS-1:0]                  alloc_bank;
+  logic                              alloc_wanted;
   logic                              alloc_scarce;
   logic                              alloc_take;
   logic                              read_yield;
@@ -328,6 +334,7 @@ module cqf_top
     .alloc_valid      (alloc_valid),
     .alloc_addr       (alloc_addr),
     .alloc_scarce     (alloc_scarce),
+    .alloc_wanted     (alloc_wanted),
     .alloc_take       (alloc_take),
     .read_yield       (read_yield),
     .tx_bin           (cyc_tx_bin),
@@ -351,27 +358,27 @@ module cqf_top
     .ev_drop_no_cell  (ev_drop_no_cell)
   );
 
-  logic                   bank_read_valid;
-  logic [CELL_ADDR_W-1:0] bank_read_addr;
+  logic                   bank_read_next;
   logic                   link_read_valid;
   logic [CELL_ADDR_W-1:0] read_addr;
   logic                   free_valid;
   logic [CELL_ADDR_W-1:0] free_addr;
 
   top_bufmgr u_bufmgr (
-    .clk          (core_clk),
-    .rst_n        (core_rst_top_q),
-    .scan_en      (scan_en),
-    .init_done    (init_done),
-    .read_valid   (bank_read_valid),
-    .read_bank    (bank_read_addr[10:8]),
-    .alloc_valid  (alloc_valid),
-    .alloc_addr   (alloc_addr),
-    .alloc_take   (alloc_take),
-    .alloc_scarce (alloc_scarce),
-    .free_valid   (free_valid),
-    .free_addr    (free_addr),
-    .free_cells   (free_cells)
+    .clk             (core_clk),
+    .rst_n           (core_rst_top_q),
+    .scan_en         (scan_en),
+    .init_done       (init_done),
+    .read_next_valid (bank_read_next),
+    .read_next_bank  (read_addr[10:8]),
+    .alloc_valid     (alloc_valid),
+    .alloc_addr      (alloc_addr),
+    .alloc_bank      (alloc_bank),
+    .alloc_take      (alloc_take),
+    .alloc_scarce    (alloc_scarce),
+    .free_valid      (free_valid),
+    .free_addr       (free_addr),
+    .free_cells      (free_cells)
   );
 
   // ---------------------------------------------------------------------------
@@ -379,16 +386,18 @@ module cqf_top
   // ---------------------------------------------------------------------------
 
   top_buffer u_buffer (
-    .clk          (core_clk),
-    .rst_n        (core_rst_top_q),
-    .scan_en      (scan_en),
-    .enq_data     (enq_data),
-    .write_select (enq_ready),
-    .write_valid  (alloc_take),
-    .write_addr   (alloc_addr),
-    .read_valid   (bank_read_valid),
-    .read_addr    (bank_read_addr),
-    .read_data    (deq_data)
+    .clk             (core_clk),
+    .rst_n           (core_rst_top_q),
+    .scan_en         (scan_en),
+    .enq_data        (enq_data),
+    .write_select    (enq_ready),
+    .write_wanted    (alloc_wanted),
+    .write_found     (alloc_valid),
+    .write_bank      (alloc_bank),
+    .write_index     (alloc_addr[7:0]),
+    .read_next_valid (bank_read_next),
+    .read_next_addr  (read_addr),
+    .read_data       (deq_data)
   );
 
   link_entry_t                       link_entry;
@@ -446,7 +455,8 @@ module cqf_top
     .rst_n            (core_rst_top_q),
     .running          (port_running),
     .tx_bin           (cyc_tx_bin),
-    .rotate           (rotate),
+    .rotate           (rotate_queue),
+    .rotate_any       (rotate_any),
     .rotate_first     (rotate_first),
     .issue_valid      (issue_valid),
     .issue_discard    (issue_discard),
@@ -515,8 +525,7 @@ module cqf_top
     .link_read_valid     (link_read_valid),
     .read_addr           (read_addr),
     .link_entry          (link_entry),
-    .bank_read_valid     (bank_read_valid),
-    .bank_read_addr      (bank_read_addr),
+    .bank_read_next      (bank_read_next),
     .free_valid          (free_valid),
     .free_addr           (free_addr),
     .release_valid       (release_valid),

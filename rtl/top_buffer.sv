@@ -13,13 +13,15 @@ module top_buffer
   input  logic [PORTS-1:0][CELL_BITS-1:0]    enq_data,
   input  logic [PORTS-1:0]                   write_select,
 
-  // Bank write
-  input  logic                               write_valid,
-  input  logic [CELL_ADDR_W-1:0]             write_addr,
+  // Bank write, requested by the enqueue and placed by the buffer manager
+  input  logic                               write_wanted,
+  input  logic                               write_found,
+  input  logic [BANKS-1:0]                   write_bank,
+  input  logic [7:0]                         write_index,
 
-  // Bank read in D1, data out in D3
-  input  logic                               read_valid,
-  input  logic [CELL_ADDR_W-1:0]             read_addr,
+  // Bank read issued in D0 and made in D1, data out in D3
+  input  logic                               read_next_valid,
+  input  logic [CELL_ADDR_W-1:0]             read_next_addr,
   output logic [3:0][CELL_BITS-1:0]          read_data
 );
 
@@ -49,6 +51,36 @@ module top_buffer
   end
 
   // ---------------------------------------------------------------------------
+  // D1 read address
+  // ---------------------------------------------------------------------------
+
+  // Each bank row takes its own copy of the D1 index, and each bank its own
+  // read flag. The copies are kept apart, because one register would drive
+  // all 16 macros across the spine.
+  localparam int ROWS      = 2;
+  localparam int ROW_BANKS = BANKS / ROWS;
+
+  logic [ROWS-1:0][7:0] read_index;
+  logic [BANKS-1:0]     read_here;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_index[row] <= read_next_addr[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_here <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_here[bank] <= read_next_valid && read_next_addr[10:8] == 3'(bank);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
 
@@ -56,19 +88,17 @@ module top_buffer
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
-    logic       read_here;
     logic       write_here;
     logic [7:0] address;
 
-    assign read_here  = read_valid && (read_addr[10:8] == bank);
-    assign write_here = write_valid && (write_addr[10:8] == bank);
-    assign address    = read_here ? read_addr[7:0] : write_addr[7:0];
+    assign write_here = write_wanted && write_found && write_bank[bank];
+    assign address    = read_here[bank] ? read_index[bank / ROW_BANKS] : write_index;
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       cqf_sram_256x256 u_sram (
         .clk          (clk),
         .scan_en      (scan_en),
-        .enable       (read_here || write_here),
+        .enable       (read_here[bank] || write_here),
         .write_enable (write_here),
         .address      (address),
         .write_data   (write_data_q[bank % 4][256*half +: 256]),
@@ -88,7 +118,7 @@ module top_buffer
     end
 
     one_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !(read_here && write_here));
+      !(read_here[bank] && write_here));
 `endif
 
   end
@@ -101,9 +131,7 @@ module top_buffer
   logic [CELL_BITS-1:0] read_mux;
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      read_select_q[bank] <= read_valid && (read_addr[10:8] == 3'(bank));
-    end
+    read_select_q <= read_here;
   end
 
   top_cell_mux u_read_mux (

@@ -10,11 +10,12 @@ module top_bufmgr
   input  logic                   scan_en,
   output logic                   init_done,
 
-  // Allocation in E2, away from the bank read in the same cycle
-  input  logic                   read_valid,
-  input  logic [2:0]             read_bank,
+  // Allocation in E2, away from the bank read issued in D0
+  input  logic                   read_next_valid,
+  input  logic [2:0]             read_next_bank,
   output logic                   alloc_valid,
   output logic [CELL_ADDR_W-1:0] alloc_addr,
+  output logic [BANKS-1:0]       alloc_bank,
   input  logic                   alloc_take,
   output logic                   alloc_scarce,
 
@@ -50,34 +51,73 @@ module top_bufmgr
   // Candidate pair
   // ---------------------------------------------------------------------------
 
-  logic [BANKS-1:0]      allocatable;
-  logic [BANKS-1:0][7:0] candidate;
-  logic [2:0]            round_robin;
-  logic                  first_found;
-  logic                  second_found;
-  logic [2:0]            first_bank;
-  logic [2:0]            second_bank;
-  logic [3:0]            allocatable_count;
-  logic                  use_second;
-  logic [2:0]            chosen_bank;
+  // The pair of banks to allocate from, with their prefetched indices, is
+  // prepared a cycle ahead for each outcome of the allocation: none taken,
+  // the first taken or the second taken. The late alloc_take reaches only a
+  // register, which picks the pair in the next cycle.
+  typedef struct packed {
+    logic                   first_found;
+    logic                   second_found;
+    logic [BANKS-1:0]       first_select;
+    logic [BANKS-1:0]       second_select;
+    logic [CELL_ADDR_W-1:0] first_addr;
+    logic [CELL_ADDR_W-1:0] second_addr;
+  } pair_t;
 
-  always_comb begin
-    first_found  = 1'b0;
-    second_found = 1'b0;
-    first_bank   = round_robin;
-    second_bank  = round_robin;
-    for (int step = 0; step < BANKS; step++) begin
-      if (allocatable[3'(round_robin + step)]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first_bank  = 3'(round_robin + step);
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second_bank  = 3'(round_robin + step);
-        end
+  // Lowest set bit
+  function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] vector);
+    return vector & (~vector + BANKS'(1));
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [BANKS-1:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (one_hot[bank]) begin
+        index = index | 3'(bank);
       end
     end
-  end
+    return index;
+  endfunction
+
+  // First able bank at or after start, then the next one
+  function automatic pair_t pick_pair(input logic [BANKS-1:0] able, input logic [2:0] start,
+                                      input logic [BANKS-1:0][7:0] index);
+    logic [BANKS-1:0] ahead;
+    logic [BANKS-1:0] first;
+    logic [BANKS-1:0] rest;
+    logic [BANKS-1:0] rest_ahead;
+    logic [BANKS-1:0] second;
+    logic [2:0]       first_bank;
+    logic [2:0]       second_bank;
+    pair_t            result;
+
+    ahead      = able & ({BANKS{1'b1}} << start);
+    first      = lowest((ahead != '0) ? ahead : able);
+    rest       = able & ~first;
+    rest_ahead = rest & ({BANKS{1'b1}} << start);
+    second     = lowest((rest_ahead != '0) ? rest_ahead : rest);
+
+    first_bank  = (first != '0) ? encode(first) : start;
+    second_bank = (second != '0) ? encode(second) : start;
+
+    result.first_found   = (first != '0);
+    result.second_found  = (second != '0);
+    result.first_select  = first;
+    result.second_select = second;
+    result.first_addr    = {first_bank, index[first_bank]};
+    result.second_addr   = {second_bank, index[second_bank]};
+    return result;
+  endfunction
+
+  logic [BANKS-1:0] allocatable;
+  logic [3:0]       allocatable_count;
+  logic [2:0]       round_robin;
+  logic [BANKS-1:0] first_select;
+  logic [BANKS-1:0] second_select;
+  logic [BANKS-1:0] read_here;
+  logic             use_second;
+  logic [2:0]       chosen_bank;
 
   always_comb begin
     allocatable_count = '0;
@@ -86,39 +126,149 @@ module top_bufmgr
     end
   end
 
-  // The read bank is a D1 register, so it only picks between two candidates
-  assign use_second  = read_valid && (read_bank == first_bank);
-  assign chosen_bank = use_second ? second_bank : first_bank;
-  assign alloc_valid = use_second ? second_found : first_found;
-  assign alloc_addr  = {chosen_bank, candidate[chosen_bank]};
+  // Own copy of the D1 read bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_here <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_here[bank] <= read_next_valid && read_next_bank == 3'(bank);
+      end
+    end
+  end
+
+  // Choice against the read bank, for each registered pair
+  typedef struct packed {
+    logic                   second;
+    logic                   found;
+    logic [BANKS-1:0]       bank;
+    logic [CELL_ADDR_W-1:0] addr;
+  } choice_t;
+
+  function automatic choice_t choose(input pair_t candidates, input logic [BANKS-1:0] read);
+    choice_t result;
+    result.second = (read & candidates.first_select) != '0;
+    result.found  = result.second ? candidates.second_found : candidates.first_found;
+    result.bank   = result.second ? candidates.second_select : candidates.first_select;
+    result.addr   = result.second ? candidates.second_addr : candidates.first_addr;
+    return result;
+  endfunction
+
+  choice_t choice;
+
+  assign use_second  = choice.second;
+  assign alloc_valid = choice.found;
+  assign alloc_addr  = choice.addr;
+  assign alloc_bank  = choice.bank;
+  assign chosen_bank = choice.addr[10:8];
   assign alloc_scarce = (allocatable_count <= 4'd3) && (free_cells != 12'd0);
+
+  // The late outcome is only registered here, and the free lists, the
+  // round robin and the free count apply it in the next cycle
+  logic       clear;
+  logic       taken;
+  logic       taken_choice;
+  logic       taken_second;
+  logic [2:0] taken_bank;
+  logic [2:0] round_robin_base;
+
+  assign clear = !rst_n || init_active;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= alloc_take;
+    end
+    taken_second <= use_second;
+    taken_bank   <= chosen_bank;
+  end
+
+  // Copy for the next choice alone
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      taken_choice <= 1'b0;
+    end else begin
+      taken_choice <= alloc_take;
+    end
+  end
+
+  assign round_robin = taken ? taken_bank + 3'd1 : round_robin_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= 3'd0;
-    end else if (alloc_take) begin
-      round_robin <= chosen_bank + 3'd1;
+      round_robin_base <= 3'd0;
+    end else begin
+      round_robin_base <= round_robin;
     end
   end
+
+  // Pairs of the next cycle, with no pop and with a pop from each bank, of
+  // which the candidates' own are selected. A clear of the free lists is
+  // not looked at, because the reset lasts at least two cycles and the
+  // initialization 32, and in their later cycles the state is clear.
+  logic [BANKS-1:0]      able_kept;
+  logic [BANKS-1:0]      able_popped;
+  logic [BANKS-1:0][7:0] index_kept;
+  logic [BANKS-1:0][7:0] index_popped;
+  pair_t                 pair_none;
+  pair_t [BANKS-1:0]     pair_popped;
+  pair_t                 pair_first;
+  pair_t                 pair_second;
+
+  always_comb begin
+    logic [BANKS-1:0]      able;
+    logic [BANKS-1:0][7:0] index;
+
+    pair_none = pick_pair(able_kept, round_robin, index_kept);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      able        = able_kept;
+      index       = index_kept;
+      able[bank]  = able_popped[bank];
+      index[bank] = index_popped[bank];
+      pair_popped[bank] = pick_pair(able, 3'(bank + 1), index);
+    end
+
+    pair_first  = '0;
+    pair_second = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pair_first  = pair_first | (pair_popped[bank] & {$bits(pair_t){first_select[bank]}});
+      pair_second = pair_second | (pair_popped[bank] & {$bits(pair_t){second_select[bank]}});
+    end
+  end
+
+  pair_t pair_none_q;
+  pair_t pair_first_q;
+  pair_t pair_second_q;
+
+  always_ff @(posedge clk) begin
+    pair_none_q   <= pair_none;
+    pair_first_q  <= pair_first;
+    pair_second_q <= pair_second;
+  end
+
+  assign first_select  = !taken ? pair_none_q.first_select
+                       : taken_second ? pair_second_q.first_select : pair_first_q.first_select;
+  assign second_select = !taken ? pair_none_q.second_select
+                       : taken_second ? pair_second_q.second_select : pair_first_q.second_select;
+  assign choice = !taken_choice ? choose(pair_none_q, read_here)
+                : taken_second ? choose(pair_second_q, read_here) : choose(pair_first_q, read_here);
 
   // ---------------------------------------------------------------------------
   // Free count
   // ---------------------------------------------------------------------------
 
-  // Both sums come from registers, so the late alloc_take only selects
-  logic [11:0] free_kept;
-  logic [11:0] free_taken;
+  logic [11:0] free_base;
 
-  assign free_kept  = free_valid ? free_cells + 12'd1 : free_cells;
-  assign free_taken = free_valid ? free_cells : free_cells - 12'd1;
+  assign free_cells = free_base - {11'd0, taken};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_cells <= 12'(CELLS);
-    end else if (alloc_take) begin
-      free_cells <= free_taken;
+      free_base <= 12'(CELLS);
     end else begin
-      free_cells <= free_kept;
+      free_base <= free_cells + {11'd0, free_valid};
     end
   end
 
@@ -136,39 +286,49 @@ module top_bufmgr
     logic        load_issue;
     logic        load_capture;
     logic        push;
-    logic        pop;
+    logic        popped;
     logic [63:0] read_data;
 
     logic        issue_push;
     logic [2:0]  issue_push_byte;
     logic [7:0]  issue_push_index;
 
-    assign push = free_valid && (free_addr[10:8] == bank);
-    assign pop  = alloc_take && (chosen_bank == bank);
+    assign push   = free_valid && (free_addr[10:8] == bank);
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        popped <= 1'b0;
+      end else begin
+        popped <= alloc_take && chosen_bank == bank;
+      end
+    end
 
     assign allocatable[bank] = pop_word_valid && (count != 9'd0);
-    assign candidate[bank]   = pop_word[8*pop_ptr[2:0] +: 8];
     assign load_issue        = !init_active && !pop_word_valid && !load_capture;
 
-    // Pointers and count
+    // Pointers, count and pop word valid, each held as before the pop of the
+    // previous cycle, which is applied here
+    logic [8:0] count_base;
+    logic [7:0] pop_base;
+    logic       valid_base;
+    logic       captured;
     logic [8:0] count_kept;
-    logic [8:0] count_popped;
+
+    assign count          = count_base - {8'd0, popped};
+    assign pop_ptr        = pop_base + {7'd0, popped};
+    assign pop_word_valid = valid_base && !(popped && !captured && pop_base[2:0] == 3'd7);
 
     assign count_kept   = push ? count + 9'd1 : count;
-    assign count_popped = push ? count : count - 9'd1;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || init_active) begin
-        count    <= 9'(BANK_CELLS);
-        push_ptr <= 8'd0;
-        pop_ptr  <= 8'd0;
+      if (clear) begin
+        count_base <= 9'(BANK_CELLS);
+        push_ptr   <= 8'd0;
+        pop_base   <= 8'd0;
       end else begin
-        count <= pop ? count_popped : count_kept;
+        count_base <= count_kept;
+        pop_base   <= pop_ptr;
         if (push) begin
           push_ptr <= push_ptr + 8'd1;
-        end
-        if (pop) begin
-          pop_ptr <= pop_ptr + 8'd1;
         end
       end
     end
@@ -178,16 +338,14 @@ module top_bufmgr
     // unknown bits for a write at the edge of the read. Later pushes to the
     // word are written through.
     always_ff @(posedge clk) begin
-      if (!rst_n || init_active) begin
-        pop_word_valid <= 1'b0;
-        load_capture   <= 1'b0;
+      if (clear) begin
+        valid_base   <= 1'b0;
+        load_capture <= 1'b0;
+        captured     <= 1'b0;
       end else begin
+        valid_base   <= load_capture || pop_word_valid;
         load_capture <= load_issue;
-        if (load_capture) begin
-          pop_word_valid <= 1'b1;
-        end else if (pop && pop_ptr[2:0] == 3'd7) begin
-          pop_word_valid <= 1'b0;
-        end
+        captured     <= load_capture;
       end
     end
 
@@ -200,33 +358,85 @@ module top_bufmgr
     // Every lane decodes its own write-through. Yosys reads a write to
     // pop_word[8*push_ptr[2:0] +: 8] as a select from a negative offset, and
     // a Verilator run of the Yosys output puts that byte in lane 0.
-    always_ff @(posedge clk) begin
+    logic [63:0] pop_word_next;
+
+    always_comb begin
       for (int lane = 0; lane < 8; lane++) begin
+        pop_word_next[8*lane +: 8] = pop_word[8*lane +: 8];
         if (load_capture) begin
           if (push && push_ptr[7:3] == pop_ptr[7:3] && push_ptr[2:0] == 3'(lane)) begin
-            pop_word[8*lane +: 8] <= free_addr[7:0];
+            pop_word_next[8*lane +: 8] = free_addr[7:0];
           end else if (issue_push && issue_push_byte == 3'(lane)) begin
-            pop_word[8*lane +: 8] <= issue_push_index;
+            pop_word_next[8*lane +: 8] = issue_push_index;
           end else begin
-            pop_word[8*lane +: 8] <= read_data[8*lane +: 8];
+            pop_word_next[8*lane +: 8] = read_data[8*lane +: 8];
           end
         end else if (pop_word_valid && push && push_ptr[7:3] == pop_ptr[7:3]
                      && push_ptr[2:0] == 3'(lane)) begin
-          pop_word[8*lane +: 8] <= free_addr[7:0];
+          pop_word_next[8*lane +: 8] = free_addr[7:0];
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      pop_word <= pop_word_next;
+    end
+
+    // Candidate of the next cycle, with and without a pop in this one
+    logic [2:0] lane_kept;
+    logic [2:0] lane_popped;
+
+    assign lane_kept   = pop_ptr[2:0];
+    assign lane_popped = pop_ptr[2:0] + 3'd1;
+
+    // The count tests are taken from the held count, so no subtraction lies
+    // ahead of the pair choice
+    logic base_zero;
+    logic base_one;
+    logic base_two;
+    logic filled_kept;
+    logic filled_popped;
+
+    assign base_zero     = (count_base == 9'd0);
+    assign base_one      = (count_base == 9'd1);
+    assign base_two      = (count_base == 9'd2);
+    assign filled_kept   = push || (popped ? !base_one : !base_zero);
+    assign filled_popped = push ? (popped ? !base_one : !base_zero) : (popped ? !base_two : !base_one);
+
+    assign able_kept[bank]    = (load_capture || pop_word_valid) && filled_kept;
+    assign able_popped[bank]  = (load_capture || (pop_word_valid && pop_ptr[2:0] != 3'd7))
+                                && filled_popped;
+    assign index_kept[bank]   = pop_word_next[8*lane_kept +: 8];
+    assign index_popped[bank] = pop_word_next[8*lane_popped +: 8];
 
     // Macro
     logic [5:0]  write_address;
     logic [63:0] write_data;
     logic [63:0] write_mask;
 
+    // Each list keeps its own copy of the initialization state, so the
+    // select of its 64 data bits stays next to its macro
+    logic       filling;
+    logic [4:0] fill_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filling   <= 1'b1;
+        fill_word <= 5'd0;
+      end else if (init_active) begin
+        fill_word <= init_word + 5'd1;
+        if (init_word == 5'd31) begin
+          filling <= 1'b0;
+        end
+      end
+    end
+
     always_comb begin
-      if (init_active) begin
-        write_address = {1'b0, init_word};
+      if (filling) begin
+        write_address = {1'b0, fill_word};
         for (int lane = 0; lane < 8; lane++) begin
-          write_data[8*lane +: 8] = {init_word, 3'(lane)};
+          write_data[8*lane +: 8] = {fill_word, 3'(lane)};
         end
         write_mask = '1;
       end else begin
@@ -242,7 +452,7 @@ module top_bufmgr
       .read_enable   (load_issue),
       .read_address  ({1'b0, pop_ptr[7:3]}),
       .read_data     (read_data),
-      .write_enable  (init_active || push),
+      .write_enable  (filling || push),
       .write_address (write_address),
       .write_data    (write_data),
       .write_mask    (write_mask)

@@ -36,12 +36,12 @@ module top_dequeue
   output logic [1:0]                        advance_bin,
   output logic [CELL_ADDR_W-1:0]            advance_head,
 
-  // Link RAM read in D0, link entry and bank read in D1
+  // Link RAM read in D0 and link entry in D1. The bank read of the next
+  // cycle is issued with it.
   output logic                              link_read_valid,
   output logic [CELL_ADDR_W-1:0]            read_addr,
   input  link_entry_t                       link_entry,
-  output logic                              bank_read_valid,
-  output logic [CELL_ADDR_W-1:0]            bank_read_addr,
+  output logic                              bank_read_next,
 
   // Frees and released charge in D1
   output logic                              free_valid,
@@ -102,13 +102,22 @@ module top_dequeue
     end
   end
 
+  // Round robin: the lowest request at or after round_robin, else the
+  // lowest of all
+  logic [PORTS-1:0] ahead;
+  logic [PORTS-1:0] order;
+  logic [PORTS-1:0] grant;
+
+  assign ahead = request & ({PORTS{1'b1}} << round_robin);
+  assign order = (ahead != '0) ? ahead : request;
+  assign grant = order & (~order + PORTS'(1));
+
   always_comb begin
-    port_found = 1'b0;
-    chosen     = round_robin;
-    for (int step = 0; step < PORTS; step++) begin
-      if (!port_found && request[3'(round_robin + step)]) begin
-        port_found = 1'b1;
-        chosen     = 3'(round_robin + step);
+    port_found = (request != '0);
+    chosen     = port_found ? 3'd0 : round_robin;
+    for (int port = 0; port < PORTS; port++) begin
+      if (grant[port]) begin
+        chosen = chosen | 3'(port);
       end
     end
   end
@@ -126,11 +135,7 @@ module top_dequeue
     end
   end
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      issued[port] = port_found && chosen == 3'(port);
-    end
-  end
+  assign issued = grant;
 
   // ---------------------------------------------------------------------------
   // Walk loop
@@ -161,6 +166,11 @@ module top_dequeue
 
   assign link_read_valid = issue_valid;
 
+  // The bank read waits for D1, so the allocation in the same cycle sees
+  // the read bank from a register and never from the walk loop. The buffer
+  // and the buffer manager keep their own D1 copies of the address.
+  assign bank_read_next = port_found;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
@@ -184,11 +194,6 @@ module top_dequeue
   assign advance_port    = d1_port;
   assign advance_bin     = d1_bin;
   assign advance_head    = link_entry.next;
-
-  // The bank read waits for D1, so the allocation in the same cycle sees
-  // the read bank from a register and never from the walk loop.
-  assign bank_read_valid = d1_valid && !d1_discard;
-  assign bank_read_addr  = d1_addr;
 
   assign free_valid    = d1_valid;
   assign free_addr     = d1_addr;

@@ -27,6 +27,7 @@ module top_enqueue
   input  logic                              alloc_valid,
   input  logic [CELL_ADDR_W-1:0]            alloc_addr,
   input  logic                              alloc_scarce,
+  output logic                              alloc_wanted,
   output logic                              alloc_take,
   output logic                              read_yield,
 
@@ -196,18 +197,28 @@ module top_enqueue
   logic                   append_now;
   logic                   discard_release;
 
+  // Caps of all ports, compared while the egress port is selected
+  logic [PORTS-1:0] at_cap;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      at_cap[port] = cells_held[port] >= cfg_cell_cap[port];
+    end
+  end
+
   assign egress           = e2_first ? e2_dest : frame_egress[e2_port];
   assign bin              = e2_first ? e2_bin : frame_bin[e2_port];
   assign discarded_before = !e2_first && frame_discarded[e2_port];
   assign cells_before     = e2_first ? 5'd0 : frame_cells[e2_port];
-  assign over_cap         = cells_held[egress] >= cfg_cell_cap[egress];
+  assign over_cap         = at_cap[egress];
 
   // The last cell of a dropped frame is not written. A cell that finds no
   // bank able to allocate discards its frame rather than wait.
-  assign wanted     = e2_valid && !discarded_before && !over_cap && !(e2_last && e2_drop);
-  assign no_cell    = wanted && !alloc_valid;
-  assign alloc_take = wanted && alloc_valid;
-  assign complete   = e2_valid;
+  assign wanted       = e2_valid && !discarded_before && !over_cap && !(e2_last && e2_drop);
+  assign no_cell      = wanted && !alloc_valid;
+  assign alloc_wanted = wanted;
+  assign alloc_take   = wanted && alloc_valid;
+  assign complete     = e2_valid;
 
   assign discarded   = discarded_before || over_cap || no_cell || (e2_last && e2_drop);
   assign cells_after = cells_before + {4'd0, alloc_take};
@@ -342,18 +353,25 @@ module top_enqueue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_count <= 3'd0;
+    end else if (op_done) begin
+      op_count <= op_count - 3'd1 + {2'd0, op_push};
     end else begin
-      op_count <= op_base + {2'd0, op_push};
+      op_count <= op_count + {2'd0, op_push};
     end
   end
 
+  // The first free slot takes the new operation in every cycle, and
+  // op_push only counts it, so the late allocation enables no register.
+  // Slots at and above the count are never read. The late op_done picks
+  // between the queue shifted and the queue held.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < OP_DEPTH; slot++) begin
-      if (op_push && op_base == 3'(slot)) begin
-        op_slot[slot] <= op_new;
-      end else if (op_done && slot < OP_DEPTH - 1) begin
-        op_slot[slot] <= op_slot[slot+1];
-      end
+      operation_t shifted;
+      operation_t held;
+      shifted = (op_count == 3'(slot + 1) || slot == OP_DEPTH - 1) ? op_new
+                : op_slot[(slot + 1) % OP_DEPTH];
+      held    = (op_count == 3'(slot)) ? op_new : op_slot[slot];
+      op_slot[slot] <= op_done ? shifted : held;
     end
   end
 

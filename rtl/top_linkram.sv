@@ -63,7 +63,6 @@ module top_linkram
     logic                   push0;
     logic                   push1;
     logic [2:0]             base;
-    logic [2:0]             slot1;
 
     logic [63:0]            read_word;
 
@@ -71,11 +70,18 @@ module top_linkram
     logic [7:0]             written_index;
     link_entry_t            written_entry;
 
+    // Each bank compares its queue against its own copy of the D1 index
+    logic [7:0]             read_index;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_index <= read_addr[7:0];
+    end
+
     assign pop   = (count != 3'd0);
     assign push0 = push0_valid && (push0_addr[10:8] == bank);
     assign push1 = push1_valid && (push1_addr[10:8] == bank);
     assign base  = count - {2'b00, pop};
-    assign slot1 = base + {2'b00, push0};
 
     assign bank_read_data[bank] = read_word;
     assign queue_count[bank]    = count;
@@ -89,12 +95,15 @@ module top_linkram
       end
     end
 
+    // The two free slots after the pop take both writes in every cycle, so
+    // the late push valids only pick the data of the first. Slots at and
+    // above the count are never read.
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        if (push0 && base == 3'(slot)) begin
-          slot_index[slot] <= push0_addr[7:0];
-          slot_entry[slot] <= push0_entry;
-        end else if (push1 && slot1 == 3'(slot)) begin
+        if (base == 3'(slot)) begin
+          slot_index[slot] <= push0 ? push0_addr[7:0] : push1_addr[7:0];
+          slot_entry[slot] <= push0 ? push0_entry : push1_entry;
+        end else if (base + 3'd1 == 3'(slot)) begin
           slot_index[slot] <= push1_addr[7:0];
           slot_entry[slot] <= push1_entry;
         end else if (pop && slot < DEPTH - 1) begin
@@ -120,10 +129,10 @@ module top_linkram
     link_entry_t hit_entry;
 
     always_comb begin
-      hit       = written_valid && (written_index == read_addr_q[7:0]);
+      hit       = written_valid && (written_index == read_index);
       hit_entry = written_entry;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        if (slot < count && slot_index[slot] == read_addr_q[7:0]) begin
+        if (slot < count && slot_index[slot] == read_index) begin
           hit       = 1'b1;
           hit_entry = slot_entry[slot];
         end

@@ -12,6 +12,7 @@ module top_qman
   input  logic [PORTS-1:0]                  running,
   input  logic [PORTS-1:0][1:0]             tx_bin,
   input  logic [PORTS-1:0]                  rotate,
+  input  logic                              rotate_any,
   input  logic [PORTS-1:0]                  rotate_first,
 
   // Walk issue in D0
@@ -83,6 +84,7 @@ module top_qman
   // ---------------------------------------------------------------------------
 
   logic [CELL_ADDR_W-1:0] head       [PORTS][BINS];
+  logic [CELL_ADDR_W-1:0] head_next  [PORTS][BINS];
   logic [CELL_ADDR_W-1:0] tail       [PORTS][BINS];
   logic [11:0]            count      [PORTS][BINS];
   logic [5:0]             tail_bytes [PORTS][BINS];
@@ -93,9 +95,6 @@ module top_qman
   // ---------------------------------------------------------------------------
 
   for (genvar port = 0; port < PORTS; port++) begin : g_drain
-    assign drain_ready[port]      = (count[port][tx_bin[port]] != 12'd0);
-    assign drain_single[port]     = (count[port][tx_bin[port]] == 12'd1);
-    assign drain_head[port]       = head[port][tx_bin[port]];
     assign drain_tail_bytes[port] = tail_bytes[port][tx_bin[port]];
   end
 
@@ -148,7 +147,7 @@ module top_qman
   // Operations wait in every rotation cycle, so a rotation never meets an
   // append, and while a splice register waits, so splices drain first.
   assign op_room = &bank_room;
-  assign op_done = op_valid && op_room && !(|rotate) && !(|splice_valid);
+  assign op_done = op_valid && op_room && !rotate_any && !(|splice_valid);
 
   // One splice register drains in a cycle
   logic [PORTS-1:0] splice_room;
@@ -228,15 +227,20 @@ module top_qman
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_comb begin
+        head_next[port][bin] = head[port][bin];
         if (rotate[port] && bin == new_drain && leftovers) begin
-          head[port][bin] <= head[port][old_drain];
+          head_next[port][bin] = head[port][old_drain];
         end else if (append && count[port][bin] == 12'd0) begin
-          head[port][bin] <= op_head;
+          head_next[port][bin] = op_head;
         end else if (advance_valid && !advance_discard && advance_port == port
                      && advance_bin == bin) begin
-          head[port][bin] <= advance_head;
+          head_next[port][bin] = advance_head;
         end
+      end
+
+      always_ff @(posedge clk) begin
+        head[port][bin] <= head_next[port][bin];
       end
 
       always_ff @(posedge clk) begin
@@ -249,6 +253,39 @@ module top_qman
         end
       end
 
+    end
+
+    // Draining bin's flags and head, registered from their next values. The
+    // draining bin changes only in a rotation cycle, in which the port does
+    // not issue, so the registers may follow the bin that drained before for
+    // that one cycle. The late walk issue only picks a prepared flag.
+    logic [11:0] drain_count;
+    logic        drain_append;
+    logic        drain_issue;
+
+    assign drain_count  = count[port][new_drain];
+    assign drain_append = op_done && op_append && !op_discard && op_port == port
+                          && target_bin == new_drain;
+    assign drain_issue  = issue_valid && !issue_discard && issue_port == port;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_ready[port]  <= 1'b0;
+        drain_single[port] <= 1'b0;
+      end else if (rotate[port] && leftovers) begin
+        drain_ready[port]  <= (carried != 12'd0);
+        drain_single[port] <= (carried == 12'd1);
+      end else if (drain_append) begin
+        drain_ready[port]  <= (appended != 12'd0);
+        drain_single[port] <= (appended == 12'd1);
+      end else if (drain_issue) begin
+        drain_ready[port]  <= (drain_count != 12'd1);
+        drain_single[port] <= (drain_count == 12'd2);
+      end else begin
+        drain_ready[port]  <= (drain_count != 12'd0);
+        drain_single[port] <= (drain_count == 12'd1);
+      end
+      drain_head[port] <= head_next[port][new_drain];
     end
 
     // Splice and overrun

@@ -32,6 +32,8 @@ module top_timer
   // Boundary flags to queue manager and dequeue
   output logic [PORTS-1:0]       boundary_near,
   output logic [PORTS-1:0]       rotate,
+  output logic [PORTS-1:0]       rotate_queue,
+  output logic                   rotate_any,
   output logic [PORTS-1:0]       rotate_first
 );
 
@@ -163,6 +165,13 @@ module top_timer
   // Port schedules
   // ---------------------------------------------------------------------------
 
+  // Any port rotating, registered on its own for the operation queue
+  logic [PORTS-1:0] rotate_next;
+
+  always_ff @(posedge clk) begin
+    rotate_any <= |rotate_next;
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
 
     logic                     running;
@@ -231,6 +240,26 @@ module top_timer
       end
     end
 
+    // Rotation flag, whose next value also feeds the any-port flag
+    always_comb begin
+      rotate_next[port] = rotate[port];
+      if (!rst_n || cfg_stop[port] || cfg_commit[port]) begin
+        rotate_next[port] = 1'b0;
+      end else if (!load_port[port]) begin
+        rotate_next[port] = tx_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rotate[port] <= rotate_next[port];
+    end
+
+    // Copy for the queue manager
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rotate_queue[port] <= rotate_next[port];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         running               <= 1'b0;
@@ -241,7 +270,6 @@ module top_timer
         shut                  <= 1'b0;
         port_start_late[port] <= 1'b0;
         cyc_tx_open[port]     <= 1'b0;
-        rotate[port]          <= 1'b0;
         rotate_first[port]    <= 1'b0;
         boundary_near[port]   <= 1'b0;
         cyc_rx_start[port]    <= 1'b0;
@@ -252,7 +280,6 @@ module top_timer
         pending             <= 1'b0;
         rx_active           <= 1'b0;
         cyc_tx_open[port]   <= 1'b0;
-        rotate[port]        <= 1'b0;
         rotate_first[port]  <= 1'b0;
         boundary_near[port] <= 1'b0;
         cyc_rx_start[port]  <= 1'b0;
@@ -274,7 +301,6 @@ module top_timer
         end
 
         // Transmit boundaries
-        rotate[port]        <= tx_hit;
         rotate_first[port]  <= tx_hit && pending;
         boundary_near[port] <= armed && near;
         if (tx_hit) begin
