@@ -42,6 +42,9 @@ module top_linkram
 
   logic [CELL_ADDR_W-1:0] read_addr_q;
 
+  // Kept apart from the bank copies of the index, into which synthesis
+  // would otherwise merge its low byte
+  (* keep *)
   always_ff @(posedge clk) begin
     read_addr_q <= read_addr;
   end

@@ -83,11 +83,13 @@ module top_qman
   // Queue state
   // ---------------------------------------------------------------------------
 
-  logic [CELL_ADDR_W-1:0] head       [PORTS][BINS];
-  logic [CELL_ADDR_W-1:0] head_next  [PORTS][BINS];
-  logic [CELL_ADDR_W-1:0] tail       [PORTS][BINS];
-  logic [11:0]            count      [PORTS][BINS];
-  logic [5:0]             tail_bytes [PORTS][BINS];
+  // Packed arrays, because synthesis widens unpacked ones into shared memory
+  // words, and their flip-flops then carry the names of other ports
+  logic [PORTS-1:0][BINS-1:0][CELL_ADDR_W-1:0] head;
+  logic [PORTS-1:0][BINS-1:0][CELL_ADDR_W-1:0] head_next;
+  logic [PORTS-1:0][BINS-1:0][CELL_ADDR_W-1:0] tail;
+  logic [PORTS-1:0][BINS-1:0][11:0]            count;
+  logic [PORTS-1:0][BINS-1:0][5:0]             tail_bytes;
   logic [CELL_ADDR_W-1:0]                      discard_tail;
 
   // ---------------------------------------------------------------------------
@@ -289,7 +291,13 @@ module top_qman
     end
 
     // Splice and overrun
-    assign splice_room[port] = (queue_count[splice_addr[port][10:8]] != 3'd4);
+    logic [CELL_ADDR_W-1:0] splice_next;
+    logic [5:0]             splice_bytes;
+
+    // A splice entry always ends its frame, so the flag is a constant and
+    // has no flip-flop
+    assign splice_entry[port] = {splice_next, 1'b1, splice_bytes};
+    assign splice_room[port]  = (queue_count[splice_addr[port][10:8]] != 3'd4);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -306,7 +314,8 @@ module top_qman
       ev_overrun_cells[port] <= count[port][old_drain];
       if (splice_new) begin
         splice_addr[port]  <= tail[port][old_drain];
-        splice_entry[port] <= {head[port][new_drain], 1'b1, tail_bytes[port][old_drain]};
+        splice_next        <= head[port][new_drain];
+        splice_bytes       <= tail_bytes[port][old_drain];
       end
     end
 
