@@ -90,8 +90,8 @@ SDC.
 4. Sign-off checks on the routed top
 ====================================
 
-The top's whole sign-off run has not been made. Two partial runs on the
-routed database (``signoff run signoff/cqf_top.toml --only timing`` and
+Before the whole run of section 5, two partial runs on the routed
+database (``signoff run signoff/cqf_top.toml --only timing`` and
 ``--only placement,macros,grid,routing,antenna``, each with its own
 ``--out``) gave these lines before the routing check had ended::
 
@@ -110,11 +110,42 @@ routed database (``signoff run signoff/cqf_top.toml --only timing`` and
             fail hold/func/FF: -0.10018 ns (at least 0), u_linkram/g_bank[2].slot_index[0]$_DFFE_PP_/QN to u_linkram/g_bank[2].u_rf/u_macro/wmask_in[32]; 856 of 35914 endpoints miss, by 18.26 ns in all
 
 The slack and electrical misses stand in ``signoff/pending``. The worst
-setup path is the one that branch ``top-timing-2`` removes. The routing,
-DRC, LVS, power, drop and function checks of the top were not run on
-this layout.
+setup path is the one that branch ``top-timing-2`` removes.
 
 Flat timing of both routed levels (``make own``) gave setup -1,394.1 ps
 on 6,945 endpoints and hold -619.6 ps on 832 at SS, and setup -815.5 ps
 and hold -470.8 ps at FF. Shift setup passes (+698.9 ps). The other own
 checks of that run had not ended when this record was written.
+
+5. Whole sign-off run, cut off
+==============================
+
+A whole run, ``signoff run signoff/cqf_top.toml -j 12 --record``, was
+started on the routed top. It was cut off in its DRC check, about 50
+minutes in, when the machine it ran on stopped; its log, its record and
+the build folder went with it, so the tool's own lines cannot be quoted
+here and no row of ``runs/signoff.csv`` comes from it. The figures below
+were read from its log while it ran.
+
+The checks that had ended before the stop:
+
+- not applicable: frozen, rebuilt and antenna;
+- passed: lock, design (14 of 14), bench (30 of 30), structure (6 of 6),
+  coverage (3 of 3), equiv (6 of 6), placement (4 of 4), crossings (9 of
+  9, on the routed netlist), gatesim (20 of 20), mutants (2 of 2), grid
+  (7 of 7), parasitics (3 of 3) and corners (11 of 11);
+- failed: size (72,780 cells against 54,000), rtl (4 of 6, the pairing
+  of ``cqf_top:rtl``), electrical (1 of 13) and slack (30 of 42).
+
+Electrical: slew over its limit on 4,791 pins at SS (worst 0.911 ns),
+1,316 at TT and 972 at FF; capacitance over on 56, 56 and 60 pins, worst
+112.2 fF against 92.16 fF. Slack: setup at SS -1,394.1 ps on 6,082 of
+35,933 endpoints, at TT -916.3 ps on 4,762 (``enq_ready[1]`` into
+``write_data_q[220]``), at FF -763.0 ps on 2,678; the output budget of
+``scan_out[12]`` -202.0 ps at SS, -85.4 ps at TT and -25.8 ps at FF;
+hold -62.2 ps on 131 endpoints at SS, -81.4 ps on 254 at TT and
+-100.2 ps on 856 at FF, the same in the shift mode.
+
+The macros, routing, power, drop, DRC, LVS, clocks, sdc, constrained,
+exceptions, levels, goals and faults checks had not ended, so they stay
+unmeasured on this layout.

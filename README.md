@@ -64,9 +64,9 @@ are in `runs/`.
 | Top's own logic | about 18,000 cells (estimate) | 72,780 cells synthesized without buffers (54,000 at most), 97,841 after the tree | `signoff --only size`, top-09 |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
 | core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
-| core_clk, partition pins | 290 to 310 ps | 380 to 487 ps (estimated wires) | top-07, `make clock-tree` |
-| core_clk insertion, any sink | at most 595 ps | 866.7 ps, unscheduled skew 285.6 ps (estimated wires) | top-07, `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | 15 of 48 within 20 ps, -17 to -143 ps | top-07, `make skew-schedule` |
+| core_clk, partition pins | 290 to 310 ps | 337.1 to 459.6 ps; pin to sinks 198.9 to 266.8 ps | top-09 routed, `make clock-tree` |
+| core_clk insertion, any sink | at most 595 ps | 710.2 ps, unscheduled skew 174.2 ps | top-09 routed, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 14 of 48 within 20 ps, -73.6 to +15.2 ps | top-09 routed, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
 | Hold buffers | under 10% of cell area | partition 7.98%, top 4.21% after the tree | port-06, top-09, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 14.8%, top 18.6% after the tree | port-06, top-09, `make slvt-share` |
@@ -92,7 +92,11 @@ Detailed routing passed without the DRT-0255 stop of run top-07 and left
 65,877 violations after two iterations, and the top was streamed to GDS
 (the picture below). `make handoff` wrote both levels' views (GDS, LEF,
 Liberty for each corner in a session of its own, netlist, SPEF and the
-SDC of each mode). The top's whole sign-off run is open. Partial runs on
+SDC of each mode). A whole sign-off run on the routed top was cut off in
+its DRC check when its machine stopped (`runs/top-09.rst`, section 5):
+of the checks that had ended, lock, design, bench, structure, coverage,
+equiv, crossings, gatesim, mutants and the layout checks passed, and
+size, rtl, electrical and slack failed. Partial runs on
 the routed top pass placement, grid, macros, parasitics and corners, and
 fail slack (setup -1,394.1 ps at SS on 6,082 endpoints, hold -62.2 ps at
 SS and -100.2 ps at FF) and electrical (slew over its limit on 4,791 pins
@@ -141,9 +145,9 @@ Open:
   to main's, and its mutants meet both bars (26 of 30, 14 of 20). Its
   worst path is then `enq_ready` through the write mux into
   `write_data_q`.
-- Top clock tree: the partitions' branch reaches their pins at about
-  483 ps against the 290 to 310 ps window (`signoff/pending`, figures of
-  run top-07).
+- Top clock tree: on the routed top of run top-09 the partitions' pins
+  see core_clk at 337.1 to 459.6 ps against the 290 to 310 ps window, and
+  insertion reaches 710.2 ps against 595 ps (`signoff/pending`).
 - The top's cell count (72,780 against 54,000) and the partition's
   abstract, which leaves 30.1% of its M6 tracks to the top against a
   third. Flat timing needs exceptions of its own for the partitions'
