@@ -5,7 +5,7 @@
 OWN        := $(BUILD)/own
 OWN_PYTHON ?= python3
 OWN_ODB    := openroad -no_splash -threads 2 -python -exit
-OWN_CHECKS := flat-timing clock-tree port-clocks skew-schedule hold-buffers slvt-share geometry
+OWN_CHECKS := flat-timing cell-bus clock-tree port-clocks skew-schedule hold-buffers slvt-share geometry
 
 .PHONY: own own-bad own-views flat-sessions $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -117,6 +117,11 @@ flat-sessions: $(OWN)/flat/libs_slow.txt $(OWN)/flat/libs_fast.txt
 flat-timing: flat-sessions
 	$(OWN_PYTHON) scripts/own/flat_timing.py $(OWN)/flat_timing $(OWN)/flat func_slow func_fast shift_slow shift_fast
 
+# The cell-bus paths' partition and top sides against their budgets (DR-14)
+cell-bus: flat-sessions
+	@mkdir -p $(OWN)/cell_bus
+	$(OWN_PYTHON) scripts/own/cell_bus.py $(OWN)/flat/func_slow $(OWN)/cell_bus/cell_bus.csv
+
 clock-tree: flat-sessions
 	$(OWN_PYTHON) scripts/own/clock_tree.py $(OWN)/clock_tree $(OWN)/flat/func_slow $(OWN_SCHEDULE)
 
@@ -173,6 +178,13 @@ flat-timing-bad: $(OWN)/flat/libs_slow.txt
 	  $(OWN_PYTHON) scripts/own/flat_timing.py $(OWN_BAD)/flat_timing/report $(OWN_BAD)/flat_timing func_slow)
 
 # The arrival checks must pass on the clean case before failing on the bad one
+cell-bus-bad:
+	$(OWN_PYTHON) tests/cases/own_cell_bus_bad/paths.py $(OWN_BAD)/cell_bus/clean
+	$(OWN_PYTHON) scripts/own/cell_bus.py $(OWN_BAD)/cell_bus/clean $(OWN_BAD)/cell_bus/clean.csv
+	$(OWN_PYTHON) tests/cases/own_cell_bus_bad/paths.py $(OWN_BAD)/cell_bus/late --late
+	@$(call expect_fail,cell_bus,FAIL  u_port1 enqueue: top side 900.0 ps,\
+	  $(OWN_PYTHON) scripts/own/cell_bus.py $(OWN_BAD)/cell_bus/late $(OWN_BAD)/cell_bus/late.csv)
+
 clock-tree-bad:
 	$(OWN_PYTHON) tests/cases/own_clock_tree_bad/arrivals.py $(OWN_BAD)/clock_tree/clean
 	$(OWN_PYTHON) scripts/own/clock_tree.py $(OWN_BAD)/clock_tree/clean_report $(OWN_BAD)/clock_tree/clean $(OWN_SCHEDULE)

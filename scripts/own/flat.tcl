@@ -144,6 +144,38 @@ if {$::env(OWN_MODE) eq "func" && $::env(OWN_PROPAGATED)} {
   lappend summary "sinks_without_arrival $missing"
 }
 
+# ----------------------------------------------------------------------------
+# Cell buses
+# ----------------------------------------------------------------------------
+# The worst setup path through each copy's cell-bus and schedule pins, for
+# the split between the partition side and the top side (cell_bus.py)
+if {$::env(OWN_MODE) eq "func"} {
+  set stream [open $out/cell_bus.rpt w]
+  close $stream
+  foreach copy $copies {
+    set name [get_full_name $copy]
+    foreach {group patterns} {
+      enqueue {enq_valid enq_data* enq_first enq_last enq_bytes* enq_dest* enq_bin* enq_drop}
+      ready   {enq_ready}
+      dequeue {deq_valid deq_data* deq_last deq_bytes* deq_bin*}
+      credit  {deq_credit}
+      schedule {cyc_*}
+    } {
+      set pins {}
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $name/$pattern]
+      }
+      if {![llength $pins]} {
+        error "flat: no $group pins on $name"
+      }
+      set stream [open $out/cell_bus.rpt a]
+      puts $stream "cell_bus $name $group"
+      close $stream
+      report_checks -path_delay max -through $pins -format full -fields {input_pin} -digits 2 >> $out/cell_bus.rpt
+    }
+  }
+}
+
 set stream [open $out/summary.txt w]
 puts $stream [join $summary \n]
 close $stream
