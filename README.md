@@ -36,6 +36,22 @@ Since the freeze:
   clears `ring_rst_q` with the ring reset synchronizer, because the
   partition's gate-level simulation passed 0 of 16 (`signoff/pending` of
   run port-06).
+- Commit `9d68151` makes the packer's output and spare banks a two-entry
+  ping-pong whose clock gates are enabled from registers, because the
+  routed partition missed setup by 26.5 ps from `enq_ready` into those
+  gates' enables (run port-06, `signoff` slack).
+- Commit `7ea87d8` restructures the top's setup paths on the column trees
+  (the bank address copied per bank row, the buffer manager's candidate
+  pair a cycle ahead, the draining bin's flags registered from their next
+  values, the enqueue caps compared in parallel, the operation and link
+  write queues writing free slots every cycle), because the routed top
+  missed setup by 1,394.1 ps at SS from the buffer manager's round robin
+  into the bank addresses (run top-09, `signoff` slack).
+- Commit `9714699` packs the queue manager's head, tail and count arrays,
+  keeps only the next address and byte count in the splice registers and
+  keeps the link RAM's `read_addr_q`, because the rtl check paired 107
+  registers and 64 macro inputs wrongly or not at all on the top's
+  netlist (`signoff` rtl, run top-07).
 
 The die is now 612.72 x 439.83 um, the partition 136.08 x 68.04 um with
 5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
@@ -122,29 +138,25 @@ Open:
   top, and the own checks on it. The
   flow's own drop analysis in the final report reads 13.7% on VDD and
   23.2% on VSS, against 2% at the top.
-- Top rtl check: 107 registers and 64 macro inputs are paired wrongly or
-  not at all. Synthesis turns the queue manager's unpacked `head` array
-  into two memory words of 132 bits, which the check names per port, so
-  port 4's heads meet port 1's. The splice registers' constant `last`
-  flags and a merged copy of the link RAM's read address leave the rest
-  unpaired. Gate-level simulation passes on the same netlists. Branch
-  `top-timing-2` packs the arrays, drops the constant flags from the
-  registers and keeps `read_addr_q`, and its rtl check passes 6 of 6 on a
-  synthesized netlist with nothing unproved.
-- Partition setup: the packer's output gates take `enq_ready` in their
-  enable and miss by 26.5 ps. Branch `pack-enable` makes the output and
-  spare banks a two-entry ping-pong whose gates are enabled from
-  registers: at the tree the gates gain about 600 ps, but one endpoint
-  misses by 3.2 ps behind a hold buffer and the `enq_data` outputs keep
-  only 6.6 ps of their budget. It is not routed.
+- Top rtl check: on the netlist of run top-07, 107 registers and 64
+  macro inputs were paired wrongly or not at all, since synthesis turned
+  the queue manager's unpacked `head` array into two memory words that
+  the check names per port. Commit `9714699` packs the arrays; on its
+  synthesized netlist the rtl check passed 6 of 6 with nothing unproved.
+  No layout has been built from it yet.
+- Partition setup: the packer's output gates took `enq_ready` in their
+  enable and missed by 26.5 ps (run port-06). Commit `9d68151` enables
+  them from registers: after the tree on its own trial build the gates
+  gained about 600 ps, one endpoint missed by 3.2 ps behind a hold
+  buffer, and the `enq_data` outputs kept 6.6 ps of their budget. It is
+  not yet routed.
 - Top setup: -1,083.9 ps after the tree and -1,326.5 ps at global route
-  (run top-09), with setup repair off. Branch `top-timing-2` carries the
-  restructuring of branch `top-timing` onto the column trees: placed at
-  SS before repair, -651.0 ps on 5,068 endpoints against -983.8 ps on
-  4,824 for main's RTL. Its bench passes 30 of 30 with every output equal
-  to main's, and its mutants meet both bars (26 of 30, 14 of 20). Its
-  worst path is then `enq_ready` through the write mux into
-  `write_data_q`.
+  (run top-09), with setup repair off. Placed at SS before repair, the
+  restructuring of commit `7ea87d8` gave -651.0 ps on 5,068 endpoints
+  against -983.8 ps on 4,824 for the RTL of run top-09; its bench passes
+  30 of 30 with every output equal, and its mutants meet both bars (26 of
+  30, 14 of 20). Its worst path is then `enq_ready` through the write mux
+  into `write_data_q`.
 - Top clock tree: on the routed top of run top-09 the partitions' pins
   see core_clk at 337.1 to 459.6 ps against the 290 to 310 ps window, and
   insertion reaches 710.2 ps against 595 ps (`signoff/pending`).
@@ -158,10 +170,10 @@ issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
 core reset registers `core_rst_q` and `core_rst_top_q` assert one edge
-after the synchronizer, which no check observes. On branch
-`top-timing-2`, a mutant that changes the order in which the free lists
-are filled at reset survives, and no test was found that sees it; on
-branch `pack-enable`, one that loads transmit slot 3 while it is free
+after the synchronizer, which no check observes. On the RTL of commit
+`7ea87d8`, a mutant that changes the order in which the free lists are
+filled at reset survives, and no test was found that sees it; on that of
+commit `9d68151`, one that loads transmit slot 3 while it is free
 survives. Neither was proved equivalent.
 
 ## Tools
