@@ -187,6 +187,16 @@ without taps. A run with a record of its own is named in the last column.
      - 65,877 after the second iteration
      - 14,981 after the tree
      - top-09.rst
+   * - port-07
+     - cqf_port, packer gates enabled from registers
+     - GDS, sign-off run
+     - -18.5 (sign-off, SS, output budget)
+     - -352.6
+     - +0.5 (sign-off, FF)
+     - 0
+     - 0
+     - 5,416
+     - port-07.rst
 
 2. Reproducing
 ==============
@@ -214,4 +224,5 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 ``top-06-cts.png`` and ``top-07-cts.png`` from runs top-05, top-06 and
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
-of run port-06, scaled down, and ``top-09-route.png`` that of run top-09.
+of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
+``port-07-route.png`` that of run port-07.
