@@ -82,7 +82,7 @@ port-cts: port-place
 	  $(call PORT_ORFS,do-cts)
 
 port-route: port-cts
-	@$(STAGE) $(PORT)/route.stamp --after $(PORT)/cts.stamp \
+	@$(STAGE) $(PORT)/route.stamp --after $(PORT)/cts.stamp --input flow/scripts/route_margin.tcl \
 	  --settings flow/cqf_port/config.mk:Routing $(PLATFORM_MK):Routing \
 	  --output $(PORT)/5_route.odb -- \
 	  $(call PORT_ORFS,do-route)

@@ -57,6 +57,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The routed enq_data outputs came out 18.5 ps short at SS where the repair
+# after global routing saw them met (run port-07), so that repair aims for
+# 30 ps of setup slack. Only this step takes the margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_margin.tcl
+export ROUTE_SETUP_MARGIN   = 30
 
 # ----------------------------------------------------------------------------
 # Finishing
