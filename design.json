@@ -241,7 +241,8 @@
       "+test=start",
       "+test=fill",
       "+test=links",
-      "+test=init"
+      "+test=init",
+      "+test=gate"
     ]
   },
   "spec": "doc/specification.rst",

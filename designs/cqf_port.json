@@ -100,7 +100,8 @@
       "+test=offsets",
       "+test=drops",
       "+test=start",
-      "+test=fill"
+      "+test=fill",
+      "+test=gate"
     ]
   },
   "spec": "doc/specification.rst",

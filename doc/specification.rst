@@ -1096,4 +1096,8 @@ links          last cells of frames in two bins placed so that one bank's link w
                entries, eight times, in every bank (sections 5.3 and 5.4)
 init           ENGINE_STATUS read during the free-list fill after a core reset (it must read 0) and
                after it (1), then all eight ports at line rate with 65-byte frames, none of which is lost
+gate           G = 0 on all eight ports, each holding the first of two frames in a bin so that the second
+               is loaded at the last ``tx_clk`` edge before the transmit boundary. The second must start
+               within 3 ns after the boundary, where a gate closed with the guard's lead would hold it
+               past 8 ns (Cairns-CQF interface reference, section 4)
 =============  ==========================================================================================
