@@ -171,10 +171,35 @@ run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
 core reset registers `core_rst_q` and `core_rst_top_q` assert one edge
 after the synchronizer, which no check observes. On the RTL of commit
-`7ea87d8`, a mutant that changes the order in which the free lists are
-filled at reset survives, and no test was found that sees it; on that of
-commit `9d68151`, one that loads transmit slot 3 while it is free
-survives. Neither was proved equivalent.
+`9d68151`, a mutant that loads transmit slot 3 while it is free survives,
+and it was not proved equivalent.
+
+Two mutants of the current RTL survive, and the bench cannot show either.
+The first inverts bit 2 of the next value of the buffer manager's
+`init_word`, which changes the order in which the free lists are filled
+at reset. After any reset the counter then runs 4, 1, 6, 3, 0, 5, 2, 7,
+12 and so on to 31 in place of 0 to 31, so each list writes its 32 words
+in another order, each exactly once and with the same data. The fill
+ends, and `init_done` rises, in the same cycle as before, because the
+counter reads 31 only in its last step. The lists are held clear and
+unread until then, and the counter is not read outside the fill. The
+mutant is therefore equivalent, although the mutant check's own proof
+did not finish.
+
+The second holds `head_bin == tx_bin` true in the partition's bin check,
+so no frame is dropped by it. It survives at both levels because the top
+never sends a first cell with another tag than the draining bin or the
+previous one. The top tags each cell with its port's draining bin when
+the cell is issued, issues a first cell only while the port runs and
+outside its boundary-compare and rotation cycles, and moves the draining
+bin on by one at each boundary. The only other change, to START_INDEX at
+the first boundary after a commit, reaches the partition at least two
+cycles after the last first cell issued before the commit has been
+captured, and the partition retags every waiting cell at that change.
+DROP_TAG therefore stays 0 with the real top, and the bench, which drives
+the partitions only through the top, cannot reach this mutant. This is
+argued from the RTL and not proved. A bench that drives `cqf_port` on its
+own with a stale tag would reach it.
 
 ## Tools
 
