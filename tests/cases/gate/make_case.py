@@ -67,7 +67,7 @@ def gate():
 
     case.engine.run()
 
-    # Both frames start in their own cycle, the second at the boundary
+    # Start limits
     for drain, egress, first, second in probes:
         first.latest = first.boundary
         second.latest = second.boundary + START_SLACK_NS
