@@ -170,9 +170,11 @@ issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
 core reset registers `core_rst_q` and `core_rst_top_q` assert one edge
-after the synchronizer, which no check observes. On the RTL of commit
-`9d68151`, a mutant that loads transmit slot 3 while it is free survives,
-and it was not proved equivalent.
+after the synchronizer, which no check observes. A mutant that loads
+transmit slot 3 while it is free (commit `9d68151`) was proved equivalent
+by the partition's mutant check in one run and left undecided, and so a
+survivor, in another run on the same RTL. The check gives each proof
+about a minute, so its verdict on this mutant can differ between runs.
 
 Two mutants of the current RTL survive, and the bench cannot show either.
 The first inverts bit 2 of the next value of the buffer manager's
