@@ -72,7 +72,7 @@ are in `runs/`.
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 15 | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` on commit `cd92899` |
 | Top setup at SS | not negative | -1,083.9 ps after the tree, -1,326.5 ps at global route, setup repair off | top-09 |
