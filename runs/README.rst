@@ -197,6 +197,16 @@ without taps. A run with a record of its own is named in the last column.
      - 0
      - 5,416
      - port-07.rst
+   * - port-08
+     - cqf_port, 30 ps setup margin after global routing
+     - GDS, SIGNOFF PASS
+     - +18.2 (sign-off, SS, output budget)
+     - 0
+     - +1.3 (sign-off, FF)
+     - 0
+     - 0
+     - 5,422
+     - port-08.rst
 
 2. Reproducing
 ==============
@@ -225,4 +235,5 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
-``port-07-route.png`` that of run port-07.
+``port-07-route.png`` and ``port-08-route.png`` those of runs port-07 and
+port-08.

@@ -11,9 +11,9 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_port routed (run port-06)](runs/pictures/port-06-route.png)
+![cqf_port routed (run port-08)](runs/pictures/port-08-route.png)
 
-The picture shows the routed partition of run port-06 (136.08 x 68.04 um),
+The picture shows the routed partition of run port-08 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
@@ -73,17 +73,17 @@ are in `runs/`.
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
-| Partition setup at SS, routed | not negative | -26.5 ps on 2 endpoints | port-06, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass | port-06, `signoff` on commit `cd92899` |
+| Partition setup at SS, routed | not negative | +30.1 ps inside, +18.2 ps on the cell bus's outputs | port-08, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass (hold +1.3 ps at FF) | port-08, `signoff` |
 | Top setup at SS | not negative | -1,083.9 ps after the tree, -1,326.5 ps at global route, setup repair off | top-09 |
-| Partition size | about 22,000 cells (estimate) | 35,004 cells routed | port-06 |
+| Partition size | about 22,000 cells (estimate) | 28,791 synthesized, 34,268 routed | port-08, `signoff` |
 | Top's own logic | about 18,000 cells (estimate) | 72,780 cells synthesized without buffers (54,000 at most), 97,841 after the tree | `signoff --only size`, top-09 |
-| Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.3% routed | port-06 |
-| core_clk, partition pin to sinks | 200 to 240 ps | 215.4 ps | port-06 |
+| Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.6% routed | port-08, `signoff` |
+| core_clk, partition pin to sinks | 200 to 240 ps | 222.8 ps | port-08, `signoff` |
 | core_clk, partition pins | 290 to 310 ps | 337.1 to 459.6 ps; pin to sinks 198.9 to 266.8 ps | top-09 routed, `make clock-tree` |
 | core_clk insertion, any sink | at most 595 ps | 710.2 ps, unscheduled skew 174.2 ps | top-09 routed, `make clock-tree` |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | 14 of 48 within 20 ps, -73.6 to +15.2 ps | top-09 routed, `make skew-schedule` |
-| Port clocks in a partition | 350 ps, 80 ps skew | rx 106.7 / 3.9 ps, tx 74.2 / 6.2 ps | port-06, `make port-clocks` |
+| Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
 | Hold buffers | under 10% of cell area | partition 7.98%, top 4.21% after the tree | port-06, top-09, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 14.8%, top 18.6% after the tree | port-06, top-09, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
@@ -96,10 +96,11 @@ are in `runs/`.
 
 ## Status
 
-Neither level is signed off. The partition has been routed, streamed and
-run through `signoff` twice (run port-06). On commit `cd92899` the whole
-run ended SIGNOFF OPEN: 25 checks passed, gate-level simulation among
-them, and setup is the one open item (`signoff/pending`).
+The partition is signed off: on the layout of run port-08, with the RTL
+of commit `3c2ea74`, `signoff run signoff/cqf_port.toml` ended SIGNOFF
+PASS with 26 checks passed, timing at every corner, gate-level
+simulation, DRC, LVS, drop and mutants among them (`runs/port-08.rst`).
+The top is not signed off.
 
 The top (run top-09) has been placed, its clock tree built and its global
 routing done on the routed partition's views, with every free list's pins
@@ -144,12 +145,6 @@ Open:
   the check names per port. Commit `9714699` packs the arrays; on its
   synthesized netlist the rtl check passed 6 of 6 with nothing unproved.
   No layout has been built from it yet.
-- Partition setup: the packer's output gates took `enq_ready` in their
-  enable and missed by 26.5 ps (run port-06). Commit `9d68151` enables
-  them from registers: after the tree on its own trial build the gates
-  gained about 600 ps, one endpoint missed by 3.2 ps behind a hold
-  buffer, and the `enq_data` outputs kept 6.6 ps of their budget. It is
-  not yet routed.
 - Top setup: -1,083.9 ps after the tree and -1,326.5 ps at global route
   (run top-09), with setup repair off. Placed at SS before repair, the
   restructuring of commit `7ea87d8` gave -651.0 ps on 5,068 endpoints
