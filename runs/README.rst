@@ -207,6 +207,16 @@ without taps. A run with a record of its own is named in the last column.
      - 0
      - 5,422
      - port-08.rst
+   * - top-10
+     - cqf_top, restructured setup paths, packed queue manager arrays
+     - GDS, sign-off run
+     - -1,446.5 (sign-off, SS)
+     - -3,312,000
+     - -166.8 (sign-off, SS)
+     - 45,603
+     - 68,652 after the second iteration
+     - 15,784 routed
+     - top-10.rst
 
 2. Reproducing
 ==============
@@ -235,5 +245,5 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
-``port-07-route.png`` and ``port-08-route.png`` those of runs port-07 and
-port-08.
+``port-07-route.png``, ``port-08-route.png`` and ``top-10-route.png``
+those of runs port-07, port-08 and top-10.

@@ -1,0 +1,176 @@
+==================================================
+top-10: top on the restructured setup paths
+==================================================
+
+1. Cause and fix
+================
+
+Run top-09's sign-off run missed setup by 1,394.1 ps at SS, from the
+buffer manager's round robin into the bank addresses, and its rtl check
+paired 107 registers wrongly. Commits ``7ea87d8`` and ``9714699``
+restructure the top's setup paths and pack the queue manager's arrays
+(README, RTL freeze). Run top-10 takes the RTL of commit ``3c2ea74``
+through the flow of run top-09 on the partition of runs port-07 and
+port-08: the top was built through routing on the partition's views after
+its tree (``make -o port-abstract top-route
+PORT_VIEWS_DIR=build/flow/cqf_port_cts``, placement and the tree on 7
+threads, routing on 14), and its GDS merges the routed partition of run
+port-08, whose outline and pins are those of the views.
+
+The first detailed routing was killed by the kernel for memory at 35.2 GB
+in its second iteration, while the partition was routed beside it. It
+was run again from the saved global route, with the partition's router
+stopped until it had finished.
+
+2. Figures
+==========
+
+The table gives the top's figures after each stage beside those of run
+top-09. Timing is at SS, with estimated wires after the tree and
+global-route parasitics after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-09
+     - top-10
+   * - core_clk setup WNS after the tree
+     - -1,083.9 ps
+     - -961.3 ps
+   * - Hold WNS after the tree
+     - -25.6 ps
+     - -34.3 ps
+   * - core_clk setup WNS at global route
+     - -1,326.5 ps
+     - -1,350.9 ps
+   * - Hold WNS at global route
+     - -93.9 ps
+     - -142.6 ps
+   * - Global route overflow (tracks)
+     - 40,434
+     - 45,603
+   * - Detailed route violations by iteration
+     - 112,409, 65,877
+     - 126,181, 68,652
+   * - Detailed route peak memory
+     - 35.5 GB
+     - 36.6 GB
+
+The tree's balance step measured the partitions' pins late again::
+
+    clock_balance: partition pins at 487.8 ps, later than their window at 300 ps
+    clock_balance: partitions arrival  486.2 ps, target  487.8 ps
+    clock_balance: registers  arrival  714.2 ps, target  715.9 ps
+    clock_balance: macros     arrival  660.8 ps, target  635.9 ps
+
+Global routing reported::
+
+    M2             3989120        965668           24.21%             8 /  0 / 8027
+    M4             3926186        975675           24.85%             8 /  1 / 7046
+    M6             3542389        936653           26.44%             6 /  0 / 6137
+    M7             3776744        764700           20.25%             1 /  5 / 20985
+    Total         24814920       7234843           29.16%            24 / 21 / 45603
+
+The restructuring gains 122.6 ps after the tree, and loses it again at
+global routing, where the worst paths become wire-bound.
+
+3. Routed top
+=============
+
+The route stage ended with 68,652 violations after its two iterations,
+and the finishing stage streamed the GDS with the routed partitions of
+run port-08 merged. The flow's final report measured a static drop of
+11.65% on VDD (73.4 mV) and 71.3 mV on VSS with its own supply model.
+``runs/pictures/top-10-route.png`` is the flow's final picture, scaled
+down: the router's violations lie along the spine between the bank rows,
+in the west column and at the partitions' pins.
+
+4. Sign-off run
+===============
+
+The whole run (``signoff run signoff/cqf_top.toml -j 12 --record``) was
+started on the routed top while the partition's run was ending. Its
+checks of function, structure and timing ended with the lines below; its
+routing, drop, DRC, LVS, clock, constraint and level checks had not ended
+when this section was written::
+
+    OPEN  size         1 of 2 items passed, 45 s
+    PASS  bench        31 of 31 items passed, 81 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  structure    6 of 6 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 215 s
+    PASS  placement    4 of 4 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 224 s
+    PASS  crossings    9 of 9 items passed, 266 s
+    PASS  gatesim      22 of 22 items passed, 504 s
+    PASS  mutants      2 of 2 items passed, 978 s
+    PASS  grid         7 of 7 items passed, 1184 s
+    FAIL  rtl          6 of 7 items passed, 1288 s
+            fail pending/*: nothing fails under the pending row cqf_top:rtl: remove the row
+    PASS  power        20 of 20 items passed, 1528 s
+    OPEN  electrical   1 of 13 items passed, 1838 s
+    PASS  parasitics   3 of 3 items passed, 1841 s
+    PASS  corners      11 of 11 items passed, 1844 s
+    OPEN  slack        31 of 42 items passed, 1845 s
+
+The rtl check now pairs every register and macro input, so the packed
+arrays of commit ``9714699`` did what they were for, and its pending row
+is removed. The crossings pass on the routed netlist, which confirms the
+crossing list (DR-10) on this layout. The worst setup paths at each
+corner::
+
+    fail setup/func/SS: -1.4465 ns (at least 0), u_enqueue/enq_ready[4]$_SDFF_PN0_/QN to u_buffer/write_data_q[220]$_DFFE_PP_/D; 7288 of 36703 endpoints miss, by 3312 ns in all
+    fail setup/func/TT: -1.0382 ns (at least 0), u_enqueue/enq_ready[4]$_SDFF_PN0_/QN to u_buffer/write_data_q[220]$_DFFE_PP_/D; 4590 of 36703 endpoints miss, by 1229 ns in all
+    fail setup/func/FF: -0.84181 ns (at least 0), u_enqueue/enq_ready[4]$_SDFF_PN0_/QN to u_buffer/write_data_q[220]$_DFFE_PP_/D; 2292 of 36703 endpoints miss, by 670.6 ns in all
+    fail hold/func/SS: -0.16675 ns (at least 0), u_buffer/write_data_q[220]$_DFFE_PP_/QN to u_buffer/write_data_q[216]$_DFFE_PP_/SI; 96 of 36684 endpoints miss, by 2.533 ns in all
+    fail slew/func/SS: 5551 pins over; worst u_buffer/read_data[1210]$_DFF_P_/SI 0.8827 ns (at most 0.32)
+
+The worst setup path moved from the buffer manager's round robin (run
+top-09) to the enqueue grant through the write mux into the write data
+registers, as the trial placement had shown. The hold misses are the
+write data registers' scan paths, whose neighbours in the chain sit far
+apart across the column trees.
+
+5. Own checks
+=============
+
+``make own`` on both routed levels gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - setup -1,446.4 ps on 8,243 endpoints and hold -603.7 ps on 878 at
+       SS; setup -841.8 ps and hold -462.8 ps at FF; shift setup +753.9 ps
+   * - Cell buses (DR-14)
+     - 27 of 80 path sides over their budget: enqueue top side up to
+       1,132.2 ps, dequeue partition side 326.8 to 563.7 ps on every
+       copy, schedule up to 732.3 ps inside and 1,021.6 ps at the top
+   * - core_clk across both levels
+     - partition pins 355.7 to 445.6 ps, insertion up to 913.1 ps,
+       unscheduled skew 517.6 ps
+   * - Skew schedule
+     - 0 of 48 macro clock pins within 20 ps of -80 ps, -39.9 to +47.3 ps
+   * - Port clocks
+     - pass (rx 106.3 ps and 5.0 ps skew, tx 74.8 ps and 7.6 ps)
+   * - Hold buffers
+     - pass: partition 8.33%, top 3.78% of standard-cell area
+   * - SLVT share
+     - pass: partition 13.8%, top 17.1%, whole design 14.8% of cells
+   * - Geometry
+     - fails only on the abstract's M6 (30.1% of the tracks free against
+       a third); the routed partition leaves 71.9%
+
+The cell-bus check confirms DR-14's budgets as unmet on this layout. On
+the inputs, the partition side is mostly a hold buffer that the
+partition's own hold repair put at the pin (491 ps on ``u_port2``'s
+``deq_data`` into a transmit slot, 619 ps on ``u_port7``'s
+``cyc_rx_bin``), and the top side mostly an unbuffered wire (646 ps and
+906 ps), since repair after global routing is off at the top::
+
+    646.14 1485.58 u_port2/hold4548/A
+    491.08 1976.65 u_port2/hold4548/Y
+      0.23 2029.44 u_port2/u_tx_cells/g_slot[0].data_q[362]$_DFF_P_/D

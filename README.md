@@ -53,19 +53,18 @@ Since the freeze:
   registers and 64 macro inputs wrongly or not at all on the top's
   netlist (`signoff` rtl, run top-07).
 
-The die is now 612.72 x 439.83 um, the partition 136.08 x 68.04 um with
-5,427 um2 of standard cells (35,004 cells, run port-06), and the top's own
-logic 13,910 um2 (90,239 cells after placement, run top-07) beside 40
-macros.
+The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
+5,422 um2 of standard cells (34,268 cells, run port-08), and the top's own
+logic takes 15,784 um2 (103,734 cells, run top-10) beside 40 macros: 16
+buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured. Function figures come from the bench, coverage and mutants at
-the freeze. Flow figures come from runs port-06 (the partition, routed and
-run through `signoff` twice), top-07 and top-09 (the top on the routed
-partition's views, through the tree and global routing), whose records
-are in `runs/`.
+measured. Function figures come from the bench, coverage and mutants.
+Flow figures come from runs port-07 and port-08 (the partition, routed
+and signed off) and top-10 (the top, routed and streamed, with its whole
+sign-off run), whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -75,24 +74,26 @@ are in `runs/`.
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +30.1 ps inside, +18.2 ps on the cell bus's outputs | port-08, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +1.3 ps at FF) | port-08, `signoff` |
-| Top setup at SS | not negative | -1,083.9 ps after the tree, -1,326.5 ps at global route, setup repair off | top-09 |
+| Top setup at SS | not negative | -1,446.5 ps on 7,288 endpoints routed (-961.3 ps after the tree), setup repair off | top-10, `signoff` |
 | Partition size | about 22,000 cells (estimate) | 28,791 synthesized, 34,268 routed | port-08, `signoff` |
-| Top's own logic | about 18,000 cells (estimate) | 72,780 cells synthesized without buffers (54,000 at most), 97,841 after the tree | `signoff --only size`, top-09 |
+| Top's own logic | about 18,000 cells (estimate) | 79,081 cells synthesized without buffers (54,000 at most), 103,734 routed | top-10, `signoff` |
 | Partition outline | twice as wide as deep, 54% | 136.08 x 68.04 um, 61.6% routed | port-08, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.8 ps | port-08, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | 337.1 to 459.6 ps; pin to sinks 198.9 to 266.8 ps | top-09 routed, `make clock-tree` |
-| core_clk insertion, any sink | at most 595 ps | 710.2 ps, unscheduled skew 174.2 ps | top-09 routed, `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | 14 of 48 within 20 ps, -73.6 to +15.2 ps | top-09 routed, `make skew-schedule` |
+| core_clk, partition pins | 290 to 310 ps | 355.7 to 445.6 ps; pin to sinks 200.9 to 265.4 ps | top-10 routed, `make clock-tree` |
+| core_clk insertion, any sink | at most 595 ps | 913.1 ps, unscheduled skew 517.6 ps | top-10 routed, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 0 of 48 within 20 ps, -39.9 to +47.3 ps | top-10 routed, `make skew-schedule` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 7.98%, top 4.21% after the tree | port-06, top-09, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 14.8%, top 18.6% after the tree | port-06, top-09, `make slvt-share` |
-| M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) | port-06, `make geometry` |
+| Hold buffers | under 10% of cell area | partition 8.33%, top 3.78% | port-08, top-10 routed, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 13.8%, top 17.1%, whole design 14.8% | port-08, top-10 routed, `make slvt-share` |
+| M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) in the abstract | port-08, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` |
+| Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` (not run on port-08 or top-10) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | setup -1,394.1 ps, hold -619.6 ps at SS (routed) | top-09, `make flat-timing` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | routed with 65,877 violations after two detailed iterations (40,434 tracks of global-route overflow) and streamed; no whole sign-off run yet | top-09 |
+| Flat timing, both levels | not negative | setup -1,446.4 ps, hold -603.7 ps at SS (routed) | top-10, `make flat-timing` |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 27 of 80 sides over | top-10, `make cell-bus` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | port-08, `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | routed with 68,652 violations after two detailed iterations (45,603 tracks of global-route overflow) and streamed; sign-off open | top-10, `signoff` |
 
 ## Status
 
@@ -102,63 +103,42 @@ PASS with 26 checks passed, timing at every corner, gate-level
 simulation, DRC, LVS, drop and mutants among them (`runs/port-08.rst`).
 The top is not signed off.
 
-The top (run top-09) has been placed, its clock tree built and its global
-routing done on the routed partition's views, with every free list's pins
-centred on M5 tracks. Global routing leaves 40,434 tracks of overflow.
-Detailed routing passed without the DRT-0255 stop of run top-07 and left
-65,877 violations after two iterations, and the top was streamed to GDS
-(the picture below). `make handoff` wrote both levels' views (GDS, LEF,
-Liberty for each corner in a session of its own, netlist, SPEF and the
-SDC of each mode). A whole sign-off run on the routed top was cut off in
-its DRC check when its machine stopped (`runs/top-09.rst`, section 5):
-of the checks that had ended, lock, design, bench, structure, coverage,
-equiv, crossings, gatesim, mutants and the layout checks passed, and
-size, rtl, electrical and slack failed. Partial runs on
-the routed top pass placement, grid, macros, parasitics and corners, and
-fail slack (setup -1,394.1 ps at SS on 6,082 endpoints, hold -62.2 ps at
-SS and -100.2 ps at FF) and electrical (slew over its limit on 4,791 pins
-at SS); both stand in `signoff/pending` (`runs/top-09.rst`).
+The top (run top-10, on the RTL of commit `3c2ea74`) has been placed,
+its clock tree built and routed on the partition's views, and streamed
+to GDS with the signed-off partition merged (the picture below). Global
+routing leaves 45,603 tracks of overflow, and detailed routing 68,652
+violations after two iterations. Its whole sign-off run passes bench,
+design, structure, equiv, placement, coverage, crossings, gate-level
+simulation, mutants, grid, power, parasitics and corners, and the rtl
+check now pairs every register. Size, electrical and slack stand open in
+`signoff/pending` (`runs/top-10.rst`). The run's routing, drop, DRC, LVS,
+clock, constraint and level checks had not ended when this was written.
 
-![cqf_top routed (run top-09)](runs/pictures/top-09-route.png)
+![cqf_top routed (run top-10)](runs/pictures/top-10-route.png)
 
-The picture is the flow's final view of run top-09, scaled down. The
+The picture is the flow's final view of run top-10, scaled down. The
 white crosses are the detailed router's violations, most of them along
-the spine between the bank rows, where the cell buses and free-list
-pins meet.
-
-On the netlist of run top-07 after its tree, `signoff run --only logic`
-and `--only gatesim` gave: structure, equiv and crossings pass (crossings
-once `ring_rst_q` joined the ring reset's entry), gate-level simulation
-passes 20 of 20 on the synthesized and placed netlists, size fails with
-72,780 cells against 54,000, and rtl fails on names (below). Both misses
-stand in `signoff/pending`.
+the spine between the bank rows, in the west column and at the
+partitions' pins.
 
 Open:
 
-- Top sign-off: a whole `signoff run signoff/cqf_top.toml` on the routed
-  top, and the own checks on it. The
-  flow's own drop analysis in the final report reads 13.7% on VDD and
-  23.2% on VSS, against 2% at the top.
-- Top rtl check: on the netlist of run top-07, 107 registers and 64
-  macro inputs were paired wrongly or not at all, since synthesis turned
-  the queue manager's unpacked `head` array into two memory words that
-  the check names per port. Commit `9714699` packs the arrays; on its
-  synthesized netlist the rtl check passed 6 of 6 with nothing unproved.
-  No layout has been built from it yet.
-- Top setup: -1,083.9 ps after the tree and -1,326.5 ps at global route
-  (run top-09), with setup repair off. Placed at SS before repair, the
-  restructuring of commit `7ea87d8` gave -651.0 ps on 5,068 endpoints
-  against -983.8 ps on 4,824 for the RTL of run top-09; its bench passes
-  30 of 30 with every output equal, and its mutants meet both bars (26 of
-  30, 14 of 20). Its worst path is then `enq_ready` through the write mux
-  into `write_data_q`.
-- Top clock tree: on the routed top of run top-09 the partitions' pins
-  see core_clk at 337.1 to 459.6 ps against the 290 to 310 ps window, and
-  insertion reaches 710.2 ps against 595 ps (`signoff/pending`).
-- The top's cell count (72,780 against 54,000) and the partition's
+- Top timing: setup -1,446.5 ps at SS on 7,288 endpoints, from the
+  enqueue grant through the write mux into the write data registers,
+  with setup repair off at the top; hold -166.8 ps on the write data
+  registers' scan paths; slew over its limit on 5,551 pins.
+- Top clock tree: the partitions' pins see core_clk at 355.7 to 445.6 ps
+  against the 290 to 310 ps window, insertion reaches 913.1 ps against
+  595 ps, and no macro clock pin is within 20 ps of its scheduled -80 ps.
+- Cell buses (DR-14): 27 of 80 path sides are over their budget. The
+  partition's hold repair puts buffers of about 500 to 600 ps at its
+  input pins, and the top's far wires run unbuffered.
+- The top's cell count (79,081 against 54,000) and the partition's
   abstract, which leaves 30.1% of its M6 tracks to the top against a
   third. Flat timing needs exceptions of its own for the partitions'
   crossings, which the top's SDC does not see.
+- The flow's own drop analysis on the top reads 11.65% on VDD against 2%
+  at the top.
 
 Weaknesses known and not yet covered: the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
