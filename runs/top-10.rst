@@ -91,9 +91,8 @@ in the west column and at the partitions' pins.
 
 The whole run (``signoff run signoff/cqf_top.toml -j 12 --record``) was
 started on the routed top while the partition's run was ending. Its
-checks of function, structure and timing ended with the lines below; its
-routing, drop, DRC, LVS, clock, constraint and level checks had not ended
-when this section was written::
+checks of function, structure and timing ended with the lines below; the
+later checks follow after them::
 
     OPEN  size         1 of 2 items passed, 45 s
     PASS  bench        31 of 31 items passed, 81 s
@@ -113,6 +112,36 @@ when this section was written::
     PASS  parasitics   3 of 3 items passed, 1841 s
     PASS  corners      11 of 11 items passed, 1844 s
     OPEN  slack        31 of 42 items passed, 1845 s
+
+The later checks ended with::
+
+    PASS  exceptions   3 of 3 items passed, 3683 s
+    FAIL  clocks       11 of 16 items passed, 3684 s
+            fail port_skew/func/SS/core_clk: 0.28039 ns (at most 0.05555), u_dequeue/deq_valid[3]$_SDFF_PN0_/CLK at 0.3955, mean 0.6759; 2 of 70 port registers over
+            fail slew/func/TT: 114.78 ps (at most 60), u_buffer/read_data[423]$_DFF_P_/CLK; 10 of 12675 pins over
+    PASS  constrained  19 of 19 items passed, 3684 s
+    PASS  sdc          37 of 37 items passed, 3686 s
+    FAIL  macros       18 of 19 items passed, 3698 s
+            fail lef/cqf_port: 4 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on SLVTN, the obstructions on SLVTP
+    FAIL  ir           0 of 2 items passed, 3990 s
+            fail drop/VSS: 2.9991 % (at most 2), 21 mV at clkbuf_leaf_361_core_clk_registers (233.658, 336.96)
+            fail drop/VDD: 2.5331 % (at most 2), 17.7 mV at clkbuf_leaf_470_core_clk_registers (339.66, 223.83)
+    FAIL  drc          3 of 19 items passed, 4290 s
+    FAIL  lvs          6 of 7 items passed, 4476 s
+            fail shorts: 1140 shorts: VDD to VSS to alloc_addr[7] to boundary_near[0], mac7_tx_ctrl[1] to mac7_tx_data[24], mac4_tx_data[31] to net1298, mac4_tx_data[23] to net1328, mac4_tx_ctrl[4] to net1332 and 1135 more
+
+DRC and LVS fail on what the detailed router left after its two
+iterations. The LEF difference comes from building the top on the
+partition's views after its tree, whose threshold-voltage obstructions
+differ from the routed partition's. Each miss stands in
+``signoff/pending``.
+
+The power check gives each macro's power from the workload's activity:
+0.18 to 0.20 mW for each buffer SRAM, 0.165 mW for each free list and
+0.18 mW for each link RAM, against the 5 mW and 1.5 mW of the supply
+budget, which confirms DR-15's clock gating on this layout. The drop
+check does not: the static drop is 2.53% on VDD and 3.00% on VSS against
+2% at the top, both at register clock leaves.
 
 The rtl check now pairs every register and macro input, so the packed
 arrays of commit ``9714699`` did what they were for, and its pending row

@@ -110,9 +110,11 @@ routing leaves 45,603 tracks of overflow, and detailed routing 68,652
 violations after two iterations. Its whole sign-off run passes bench,
 design, structure, equiv, placement, coverage, crossings, gate-level
 simulation, mutants, grid, power, parasitics and corners, and the rtl
-check now pairs every register. Size, electrical and slack stand open in
-`signoff/pending` (`runs/top-10.rst`). The run's routing, drop, DRC, LVS,
-clock, constraint and level checks had not ended when this was written.
+check now pairs every register. Size, electrical, slack, clocks, the
+partition's LEF, drop, DRC and LVS stand open in `signoff/pending`
+(`runs/top-10.rst`); DRC and LVS fail on the router's leftover
+violations, 1,140 shorts among them. The run's routing and level checks
+had not ended when this was written.
 
 ![cqf_top routed (run top-10)](runs/pictures/top-10-route.png)
 
@@ -137,8 +139,15 @@ Open:
   abstract, which leaves 30.1% of its M6 tracks to the top against a
   third. Flat timing needs exceptions of its own for the partitions'
   crossings, which the top's SDC does not see.
-- The flow's own drop analysis on the top reads 11.65% on VDD against 2%
-  at the top.
+- Top drop: 2.53% on VDD and 3.00% on VSS against 2% (static, at
+  register clock leaves between the bank rows); the flow's own analysis
+  reads 11.65% on VDD. The macros' power from the workload (0.165 to
+  0.20 mW each) is well inside the supply budget (DR-15).
+- Top routing: the detailed router leaves 68,652 violations after two
+  iterations, which DRC and LVS see.
+- The top was built on the partition's views after its tree; their LEF
+  differs from the routed partition's in its threshold-voltage
+  obstructions, which the macros check finds.
 
 Weaknesses known and not yet covered: the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
