@@ -193,6 +193,11 @@ apart across the column trees.
      - fails only on the abstract's M6 (30.1% of the tracks free against
        a third); the routed partition leaves 71.9%
 
+The scan flush (``make scan-flush`` on both routed databases) passed
+every chain: the partition's four (6,720, 675, 108 and 142 flops) and the
+top's chains 32 and 33 on ``core_clk`` with 6,264 flops each and chain 34
+on ``ring_clk`` with 142.
+
 The cell-bus check confirms DR-14's budgets as unmet on this layout. On
 the inputs, the partition side is mostly a hold buffer that the
 partition's own hold repair put at the pin (491 ps on ``u_port2``'s
@@ -203,3 +208,14 @@ partition's own hold repair put at the pin (491 ps on ``u_port2``'s
     646.14 1485.58 u_port2/hold4548/A
     491.08 1976.65 u_port2/hold4548/Y
       0.23 2029.44 u_port2/u_tx_cells/g_slot[0].data_q[362]$_DFF_P_/D
+
+6. Not checked
+==============
+
+``make handoff`` was not run on this layout: its top stages take the
+routed partition's views, and the top was built on the views after the
+partition's tree, so it would have started the top again from synthesis.
+The hand-off views on record are those of run top-09. The pending rows
+for clocks, macros, drop, DRC and LVS were written while the run went
+on, after it had read the pending list, so the run's own verdict counts
+them as failures rather than open items; it was not run again.

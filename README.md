@@ -88,7 +88,7 @@ sign-off run), whose records are in `runs/`.
 | M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) in the abstract | port-08, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | the routed partition's 4 chains and the placed top's 3 pass | port-06, top-09, `make scan-flush` (not run on port-08 or top-10) |
+| Scan chains | every chain flushes | the routed partition's 4 chains and the routed top's 3 pass | port-08, top-10, `make scan-flush` on the routed databases |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,446.4 ps, hold -603.7 ps at SS (routed) | top-10, `make flat-timing` |
 | Cell-bus paths (DR-14) | partition side 25%, top side 65% | 27 of 80 sides over | top-10, `make cell-bus` |
