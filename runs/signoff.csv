@@ -13,3 +13,17 @@ cqf_port,setup_slack_ns,0.018248
 cqf_port,synth_cells,28791
 cqf_port,timed_endpoints,31874
 cqf_port,wire_length_um,149019
+cqf_top,bench_fwd_gbps,199.52
+cqf_top,cell_area_um2,15784.1
+cqf_top,core_area_um2,264949
+cqf_top,die_area_um2,269493
+cqf_top,excepted_endpoints,428
+cqf_top,exceptions,16
+cqf_top,hold_slack_ns,-0.166748
+cqf_top,max_delays_ns,1.111
+cqf_top,period_ns,1.111
+cqf_top,power_mw,207.59
+cqf_top,setup_slack_ns,-1.44653
+cqf_top,synth_cells,86252
+cqf_top,timed_endpoints,74640
+cqf_top,wire_length_um,4.14612e+06

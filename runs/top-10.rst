@@ -130,8 +130,21 @@ The later checks ended with::
     FAIL  lvs          6 of 7 items passed, 4476 s
             fail shorts: 1140 shorts: VDD to VSS to alloc_addr[7] to boundary_near[0], mac7_tx_ctrl[1] to mac7_tx_data[24], mac4_tx_data[31] to net1298, mac4_tx_data[23] to net1328, mac4_tx_ctrl[4] to net1332 and 1135 more
 
-DRC and LVS fail on what the detailed router left after its two
-iterations. The LEF difference comes from building the top on the
+The routing check and the verdict came last::
+
+    FAIL  routing      4 of 44 items passed, 7668 s
+            fail rules/Cut_Short/V6: 3967 in .../routing/violations.txt: mac0_rx_ctrl[2] and mac0_rx_ctrl[4] at 43.856 437.712 um, ... and 3964 more
+            fail rules/Lef58CutSpacingTable/V6: 5802 in .../routing/violations.txt: deq_data[1314] and u_buffer/bank_data[1833] at 477.584 253.040 um, ... and 5799 more
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cqf_top (not signed off): 19 passed; failed: rtl, macros, routing, ir, drc, lvs, clocks; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check passes: it finds the partition's own run SIGNOFF PASS on
+the same GDS and RTL. Routing, DRC and LVS fail on what the detailed
+router left after its two iterations (4,480 shorts in the routing check's
+count). The LEF difference comes from building the top on the
 partition's views after its tree, whose threshold-voltage obstructions
 differ from the routed partition's. Each miss stands in
 ``signoff/pending``.

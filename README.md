@@ -110,11 +110,13 @@ routing leaves 45,603 tracks of overflow, and detailed routing 68,652
 violations after two iterations. Its whole sign-off run passes bench,
 design, structure, equiv, placement, coverage, crossings, gate-level
 simulation, mutants, grid, power, parasitics and corners, and the rtl
-check now pairs every register. Size, electrical, slack, clocks, the
-partition's LEF, drop, DRC and LVS stand open in `signoff/pending`
-(`runs/top-10.rst`); DRC and LVS fail on the router's leftover
-violations, 1,140 shorts among them. The run's routing and level checks
-had not ended when this was written.
+check now pairs every register, and the levels check finds the
+partition's run passed on the same GDS and RTL. Size, electrical, slack,
+clocks, the partition's LEF, drop, routing, DRC and LVS stand open in
+`signoff/pending` (`runs/top-10.rst`); routing, DRC and LVS fail on the
+router's leftover violations, 1,140 LVS shorts among them. The run ended
+SIGNOFF FAIL, because the rows for clocks, the LEF, drop, routing, DRC,
+LVS and the rtl check's removal were written while it ran.
 
 ![cqf_top routed (run top-10)](runs/pictures/top-10-route.png)
 
