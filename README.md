@@ -141,8 +141,8 @@ Open:
   abstract, which leaves 30.1% of its M6 tracks to the top against a
   third. Flat timing needs exceptions of its own for the partitions'
   crossings, which the top's SDC does not see.
-- Top drop: 2.53% on VDD and 3.00% on VSS against 2% (static, at
-  register clock leaves between the bank rows); the flow's own analysis
+- Top drop: 2.53% on VDD and 3.00% on VSS against 2% (static, both
+  at register clock leaves); the flow's own analysis
   reads 11.65% on VDD. The macros' power from the workload (0.165 to
   0.20 mW each) is well inside the supply budget (DR-15).
 - Top routing: the detailed router leaves 68,652 violations after two
