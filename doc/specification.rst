@@ -222,8 +222,8 @@ Level                  Planned   Allowed   Synthesized                          
 =====================  ========  ========  ==========================================  ========
 ``cqf_port``           29,000    43,500    28,791 cells with buffers and ties,         port-08
                                            26,521 without, at 8 stream-table entries
-Top, own logic         80,000    120,000   79,081 cells without buffers and ties,      top-10
-                                           86,252 with them
+Top, own logic         80,000    120,000   76,210 cells without buffers and ties,      top-16
+                                           82,850 with them
 =====================  ========  ========  ==========================================  ========
 
 The two planned sizes rest on different counts. The partition's 29,000 was
@@ -243,15 +243,15 @@ are written by ``scripts/unit_cells.py`` from the flow's synthesized
 netlist (``1_2_yosys.v``), with the last column taken from
 ``doc/unit_roles.csv``, by this command::
 
-    make unit-cells UNIT_TOP_RUN=top-10 UNIT_PORT_RUN=port-08
+    make unit-cells UNIT_TOP_RUN=top-16 UNIT_PORT_RUN=port-09
 
 The partition's cells by unit are listed below. Its netlist was
-synthesized in run port-07, on the RTL of commit ``3c2ea74``, and run
-port-08 routed it again from global routing.
+synthesized in run port-07, on the RTL of commit ``3c2ea74``, and runs
+port-08 and port-09 were built on it.
 
 .. BEGIN unit_cells cqf_port
 
-.. Written by scripts/unit_cells.py from 1_2_yosys.v of cqf_port (run port-08), to be
+.. Written by scripts/unit_cells.py from 1_2_yosys.v of cqf_port (run port-09), to be
    regenerated rather than edited.
 
 ==========  ==================  ======  =====  =======  ====  ======  =====================================================================
@@ -273,34 +273,34 @@ All cells, with buffers and ties: 28,791.
 
 .. END unit_cells cqf_port
 
-The top's cells by unit are listed below, from the netlist of run top-10
-on the same RTL. The partitions count as macros in it. The buffer's
-cell-bus registers are being restructured, from four write and four read
-column copies to four write column registers and one read register, so
-the row of ``u_buffer`` holds for run top-10 only.
+The top's cells by unit are listed below, from the netlist of run top-16,
+on the RTL of commit ``d0bf839`` with the re-pipelined cell buses of
+section 6. The partitions count as macros in it. Before the
+re-pipelining (run top-10) the top had 79,081 cells without buffers and
+ties, 18,168 of them in ``u_buffer``.
 
 .. BEGIN unit_cells cqf_top
 
-.. Written by scripts/unit_cells.py from 1_2_yosys.v of cqf_top (run top-10), to be
+.. Written by scripts/unit_cells.py from 1_2_yosys.v of cqf_top (run top-16), to be
    regenerated rather than edited.
 
-=========  ===============  ======  ======  =======  ====  ======  =======================================================================
+=========  ===============  ======  ======  =======  ====  ======  ======================================================================================
 Unit       Module            Cells   Flops  Buffers  Ties  Macros  Cells for
-=========  ===============  ======  ======  =======  ====  ======  =======================================================================
-u_buffer   ``top_buffer``   18,168   4,128    1,270     0      16  column-tree muxes, four write and four read data copies, bank addresses
-u_bufmgr   ``top_bufmgr``   12,622     982    1,419     1       8  eight free lists, prefetched head words, bank choice, refill
-u_dequeue  ``top_dequeue``     795     102       67     0       0  dequeue arbiter, chain walk, credits, discard walker
-u_enqueue  ``top_enqueue``   4,769     677      512     0       0  enqueue arbiter, eight frames in flight, cell caps, operation queue
-u_linkram  ``top_linkram``   7,015   1,147      743     1       8  eight link RAMs, write queue of four per bank, bypass compares
-u_qman     ``top_qman``     12,088   1,434    1,309     2       0  heads, tails and counts of 24 bins and the discard chain, splices
-u_ring     ``top_ring``     11,925   2,557      931     1       0  ring node, each port's schedule, cap, status and counter registers
-u_timer    ``top_timer``    11,684   1,641      910     0       0  ``time_ns`` register, two boundary counters per port, commit, gates
+=========  ===============  ======  ======  =======  ====  ======  ======================================================================================
+u_buffer   ``top_buffer``   15,883   4,256      913     0      16  write column registers and select copies, OR merges, read mux, four centre read copies
+u_bufmgr   ``top_bufmgr``   12,080     982    1,325     1       8  eight free lists, prefetched head words, bank choice, refill
+u_dequeue  ``top_dequeue``     711     102       72     0       0  dequeue arbiter, chain walk, credits, discard walker
+u_enqueue  ``top_enqueue``   4,638     677      481     0       0  enqueue arbiter, eight frames in flight, cell caps, operation queue
+u_linkram  ``top_linkram``   6,947   1,147      719     1       8  eight link RAMs, write queue of four per bank, bypass compares
+u_qman     ``top_qman``     12,464   1,434    1,317     2       0  heads, tails and counts of 24 bins and the discard chain, splices
+u_ring     ``top_ring``     11,925   2,557      924     1       0  ring node, each port's schedule, cap, status and counter registers
+u_timer    ``top_timer``    11,547   1,641      879     0       0  ``time_ns`` register, two boundary counters per port, commit, gates
 (own)      ``cqf_top``          15       7        3     2       8  core and ring reset synchronizers, the eight partitions
----------  ---------------  ------  ------  -------  ----  ------  -----------------------------------------------------------------------
-Total                       79,081  12,675    7,164     7      40
-=========  ===============  ======  ======  =======  ====  ======  =======================================================================
+---------  ---------------  ------  ------  -------  ----  ------  --------------------------------------------------------------------------------------
+Total                       76,210  12,803    6,633     7      40
+=========  ===============  ======  ======  =======  ====  ======  ======================================================================================
 
-All cells, with buffers and ties: 86,252.
+All cells, with buffers and ties: 82,850.
 
 .. END unit_cells cqf_top
 
