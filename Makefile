@@ -154,7 +154,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(STAGE) $(TOP)/place.stamp --after $(TOP)/floorplan.stamp \
-	  --input $(PLACE_SCRIPTS) flow/scripts/wire_repair.tcl \
+	  --input flow/scripts/scan_stitch.tcl flow/cqf_top/place_repair.tcl flow/scripts/wire_repair.tcl \
 	  --settings flow/cqf_top/config.mk:Placement $(PLATFORM_MK):Placement \
 	  --output $(TOP)/3_place.odb -- \
 	  $(call TOP_ORFS,do-place)

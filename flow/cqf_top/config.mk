@@ -83,6 +83,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 # once instead.
 export GPL_TIMING_DRIVEN = 0
 
+# Ports go unbuffered. Every MAC port faces its partition's pin 2.16 um
+# across the edge gap, where no row lies; the port buffers stood in the
+# west column and the channels between partitions, so that each MAC net
+# ran along the edge gap to its buffer and back. In run top-16 those nets
+# held the overflow of the north and south edges. The west edge's ports
+# are buffered by the repair steps like any long wire.
+export DONT_BUFFER_PORTS = 1
+
 # The routability loop stays off. On the re-pipelined buses (run top-14)
 # it could not bring its own estimate below 1.30 with 14% of its tiles
 # over capacity, inflated the cells by 135% and pulled them apart, so that
@@ -105,6 +113,7 @@ export MAX_WIRE_UM     = 150
 # Setup is repaired after placement in bounded passes: unbounded, the
 # repair gained about 0.2 ps an iteration after 700 iterations (run top-09).
 export SETUP_REPAIR_PASSES   = 4
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 
@@ -150,6 +159,9 @@ export CLOCK_TAP_SIZES     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_7
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 100 \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CTS_REPAIR_SETUP = 0
+
+# Setup repair on the tree, bounded as after placement (top_cts.tcl)
+export TOP_CTS_SETUP_PASSES = 4
 export PORT_PIN_PS      = 300
 export MACRO_OFFSET_PS  = -80
 

@@ -113,7 +113,8 @@ proc delay_input {iterm count} {
 
 # Each point is an input where delay can go in, with the clock pins behind
 # it: the partition taps with their pins, the register taps with the trees
-# below them, and each macro's clock gate with the macro's pin.
+# below them (a register clock gate's tap with the gate and its tree), and
+# each macro's clock gate with the macro's pin.
 proc point {iterm} {
   return [list $iterm [clock_sinks [[[$iterm getInst] findITerm [expr {
     [string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]]
@@ -126,7 +127,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match clkbuf_core_clk_tap_* $name]} {
     dict set partition_points $name [point [$inst findITerm A]]
-  } elseif {[regexp {^clkbuf_core_clk_registers_[0-9]+$} $name]} {
+  } elseif {[regexp {^clkbuf_core_clk_(registers|gated)_[0-9]+$} $name]} {
     dict set register_points $name [point [$inst findITerm A]]
   } elseif {[regexp {^clkbuf_core_clk_macros_[0-9]+$} $name]} {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {

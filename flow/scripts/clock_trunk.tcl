@@ -107,6 +107,7 @@ proc gated_macro {inst} {
 
 set partitions {}
 set macro_gates {}
+set register_gates {}
 set registers {}
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
@@ -118,6 +119,8 @@ foreach iterm [$port_net getITerms] {
     lappend partitions $iterm
   } elseif {$macro ne "NULL"} {
     lappend macro_gates [list $iterm $macro]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend register_gates $iterm
   } else {
     lappend registers $iterm
   }
@@ -125,7 +128,8 @@ foreach iterm [$port_net getITerms] {
 if {[llength $partitions] != 8} {
   error "clock_trunk: [llength $partitions] partition clock pins, 8 expected"
 }
-puts "clock_trunk: [llength $partitions] partition pins, [llength $macro_gates] macro clock gates, [llength $registers] registers"
+puts "clock_trunk: [llength $partitions] partition pins, [llength $macro_gates] macro clock gates,\
+  [llength $register_gates] register clock gates, [llength $registers] registers"
 
 # ----------------------------------------------------------------------------
 # Trunk to the partition pins
@@ -416,8 +420,33 @@ foreach group $members {
   }
 }
 
-# The tree builder makes a tree below each register tap, and only there
-append ::env(CTS_ARGS) " -clk_nets {$register_nets ring_clk}"
+# A clock gate of registers (the buffer's write columns, 512 registers
+# each) gets a tap of its own from the nearest register feed, like a
+# register group, so that clock_taps.tcl balances the registers behind it
+# with the others. The tree builder makes a tree below the gate's output:
+# it builds only on the nets that it is given, and a gated net left out
+# keeps one driver for all its registers.
+# The gate's output net takes a plain name, so that the builder's list of
+# nets, a string split at spaces, holds no escaped name of the RTL's
+# generate blocks.
+set gate_nets {}
+foreach iterm $register_gates {
+  set inst [$iterm getInst]
+  set name gated_[llength $gate_nets]
+  group_tap $name [list $iterm] $register_feeds
+  set net [[$inst findITerm GCLK] getNet]
+  if {![$net rename clknet_core_clk_${name}_gclk]} {
+    error "clock_trunk: the output net of [$inst getName] cannot be renamed"
+  }
+  puts "clock_trunk: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] registers on [$net getName]"
+  lappend gate_nets $net
+}
+puts "clock_trunk: [llength $gate_nets] register clock gates with a tap and a tree of their own"
+
+# The tree builder makes a tree below each register tap and each register
+# clock gate, and only there
+set gate_net_names [lmap net $gate_nets {$net getName}]
+append ::env(CTS_ARGS) " -clk_nets {$register_nets $gate_net_names ring_clk}"
 
 # ----------------------------------------------------------------------------
 # Legalized and fixed

@@ -5,13 +5,8 @@
 # The stock flow repairs only slew and load at placement. Setup is repaired
 # here, so the placed database is timed as it will enter clock tree synthesis.
 estimate_parasitics -placement
-# SETUP_REPAIR_PASSES bounds the repair where thousands of endpoints fail.
-set passes {}
-if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
-  set passes [list -max_passes $::env(SETUP_REPAIR_PASSES)]
-}
 if {![info exists ::env(PLACE_REPAIR_SETUP)] || $::env(PLACE_REPAIR_SETUP)} {
-  repair_timing_helper -setup -skip_last_gasp {*}$passes
+  repair_timing_helper -setup -skip_last_gasp
 }
 
 set_placement_padding -global \

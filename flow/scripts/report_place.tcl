@@ -16,12 +16,22 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+# REPORT_STAGE names a later database: after the tree, clocks are
+# propagated and the trunk gets its own wire estimate.
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  source $::env(FLOW_SCRIPTS)/clock_trunk_rc.tcl
+  estimate_trunk_parasitics
+}
 
-set report $::env(REPORTS_DIR)/place_timing.rpt
+set report $::env(REPORTS_DIR)/[expr {$stage eq "3_place" ? "place" : $stage}]_timing.rpt
 set channel [open $report w]
 proc line {text} {
   puts $::channel $text
@@ -31,7 +41,7 @@ proc line {text} {
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-line "$::env(DESIGN_NAME) placed, slow corner, ideal clocks"
+line "$::env(DESIGN_NAME) at $stage, slow corner, [expr {$stage eq "3_place" ? "ideal" : "propagated"}] clocks"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
@@ -39,7 +49,7 @@ foreach clock [all_clocks] {
   line [format "%-14s setup WNS %8s ps" $name $slack]
 }
 line "worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-line "worst hold  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps (ideal clocks)"
+line "worst hold  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 set cells 0
 set area 0.0

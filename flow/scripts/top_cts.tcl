@@ -16,6 +16,19 @@ proc estimate_parasitics {args} {
   estimate_every_parasitic {*}$args
   estimate_trunk_parasitics
 }
+
+# Setup is repaired on the tree in bounded passes, before hold repair in
+# cts_repair.tcl, whose own setup repair (CTS_REPAIR_SETUP) is unbounded
+# and stays off here.
+if {[info exists ::env(TOP_CTS_SETUP_PASSES)] && $::env(TOP_CTS_SETUP_PASSES) > 0} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_last_gasp -max_passes $::env(TOP_CTS_SETUP_PASSES)
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+}
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl
 rename estimate_parasitics {}
 rename estimate_every_parasitic estimate_parasitics
