@@ -51,7 +51,7 @@ PORT_JSON ?= designs/cqf_port.json
 PORT_RTL   = $(call design_files,$(PORT_JSON))
 PORT_ORFS  = $(call orfs,cqf_port,DESIGN_JSON=$(PROJECT_ROOT)/$(PORT_JSON) $(1))
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract port-typical port-report port-cts-views
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-eco port-final port-abstract port-typical port-report port-cts-views
 port-synth:
 	@mkdir -p $(PORT)
 	@$(STAGE) $(PORT)/synth.stamp --key '$(DONT_USE)' \
@@ -87,8 +87,19 @@ port-route: port-cts
 	  --output $(PORT)/5_route.odb -- \
 	  $(call PORT_ORFS,do-route)
 
-port-final: port-route
-	@$(STAGE) $(PORT)/final.stamp --after $(PORT)/route.stamp \
+# ORFS finishes from 5_route.odb, its copy of the router's 5_3_fillcell.odb.
+# The ECO reads 5_3_fillcell.odb and its result replaces 5_route.odb, so a
+# rerun of the ECO starts from the router's result again, never its own.
+port-eco: port-route
+	@$(STAGE) $(PORT)/eco.stamp --after $(PORT)/route.stamp \
+	  --input flow/scripts/eco.tcl flow/scripts/eco_extract.tcl \
+	  --settings flow/cqf_port/config.mk:ECO \
+	  --output $(PORT)/5_4_eco.odb -- sh -c "\
+	  $(call PORT_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  cp $(PORT)/5_4_eco.odb $(PORT)/5_route.odb"
+
+port-final: port-eco
+	@$(STAGE) $(PORT)/final.stamp --after $(PORT)/eco.stamp \
 	  --settings flow/cqf_port/config.mk:Finishing $(PLATFORM_MK):Finishing \
 	  --output $(PORT)/6_final.odb $(PORT)/6_final.gds $(PORT)/6_final.v -- \
 	  $(call PORT_ORFS,do-finish do-gds)
@@ -134,7 +145,7 @@ TOP_RTL    = $(call design_files,$(TOP_JSON))
 PORT_VIEWS_DIR ?= $(PORT)
 TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT_VIEWS_DIR) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report
 top-synth: port-abstract
 	@mkdir -p $(TOP)
 	@$(STAGE) $(TOP)/synth.stamp --after $(PORT_VIEWS_DIR)/abstract.stamp --key '$(DONT_USE)' \
@@ -173,8 +184,17 @@ top-route: top-cts
 	  $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt) && \
 	  $(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)"
 
-top-final: top-route
-	@$(STAGE) $(TOP)/final.stamp --after $(TOP)/route.stamp \
+# As port-eco
+top-eco: top-route
+	@$(STAGE) $(TOP)/eco.stamp --after $(TOP)/route.stamp \
+	  --input flow/scripts/eco.tcl flow/scripts/eco_extract.tcl \
+	  --settings flow/cqf_top/config.mk:ECO \
+	  --output $(TOP)/5_4_eco.odb -- sh -c "\
+	  $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb"
+
+top-final: top-eco
+	@$(STAGE) $(TOP)/final.stamp --after $(TOP)/eco.stamp \
 	  --input flow/scripts/top_layer_rc.tcl \
 	  --settings flow/cqf_top/config.mk:Finishing $(PLATFORM_MK):Finishing \
 	  --output $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v -- \

@@ -64,5 +64,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_margin.tcl
 export ROUTE_SETUP_MARGIN   = 30
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO repairs only what sign-off would fail, so its margins are zero.
+# The earlier repairs keep theirs.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 0
+export ECO_ROUNDS       = 3
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

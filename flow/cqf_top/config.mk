@@ -147,6 +147,17 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The top misses setup by 1,446.5 ps on 7,288 endpoints and its router
+# leaves 68,652 violations, far beyond a round of repair on the routed
+# database. The ECO reports its timing and passes the database on.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 0
+export ECO_ROUNDS       = 0
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
