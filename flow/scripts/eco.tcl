@@ -167,10 +167,11 @@ proc set_grid {grid patterns} {
   $grid addGridPatternY {*}$y
 }
 
-# The router's first pass holds every worker of a quarter of the block at
-# once. On the global router's gcells (0.57 um) the partition needed over
-# 12 GB, so the router is given gcells of twice the step (8.7 GB at most in
-# this session), and the global router's grid is put back after it.
+# The router holds each batch of its workers, a share of the whole block,
+# until the batch ends. On the global router's gcells (0.57 um) its first
+# pass took over 12 GB on the partition, so it is given gcells of twice the
+# step (8.7 GB at most in this session), and the global router's grid is
+# put back after it.
 #
 # The router can also stop with DRT-1231 on a pin of a net that was not
 # touched, next to a moved cell. That net's wires are destroyed too and the

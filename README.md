@@ -239,6 +239,8 @@ Other targets:
 | `make signoff` | both levels to GDS, `signoff run` on each (partition first), then the own checks |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode, under `build/handoff` |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
+| `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
+| `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
 | `make own`, `make own-bad` | the own checks, and each on its bad input |
 | `make scan-flush`, `make xcheck` | the scan flush and the four-state reset check |
 | `make model` | the Murphi models |
