@@ -217,6 +217,16 @@ without taps. A run with a record of its own is named in the last column.
      - 68,652 after the second iteration
      - 15,784 routed
      - top-10.rst
+   * - eco-01
+     - cqf_port, ECO stage on the routed database of run port-08
+     - ECO passed through, GDS, five sign-off checks
+     - +18.2 (sign-off, SS, output budget)
+     - 0
+     - +1.3 (sign-off, FF)
+     - \-
+     - 0
+     - 5,422
+     - eco-01.rst
 
 2. Reproducing
 ==============
@@ -224,9 +234,9 @@ without taps. A run with a record of its own is named in the last column.
 Each stage of a level is one make target, and runs again only when the
 content of its inputs changed::
 
-    make port-synth port-floorplan port-place port-cts port-route port-final
+    make port-synth port-floorplan port-place port-cts port-route port-eco port-final
     make port-abstract port-typical
-    make top-synth top-floorplan top-place top-cts top-route top-final
+    make top-synth top-floorplan top-place top-cts top-route top-eco top-final
     make signoff handoff
     make ci-flow check-floorplan early
 

@@ -67,9 +67,11 @@ export ROUTE_SETUP_MARGIN   = 30
 # ECO
 # ----------------------------------------------------------------------------
 
-# The ECO repairs only what sign-off would fail, so its margins are zero.
-# The earlier repairs keep theirs.
-export ECO_SETUP_MARGIN = 0
+# The ECO repairs only what sign-off would fail. On the layout of run
+# port-08 it read setup at SS 4.1 ps better than sign-off (+22.3 against
+# +18.2 ps) and hold at FF 0.4 ps worse (run eco-01), so setup is repaired
+# to 5 ps and hold to zero.
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 0
 export ECO_ROUNDS       = 3
 
