@@ -142,10 +142,12 @@ port-typical: port-final
 TOP       := $(FLOW_BUILD)/cqf_top
 TOP_JSON  ?= design.json
 TOP_RTL    = $(call design_files,$(TOP_JSON))
-PORT_VIEWS_DIR ?= $(PORT)
-TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT_VIEWS_DIR) $(1))
+PORT_VIEWS_DIR  ?= $(PORT)
+PORT_CLOCK_TREE ?= $(PORT)/cqf_port_core_clk.txt
+TOP_ORFS   = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(PORT_VIEWS_DIR) \
+  PORT_CLOCK_TREE=$(PORT_CLOCK_TREE) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report top-congestion
 top-synth: port-abstract
 	@mkdir -p $(TOP)
 	@$(STAGE) $(TOP)/synth.stamp --after $(PORT_VIEWS_DIR)/abstract.stamp --key '$(DONT_USE)' \
@@ -163,26 +165,24 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(STAGE) $(TOP)/place.stamp --after $(TOP)/floorplan.stamp \
-	  --input $(PLACE_SCRIPTS) \
+	  --input $(PLACE_SCRIPTS) flow/scripts/wire_repair.tcl \
 	  --settings flow/cqf_top/config.mk:Placement $(PLATFORM_MK):Placement \
 	  --output $(TOP)/3_place.odb -- \
 	  $(call TOP_ORFS,do-place)
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/cts.stamp --after $(TOP)/place.stamp \
-	  --input flow/scripts/clock_branches.tcl flow/scripts/clock_balance.tcl flow/scripts/top_cts.tcl \
-	    flow/scripts/cts_repair.tcl flow/scripts/set_rc.tcl \
+	  --input flow/scripts/clock_trunk.tcl flow/scripts/clock_trunk_rc.tcl flow/scripts/clock_taps.tcl \
+	    flow/scripts/top_cts.tcl flow/scripts/cts_repair.tcl flow/scripts/set_rc.tcl $(PORT_CLOCK_TREE) \
 	  --settings flow/cqf_top/config.mk:'Clock tree' '$(PLATFORM_MK):Clock tree' \
 	  --output $(TOP)/4_cts.odb -- \
 	  $(call TOP_ORFS,do-cts)
 
 top-route: top-cts
-	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp \
-	  --input flow/scripts/clear_ndr.tcl flow/scripts/top_global_route.tcl \
+	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp --input flow/scripts/clear_ndr.tcl \
 	  --settings flow/cqf_top/config.mk:Routing $(PLATFORM_MK):Routing \
-	  --output $(TOP)/5_route.odb -- sh -c "\
-	  $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt) && \
-	  $(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)"
+	  --output $(TOP)/5_route.odb -- \
+	  $(call TOP_ORFS,do-route)
 
 # As port-eco
 top-eco: top-route
@@ -203,6 +203,10 @@ top-final: top-eco
 top-report: top-place
 	$(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_PATHS_TCL=$(PROJECT_ROOT)/flow/cqf_top/paths.tcl)
+
+# Global-route overflow of the placed top, without extra iterations
+top-congestion: top-place
+	$(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_place)
 
 place: port-place top-place
 
@@ -233,25 +237,111 @@ signoff: views
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode,
-# for each level, under build/handoff. The top's timing views are written
-# one corner a session, as the partition's are.
-HANDOFF := $(BUILD)/handoff
-TOP_VIEW = $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/abstract.tcl \
-  RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(HANDOFF)/cqf_top $(2))
+# Both levels' views under build/handoff, from the databases that sign-off
+# reads. The SDC and Liberty steps rerun when their inputs' content changes.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_PORT    := $(HANDOFF)/cqf_port
+HANDOFF_TOP     := $(HANDOFF)/cqf_top
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff
-handoff: port-abstract port-typical top-final
-	@mkdir -p $(HANDOFF)/cqf_port $(HANDOFF)/cqf_top
-	cp $(PORT)/6_final.gds $(PORT)/6_final.v $(PORT)/6_final.spef $(PORT)/cqf_port.lef \
-	  $(PORT)/cqf_port_slow.lib $(PORT)/cqf_port_fast.lib $(PORT)/cqf_port_typical.lib \
-	  flow/cqf_port/func.sdc flow/cqf_port/shift.sdc $(HANDOFF)/cqf_port/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
-	  flow/cqf_top/func.sdc flow/cqf_top/shift.sdc $(HANDOFF)/cqf_top/
-	$(call TOP_VIEW,fast)
-	$(call TOP_VIEW,slow)
-	$(call TOP_VIEW,typical,TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_SLOW_LIBS)')
-	ls -l $(HANDOFF)/cqf_port $(HANDOFF)/cqf_top
+HANDOFF_JSON_cqf_port     = $(PORT_JSON)
+HANDOFF_JSON_cqf_top      = $(TOP_JSON)
+HANDOFF_ABSTRACT_cqf_top  = HANDOFF_ABSTRACT=1
+
+# The platform has no typical list. The top's typical session takes the
+# partition's typical model where the slow list has the slow one.
+HANDOFF_TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_SLOW_LIBS:_slow.lib=_typical.lib)'
+
+# handoff_run LEVEL SCRIPT STEM VARIABLES: a session on a level's final
+# database, with the partition's hand-off views at the top
+handoff_run = $(call orfs,$(1),DESIGN_JSON=$(PROJECT_ROOT)/$(HANDOFF_JSON_$(1)) PORT_VIEWS=$(HANDOFF_PORT) \
+  $(HANDOFF_TYPICAL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=handoff_$(3) \
+  HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK) $(4))
+
+# Sessions, run by the stamped steps of handoff_level
+HANDOFF_SESSIONS := $(foreach level,cqf_port cqf_top,handoff-sdc-$(level) handoff-lib-$(level))
+.PHONY: $(HANDOFF_SESSIONS)
+
+$(filter handoff-sdc-%,$(HANDOFF_SESSIONS)): handoff-sdc-%:
+	$(call handoff_run,$*,handoff_sdc.tcl,sdc_func,HANDOFF_MODE=func)
+	$(call handoff_run,$*,handoff_sdc.tcl,sdc_shift,HANDOFF_MODE=shift)
+
+$(filter handoff-lib-%,$(HANDOFF_SESSIONS)): handoff-lib-%:
+	$(call handoff_run,$*,handoff_lib.tcl,lib_slow,HANDOFF_CORNER=slow $(HANDOFF_ABSTRACT_$*))
+	$(call handoff_run,$*,handoff_lib.tcl,lib_typical,HANDOFF_CORNER=typical)
+	$(call handoff_run,$*,handoff_lib.tcl,lib_fast,HANDOFF_CORNER=fast)
+
+# handoff_level LEVEL DIR INPUTS OUTPUTS: GDS, netlist and the SPEF of each
+# corner copied, then the SDC of each mode and the Liberty of each corner.
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# flow's one extraction.
+handoff_level = mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK) && \
+  cp -f $(2)/6_final.gds $(2)/6_final.v $(HANDOFF)/$(1)/ && \
+  $(foreach corner,$(HANDOFF_CORNERS),cp -f $(2)/6_final.spef $(HANDOFF)/$(1)/6_final_$(corner).spef && ) \
+  $(STAGE) $(HANDOFF_WORK)/$(1)_sdc.stamp --after $(2)/final.stamp \
+    --input flow/scripts/handoff_sdc.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc /opt/signoff/sdc.tcl $(3) \
+    --output $(foreach mode,func shift,$(HANDOFF)/$(1)/$(mode).sdc $(HANDOFF_WORK)/$(1)_$(mode).slack) \
+      $(HANDOFF_WORK)/$(1)_model.sdc -- \
+    $(MAKE) --no-print-directory handoff-sdc-$(1) && \
+  $(STAGE) $(HANDOFF_WORK)/$(1)_lib.stamp --after $(2)/final.stamp \
+    --input flow/scripts/handoff_lib.tcl $(HANDOFF_WORK)/$(1)_model.sdc $(3) \
+    --output $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) $(4) -- \
+    $(MAKE) --no-print-directory handoff-lib-$(1)
+
+.PHONY: handoff handoff-port handoff-top handoff-check-inputs handoff-check handoff-check-bad
+
+handoff: handoff-port handoff-top
+	ls -l $(HANDOFF_PORT) $(HANDOFF_TOP)
+
+# The partition's LEF is the one the top's flow reads.
+handoff-port: port-abstract
+	@$(call handoff_level,cqf_port,$(PORT))
+	cp -f $(PORT)/cqf_port.lef $(HANDOFF_PORT)/
+
+# The top's sessions read the partition's hand-off models, and its slow
+# session writes the top's LEF and core_clk depth.
+handoff-top: top-final handoff-port
+	@$(call handoff_level,cqf_top,$(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/cqf_port_$(corner).lib),\
+	  $(HANDOFF_TOP)/cqf_top.lef $(HANDOFF_TOP)/cqf_top_core_clk.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------------
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+# handoff_print VARIABLE: a variable of the top's flow, as the hand-off
+# sessions see it
+handoff_print = $(call orfs,cqf_top,DESIGN_JSON=$(PROJECT_ROOT)/$(TOP_JSON) PORT_VIEWS=$(HANDOFF_PORT) \
+  $(HANDOFF_TYPICAL) print-$(1)) | sed -n 's/^$(1): //p'
+
+# The Liberty lists and technology LEF that the check reads
+handoff-check-inputs:
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(call handoff_print,SLOW_LIB_FILES) > $(HANDOFF_CHECK)/libs_slow.txt
+	@$(call handoff_print,TYPICAL_LIB_FILES) > $(HANDOFF_CHECK)/libs_typical.txt
+	@$(call handoff_print,FAST_LIB_FILES) > $(HANDOFF_CHECK)/libs_fast.txt
+	@$(call handoff_print,TECH_LEF) > $(HANDOFF_CHECK)/tech_lef.txt
+
+# Every view present and not empty, Liberty in corner order, the partition
+# merged into the top's GDS, and each file read back by sta or openroad
+handoff-check: handoff-check-inputs
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(HANDOFF_CHECK) $$(cat $(HANDOFF_CHECK)/tech_lef.txt) $(HANDOFF_CHECK)
+
+# The check must fail on a view left empty and on swapped corners
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+handoff-check-bad: handoff-check-inputs
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_bad/bad_views.py $(HANDOFF) $(HANDOFF_BAD)/empty --empty cqf_port/cqf_port_fast.lib
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD)/empty $(HANDOFF_BAD)/empty_report \
+	    $$(cat $(HANDOFF_CHECK)/tech_lef.txt) $(HANDOFF_CHECK) > $(HANDOFF_BAD)/empty.log 2>&1; then \
+	  echo "handoff-check-bad: the check passed with an empty view"; exit 1; fi
+	grep -F 'FAIL  cqf_port/cqf_port_fast.lib: empty' $(HANDOFF_BAD)/empty.log
+	$(PYTHON) tests/cases/handoff_bad/bad_views.py $(HANDOFF) $(HANDOFF_BAD)/swapped --swap cqf_top/cqf_top_slow.lib cqf_top/cqf_top_fast.lib
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD)/swapped $(HANDOFF_BAD)/swapped_report \
+	    $$(cat $(HANDOFF_CHECK)/tech_lef.txt) $(HANDOFF_CHECK) > $(HANDOFF_BAD)/swapped.log 2>&1; then \
+	  echo "handoff-check-bad: the check passed with the slow and fast models swapped"; exit 1; fi
+	grep -F 'FAIL  cqf_top Liberty: 0 of' $(HANDOFF_BAD)/swapped.log
 
 # ============================================================================
 # Checks
@@ -287,8 +377,10 @@ early:
 
 .PHONY: ci check-floorplan-bad early-port early-top
 
+SIGNOFF_JOBS ?= 4
+
 # The test command: both levels' function checks beside the partition's
-# flow, its checks and the early constraint runs
+# flow, its checks and the early constraint runs of both levels
 ci:
 	bash scripts/ci.sh
 
@@ -301,9 +393,10 @@ check-floorplan-bad: ci-flow
 	grep -q "FAIL  every pin on its edge (1 wrong: mac_rx_valid" $(BUILD)/ci/floorplan_bad.log
 
 early-port: ci-flow
-	signoff run signoff/cqf_port.toml --early $(PORT)/3_3_place_gp.odb
+	signoff run signoff/cqf_port.toml --early $(PORT)/3_3_place_gp.odb -j $(SIGNOFF_JOBS)
 
-# The top is not placed in CI: its synthesized netlist stands in
+# The top's synthesized netlist on the partition's routed views. CI runs
+# early-top-blackbox (mk/ci.mk), which needs no partition views.
 early-top: top-synth port-typical
 	signoff run signoff/cqf_top.toml --early $(TOP)/1_2_yosys.v
 

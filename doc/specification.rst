@@ -593,8 +593,9 @@ macros or the allocation. In D2 the bank output passes the 8:1 bank mux
 into the read data register at the center of the bank field, and
 ``deq_valid``, ``deq_last``, ``deq_bytes`` and ``deq_bin`` take one more
 register stage to stay in step with it. In D3 registers drive ``deq_*``.
-The one read data register drives ``deq_data`` of all eight partitions,
-and the partition captures the cell at the end of D3.
+Each of the read data register's four copies drives ``deq_data`` of one
+column's two partitions, and the partition captures the cell at the end of
+D3.
 
 The steps from a transmit boundary to the first cell in the partition's
 transmit FIFO are listed below. Without contention they take 8 core
@@ -933,12 +934,14 @@ merge at the center, and the merged bus drives the write data of all 16
 macros.
 
 On the read side, each column selects between its two banks, the western
-and the eastern columns merge, and the halves merge at the center into one
-read data register of 512 bits, which is placed at the center of the bank
-field. The column selects take copies of the bank read flags, eight for
-each bank, registered in D1 from the flags that address the banks. In D3
-the register drives ``deq_data`` of all eight partitions, and the flow
-buffers the wire towards the columns.
+and the eastern columns merge, and the halves merge at the center into the
+read data register, which is placed at the center of the bank field in
+four copies of 512 bits. The column selects take copies of the bank read
+flags, eight for each bank, registered in D1 from the flags that address
+the banks. In D3 each copy drives ``deq_data`` of the two partitions of one
+column, and the flow buffers the wire towards that column. A single
+register for all eight partitions made the global router run the dequeue
+bus along both row channels, where run top-13 left most of its overflow.
 
 The tree's modules are kept in synthesis, so that no partial bus crosses
 the die's center line more than once. The registers of the buses are
@@ -952,13 +955,14 @@ Register            Flops    Placed                     Loads of each bit
 ``write_gate_q``    4        next to its column         the column's clock gate
 ``write_column_q``  4 x 512  next to its column         one gate of the west or east merge
 ``read_select_q``   8 x 8    next to its bank's column  64 AND gates of one cell word
-``read_data_q``     512      center of the bank field   ``deq_data`` of eight partitions
-Total               2,696
+``read_data_q``     4 x 512  center of the bank field   ``deq_data`` of one column's two partitions
+Total               4,232
 ==================  =======  =========================  ==================================
 
 They replace the column copies of the write and read data registers and
-the single read flags, 4,104 flops in all. Synthesized by Yosys with the
-partition as a black box, the top's flops fall from 12,656 to 11,248.
+the single read flags, 4,104 flops in all. With a single read data
+register, Yosys counted 11,248 flops in the top with the partition as a
+black box, against 12,656 before. The four read copies add 1,536.
 
 The column registers are not loaded in every cycle. Each is clocked through
 its own ``cqf_clock_gate``, whose enable is the register ``write_gate_q``.
@@ -975,10 +979,11 @@ The path of each cycle on the buses is listed below.
 =====  =================================  =================================  ==================================  =====================
 Cycle  From                               To                                 Wire                                Logic
 =====  =================================  =================================  ==================================  =====================
+E0     registered valids                  select copies and ``enq_ready``    arbiter to column                   round robin
 E1     partition's ``enq_data`` register  column register                    partition edge to column            two-way AND-OR
 E2     column register                    macro write data                   column to center to column          two OR levels
 D2     bank macro                         read data register                 column to center                    AND-OR, two OR levels
-D3     read data register                 partition's ``deq_data`` register  center to column to partition edge  none
+D3     read data register copy            partition's ``deq_data`` register  center to column to partition edge  none
 =====  =================================  =================================  ==================================  =====================
 
 Two of these paths span more than one segment. The E2 merge runs from a
@@ -986,9 +991,14 @@ column register to the banks of another column through two OR levels and
 no select. A register after the merge would move the bank write out of the
 allocation cycle, and the buffer manager's avoidance of the read bank
 depends on the two being in the same cycle (section 5.4). The D3 wire runs
-from the center register to the partitions without logic. A register at
-the columns would add a cycle to the 8 from a transmit boundary to the
+from each center copy to its column's partitions without logic. A register
+at the columns would add a cycle to the 8 from a transmit boundary to the
 first cell in the transmit FIFO, which are at their limit (section 6.3).
+The registered valids, the round robin and the grant registers of E0 sit
+together in the enqueue unit, so E0 carries one segment, from the arbiter
+to the select copies at the columns. The read data register is loaded in
+every cycle and holds zero after a cycle without a bank read, because
+``deq_valid`` qualifies the data.
 
 The table below gives the global router's overflow for the earlier steps
 of these buses, on the top after global placement and without extra
@@ -1029,6 +1039,71 @@ window, with nearly all partition sinks at one end, the worst figures are
 575 ps and 85 ps, still within 595 and 100 ps. ``rx_clk`` and ``tx_clk``
 trees lie within a partition.
 
+11.1 Trunk
+----------
+
+``core_clk`` enters on the west edge beside the spine and reaches the
+partitions through a trunk of matched buffers, which are placed and fixed
+before the tree builder runs. The entry buffer drives one repeater to the
+centre of the partition rows, where an H-tree begins. The centre node
+drives a row node in each channel between a partition row and its bank
+row, 10 um from the partitions' pins. Each row node drives two pair nodes,
+each midway between the pins of two partitions, and each pair node drives
+a tap 3 um from each of its two pins. The trunk is built of BUFx24 and the
+taps of BUFx12f, and the four quarters of the H-tree are mirror images, so
+the eight pins see the same delay. The trunk's nets are routed on M6
+across and M7 up and down at twice the width and spacing, which halves
+their resistance.
+
+The path to a partition pin is derived below at SS, on the flow's wire
+estimate with the trunk on its own layers.
+
+=====================  ========  ==============
+Stage                  Wire      Arrival (ps)
+=====================  ========  ==============
+Entry buffer           3 um      5
+Repeater               161 um    49
+Centre node            170 um    104
+Row node               139 um    162
+Pair node              144 um    222
+Tap                    78 um     272
+Partition pin          3 um      298
+=====================  ========  ==============
+
+Each trunk stage takes 45 to 61 ps with its wire, and the tap 26 ps.
+Estimated as M5 at its default width, like the other clock wires, the
+same trunk would reach the pins at about 429 ps, and the partitions'
+latest sinks would then arrive at 429 + 232 = 661 ps, beyond the 595 ps
+budget. The trunk's layers and rule are therefore part of the budget.
+
+Each tap drives one pin over 3 um, with a 16 ps edge at SS, so the
+partition's tree keeps the delay of its own views. Those give 188.8 to
+232.0 ps from pin to sinks at SS for the routed partition, so its earliest
+sinks lie below the window's 200 ps whatever drives the pin.
+
+Each pair node also drives a feed buffer beside it, which carries the
+clock to the taps of the register groups at about 270 ps. The top's
+registers are gathered by their places into groups of about 800, and each
+group's tap stands on the register nearest the group's centre. The tree
+builder makes a tree below each register tap and nowhere else. The clock
+gates of the macros share taps with the gates within 40 um of them, have
+no tree, and are fed from the centre node, since their pins are due 80 ps
+before the registers. Each point then reaches its target at SS by delay
+cells ahead of it, never at the root:
+
+- a register group, at its tap, to the partitions' mean sink arrival (the
+  pins plus the routed partition's own 212.8 ps);
+- a macro, ahead of its clock gate, to that arrival plus its offset in the
+  skew schedule (section 11.2).
+
+A group counts as arriving midway between its earliest and latest pin, so
+that its spread lies evenly about the target. Register taps then take the
+size between BUFx6f and BUFx16f that lands nearest the target, which is a
+finer step than one delay cell.
+
+11.2 Skew schedule
+------------------
+
 Scheduled offsets are allowed only on macro clock pins and on the
 walk-loop register group. The first schedule is listed below. Each offset
 lands within 20 ps of plan at SS, and its arrival at FF is reported.
@@ -1045,10 +1120,11 @@ Each macro input needs 55 ps of hold at FF (50 ps and the 10% derate)
 plus 8 ps of uncertainty. Without the offset, some 1,000 macro input nets
 would need about five hold buffers each, about 13% of the top's cell area,
 against the 10% limit. With the macro clock 50 ps early at FF, a launch
-register needs only 13 ps of clock-to-output. The macro pins hang on the
-register tree at an earlier tap. The bank read path gains the 80 ps at SS.
-Register-to-macro paths lose it, the E2 write merge of section 10.4 among
-them, and the walk loop runs from macro to macro, so it is not changed.
+register needs only 13 ps of clock-to-output. The macros hang on the
+trunk's centre node, ahead of the register taps (section 11.1). The bank
+read path gains the 80 ps at SS. Register-to-macro paths lose it, the E2
+write merge of section 10.4 among them, and the walk loop runs from macro
+to macro, so it is not changed.
 
 12. Timing budgets
 ==================
@@ -1065,12 +1141,17 @@ Its budget is below.
 Bank read                                 ps
 ========================================  ======
 Macro clock-to-output, derated            240
-Wire, up to 150 um across the macros      150
-8:1 bank mux                              90
+Wire from the far pin, up to 260 um       260
+Column select and two merge levels        90
 Read data register setup                  25
 Uncertainty                               33
-Total, of 1,111                           538
+Total, of 1,111                           648
 ========================================  ======
+
+The far pin of a column 0 or column 3 macro lies about 116 um from the
+spine's center line and 140 um from the center of the bank field. The
+wire is taken as buffered at 1 ps per um. The placed top of run top-12
+met this path with 497.6 ps of slack at SS, with ideal clocks.
 
 One bin's chain is walked one cell per cycle, so the link read, the bypass
 compare and the head mux close in one cycle. Its budget is below.
@@ -1131,6 +1212,7 @@ Allocation taken                     2         the next choice, or the round rob
 Rotation flag of each port           2         the queue manager, or the dequeue and enqueue
 Next ``enq_ready``, buffer           8 a port  64 AND gates of one word of its column's write select
 D2 bank read flag, buffer            8 a bank  64 AND gates of one word of its column's read select
+Read data, buffer                    4         ``deq_data`` of one column's two partitions (section 10.4)
 ===================================  ========  =====================================================
 
 The buffer's select copies hold 128 of the 2,696 flops of its cell buses

@@ -5,16 +5,16 @@
 OWN        := $(BUILD)/own
 OWN_PYTHON ?= python3
 OWN_ODB    := openroad -no_splash -threads 2 -python -exit
-OWN_CHECKS := flat-timing cell-bus clock-tree port-clocks skew-schedule hold-buffers slvt-share geometry
+OWN_CHECKS := flat-timing cell-bus clock-tree port-clocks port-inputs skew-schedule top-clocks hold-buffers slvt-share geometry
 
-.PHONY: own own-bad own-views flat-sessions $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own own-bad own-views flat-sessions flat-sdc-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # Every check, going on past a failure; the exit is non-zero if any failed
 own:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 own-bad:
-	$(MAKE) --no-print-directory -k $(addsuffix -bad,$(OWN_CHECKS))
+	$(MAKE) --no-print-directory -k $(addsuffix -bad,$(OWN_CHECKS)) flat-sdc-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -87,12 +87,15 @@ stitch = rm -f $(2)/$(1).spef $(2)/$(1).spef.error; \
   $(OWN_PYTHON) scripts/own/stitch_spef.py $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF_$(1)) $(3) $(2)/$(1).spef \
   > $(2)/stitch_$(1).log 2>&1 || { rm -f $(2)/$(1).spef; tail -1 $(2)/stitch_$(1).log | tee $(2)/$(1).spef.error; }
 
-# flat_session MODE CORNER DIR: one sta session in DIR/MODE_CORNER. Its
-# exit status is kept for the checks, which fail on anything but 0.
+# flat_session MODE CORNER DIR [PORT_SDC]: one sta session in
+# DIR/MODE_CORNER, with the top's SDC of the mode and the partition's
+# applied in every copy. Its exit status is kept for the checks, which
+# fail on anything but 0.
 flat_session = out=$(3)/$(1)_$(2); rm -rf $$out; mkdir -p $$out; \
   OWN_MODE=$(1) OWN_OUT=$$out OWN_LIBS=$(OWN)/flat/libs_$(2).txt \
   OWN_PORT_NETLIST=$(OWN_PORT_NETLIST) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) OWN_SPEF=$(3)/$(2).spef \
   OWN_SDC=$(PROJECT_ROOT)/flow/cqf_top/$(1).sdc OWN_PROPAGATED=$(OWN_PROPAGATED) \
+  OWN_PORT_SDC=$(or $(4),$(PROJECT_ROOT)/flow/cqf_port/$(1).sdc) \
   sta -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/own/flat.tcl > $$out/log.txt 2>&1; \
   echo $$? > $$out/status
 
@@ -138,6 +141,39 @@ port-clocks:
 	  echo $$? > $(OWN)/port_clocks/session/status
 	$(OWN_PYTHON) scripts/own/port_clocks.py $(OWN)/port_clocks $(OWN)/port_clocks/session rx_clk tx_clk
 
+# The partition alone, with the SDC's driving cell at each pin. The top's
+# own wires are seen only by cell-bus.
+port-inputs:
+	@rm -rf $(OWN)/port_inputs/session
+	@mkdir -p $(OWN)/port_inputs/session
+	$(call own_orfs,cqf_port,run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/own/port_inputs.tcl RUN_LOG_NAME_STEM=port_inputs \
+	  OWN_DB=$(abspath $(OWN_PORT_DB)) OWN_INPUTS='enq_ready deq_valid deq_data* deq_last deq_bytes* deq_bin* cyc_*' \
+	  OWN_PARASITICS=$(if $(filter placement,$(OWN_PORT_PARASITICS)),placement,$(abspath $(OWN_PORT_PARASITICS))) \
+	  OWN_OUT=$(OWN)/port_inputs/session) > $(OWN)/port_inputs/session/log.txt 2>&1; \
+	  echo $$? > $(OWN)/port_inputs/session/status
+	$(OWN_PYTHON) scripts/own/port_inputs.py $(OWN)/port_inputs $(OWN)/port_inputs/session
+
+# The top's clocks at SS, TT and FF, one session each, on the routed
+# database and its SPEF, or with OWN_TOP_PARASITICS=placement on a placed
+# one (OWN_STAGE=4_cts) with the flow's estimate
+OWN_TOP_PARASITICS ?= spef
+top_clocks_parasitics = $(if $(filter placement,$(OWN_TOP_PARASITICS)),placement,$(abspath $(call own_spef,$(TOP),$(1))))
+top_clocks_session = rm -rf $(OWN)/top_clocks/$(1); mkdir -p $(OWN)/top_clocks/$(1); \
+  $(call own_orfs,cqf_top,run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/own/top_clocks.tcl RUN_LOG_NAME_STEM=top_clocks_$(1) \
+    CORNERS=$(1) $(2) OWN_DB=$(abspath $(OWN_TOP_DB)) OWN_PARASITICS=$(call top_clocks_parasitics,$(1)) \
+    OWN_OUT=$(OWN)/top_clocks/$(1)) > $(OWN)/top_clocks/$(1)/log.txt 2>&1; echo $$? > $(OWN)/top_clocks/$(1)/status
+
+# The kit's typical cells and the macros' single views; the partition's
+# clock pins are read at its boundary, so its view is not needed
+TOP_CLOCKS_TYPICAL := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach ram,$$(RAMS),$$(PLATFORM_DIR)/lib/NLDM/$$(ram).lib)'
+
+top-clocks:
+	@( $(call top_clocks_session,slow) ) & ( $(call top_clocks_session,typical,$(TOP_CLOCKS_TYPICAL)) ) & wait
+	@$(call top_clocks_session,fast)
+	@grep -H . $(OWN)/top_clocks/*/status
+	$(OWN_PYTHON) scripts/own/top_clocks.py $(OWN)/top_clocks/report $(OWN)/top_clocks/slow \
+	  $(OWN)/top_clocks/typical $(OWN)/top_clocks/fast $(OWN_SCHEDULE)
+
 hold-buffers:
 	$(OWN_ODB) scripts/own/hold_buffers.py $(OWN)/hold_buffers cqf_port=$(OWN_PORT_DB) cqf_top=$(OWN_TOP_DB)
 
@@ -177,6 +213,15 @@ flat-timing-bad: $(OWN)/flat/libs_slow.txt
 	@$(call expect_fail,flat_timing,FAIL  func/slow parasitics:,\
 	  $(OWN_PYTHON) scripts/own/flat_timing.py $(OWN_BAD)/flat_timing/report $(OWN_BAD)/flat_timing func_slow)
 
+# A partition SDC with a command that has no flat translation must stop
+# the session before it reads the parasitics, so no SPEF is stitched.
+flat-sdc-bad: $(OWN)/flat/libs_slow.txt
+	@mkdir -p $(OWN_BAD)/flat_sdc
+	$(OWN_PYTHON) tests/cases/own_flat_sdc_bad/add_command.py flow/cqf_port/func.sdc $(OWN_BAD)/flat_sdc/func.sdc
+	@$(call flat_session,func,slow,$(OWN_BAD)/flat_sdc,$(OWN_BAD)/flat_sdc/func.sdc)
+	@$(call expect_fail,flat_sdc,set_clock_latency has no translation,\
+	  $(OWN_PYTHON) scripts/own/flat_timing.py $(OWN_BAD)/flat_sdc/report $(OWN_BAD)/flat_sdc func_slow)
+
 # The arrival checks must pass on the clean case before failing on the bad one
 cell-bus-bad:
 	$(OWN_PYTHON) tests/cases/own_cell_bus_bad/paths.py $(OWN_BAD)/cell_bus/clean
@@ -207,6 +252,22 @@ port-clocks-bad:
 	$(OWN_PYTHON) tests/cases/own_port_clocks_bad/arrivals.py $(OWN_BAD)/port_clocks/late --late-sink
 	@$(call expect_fail,port_clocks,FAIL  tx_clk skew 100.0 ps,\
 	  $(OWN_PYTHON) scripts/own/port_clocks.py $(OWN_BAD)/port_clocks/report $(OWN_BAD)/port_clocks/late rx_clk tx_clk)
+
+port-inputs-bad:
+	$(OWN_PYTHON) tests/cases/own_port_inputs_bad/paths.py $(OWN_BAD)/port_inputs/clean
+	$(OWN_PYTHON) scripts/own/port_inputs.py $(OWN_BAD)/port_inputs/clean_report $(OWN_BAD)/port_inputs/clean
+	$(OWN_PYTHON) tests/cases/own_port_inputs_bad/paths.py $(OWN_BAD)/port_inputs/late --late
+	@$(call expect_fail,port_inputs,FAIL  partition side at SS 150.0 to 325.0 ps (deq_data[7]),\
+	  $(OWN_PYTHON) scripts/own/port_inputs.py $(OWN_BAD)/port_inputs/report $(OWN_BAD)/port_inputs/late)
+
+top-clocks-bad:
+	$(OWN_PYTHON) tests/cases/own_top_clocks_bad/sessions.py $(OWN_BAD)/top_clocks/clean
+	$(OWN_PYTHON) scripts/own/top_clocks.py $(OWN_BAD)/top_clocks/clean_report \
+	  $(addprefix $(OWN_BAD)/top_clocks/clean/,slow typical fast) $(OWN_SCHEDULE)
+	$(OWN_PYTHON) tests/cases/own_top_clocks_bad/sessions.py $(OWN_BAD)/top_clocks/slow_edge --slow-edge
+	@$(call expect_fail,top_clocks,FAIL  clock slew at TT 75.0 ps,\
+	  $(OWN_PYTHON) scripts/own/top_clocks.py $(OWN_BAD)/top_clocks/report \
+	  $(addprefix $(OWN_BAD)/top_clocks/slow_edge/,slow typical fast) $(OWN_SCHEDULE))
 
 hold-buffers-bad:
 	$(OWN_ODB) tests/cases/own_hold_buffers_bad/inject.py $(OWN_BAD_PORT_DB) $(OWN_BAD)/hold_buffers/cqf_port.odb

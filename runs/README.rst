@@ -227,6 +227,96 @@ without taps. A run with a record of its own is named in the last column.
      - 0
      - 5,422
      - eco-01.rst
+   * - port-09
+     - cqf_port, input hold behind the input buffers, M6 bands of 2.016 um
+     - GDS, SIGNOFF PASS
+     - +12.3 (sign-off, SS, output budget)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - 5,421
+     - port-09.rst
+   * - top-11
+     - cqf_top, placement guides for the units
+     - place
+     - -648.3
+     - -820,072
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-11.rst
+   * - top-12
+     - cqf_top, re-pipelined cell buses
+     - tree
+     - -220.6 (placed), -323.4 (tree)
+     - -24,334 (placed)
+     - -102.7 (tree)
+     - \-
+     - \-
+     - 13,761
+     - top-12.rst
+   * - top-13
+     - cqf_top, long wires buffered every 100 um
+     - place
+     - -222.6
+     - -12,292
+     - \-
+     - 248,600 (placed, no extra iterations)
+     - \-
+     - 16,431
+     - top-13.rst
+   * - top-14
+     - cqf_top, routability-driven placement
+     - place
+     - -1,160.5
+     - -745,004
+     - \-
+     - 651,416 (placed, no extra iterations)
+     - \-
+     - \-
+     - top-14.rst
+   * - top-15
+     - cqf_top, four center read copies, new grid, port-09
+     - place
+     - -162.5
+     - -10,840
+     - \-
+     - 207,018 (placed, no extra iterations)
+     - \-
+     - 16,341
+     - top-15.rst
+   * - top-16
+     - cqf_top, soft blockages over the bank channels
+     - place
+     - -199.9
+     - -7,751
+     - \-
+     - 101,952 (placed, no extra iterations)
+     - \-
+     - 16,758
+     - top-16.rst
+   * - clock-01
+     - cqf_top, core_clk trunk with tap groups
+     - tree
+     - -692.9
+     - -1,147,297
+     - +9.6
+     - \-
+     - \-
+     - 15,776
+     - clock-01.rst
+   * - flat-01
+     - both levels flat (top-10 with port-08), the partition's SDC in every copy
+     - flat timing
+     - -1,446.4 (flat, SS)
+     - -3,342,000
+     - -166.8 (flat, SS)
+     - \-
+     - \-
+     - \-
+     - flat-01.rst
 
 2. Reproducing
 ==============
@@ -255,5 +345,7 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
-``port-07-route.png``, ``port-08-route.png`` and ``top-10-route.png``
-those of runs port-07, port-08 and top-10.
+``port-07-route.png``, ``port-08-route.png``, ``top-10-route.png`` and
+``port-09-route.png`` those of runs port-07, port-08, top-10 and port-09.
+``top-11-place.png`` to ``top-16-place.png`` are drawn from the placed
+databases of runs top-11 to top-16 (all but top-14).

@@ -83,16 +83,24 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 # once instead.
 export GPL_TIMING_DRIVEN = 0
 
-# The routability loop reverted 14 times with 27% of its tiles over
-# capacity and the weighted congestion stuck at 1.25. That congestion comes
-# from the macro fields and the cell buses, which spreading 10,000 um2 of
-# cells over a die at 8% cannot change, so the loop is off.
+# The routability loop stays off. On the re-pipelined buses (run top-14)
+# it could not bring its own estimate below 1.30 with 14% of its tiles
+# over capacity, inflated the cells by 135% and pulled them apart, so that
+# the buffer manager's candidate pair missed setup by over 1,100 ps in
+# placement repair, against 222.6 ps without it (run top-13).
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # improve_placement stopped with "bad optional access" after DPL-0200 on
 # this die (rows cut around the turned register files). Legalization alone
 # places every cell.
 export ENABLE_DPO = 0
+
+# The resize step buffers slew, capacitance and fanout. Long wires are
+# buffered after it, at most 150 um apart: at 100 um the resizer warned
+# that its optimum spacing here is 151 um (RSZ-0065, run top-13), and it
+# inserted 14,077 buffers on 7,524 nets.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_repair.tcl
+export MAX_WIRE_UM     = 150
 
 # Setup is repaired after placement in bounded passes: unbounded, the
 # repair gained about 0.2 ps an iteration after 700 iterations (run top-09).
@@ -104,47 +112,66 @@ export SCAN_CHAINS           = core_clk:32,33 ring_clk:34
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# core_clk gets three trees, one a branch (clock_branches.tcl), whose
-# arrivals clock_balance.tcl sets at SS: the partitions' pins at 300 ps,
-# the registers at the partitions' mean sink arrival, and the macros' clock
-# pins 80 ps before the registers (the skew schedule).
-export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_branches.tcl
-export POST_CTS_TCL     = $(FLOW_SCRIPTS)/top_cts.tcl
-# The builder is given the branch nets: left to itself, it rebuilt the
-# net above the three root buffers and left two of them unconnected. Its
-# clock-net repair buffers the wire from each root to its tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -clk_nets {core_clk_registers core_clk_partitions core_clk_macros ring_clk}
-export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# The platform's config.mk sets SET_RC_TCL after this file is read, which
+# left the top's clock wires on the platform's estimate of 51 ohm/um. The
+# override keeps set_rc.tcl's M5. Clock wires are estimated only once a
+# tree is built, so earlier stages time as before.
+override export SET_RC_TCL = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# core_clk: a trunk of matched buffers to the partitions' clock pins, with
+# feeds to tap nets for the register and macro groups, below which the tree
+# builder makes the trees (clock_trunk.tcl). clock_taps.tcl then delays
+# each tap: the partition pins to PORT_PIN_PS at SS, the registers to the
+# partitions' mean sink arrival and the macros' clock pins MACRO_OFFSET_PS
+# from that (the skew schedule).
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+
+export CLOCK_TRUNK_CELL    = BUFx24_ASAP7_75t_L
+export CLOCK_TAP_CELL      = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPAN    = 165
+export CLOCK_BRANCH_OFFSET = 10
+export CLOCK_TAP_OFFSET    = 3
+export CLOCK_TRUNK_RULE    = clock_trunk
+export CLOCK_TRUNK_ACROSS  = M6
+export CLOCK_TRUNK_ALONG   = M7
+export CLOCK_TRUNK_WIDTH   = 2
+export CLOCK_GROUP_SINKS   = 800
+export CLOCK_MACRO_REACH   = 40
+export CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_STEP_PS = 15
+export CLOCK_TAP_SIZES     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# clock_trunk.tcl adds -clk_nets with its tap nets and ring_clk. Without
+# that list the builder buffers the trunk again. Its clock-net repair is
+# left out: it timed the trunk on the default wire and put SLVT buffers
+# into it, 30 ps later at the partition pins. Each tap stands in its group.
+export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 100 \
+  -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CTS_REPAIR_SETUP = 0
 export PORT_PIN_PS      = 300
 export MACRO_OFFSET_PS  = -80
-export PORT_CLOCK_TREE  = $(PORT_VIEWS)/cqf_port_core_clk.txt
+
+# The partition's own tree, from pin to the mean of its sinks, as routed.
+# The Makefile gives the routed partition's figure even where the top is
+# built on the views after the partition's tree, whose estimate was 15 ps
+# longer (228.1 against 212.8 ps).
+export PORT_CLOCK_TREE ?= $(PORT_VIEWS)/cqf_port_core_clk.txt
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# The repair after global routing is left out for the same reason.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing must end without overflow: the stock step stops on it
+# (GRT-0116) before detailed routing starts. Its repair of slew,
+# capacitance and setup on the global-route parasitics runs, as does
+# antenna repair after detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 
-# With the cell-bus muxes in column trees and the data registers copied per
-# column, global routing after placement still leaves about 150,000 tracks
-# of overflow (at most 18 on one edge), in the bank channels and along the
-# read mux. The top is routed with that congestion allowed
-# (top_global_route.tcl), eight extra iterations, the clock nets on the
-# default rule, no antenna repair and two detailed iterations. What is left
-# stands as routing, antenna and DRC misses.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -verbose
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# Each detailed iteration takes 70 to 90 minutes on 14 threads: the first
-# leaves 112,409 violations, and the second was at 82,845 after 60% of it.
-# Further iterations cannot clear what the global route's overflow leaves,
-# so the router stops after the second. The end iteration counts from
-# zero.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The tree's non-default rules come off before global routing, except on
+# the clock trunk, whose delay is planned on its rule.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clear_ndr.tcl
 
 # ----------------------------------------------------------------------------
 # ECO

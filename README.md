@@ -11,9 +11,9 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_port routed (run port-08)](runs/pictures/port-08-route.png)
+![cqf_port routed (run port-09)](runs/pictures/port-09-route.png)
 
-The picture shows the routed partition of run port-08 (136.08 x 68.04 um),
+The picture shows the routed partition of run port-09 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
@@ -59,9 +59,15 @@ Since the freeze:
   routed top missed setup by 1,446.5 ps at SS from `enq_ready[4]` through
   the write mux into `write_data_q[220]` (run top-10, `signoff` slack;
   specification section 10.4).
+- Commit `33a1cc3` adds an assertion that at most one column register
+  holds a cell for the OR merge (design review DR-25). Commit `d0bf839`
+  puts the center read register in four copies, each driving one column's
+  two partitions, because the single register's 512 wires ran along both
+  row channels, where the placed top of run top-13 left most of its
+  global-route overflow (`runs/top-13.rst`).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
-5,422 um2 of standard cells (34,268 cells, run port-08), and the top's own
+5,421 um2 of standard cells (34,260 cells, run port-09), and the top's own
 logic takes 15,784 um2 (103,734 cells, run top-10) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
@@ -69,9 +75,11 @@ buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants.
-Flow figures come from runs port-07 and port-08 (the partition, routed
-and signed off) and top-10 (the top, routed and streamed, with its whole
-sign-off run), whose records are in `runs/`.
+Flow figures come from runs port-08 and port-09 (the partition, routed
+and signed off), top-10 (the top on its earlier cell buses, routed and
+streamed, with its whole sign-off run), top-12 to top-16 (the top on the
+re-pipelined cell buses, placed) and clock-01 (the top's new clock tree,
+after the clock stage), whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,85 +87,96 @@ sign-off run), whose records are in `runs/`.
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
-| Partition setup at SS, routed | not negative | +30.1 ps inside, +18.2 ps on the cell bus's outputs | port-08, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass (hold +1.3 ps at FF) | port-08, `signoff` |
-| Top setup at SS | not negative | -1,446.5 ps on 7,288 endpoints routed (-961.3 ps after the tree), setup repair off | top-10, `signoff` |
-| Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,268 routed | port-08, `signoff` |
-| Top's own logic | 80,000 cells planned, at most 1.5 times that | 79,081 cells synthesized without buffers, 103,734 routed | top-10, `signoff` |
-| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 61.6% routed | port-08, `signoff` |
+| Partition setup at SS, routed | not negative | +36.8 ps inside, +12.3 ps on the cell bus's outputs | port-09, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass (hold +6.8 ps at FF) | port-09, `signoff` |
+| Top setup at SS | not negative | -199.9 ps on 182 endpoints placed, ideal clocks, every cell-bus path but the grant met; on the earlier buses -1,446.5 ps routed | top-16 `make top-report`; top-10 `signoff` |
+| Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,260 routed | port-09, `signoff` |
+| Top's own logic | 80,000 cells planned, at most 1.5 times that | 79,081 cells synthesized without buffers, 103,734 routed; 102,298 placed | top-10, `signoff`; top-16 |
+| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,421 um2 of cells routed | port-09, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.8 ps | port-08, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | 355.7 to 445.6 ps; pin to sinks 200.9 to 265.4 ps | top-10 routed, `make clock-tree` |
-| core_clk insertion, any sink | at most 595 ps | 913.1 ps, unscheduled skew 517.6 ps | top-10 routed, `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | 0 of 48 within 20 ps, -39.9 to +47.3 ps | top-10 routed, `make skew-schedule` |
+| core_clk, partition pins | 290 to 310 ps | 297.7 to 298.3 ps; pin to sinks 195.9 to 229.0 ps (the partition's own view 188.8 to 232.0 ps) | clock-01 after the tree, `make clock-tree` |
+| core_clk insertion, any sink | at most 595 ps | 530.9 ps, unscheduled skew 41.8 ps | clock-01 after the tree, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 48 of 48 within 20 ps, -86.9 to -69.2 ps | clock-01 after the tree, `make skew-schedule` |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | 27.1 ps, 52.1 ps | clock-01 after the tree, `make top-clocks` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.33%, top 3.78% | port-08, top-10 routed, `make hold-buffers` |
+| Hold buffers | under 10% of cell area | partition 8.32%, top 3.78% | port-09, top-10 routed, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 13.8%, top 17.1%, whole design 14.8% | port-08, top-10 routed, `make slvt-share` |
-| M6 left to the top | a third of the tracks | 320 of 1,063 (30.1%) in the abstract | port-08, `make geometry` |
+| M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-09, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains and the routed top's 3 pass | port-08, top-10, `make scan-flush` on the routed databases |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | setup -1,446.4 ps, hold -603.7 ps at SS (routed) | top-10, `make flat-timing` |
-| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 27 of 80 sides over | top-10, `make cell-bus` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | port-08, `signoff` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | routed with 68,652 violations after two detailed iterations (45,603 tracks of global-route overflow) and streamed; whole sign-off run made, every miss in `signoff/pending` | top-10, `signoff` |
+| Flat timing, both levels | not negative | setup -1,446.4 ps, hold -166.8 ps at SS (routed), with the partition's own SDC in every copy | top-10 with port-08, `make flat-timing` (run flat-01) |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 27 of 80 sides over, on the earlier cell buses | top-10, `make cell-bus` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-09, `signoff` |
+| Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
+| Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 107.3 to 173.2 ps, no hold cell at any pin | port-09 routed, `make port-inputs` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 101,952 tracks of global-route overflow before extra iterations, not routed; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-16 `make top-congestion`; top-10 `signoff` |
 
 ## Status
 
-The partition is signed off: on the layout of run port-08, with the RTL
-of commit `3c2ea74`, `signoff run signoff/cqf_port.toml` ended SIGNOFF
-PASS with 26 checks passed, timing at every corner, gate-level
-simulation, DRC, LVS, drop and mutants among them (`runs/port-08.rst`).
-The top is not signed off.
+The partition is signed off: on the layout of run port-09, `signoff run
+signoff/cqf_port.toml` ended SIGNOFF PASS with 27 checks passed, timing at
+every corner, gate-level simulation, DRC, LVS, drop and mutants among them
+(`runs/port-09.rst`). Its cell-bus inputs now carry their hold delay
+behind the input buffer, and its M6 bands leave 360 of 1,063 tracks to the
+top. The top is not signed off.
 
-The top (run top-10, on the RTL of commit `3c2ea74`) has been placed,
-its clock tree built and routed on the partition's views, and streamed
-to GDS with the signed-off partition merged (the picture below). Global
-routing leaves 45,603 tracks of overflow, and detailed routing 68,652
-violations after two iterations. Its whole sign-off run passes bench,
-design, structure, equiv, placement, coverage, crossings, gate-level
-simulation, mutants, grid, power, parasitics and corners, and the rtl
-check now pairs every register, and the levels check finds the
-partition's run passed on the same GDS and RTL. Size, electrical, slack,
-clocks, the partition's LEF, drop, routing, DRC and LVS stand open in
-`signoff/pending` (`runs/top-10.rst`); routing, DRC and LVS fail on the
-router's leftover violations, 1,140 LVS shorts among them. The run ended
-SIGNOFF FAIL, because the rows for clocks, the LEF, drop, routing, DRC,
-LVS and the rtl check's removal were written while it ran.
+The top's last routed layout, run top-10, is on the earlier cell buses.
+Its whole sign-off run ended SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure (`runs/top-10.rst`). Since then the cell
+buses have been re-pipelined without changing a cycle count (specification
+section 10.4, design review DR-21 to DR-25), the bench checks the 8 cycles
+from a boundary to the first cell in the transmit FIFO, and the top has
+been placed six times (runs top-11 to top-16). On run top-16, every path
+of the cell buses meets timing at placement but the grant (-25.7 ps), the
+worst setup is -199.9 ps at SS with ideal clocks, in the buffer manager's
+candidate pair, and one global route without extra iterations leaves
+101,952 tracks of overflow, against 248,600 on run top-13. The top has
+not been routed again, because its global route does not yet end without
+overflow.
 
-![cqf_top routed (run top-10)](runs/pictures/top-10-route.png)
+![cqf_top placed (run top-16)](runs/pictures/top-16-place.png)
 
-The picture is the flow's final view of run top-10, scaled down. The
-white crosses are the detailed router's violations, most of them along
-the spine between the bank rows, in the west column and at the
-partitions' pins.
+The picture shows the placed top of run top-16: the eight partitions in
+two rows, the two bank rows between them, the link RAMs and free lists in
+the spine, and the standard cells as a density map, most of them in the
+spine and west of the bank field.
 
 Open:
 
-- Top timing: setup -1,446.5 ps at SS on 7,288 endpoints, from the
-  enqueue grant through the write mux into the write data registers,
-  with setup repair off at the top; hold -166.8 ps on the write data
-  registers' scan paths; slew over its limit on 5,551 pins.
-- Top clock tree: the partitions' pins see core_clk at 355.7 to 445.6 ps
-  against the 290 to 310 ps window, insertion reaches 913.1 ps against
-  595 ps, and no macro clock pin is within 20 ps of its scheduled -80 ps.
-- Cell buses (DR-14): 27 of 80 path sides are over their budget. The
-  partition's hold repair puts buffers of about 500 to 600 ps at its
-  input pins, and the top's far wires run unbuffered.
-- The partition's
-  abstract, which leaves 30.1% of its M6 tracks to the top against a
-  third. Flat timing needs exceptions of its own for the partitions'
-  crossings, which the top's SDC does not see.
-- Top drop: 2.53% on VDD and 3.00% on VSS against 2.4% (static, both
-  at register clock leaves); the flow's own analysis
-  reads 11.65% on VDD. The macros' power from the workload (0.165 to
-  0.20 mW each) is well inside the supply budget (DR-15).
-- Top routing: the detailed router leaves 68,652 violations after two
-  iterations, which DRC and LVS see.
-- The top was built on the partition's views after its tree; their LEF
-  differs from the routed partition's in its threshold-voltage
-  obstructions, which the macros check finds.
+- Top timing: the buffer manager picks its candidate pair in one cycle
+  from the state of all eight free lists at both ends of the spine, about
+  900 ps of logic and wire (-199.9 ps placed, run top-16). The routed
+  figures of `signoff/pending` are those of run top-10.
+- Top routing: 101,952 tracks of global-route overflow before extra
+  iterations (run top-16), in the spine around the link RAMs and along
+  the MAC edges of the die.
+- Top clock tree: run top-10 routed the partitions' pins at 355.7 to
+  445.6 ps, with 913.1 ps of insertion. The tree is now a trunk with
+  taps (run clock-01, specification section 11.1), which meets the pin
+  window, insertion, skew and the schedule after the tree on estimated
+  wires, and has not been routed yet. On the re-pipelined buses it leaves
+  the nets behind the four write-column clock gates without a tree (run
+  top-16). The partition's own tree starts at 188.8 ps, below the
+  window's 200 ps.
+- Top drop: the new grid reads 1.18% on VDD and 1.10% on VSS on the
+  routed layout of run top-10 (`make grid-drop`, `runs/grid-01.rst`),
+  against 2.53% and 3.00% on the old grid; sign-off has not read it yet.
+- Cell buses (DR-14): the partition side of every input is 107.3 to
+  173.2 ps against 277.8 ps (run port-09); the top side waits for a
+  routed top on the re-pipelined buses.
+- Flat timing: with the partition's own SDC applied in every copy, the
+  partitions' crossings leave the failing lists (704 setup and 704 hold
+  endpoints at each corner of the functional mode), and setup -1,446.4
+  ps on 7,532 endpoints and hold -166.8 ps on 174 remain at SS, on the
+  layout of run top-10 (`runs/flat-01.rst`). Flat timing and the
+  cell-bus check still read the routed layouts of runs top-10 and
+  port-08.
+- The hand-off views were written and checked on runs port-08 and top-10
+  (`make handoff-check`, 62 of 63 items); the top's TT model has one
+  ring_clk arc out of corner order.
 
 Weaknesses known and not yet covered: the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
@@ -214,8 +233,8 @@ The project needs these installed tools:
 Only `signoff` decides sign-off, and only its `SIGNOFF PASS` signs a level
 off. The project's own scripts measure only what it does not: the scan
 flush, the four-state reset check, flat timing, the clock trees across the
-hierarchy, the skew schedule, the hold-buffer and SLVT shares, and the
-partition's geometry.
+hierarchy, the skew schedule, the top's clock slews and port registers,
+the hold-buffer and SLVT shares, and the partition's geometry.
 
 ## Use
 
@@ -224,20 +243,33 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the four-state reset check with its bad case, the partition's flow
+levels, the four-state reset check with its bad case, every bench run on
+the probed testbench with the design's assertions compiled in and the
+boundary latency measured (`make bench-boundary`, with its bad case), the
+partition's flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the scan flush of its chains and on a cut chain, the
 floorplan check on a partition with a pin moved (which must fail), and
-`signoff run --early` on the partition. It ends with a line of the form
-`N passed, N failed`. The top's early run is not in CI, since its views
-now come from the routed partition.
+`signoff run --early` on both levels. The top's early run reads the top
+synthesized with the partition as a black box, on a view of the
+partition's pins written from its RTL (`make early-top-blackbox`), so it
+needs no partition flow. The steps run in five lanes side by side, with 4
+threads for each flow step and each `signoff` run, and CI ends with a line
+of the form `N passed, N failed`. From clean clones of commits `64fcb14`
+and `deea09f`, confined to 4 cores, `.ci/run` passed all 10 steps in 22.6
+and 25.1 minutes, against 21.1 minutes for the 9 steps before. On 4 cores
+CI is bound by the processor, so the lanes gain only on more cores
+(`runs/ci-02.rst`). From a clean clone of commit `0b1b8df` on all 15
+cores of this machine, shared with two flow runs, it passed all 12 steps
+in 16.1 minutes, the longest step being the top's function run (966 s).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff run` on each (partition first), then the own checks |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode, under `build/handoff` |
+| `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and a standalone SDC of each mode, under `build/handoff` |
+| `make handoff-check`, `make handoff-check-bad` | the hand-off views read back, and the check on an empty view and on swapped corners |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
 | `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
 | `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
