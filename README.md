@@ -271,6 +271,8 @@ Other targets:
 | `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and a standalone SDC of each mode, under `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | the hand-off views read back, and the check on an empty view and on swapped corners |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
+| `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
+| `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
 | `make own`, `make own-bad` | the own checks, and each on its bad input |
 | `make scan-flush`, `make xcheck` | the scan flush and the four-state reset check |
 | `make model` | the Murphi models |
