@@ -162,6 +162,7 @@ export CTS_REPAIR_SETUP = 0
 
 # Setup repair on the tree, bounded as after placement (top_cts.tcl)
 export TOP_CTS_SETUP_PASSES = 4
+export TOP_CTS_MAX_DISPLACEMENT = 80 80
 export PORT_PIN_PS      = 300
 export MACRO_OFFSET_PS  = -80
 

@@ -17,6 +17,17 @@ proc estimate_parasitics {args} {
   estimate_trunk_parasitics
 }
 
+# MAC inputs run from the die pin to the partition pin across the 2 um
+# edge gap, which has no rows. Their hold buffers are legalized in the
+# nearest rows, the channels beside the partitions, up to 75 um away.
+rename detailed_placement detailed_placement_nearby
+proc detailed_placement {args} {
+  if {![llength $args]} {
+    set args [list -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)]
+  }
+  detailed_placement_nearby {*}$args
+}
+
 # Setup is repaired on the tree in bounded passes, before hold repair in
 # cts_repair.tcl, whose own setup repair (CTS_REPAIR_SETUP) is unbounded
 # and stays off here.
@@ -32,3 +43,5 @@ if {[info exists ::env(TOP_CTS_SETUP_PASSES)] && $::env(TOP_CTS_SETUP_PASSES) > 
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl
 rename estimate_parasitics {}
 rename estimate_every_parasitic estimate_parasitics
+rename detailed_placement {}
+rename detailed_placement_nearby detailed_placement
