@@ -1126,6 +1126,24 @@ read path gains the 80 ps at SS. Register-to-macro paths lose it, the E2
 write merge of section 10.4 among them, and the walk loop runs from macro
 to macro, so it is not changed.
 
+The skew-schedule check (``make skew-schedule``) measures the 48
+scheduled pins: the clock pin of each buffer macro and the write and read
+clock pins of each link RAM and free list. A pin's offset is its arrival,
+midway between early and late, less the mean of the unscheduled sinks at
+the same corner. The table below is written by ``scripts/skew_table.py``
+from the check's output, and its figures are those of the top after its
+clock tree on estimated wires until the routed top's figures replace them.
+Each row covers one memory in banks 0 to 3 or in banks 4 to 7. The table
+is regenerated with the command below, which reads the check's
+``achieved.csv`` from the build, or the file given as ``SKEW_ACHIEVED``.
+Run top-17's figures were read from a copy of that run's ``achieved.csv``
+given in this way::
+
+    make skew-table SKEW_RUN=top-17 SKEW_STAGE="after the clock tree, with estimated wires"
+
+.. BEGIN skew_achieved
+.. END skew_achieved
+
 12. Timing budgets
 ==================
 
