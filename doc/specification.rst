@@ -1142,6 +1142,24 @@ given in this way::
     make skew-table SKEW_RUN=top-17 SKEW_STAGE="after the clock tree, with estimated wires"
 
 .. BEGIN skew_achieved
+
+.. Written by scripts/skew_table.py from achieved-top17-cts.csv (run top-17), to be
+   regenerated rather than edited.
+
+=============  ======  ============  ===============  ================  ================  =======================  ============
+Memory         Banks   Clock pins    Planned SS (ps)  Achieved SS (ps)  Achieved FF (ps)  Farthest from plan (ps)  Within 20 ps
+=============  ======  ============  ===============  ================  ================  =======================  ============
+Shared buffer  0 to 3  8 clk         -80              -91.4 to -82.8    -65.7 to -57.3    -11.4 (bank 2 half 0)    8 of 8
+Shared buffer  4 to 7  8 clk         -80              -92.7 to -76.9    -70.9 to -62.4    -12.7 (bank 4 half 0)    8 of 8
+Link RAM       0 to 3  8 wclk, rclk  -80              -90.1 to -74.4    -81.7 to -72.8    -10.1 (bank 2 rclk)      8 of 8
+Link RAM       4 to 7  8 wclk, rclk  -80              -93.5 to -76.1    -82.7 to -74.6    -13.5 (bank 6 rclk)      8 of 8
+Free list      0 to 3  8 wclk, rclk  -80              -94.6 to -78.8    -69.9 to -61.3    -14.6 (bank 2 wclk)      8 of 8
+Free list      4 to 7  8 wclk, rclk  -80              -85.8 to -81.9    -68.7 to -62.0    -5.8 (bank 4 rclk)       8 of 8
+=============  ======  ============  ===============  ================  ================  =======================  ============
+
+Figures of run top-17, after the clock tree, with estimated wires. 48 of 48
+pins are within 20 ps of plan at SS.
+
 .. END skew_achieved
 
 12. Timing budgets
