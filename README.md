@@ -274,6 +274,7 @@ Other targets:
 | `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
 | `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
 | `make own`, `make own-bad` | the own checks, and each on its bad input |
+| `make skew-table`, `make skew-table-bad` | the skew schedule's achieved arrivals written into specification section 11.2 from `make skew-schedule`'s output, and the generator on a short and a malformed input |
 | `make scan-flush`, `make xcheck` | the scan flush and the four-state reset check |
 | `make model` | the Murphi models |
 
