@@ -110,6 +110,11 @@ export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_repair.tcl
 export MAX_WIRE_UM     = 150
 
+# Lines of at least 64 repair buffers on one x are set out over the 24 um
+# of a bank channel (wire_repair.tcl)
+export SPREAD_MIN_BUFFERS = 64
+export SPREAD_BAND_UM     = 24
+
 # Setup is repaired after placement in bounded passes: unbounded, the
 # repair gained about 0.2 ps an iteration after 700 iterations (run top-09).
 export SETUP_REPAIR_PASSES   = 4
