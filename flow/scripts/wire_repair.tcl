@@ -8,13 +8,13 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_UM) -verbose
 
 # Bus buffers set out across the bank channels
-#
+
 # The write data reaches every bank from one merge, so the repair puts the
-# buffers of all 512 bits on the same Steiner trunk, the x of the macros'
-# pin edge, and legalization stacks them in one column of rows (716 at
-# x = 268.0 um in run top-17). Every bit then drops to its bank in the
-# same 2 um. Such lines are set out over SPREAD_BAND_UM in 16 lanes
-# before legalization.
+# buffers of all its bits on the same Steiner trunk, the x of the macros'
+# pin edge, and legalization stacks them in one column of rows (716
+# buffers on x = 268.0 um and 714 on x = 292.0 um in run top-17). Every
+# bit then drops to its bank within the same 2 um. Such lines are set out
+# over SPREAD_BAND_UM in 16 lanes before legalization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lines {}
