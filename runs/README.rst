@@ -317,6 +317,26 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - \-
      - flat-01.rst
+   * - top-17
+     - cqf_top, ports unbuffered, gated register trees, setup repair on the tree
+     - tree; global route stopped unconverged
+     - -231.7 (tree)
+     - -12,452
+     - +9.4
+     - 52,070 (placed), 76,804 (tree), no extra iterations
+     - \-
+     - 16,723 (placed)
+     - top-17.rst
+   * - top-19
+     - cqf_top, stacked bus buffers set out over the bank channels
+     - place
+     - -165.9
+     - -7,957
+     - \-
+     - 44,790 (placed, no extra iterations)
+     - \-
+     - 16,717
+     - top-19.rst
 
 2. Reproducing
 ==============
@@ -347,5 +367,6 @@ by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
 ``port-07-route.png``, ``port-08-route.png``, ``top-10-route.png`` and
 ``port-09-route.png`` those of runs port-07, port-08, top-10 and port-09.
-``top-11-place.png`` to ``top-16-place.png`` are drawn from the placed
-databases of runs top-11 to top-16 (all but top-14).
+``top-11-place.png`` to ``top-17-place.png`` and ``top-19-place.png`` are
+drawn from the placed databases of runs top-11 to top-17 (all but top-14)
+and top-19.

@@ -69,3 +69,90 @@ overflow from ``make top-congestion``.
    * - Hold after the tree, hold buffers
      - -1,771.9 ps when stopped
      - +9.4 ps, 2,866 buffers
+
+The worst setup path is again the buffer manager's candidate pair, from
+``u_bufmgr/g_bank[7].issue_push_index[0]`` to ``pair_second_q[0]``
+through eight wire buffers across the spine (-168.4 ps placed). The four
+setup repair passes after the tree took it from -237.9 to -228.0 ps.
+
+3. Clock tree
+=============
+
+The own clock checks read the tree on estimated wires (the top's views
+written from ``4_cts.odb`` by ``make own-views OWN_VIEW_TOP_STAGE=4_cts``
+and the routed partition of run port-09), as run clock-01 did:
+
+.. code-block:: text
+
+   PASS  u_port0/core_clk pin at 298.3 ps (290 to 310)
+   FAIL  u_port0 pin to sinks 195.5 to 228.0 ps over 6720 sinks (200 to 240)
+   FAIL  top's 12658 unscheduled sinks -21.6 to +72.9 ps from the partitions' mean 508.1 ps (within 25)
+   PASS  core_clk insertion at most 581.0 ps to any sink (at most 595)
+   PASS  core_clk unscheduled skew 94.5 ps over 66418 sinks (at most 100), 48 scheduled sinks left out
+   skew_schedule: PASS, 0 of 55 items failed
+   PASS  clock slew at TT 58.3 ps at u_dequeue/deq_valid[3]$_SDFF_PN0_/CLK (at most 60), 0 of 12803 pins over
+   PASS  registers at the top's ports at SS within 26.3 ps of the mean 541.1 ps (at most 55.6)
+   PASS  cqf_top hold buffers: 2866 cells, 292.1 of 17546.5 um2 standard-cell area = 1.66% (under 10%)
+
+The eight partition pins lie at 297.8 to 298.5 ps. The four gated trees
+arrive 6 to 51 ps after the partitions' mean sink arrival, and the
+largest register groups (2,026 and 2,229 sinks, placed densely in the
+west of the spine) up to 72.9 ps after it. The tap balancing can only
+delay a group, so a group whose own tree is deeper than the partitions'
+stays late. All 48 macro clock pins land within 20 ps of their -80 ps
+at SS (-94.6 to -74.4 ps, -82.7 to -57.3 ps at FF). The partition's own
+tree starts at 195.5 ps, below the window's 200 ps, as in run clock-01.
+
+4. Global route
+===============
+
+Global routing did not converge. The stock step (30 extra iterations, no
+congestion allowed) was stopped in its 11th extra iteration after about
+50 minutes, at about 4 minutes an iteration. A copy with 10 extra
+iterations and congestion allowed ended its tenth with overflow left, and
+then started the iterations again after taking the non-default rule off
+one trunk net::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_core_clk_feed_registers_north_west
+   [INFO GRT-0102] Start extra iteration 1/10
+
+It was stopped in its fifth iteration of that second round. The router
+reports its overflow only at its end, so neither run gave a figure; the
+first pass of run top-17's tree without extra iterations leaves 76,804
+tracks of overflow (run top-18).
+
+5. Where the overflow is
+========================
+
+The overflow listed by tile in bins of 40 um, from ``make
+top-congestion`` on the placed database, is below.
+
+.. code-block:: text
+
+          x:   160   200   240   280   320   360   400   440
+   y 280        17    85   209   491   666   128    39     8
+   y 240      1750   729    84   174    91     8   164   700
+   y 200       300   155  1342  4481  1713  2561    42   132
+   y 160      1150  1019   984  1954   552   765    38   756
+   y 120        51  1005  1227  1285   977   567   465   331
+   y  80        18    18   402   343    36    70    58   135
+
+The edges of the die are clear. What remains lies in the bank field and
+the spine, in two kinds of tile:
+
+- Vertical tiles on the macros' pin edges, where the repair stacked the
+  write data's buffers on one x (run top-19 spreads them).
+- Horizontal tiles in the spine between x = 280 and 400 um, where the
+  link RAMs stand. They take M2 and M4 of the spine, through which the
+  east write merge (``u_buffer/write_east``), the east read merge, the
+  bank data and the link RAMs' own nets cross to the centre. That is a
+  floorplan matter, and it is not changed by this run.
+
+6. Not run
+==========
+
+Detailed routing, finishing and sign-off were not run on this build,
+because global routing did not end without overflow. The routed figures
+of ``signoff/pending`` remain those of run top-10.
+
+.. image:: pictures/top-17-place.png
