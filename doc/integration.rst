@@ -12,11 +12,15 @@ partition ``cqf_port`` (``u_port0`` to ``u_port7``), 32 SRAM macros and
 the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
-The partition is signed off on the layout of run port-08. The top of run
-top-10 is routed and streamed to GDS with the partitions merged, but it
-is not signed off, and its open misses are listed in section 9. Every
-figure below names the run that measured it. Figures without a run are
-limits or budgets of the specification.
+The partition is signed off on the layout of run port-09. The top's cell
+buses have since been re-pipelined (Cairns-CQF specification, section
+10.4), and the re-pipelined top has been built to its clock tree in run
+top-17 and placed again in run top-19, but it has not been routed. The
+last routed top is that of run top-10, on the earlier cell buses. It was
+streamed to GDS with the partitions merged and is not signed off. The
+open misses are listed in section 9. Every figure below names the run
+that measured it. Figures without a run are limits or budgets of the
+specification.
 
 2. Outline and pins
 ===================
@@ -41,7 +45,8 @@ in a 40 um column at the west edge (Cairns-CQF specification, section
 --------------
 
 The partitions are placed as listed below, from the floorplan of run
-top-10. The origin is the lower left corner of the placed outline. The
+top-10, which runs top-17 and top-19 keep. The origin is the lower left
+corner of the placed outline. The
 north row is mirrored about the x axis (MX), so that its MAC pins face
 the north die edge and its cell-bus pins face the banks.
 
@@ -70,7 +75,8 @@ matching pin of ``u_portN``, on the same layer (M3 and M5 alternately)
 and at the same x. The receive group (``macN_rx_*``, with its clock and
 reset) is the western half of the partition's span and the transmit group
 (``macN_tx_*``) the eastern half. The spans are listed below for each
-column of partitions, from the layout of run top-10.
+column of partitions, from the layout of run top-10. The floorplan has not
+moved the pins since.
 
 ======  =========  ========================  ========================
 Column  Ports      Receive group x (um)      Transmit group x (um)
@@ -80,6 +86,11 @@ Column  Ports      Receive group x (um)      Transmit group x (um)
 2       2 and 6    336.2 to 392.6            404.2 to 460.6
 3       3 and 7    480.3 to 536.7            548.3 to 604.8
 ======  =========  ========================  ========================
+
+From run top-17 on, the top's ports are left unbuffered, so that each MAC
+pin is joined to its partition's pin by the wire across the edge gap. On
+the MAC inputs, hold repair still adds buffers, which are placed in the
+channels beside the partitions (section 9).
 
 Every other signal pin lies on the west edge, on M4. The groups are
 listed below from south to north.
@@ -103,9 +114,13 @@ The supply pins are on M9 (section 7.1).
 ----------
 
 The use of each layer is listed below. The partitions route their signals
-on M2 to M6 and keep a third of M6 free, in bands of 1.8 um every 5.4 um,
-for the top's cell buses to the far partitions. The top routes its
-signals on M2 to M7. The SRAMs block M1 to M4 over their outlines.
+on M2 to M6 and keep a third of M6 free, in bands of 2.016 um every
+5.4 um, for the top's cell buses to the far partitions. The top routes its
+signals on M2 to M7. The SRAMs block M1 to M4 over their outlines. The
+top's supply straps are those of its current grid, which runs top-15 to
+top-19 were built with. Run top-10, the last routed top, had M5 straps
+every 10.8 um and M8 straps every 32.4 um, without the added M6 and M7
+pairs.
 
 ======  ========================================  =======================================
 Layer   Top                                       Partition
@@ -115,20 +130,24 @@ M3      signals, MAC pins                         signals, north and south pins
 M4      signals, west-edge pins                   signals, ring pins on the west and east
                                                   edges
 M5      signals, MAC pins, supply straps every    signals, north and south pins, supply
-        10.8 um                                   straps every 5.4 um
+        5.4 um, every 10.8 um over the SRAMs      straps every 5.4 um
 M6      signals (over a partition only in its     signals, supply straps every 5.4 um,
-        bands), supply straps every 10.8 um       which are the supply pins
-M7      signals, supply straps every 21.6 um      not used
-M8      supply straps every 32.4 um               not used
+        bands), supply straps every 10.8 um,      which are the supply pins
+        a second pair in the spine and the
+        channels between the bank and
+        partition rows
+M7      signals, supply straps every 21.6 um,     not used
+        two pairs over each link RAM
+M8      supply straps every 16.2 um               not used
 M9      supply straps every 32.4 um, supply pins  not used
 ======  ========================================  =======================================
 
-The partition's abstract leaves 320 of its 1,063 M6 tracks (30.1%) to the
-top, short of the third planned (run port-08, ``make geometry``). The
-top's abstract LEF, written by ``make handoff``, blocks M1 to M7 over the
-whole outline. Chip-level signals can therefore cross the block only on
-M8 and M9 between its supply straps, which no check of the block has
-covered.
+Each band of the partition holds 30 M6 tracks, and its abstract leaves 360
+of its 1,063 M6 tracks (33.9%) to the top, the third planned (run port-09,
+``make geometry``). The top's abstract LEF, written by ``make handoff``,
+blocks M1 to M7 over the whole outline. Chip-level signals can therefore
+cross the block only on M8 and M9 between its supply straps, which no
+check of the block has covered.
 
 3. Clocks
 =========
