@@ -196,26 +196,51 @@ there to the partition's sinks, so the partitions' sinks arrive at 490 to
 specification, section 11). The macro clock pins are scheduled 80 ps
 early at SS.
 
-The block does not meet these windows yet. The arrivals measured on the
-routed top are listed below, and they are the ones that the chip sees
-until the top's tree is rebuilt. Figures at the macro clock pins rest on
-the SRAMs' typical-only models and are estimates. ``make handoff`` also
-records the mean ``core_clk`` arrival at the top's own registers at SS
-(section 10).
+The top's tree has been rebuilt as a trunk with taps (Cairns-CQF
+specification, section 11.1). On run top-17, after the tree and on
+estimated wires, it meets the pin window, the insertion, the unscheduled
+skew and the macro schedule. It misses the partition's own window, which
+no top tree can change, and the 25 ps band of the top's sinks, because the
+largest register groups and the gated write columns arrive late and the
+taps can only delay. That tree has not been routed. The last routed
+arrivals are those of run top-10, on the earlier tree and cell buses, and
+they remain the only routed figures until a routed top on the re-pipelined
+buses replaces them. Both are listed below, at SS unless the row names
+another corner. Figures at the macro clock pins rest on the SRAMs'
+typical-only models and are estimates. ``make handoff`` also records the
+mean ``core_clk`` arrival at the top's own registers at SS (section 10).
 
-=========================================  ==================  ================================  ===========================
-Arrival                                    Budget              Measured                          Run, command
-=========================================  ==================  ================================  ===========================
-``core_clk``, pin to partition clock pins  290 to 310 ps       355.7 to 445.6 ps                 top-10, ``make clock-tree``
-``core_clk``, partition pin to sinks       200 to 240 ps       200.9 to 265.4 ps                 top-10, ``make clock-tree``
-``core_clk``, partitions' sinks, mean      490 to 550 ps       642.0 ps                          top-10, ``make clock-tree``
-``core_clk``, any sink                     at most 595 ps      913.1 ps                          top-10, ``make clock-tree``
-``core_clk``, unscheduled skew             at most 100 ps      517.6 ps                          top-10, ``make clock-tree``
-Macro clock pins against their schedule    -80 ps, within      -39.9 to +47.3 ps at SS           top-10, ``make skew-schedule``
-                                           20 ps               (estimate)
-``rx_clk`` in a partition                  350 ps, 80 ps skew  106.3 ps, 5.0 ps skew             port-07, ``make port-clocks``
-``tx_clk`` in a partition                  350 ps, 80 ps skew  74.8 ps, 7.6 ps skew              port-07, ``make port-clocks``
-=========================================  ==================  ================================  ===========================
+=========================================  ==================  =====================  =====================  ===================================
+Arrival                                    Budget              top-17, tree,          top-10, routed         Command
+                                                               estimated wires
+=========================================  ==================  =====================  =====================  ===================================
+``core_clk``, pin to partition clock pins  290 to 310 ps       297.8 to 298.5 ps      355.7 to 445.6 ps      ``make clock-tree``
+``core_clk``, partition pin to sinks       200 to 240 ps       195.5 to 228.0 ps      200.9 to 265.4 ps      ``make clock-tree``
+``core_clk``, partitions' sinks, mean      490 to 550 ps       508.1 ps               642.0 ps               ``make clock-tree``
+``core_clk``, top's unscheduled sinks      within 25 ps of     -21.6 to +72.9 ps      -246.5 to +271.2 ps    ``make clock-tree``
+                                           that mean
+``core_clk``, any sink                     at most 595 ps      581.0 ps               913.1 ps               ``make clock-tree``
+``core_clk``, unscheduled skew             at most 100 ps      94.5 ps                517.6 ps               ``make clock-tree``
+Macro clock pins against their schedule    -80 ps, within      -94.6 to -74.4 ps,     -39.9 to +47.3 ps,     ``make skew-schedule``
+                                           20 ps               48 of 48 within        0 of 48 within
+                                                               (estimate)             (estimate)
+Port registers against their mean          within 55.6 ps      26.3 ps                280.4 ps               ``make top-clocks``, and ``signoff``
+                                                                                                             clocks on run top-10
+Register clock slew at TT                  at most 60 ps       58.3 ps                114.8 ps               ``make top-clocks``, and ``signoff``
+                                                                                                             clocks on run top-10
+=========================================  ==================  =====================  =====================  ===================================
+
+Run top-17's figures were taken on the top's views written from its tree
+database, with the routed partition of run port-09, and sign-off has read
+none of them. On that tree the macro clock pins arrive -82.7 to -57.3 ps
+from the mean at FF. Both corners are given for each memory in the
+Cairns-CQF specification, section 11.2.
+
+The MAC clocks' trees lie inside the partition. ``make port-clocks`` gave
+106.3 ps of insertion and 5.0 ps of skew for ``rx_clk`` and 74.8 ps and
+7.6 ps for ``tx_clk`` on run port-07, whose tree run port-08 kept, against
+350 ps and 80 ps. It has not been run on run port-09, whose tree was built
+again.
 
 Each MAC clock reaches its partition's pin by one straight wire across
 the 2.1 um edge gap. That wire was not measured at the top, and it adds
@@ -268,7 +293,8 @@ Chains                          Flops       Run
 34 (``ring_clk``)               142         top-10
 ==============================  ==========  =========
 
-The longest chain takes 6,720 shift cycles, 67.2 us at 100 MHz.
+The longest chain takes 6,720 shift cycles, 67.2 us at 100 MHz. Neither
+the partition of run port-09 nor the re-pipelined top has been flushed.
 
 4.2 Port budgets
 ----------------
@@ -285,7 +311,7 @@ Ports                                     Clock            Func          Shift
 ``macN_tx_*`` data, control and valid     ``macN_tx_clk``  1,020 ps out  4,000 ps
 ``ring_in_valid``, ``ring_in_data``       ``ring_clk``     4,500 ps in   4,000 ps
 ``ring_out_valid``, ``ring_out_data``     ``ring_clk``     4,500 ps out  4,000 ps
-``scan_in``, ``scan_out`` of core chains  ``core_clk``     555 ps        4,000 ps
+``scan_in``, ``scan_out`` of core chains  ``core_clk``     111 ps        4,000 ps
 ``scan_in``, ``scan_out`` of MAC chains   its MAC clock    1,280 ps      4,000 ps
 ``scan_in``, ``scan_out`` of ring chains  ``ring_clk``     5,000 ps      4,000 ps
 ========================================  ===============  ============  ========
@@ -294,8 +320,11 @@ The MAC budget is 40% of the MAC clock's period on each side, since the
 block's MAC pins face the die edge. In shift mode the tester gets 40% of
 the 10 ns period on both sides of the scan ports, and the functional
 ports, which the tester holds, keep their clocks with the same 4,000 ps.
-In functional mode the chains do not shift, and their ports get half a
-period.
+In functional mode the chains do not shift. The ports of the MAC and ring
+chains get half a period there, and those of the core chains a tenth of
+the core period, which keeps them timed without asking an east
+partition's chain to cross the die in half a cycle. Run top-10 was timed
+against the earlier 555 ps, half the core period.
 
 The partition's own SDCs, which the hand-off also carries, give its cell
 buses and schedule inputs 833 ps outside the partition (75% of the
