@@ -535,7 +535,8 @@ long, on a 32.4 um pitch, with the VDD straps centred at x = 9.36 +
 32.4 k um and the VSS straps at x = 6.16 + 32.4 k um, for k = 0 to 18
 (run top-10). Straps on M8 and M7 take the supply down to the cell rails
 and to each partition's M6 straps, which are the partition's supply
-pins.
+pins. The current grid keeps the M9 straps and pins and adds straps
+below them (section 2.4).
 
 7.2 Drop
 --------
@@ -543,34 +544,45 @@ pins.
 The static drop must stay under 3% per rail across both levels, which is
 shared as 0.5% inside a partition and 2.4% at the top. The split follows
 the routed partition, which measured well inside its share. The figures
-measured on the routed layouts, with ideal supplies at the pins, are
-listed below.
+measured with ideal supplies at the pins are listed below. Those of the
+top are on the routed layout of run top-10, first with its own grid and
+then with the current grid built into a copy of it.
 
-=================  ===========  =================  ======================================  =========
-Level, rail        Share        Limit at 0.7 V     Measured                                Run
-=================  ===========  =================  ======================================  =========
-Partition          0.5%         3.5 mV             0.21% (1.44 mV)                         port-08
-Top, VDD           2.4%         16.8 mV            2.53% (17.7 mV) at a register clock     top-10
-                                                   leaf
-Top, VSS           2.4%         16.8 mV            3.00% (21.0 mV) at a register clock     top-10
-                                                   leaf
-=================  ===========  =================  ======================================  =========
+=======================  ===========  =================  ======================================  =====================
+Level, rail              Share        Limit at 0.7 V     Measured                                Run, command
+=======================  ===========  =================  ======================================  =====================
+Partition                0.5%         3.5 mV             0.21% (1.44 mV)                         port-09, ``signoff``
+Top, VDD                 2.4%         16.8 mV            2.53% (17.7 mV) at a register clock     top-10, ``signoff``
+                                                         leaf
+Top, VSS                 2.4%         16.8 mV            3.00% (21.0 mV) at a register clock     top-10, ``signoff``
+                                                         leaf
+Top, VDD, current grid   2.4%         16.8 mV            1.18% (8.29 mV) at a pair of clock      grid-01 on top-10,
+                                                         buffers                                 ``make grid-drop``
+Top, VSS, current grid   2.4%         16.8 mV            1.10% (7.73 mV) at the supply pins of   grid-01 on top-10,
+                                                         ``u_port1``                             ``make grid-drop``
+=======================  ===========  =================  ======================================  =====================
 
-Both rails of the top miss their share, and the top's VSS drop with the
-partition's 0.21% added is over the 3% limit. Run top-10 was checked
-against the earlier share of 2% at the top and has not been checked
-against 2.4%. The flow's own final report on the same layout gave 11.65%
+On run top-10's own grid both rails of the top miss their share, and the
+top's VSS drop with the partition's 0.21% added is over the 3% limit. Run
+top-10 was checked against the earlier share of 2% at the top and has not
+been checked against 2.4%. The current grid reads about half the share
+on the same layout. ``make grid-drop`` sets the analysis up as sign-off's
+ir check does and gave that check's figures again on the old grid, but it
+is not sign-off. The copy's signal wires stay as they were routed around
+the old grid, so that layout is not valid, and no sign-off run has read
+the current grid. The flow's own final report on run top-10 gave 11.65%
 (73.4 mV) on VDD and 71.3 mV on VSS with the flow's supply model, which
 is not the sign-off analysis. Only static drop has been analysed.
 
 7.3 Power
 ---------
 
-Under the sustained workload, sign-off gives 7.36 mW for the partition
-(run port-08) and 207.6 mW for the top (run top-10, an estimate). The
-macros' power from the workload's activity is listed below, from run
-top-10. These figures rest on the SRAMs' typical-only models and are
-estimates.
+Under the sustained workload, sign-off gives 7.35 mW for the partition
+(run port-09) and 207.6 mW for the top (run top-10, on the earlier cell
+buses, an estimate). The macros' power from the workload's activity is
+listed below, from run top-10. These figures rest on the SRAMs'
+typical-only models and are estimates. No power figure of the
+re-pipelined top exists yet.
 
 ======================  =====  ==================  ===================
 Macro                   Count  Each (estimate)     Supply budget each
