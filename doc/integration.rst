@@ -602,50 +602,103 @@ wrapper gates its macro's clock with the enable.
 8.1 What was run
 ----------------
 
-The checks that were made are listed below. The layout checks are those
-of runs port-08 and top-10, both on the RTL of commit ``3c2ea74``.
+The checks that were made are listed below. The partition's layout checks
+are those of run port-09, on the RTL of commit ``3c2ea74``. The top's
+routed checks are those of run top-10, on the same RTL with the earlier
+cell buses. Its placement and tree on the re-pipelined buses are those of
+runs top-19 and top-17, built from commits ``31f7f32`` and ``cc26dc4``.
 
-===========================  ==============================================  =====================
+===========================  ==============================================  ================================
 Check                        Result                                          Run, command
-===========================  ==============================================  =====================
-Sign-off, partition          SIGNOFF PASS, 26 checks, timing at SS, TT and   port-08, ``signoff``
+===========================  ==============================================  ================================
+Sign-off, partition          SIGNOFF PASS, 27 checks, timing at SS, TT and   port-09, ``signoff``
                              FF, gate-level simulation, DRC, LVS, drop and
                              mutants among them
-Sign-off, top                SIGNOFF FAIL, 19 checks passed, the others      top-10, ``signoff``
-                             failed or open as in section 9
+ECO stage, partition         run port-09 passed through unchanged (nothing   port-09 and eco-01,
+                             to fix), run port-08 byte for byte, with        ``make port-eco``
+                             slack, electrical, DRC, LVS and routing
+                             passing on the result
+ECO cases                    25 ps of setup and 5 ps of hold margin reached  eco-01, ``make eco-tight``,
+                             in two rounds, a router cut short (297          ``make eco-bad``
+                             violations) and a round that does not converge
+                             refused
+Partition inputs             partition side 107.3 to 173.2 ps against        port-09, ``make port-inputs``
+                             277.8 ps, no hold cell at any cell-bus pin
+Partition geometry           360 of 1,063 M6 tracks (33.9%) free in the      port-09, ``make geometry``
+                             abstract, 769 (72.3%) in the routed database,
+                             bands over 36.7% of the core height
+Sign-off, top                SIGNOFF FAIL on the earlier cell buses, 19      top-10, ``signoff``
+                             checks passed, the others failed or open as in
+                             section 9
+Top placement                worst setup -165.9 ps at SS with ideal clocks,  top-19, ``make top-report``,
+                             TNS -8.0 ns, 44,790 tracks of global-route      ``make top-congestion``
+                             overflow before extra iterations
+Top clock tree               on estimated wires, partition pins, insertion,  top-17, ``make clock-tree``,
+                             skew and 48 of 48 macro clock pins within       ``make skew-schedule``,
+                             their limits, the partition's own window and    ``make top-clocks``
+                             the top's 25 ps band missed (section 3.2),
+                             23 of 23 items of ``make top-clocks``, hold
+                             +9.4 ps with 2,866 hold buffers (1.66% of cell
+                             area)
+Top global route             stopped without converging, detailed routing    top-17, ``make top-route``
+                             not started (section 9)
 Sustained workload           199.52 Gb/s forwarded, at least 199 required    port-08 and top-10,
                                                                              ``signoff`` bench
-Coverage and mutants         pass at both levels                             port-08 and top-10,
+Coverage and mutants         pass at both levels, the partition's check      port-09 and top-10,
+                             catching 28 of 30 and 18 of 20 control mutants  ``signoff``
+Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
-Gate-level simulation, top   22 of 22 items                                  top-10, ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
 Scan flush                   every chain of both routed levels               port-08 and top-10,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL
-Hold buffers                 partition 8.33%, top 3.78% of cell area, under  port-08 and top-10,
+Hold buffers                 partition 8.32%, top 3.78% of cell area, under  port-09 and top-10,
                              10%                                             ``make hold-buffers``
 SLVT share                   partition 13.8%, top 17.1%, under 35%           port-08 and top-10,
                                                                              ``make slvt-share``
 Hand-off views               62 of 63 items, the top's TT model out of       port-08 and top-10,
                              corner order on one table (section 10.6)        ``make handoff-check``
-===========================  ==============================================  =====================
+===========================  ==============================================  ================================
 
 8.2 What was not run
 --------------------
 
+No routed layout of the top on the re-pipelined cell buses exists yet.
+The global route of run top-17 did not converge, so detailed routing,
+finishing and sign-off were not run on it, and the placement of run
+top-19 has neither a tree nor a route. The top has had no sign-off run
+since run top-10. Every routed figure of the top in this document (setup
+and hold at every corner, slew and capacitance, port skew, DRC, LVS,
+drop and routing) is therefore that run's, on the earlier cell buses. The
+tree of run top-17 was measured only on estimated wires and by the
+project's own checks.
+
+Flat timing (``make flat-timing``) and the cell-bus check (``make
+cell-bus``) still read the routed layouts of runs top-10 and port-08.
+Neither has seen the re-pipelined buses or the partition's inputs of run
+port-09.
+
 The hand-off views were written from copies of the databases of runs
-port-08 and top-10, with the stages whose inputs have changed since held
-back (section 10.6). No chip-level flow has read them.
+port-08 and top-10, with the stages whose inputs had changed held back
+(section 10.6). They have not been written from the signed-off partition
+of run port-09, and no chip-level flow has read them. The scan flush,
+the SLVT share and ``make port-clocks`` were not run on run port-09.
 
-The corrected limits have not been applied in a run. The top's size
-(79,081 cells against 120,000 allowed), its drop against 2.4% and both
-outline goals were not checked, and run top-10 checked drop against 2%.
-The partition's run port-08 was checked against a drop share of 1%.
+Run port-09 was signed off with the corrected limits in place. The top's
+have not been applied in a sign-off run. Its size (76,210 cells
+synthesized without buffers and ties in run top-16, against 120,000
+allowed), its drop against 2.4% and its outline goal were not checked,
+and run top-10 checked drop against 2%. The current grid has been
+measured only by ``make grid-drop`` on a copy of run top-10's layout
+(section 7.2).
 
-The top was routed with setup repair off and without antenna repair after
-detailed routing, and sign-off counted antenna as not applicable at both
-levels. No dynamic drop analysis has been made.
+Run top-10 was routed with setup repair off and without antenna repair
+after detailed routing. The top's flow now repairs setup after placement,
+after the tree and after global routing, and it runs antenna repair after
+detailed routing, but no routed top shows the result. Sign-off counted
+antenna as not applicable at both levels. No dynamic drop analysis has
+been made.
 
 8.3 Estimates
 -------------
@@ -653,59 +706,114 @@ levels. No dynamic drop analysis has been made.
 The SRAMs of the kit have a typical view only, and sign-off derates them
 by 10% at every corner. Every figure that depends on their timing or
 power is therefore an estimate: the top's setup and hold at every corner,
-flat timing across both levels, the macro clock pins' schedule, the bank
-read and chain walk budgets, the macros' power, and the top's timing
-models in the hand-off. The partition holds no SRAM, and its figures do
-not depend on these models.
+placed, after the tree and routed, flat timing across both levels, the
+macro clock pins' schedule, the bank read and chain walk budgets, the
+macros' power, and the top's timing models in the hand-off. The partition
+holds no SRAM, and its figures do not depend on these models.
 
 9. Open misses
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's open list. Figures marked as estimates rest on the
-SRAMs' typical-only models.
+and the project's open list. Figures of runs top-17 and top-19 are on the
+re-pipelined cell buses, with placement parasitics or estimated wires.
+Figures of run top-10 are routed, on the earlier cell buses, and they
+stand until a routed top replaces them. Figures marked as estimates rest
+on the SRAMs' typical-only models.
 
-===========================  ==============================================  ======================  =============================
+===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
-===========================  ==============================================  ======================  =============================
-Setup, func                  -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
+===========================  ==============================================  ======================  ================================
+Setup, func, placed          -165.9 ps at SS with ideal clocks, TNS          not negative            top-19, ``make top-report``
+                             -8.0 ns (estimate)
+Setup, func, after the tree  -231.7 ps at SS after four repair passes, TNS   not negative            top-17, the flow's clock stage
+                             -12.5 ns, from the buffer manager's per-bank
+                             state to its candidate pair
+                             (``pair_second_q[0]``) across the spine
+                             (estimate)
+Setup, func, routed          -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
                              endpoints, -1,038.2 ps at TT, -841.8 ps at FF,
                              from ``enq_ready`` through the write mux into
-                             the write data registers (estimate)
-Hold, func and shift         -166.8 ps at SS on 96 endpoints, -163.4 ps at   not negative            top-10, ``signoff`` slack
-                             TT and FF, on the write data registers' scan
-                             paths (estimate)
+                             the write data registers, on the earlier cell
+                             buses (estimate)
+Hold, func and shift         routed -166.8 ps at SS on 96 endpoints,         not negative            top-10, ``signoff`` slack, and
+                             -163.4 ps at TT and FF, on the write data                               top-17, the flow's clock stage
+                             registers' scan paths (estimate), +9.4 ps
+                             after the tree of run top-17 with 2,866 hold
+                             buffers
+MAC input hold               the partition's view asks 15.7 ps of hold at    the wire across the     top-17, the flow's clock stage
+                             ``mac_rx_data`` at SS and 8 ps of               edge gap alone
+                             uncertainty, against 2 ps of wire
+                             (-26.9 ps on ``u_port0/mac_rx_data[21]``
+                             placed), so the top pads the MAC inputs with
+                             hold buffers in the channels
 Output setup                 ``scan_out[12]`` from ``u_port3``, -154.8 ps    not negative            top-10, ``signoff`` slack
-                             at SS, -48.4 ps at TT
+                             at SS, -48.4 ps at TT, against the earlier
+                             555 ps budget
 Slew and capacitance         slew over 0.32 ns on 5,551 pins at SS (worst    0.32 ns, 92.16 fF       top-10, ``signoff``
                              0.883 ns), capacitance over its limit on 80                             electrical
                              to 85 pins (worst 113.0 fF)
-Clock skew at the ports      280.4 ps on ``core_clk`` at SS,                 55.6 ps, 60 ps          top-10, ``signoff`` clocks
-                             clock slew 114.8 ps at TT on 10 pins
-Clock tree across levels     partition pins 355.7 to 445.6 ps, insertion     section 3.2             top-10, ``make clock-tree``
+Clock skew at the ports      routed 280.4 ps on ``core_clk`` at SS, clock    55.6 ps, 60 ps          top-10, ``signoff`` clocks, and
+                             slew 114.8 ps at TT on 10 pins, 26.3 ps and                             top-17, ``make top-clocks``
+                             58.3 ps after the tree of run top-17 (section
+                             3.2)
+Clock tree across levels     after the tree, partition pin to sinks 195.5    section 3.2             top-17, ``make clock-tree``
+                             to 228.0 ps, the top's 12,658 unscheduled
+                             sinks -21.6 to +72.9 ps from the partitions'
+                             mean of 508.1 ps
+Clock tree, routed           partition pins 355.7 to 445.6 ps, insertion     section 3.2             top-10, ``make clock-tree``
                              913.1 ps, unscheduled skew 517.6 ps
-Skew schedule                0 of 48 macro clock pins within 20 ps of        within 20 ps            top-10,
-                             -80 ps (estimate)                                                       ``make skew-schedule``
+Skew schedule                routed 0 of 48 macro clock pins within 20 ps    within 20 ps            top-10 and top-17,
+                             of -80 ps, 48 of 48 after the tree of run                               ``make skew-schedule``
+                             top-17 on estimated wires (estimate)
 Flat timing                  setup -1,446.4 ps on 7,532 endpoints, hold      not negative            top-10 with port-08,
                              -166.8 ps on 174 at SS, with the partition's                            ``make flat-timing``
                              SDC in every copy (estimate)                                            (run flat-01)
-Cell buses                   27 of 80 path sides over their budget           25% and 65% of the      top-10 with port-08,
-                                                                             period                  ``make cell-bus``
-M6 left to the top           320 of 1,063 tracks (30.1%)                     a third                 port-08, ``make geometry``
-Partition LEF                the top was built on the partition's views      the routed LEF          top-10, ``signoff`` macros
+Cell buses                   27 of 80 path sides over their budget on the    25% and 65% of the      top-10 with port-08,
+                             earlier buses, the inputs' partition side now   period                  ``make cell-bus``, and port-09,
+                             107.3 to 173.2 ps, the top side not measured                            ``make port-inputs``
+                             on the re-pipelined buses
+Partition LEF                run top-10 was built on the partition's views   the routed LEF          top-10, ``signoff`` macros
                              after its tree, whose LEF differs in its
-                             threshold-voltage obstructions
+                             threshold-voltage obstructions, and runs
+                             top-13 to top-15 on the routed views
 Top TT timing model          ``ring_clk`` shortest tree to a falling edge    TT between FF and SS    top-10,
                              477.1 ps at TT, 473.3 ps at SS                                          ``make handoff-check``
-Static drop                  2.53% on VDD, 3.00% on VSS                      2.4%                    top-10, ``signoff`` ir
+Static drop                  2.53% on VDD, 3.00% on VSS, 1.18% and 1.10%     2.4%                    top-10, ``signoff`` ir, and
+                             with the current grid by ``make grid-drop``                             grid-01
+Global route                 did not converge on the tree of run top-17,     no overflow             top-17, ``make top-route``,
+                             overflow before extra iterations 76,804 there,                          ``make top-congestion``, and
+                             52,070 on its placement and 44,790 on run                               top-19
+                             top-19's
 Routing                      68,652 violations after two detailed            none                    top-10, ``signoff`` routing
                              iterations, 45,603 tracks of global overflow
 DRC                          16 of 19 rules fail, mostly along the spine     none                    top-10, ``signoff`` drc
 LVS                          1,140 shorts, VDD to VSS among them             none                    top-10, ``signoff`` lvs
-===========================  ==============================================  ======================  =============================
+===========================  ==============================================  ======================  ================================
+
+Global routing of run top-17's tree did not end. The stock step, with 30
+extra iterations and no congestion allowed, was stopped in its 11th extra
+iteration after about 50 minutes. A copy with 10 extra iterations and
+congestion allowed ended its tenth with overflow left, took the
+non-default rule off a trunk net (``GRT-0273``) and began its iterations
+again, and it was stopped in its fifth. The router reports its overflow
+only at its end, so neither run gave a figure. The overflow that remains
+lies in the spine, where the link RAMs take M2 and M4 under the east
+merges, and on the macros' pin edges, which run top-19 relieved. The
+flow starts detailed routing only on a global route without overflow.
+
+The MAC input hold miss is one of constraints. The partition's SDC refers
+its MAC input budget to its own clock arrival at its registers, so that
+its timing view asks for hold that the 2 ps wire from the top's pin cannot
+give. The top's hold repair therefore buffers these inputs. Since the
+edge gap has no rows, these buffers are legalized up to 80 um away, in
+the channels beside the partitions, and the MAC nets no longer run
+straight across the gap. The fix belongs in the partition's constraints
+and has not been made.
 
 The top's GDS of run top-10 carries the router's leftover violations and
-shorts, so it cannot be taped out as it stands.
+shorts, so it cannot be taped out as it stands. The re-pipelined top has
+no GDS.
 
 10. Hand-off views
 ==================
@@ -948,6 +1056,8 @@ found.
 The top's GDS holds each shape of the 155 library and via cells that it
 shares with the partition twice, once from its own stream and once from
 the partition's GDS, which the merge adds. The area covered is the same.
-The views have not been read by a chip-level flow. The top's views are
-those of run top-10, which is not signed off (section 9), and its GDS
-carries the router's leftover violations.
+The views have not been read by a chip-level flow. The partition's views
+are those of run port-08, not of the signed-off run port-09. The top's
+views are those of run top-10, on the earlier cell buses, which is not
+signed off (section 9), and its GDS carries the router's leftover
+violations.
