@@ -46,9 +46,9 @@ in a 40 um column at the west edge (Cairns-CQF specification, section
 
 The partitions are placed as listed below, from the floorplan of run
 top-10, which runs top-17 and top-19 keep. The origin is the lower left
-corner of the placed outline. The
-north row is mirrored about the x axis (MX), so that its MAC pins face
-the north die edge and its cell-bus pins face the banks.
+corner of the placed outline. The north row is mirrored about the x axis
+(MX), so that its MAC pins face the north die edge and its cell-bus pins
+face the banks.
 
 ==========  ===================  ===========  ============
 Instance    Origin (um)          Orientation  Row
@@ -686,7 +686,7 @@ of run port-09, and no chip-level flow has read them. The scan flush,
 the SLVT share and ``make port-clocks`` were not run on run port-09.
 
 Run port-09 was signed off with the corrected limits in place. The top's
-have not been applied in a sign-off run. Its size (76,210 cells
+corrected limits have not yet been applied in a sign-off run. Its size (76,210 cells
 synthesized without buffers and ties in run top-16, against 120,000
 allowed), its drop against 2.4% and its outline goal were not checked,
 and run top-10 checked drop against 2%. The current grid has been
@@ -799,15 +799,16 @@ non-default rule off a trunk net (``GRT-0273``) and began its iterations
 again, and it was stopped in its fifth. The router reports its overflow
 only at its end, so neither run gave a figure. The overflow that remains
 lies in the spine, where the link RAMs take M2 and M4 under the east
-merges, and on the macros' pin edges, which run top-19 relieved. The
+merges, and on the macros' pin edges, which the placement of run top-19
+relieved. The
 flow starts detailed routing only on a global route without overflow.
 
-The MAC input hold miss is one of constraints. The partition's SDC refers
-its MAC input budget to its own clock arrival at its registers, so that
-its timing view asks for hold that the 2 ps wire from the top's pin cannot
-give. The top's hold repair therefore buffers these inputs. Since the
-edge gap has no rows, these buffers are legalized up to 80 um away, in
-the channels beside the partitions, and the MAC nets no longer run
+The MAC input hold miss comes from the partition's constraints. Its SDC
+refers the MAC input budget to its own clock arrival at its registers, so
+that its timing view asks for hold that the 2 ps wire from the top's pin
+cannot give. The top's hold repair therefore buffers these inputs. Since
+the edge gap has no rows, the buffers are legalized up to 80 um away, in
+the channels beside the partitions, and a buffered MAC net no longer runs
 straight across the gap. The fix belongs in the partition's constraints
 and has not been made.
 
