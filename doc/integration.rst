@@ -12,11 +12,15 @@ partition ``cqf_port`` (``u_port0`` to ``u_port7``), 32 SRAM macros and
 the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
-The partition is signed off on the layout of run port-08. The top of run
-top-10 is routed and streamed to GDS with the partitions merged, but it
-is not signed off, and its open misses are listed in section 9. Every
-figure below names the run that measured it. Figures without a run are
-limits or budgets of the specification.
+The partition is signed off on the layout of run port-09. The top's cell
+buses have since been re-pipelined (Cairns-CQF specification, section
+10.4), and the re-pipelined top has been built to its clock tree in run
+top-17 and placed again in run top-19, but it has not been routed. The
+last routed top is that of run top-10, on the earlier cell buses. It was
+streamed to GDS with the partitions merged and is not signed off. The
+open misses are listed in section 9. Every figure below names the run
+that measured it. Figures without a run are limits or budgets of the
+specification.
 
 2. Outline and pins
 ===================
@@ -41,9 +45,10 @@ in a 40 um column at the west edge (Cairns-CQF specification, section
 --------------
 
 The partitions are placed as listed below, from the floorplan of run
-top-10. The origin is the lower left corner of the placed outline. The
-north row is mirrored about the x axis (MX), so that its MAC pins face
-the north die edge and its cell-bus pins face the banks.
+top-10, which runs top-17 and top-19 keep. The origin is the lower left
+corner of the placed outline. The north row is mirrored about the x axis
+(MX), so that its MAC pins face the north die edge and its cell-bus pins
+face the banks.
 
 ==========  ===================  ===========  ============
 Instance    Origin (um)          Orientation  Row
@@ -70,7 +75,8 @@ matching pin of ``u_portN``, on the same layer (M3 and M5 alternately)
 and at the same x. The receive group (``macN_rx_*``, with its clock and
 reset) is the western half of the partition's span and the transmit group
 (``macN_tx_*``) the eastern half. The spans are listed below for each
-column of partitions, from the layout of run top-10.
+column of partitions, from the layout of run top-10. The floorplan has not
+moved the pins since.
 
 ======  =========  ========================  ========================
 Column  Ports      Receive group x (um)      Transmit group x (um)
@@ -80,6 +86,11 @@ Column  Ports      Receive group x (um)      Transmit group x (um)
 2       2 and 6    336.2 to 392.6            404.2 to 460.6
 3       3 and 7    480.3 to 536.7            548.3 to 604.8
 ======  =========  ========================  ========================
+
+From run top-17 on, the top's ports are left unbuffered, so that each MAC
+pin is joined to its partition's pin by the wire across the edge gap. On
+the MAC inputs, hold repair still adds buffers, which are placed in the
+channels beside the partitions (section 9).
 
 Every other signal pin lies on the west edge, on M4. The groups are
 listed below from south to north.
@@ -103,9 +114,13 @@ The supply pins are on M9 (section 7.1).
 ----------
 
 The use of each layer is listed below. The partitions route their signals
-on M2 to M6 and keep a third of M6 free, in bands of 1.8 um every 5.4 um,
-for the top's cell buses to the far partitions. The top routes its
-signals on M2 to M7. The SRAMs block M1 to M4 over their outlines.
+on M2 to M6 and keep a third of M6 free, in bands of 2.016 um every
+5.4 um, for the top's cell buses to the far partitions. The top routes its
+signals on M2 to M7. The SRAMs block M1 to M4 over their outlines. The
+top's supply straps are those of its current grid, which runs top-15 to
+top-19 were built with. Run top-10, the last routed top, had M5 straps
+every 10.8 um and M8 straps every 32.4 um, without the added M6 and M7
+pairs.
 
 ======  ========================================  =======================================
 Layer   Top                                       Partition
@@ -115,20 +130,24 @@ M3      signals, MAC pins                         signals, north and south pins
 M4      signals, west-edge pins                   signals, ring pins on the west and east
                                                   edges
 M5      signals, MAC pins, supply straps every    signals, north and south pins, supply
-        10.8 um                                   straps every 5.4 um
+        5.4 um, every 10.8 um over the SRAMs      straps every 5.4 um
 M6      signals (over a partition only in its     signals, supply straps every 5.4 um,
-        bands), supply straps every 10.8 um       which are the supply pins
-M7      signals, supply straps every 21.6 um      not used
-M8      supply straps every 32.4 um               not used
+        bands), supply straps every 10.8 um,      which are the supply pins
+        a second pair in the spine and the
+        channels between the bank and
+        partition rows
+M7      signals, supply straps every 21.6 um,     not used
+        two pairs over each link RAM
+M8      supply straps every 16.2 um               not used
 M9      supply straps every 32.4 um, supply pins  not used
 ======  ========================================  =======================================
 
-The partition's abstract leaves 320 of its 1,063 M6 tracks (30.1%) to the
-top, short of the third planned (run port-08, ``make geometry``). The
-top's abstract LEF, written by ``make handoff``, blocks M1 to M7 over the
-whole outline. Chip-level signals can therefore cross the block only on
-M8 and M9 between its supply straps, which no check of the block has
-covered.
+Each band of the partition holds 30 M6 tracks, and its abstract leaves 360
+of its 1,063 M6 tracks (33.9%) to the top, the third planned (run port-09,
+``make geometry``). The top's abstract LEF, written by ``make handoff``,
+blocks M1 to M7 over the whole outline. Chip-level signals can therefore
+cross the block only on M8 and M9 between its supply straps, which no
+check of the block has covered.
 
 3. Clocks
 =========
@@ -177,26 +196,51 @@ there to the partition's sinks, so the partitions' sinks arrive at 490 to
 specification, section 11). The macro clock pins are scheduled 80 ps
 early at SS.
 
-The block does not meet these windows yet. The arrivals measured on the
-routed top are listed below, and they are the ones that the chip sees
-until the top's tree is rebuilt. Figures at the macro clock pins rest on
-the SRAMs' typical-only models and are estimates. ``make handoff`` also
-records the mean ``core_clk`` arrival at the top's own registers at SS
-(section 10).
+The top's tree has been rebuilt as a trunk with taps (Cairns-CQF
+specification, section 11.1). On run top-17, after the tree and on
+estimated wires, it meets the pin window, the insertion, the unscheduled
+skew and the macro schedule. It misses the partition's own window, which
+no top tree can change, and the 25 ps band of the top's sinks, because the
+largest register groups and the gated write columns arrive late and the
+taps can only delay. That tree has not been routed. The last routed
+arrivals are those of run top-10, on the earlier tree and cell buses, and
+they remain the only routed figures until a routed top on the re-pipelined
+buses replaces them. Both are listed below, at SS unless the row names
+another corner. Figures at the macro clock pins rest on the SRAMs'
+typical-only models and are estimates. ``make handoff`` also records the
+mean ``core_clk`` arrival at the top's own registers at SS (section 10).
 
-=========================================  ==================  ================================  ===========================
-Arrival                                    Budget              Measured                          Run, command
-=========================================  ==================  ================================  ===========================
-``core_clk``, pin to partition clock pins  290 to 310 ps       355.7 to 445.6 ps                 top-10, ``make clock-tree``
-``core_clk``, partition pin to sinks       200 to 240 ps       200.9 to 265.4 ps                 top-10, ``make clock-tree``
-``core_clk``, partitions' sinks, mean      490 to 550 ps       642.0 ps                          top-10, ``make clock-tree``
-``core_clk``, any sink                     at most 595 ps      913.1 ps                          top-10, ``make clock-tree``
-``core_clk``, unscheduled skew             at most 100 ps      517.6 ps                          top-10, ``make clock-tree``
-Macro clock pins against their schedule    -80 ps, within      -39.9 to +47.3 ps at SS           top-10, ``make skew-schedule``
-                                           20 ps               (estimate)
-``rx_clk`` in a partition                  350 ps, 80 ps skew  106.3 ps, 5.0 ps skew             port-07, ``make port-clocks``
-``tx_clk`` in a partition                  350 ps, 80 ps skew  74.8 ps, 7.6 ps skew              port-07, ``make port-clocks``
-=========================================  ==================  ================================  ===========================
+=========================================  ==================  =====================  =====================  ===================================
+Arrival                                    Budget              top-17, tree,          top-10, routed         Command
+                                                               estimated wires
+=========================================  ==================  =====================  =====================  ===================================
+``core_clk``, pin to partition clock pins  290 to 310 ps       297.8 to 298.5 ps      355.7 to 445.6 ps      ``make clock-tree``
+``core_clk``, partition pin to sinks       200 to 240 ps       195.5 to 228.0 ps      200.9 to 265.4 ps      ``make clock-tree``
+``core_clk``, partitions' sinks, mean      490 to 550 ps       508.1 ps               642.0 ps               ``make clock-tree``
+``core_clk``, top's unscheduled sinks      within 25 ps of     -21.6 to +72.9 ps      -246.5 to +271.2 ps    ``make clock-tree``
+                                           that mean
+``core_clk``, any sink                     at most 595 ps      581.0 ps               913.1 ps               ``make clock-tree``
+``core_clk``, unscheduled skew             at most 100 ps      94.5 ps                517.6 ps               ``make clock-tree``
+Macro clock pins against their schedule    -80 ps, within      -94.6 to -74.4 ps,     -39.9 to +47.3 ps,     ``make skew-schedule``
+                                           20 ps               48 of 48 within        0 of 48 within
+                                                               (estimate)             (estimate)
+Port registers against their mean          within 55.6 ps      26.3 ps                280.4 ps               ``make top-clocks``, and ``signoff``
+                                                                                                             clocks on run top-10
+Register clock slew at TT                  at most 60 ps       58.3 ps                114.8 ps               ``make top-clocks``, and ``signoff``
+                                                                                                             clocks on run top-10
+=========================================  ==================  =====================  =====================  ===================================
+
+Run top-17's figures were taken on the top's views written from its tree
+database, with the routed partition of run port-09, and sign-off has read
+none of them. On that tree the macro clock pins arrive -82.7 to -57.3 ps
+from the mean at FF. Both corners are given for each memory in the
+Cairns-CQF specification, section 11.2.
+
+The MAC clocks' trees lie inside the partition. ``make port-clocks`` gave
+106.3 ps of insertion and 5.0 ps of skew for ``rx_clk`` and 74.8 ps and
+7.6 ps for ``tx_clk`` on run port-07, whose tree run port-08 kept, against
+350 ps and 80 ps. It has not been run on run port-09, whose tree was built
+again.
 
 Each MAC clock reaches its partition's pin by one straight wire across
 the 2.1 um edge gap. That wire was not measured at the top, and it adds
@@ -249,7 +293,8 @@ Chains                          Flops       Run
 34 (``ring_clk``)               142         top-10
 ==============================  ==========  =========
 
-The longest chain takes 6,720 shift cycles, 67.2 us at 100 MHz.
+The longest chain takes 6,720 shift cycles, 67.2 us at 100 MHz. Neither
+the partition of run port-09 nor the re-pipelined top has been flushed.
 
 4.2 Port budgets
 ----------------
@@ -266,7 +311,7 @@ Ports                                     Clock            Func          Shift
 ``macN_tx_*`` data, control and valid     ``macN_tx_clk``  1,020 ps out  4,000 ps
 ``ring_in_valid``, ``ring_in_data``       ``ring_clk``     4,500 ps in   4,000 ps
 ``ring_out_valid``, ``ring_out_data``     ``ring_clk``     4,500 ps out  4,000 ps
-``scan_in``, ``scan_out`` of core chains  ``core_clk``     555 ps        4,000 ps
+``scan_in``, ``scan_out`` of core chains  ``core_clk``     111 ps        4,000 ps
 ``scan_in``, ``scan_out`` of MAC chains   its MAC clock    1,280 ps      4,000 ps
 ``scan_in``, ``scan_out`` of ring chains  ``ring_clk``     5,000 ps      4,000 ps
 ========================================  ===============  ============  ========
@@ -275,8 +320,11 @@ The MAC budget is 40% of the MAC clock's period on each side, since the
 block's MAC pins face the die edge. In shift mode the tester gets 40% of
 the 10 ns period on both sides of the scan ports, and the functional
 ports, which the tester holds, keep their clocks with the same 4,000 ps.
-In functional mode the chains do not shift, and their ports get half a
-period.
+In functional mode the chains do not shift. The ports of the MAC and ring
+chains get half a period there, and those of the core chains a tenth of
+the core period, which keeps them timed without asking an east
+partition's chain to cross the die in half a cycle. Run top-10 was timed
+against the earlier 555 ps, half the core period.
 
 The partition's own SDCs, which the hand-off also carries, give its cell
 buses and schedule inputs 833 ps outside the partition (75% of the
@@ -487,7 +535,8 @@ long, on a 32.4 um pitch, with the VDD straps centred at x = 9.36 +
 32.4 k um and the VSS straps at x = 6.16 + 32.4 k um, for k = 0 to 18
 (run top-10). Straps on M8 and M7 take the supply down to the cell rails
 and to each partition's M6 straps, which are the partition's supply
-pins.
+pins. The current grid keeps the M9 straps and pins and adds straps
+below them (section 2.4).
 
 7.2 Drop
 --------
@@ -495,34 +544,45 @@ pins.
 The static drop must stay under 3% per rail across both levels, which is
 shared as 0.5% inside a partition and 2.4% at the top. The split follows
 the routed partition, which measured well inside its share. The figures
-measured on the routed layouts, with ideal supplies at the pins, are
-listed below.
+measured with ideal supplies at the pins are listed below. Those of the
+top are on the routed layout of run top-10, first with its own grid and
+then with the current grid built into a copy of it.
 
-=================  ===========  =================  ======================================  =========
-Level, rail        Share        Limit at 0.7 V     Measured                                Run
-=================  ===========  =================  ======================================  =========
-Partition          0.5%         3.5 mV             0.21% (1.44 mV)                         port-08
-Top, VDD           2.4%         16.8 mV            2.53% (17.7 mV) at a register clock     top-10
-                                                   leaf
-Top, VSS           2.4%         16.8 mV            3.00% (21.0 mV) at a register clock     top-10
-                                                   leaf
-=================  ===========  =================  ======================================  =========
+=======================  ===========  =================  ======================================  =====================
+Level, rail              Share        Limit at 0.7 V     Measured                                Run, command
+=======================  ===========  =================  ======================================  =====================
+Partition                0.5%         3.5 mV             0.21% (1.44 mV)                         port-09, ``signoff``
+Top, VDD                 2.4%         16.8 mV            2.53% (17.7 mV) at a register clock     top-10, ``signoff``
+                                                         leaf
+Top, VSS                 2.4%         16.8 mV            3.00% (21.0 mV) at a register clock     top-10, ``signoff``
+                                                         leaf
+Top, VDD, current grid   2.4%         16.8 mV            1.18% (8.29 mV) at a pair of clock      grid-01 on top-10,
+                                                         buffers                                 ``make grid-drop``
+Top, VSS, current grid   2.4%         16.8 mV            1.10% (7.73 mV) at the supply pins of   grid-01 on top-10,
+                                                         ``u_port1``                             ``make grid-drop``
+=======================  ===========  =================  ======================================  =====================
 
-Both rails of the top miss their share, and the top's VSS drop with the
-partition's 0.21% added is over the 3% limit. Run top-10 was checked
-against the earlier share of 2% at the top and has not been checked
-against 2.4%. The flow's own final report on the same layout gave 11.65%
+On run top-10's own grid both rails of the top miss their share, and the
+top's VSS drop with the partition's 0.21% added is over the 3% limit. Run
+top-10 was checked against the earlier share of 2% at the top and has not
+been checked against 2.4%. The current grid reads about half the share
+on the same layout. ``make grid-drop`` sets the analysis up as sign-off's
+ir check does and gave that check's figures again on the old grid, but it
+is not sign-off. The copy's signal wires stay as they were routed around
+the old grid, so that layout is not valid, and no sign-off run has read
+the current grid. The flow's own final report on run top-10 gave 11.65%
 (73.4 mV) on VDD and 71.3 mV on VSS with the flow's supply model, which
 is not the sign-off analysis. Only static drop has been analysed.
 
 7.3 Power
 ---------
 
-Under the sustained workload, sign-off gives 7.36 mW for the partition
-(run port-08) and 207.6 mW for the top (run top-10, an estimate). The
-macros' power from the workload's activity is listed below, from run
-top-10. These figures rest on the SRAMs' typical-only models and are
-estimates.
+Under the sustained workload, sign-off gives 7.35 mW for the partition
+(run port-09) and 207.6 mW for the top (run top-10, on the earlier cell
+buses, an estimate). The macros' power from the workload's activity is
+listed below, from run top-10. These figures rest on the SRAMs'
+typical-only models and are estimates. No power figure of the
+re-pipelined top exists yet.
 
 ======================  =====  ==================  ===================
 Macro                   Count  Each (estimate)     Supply budget each
@@ -542,50 +602,103 @@ wrapper gates its macro's clock with the enable.
 8.1 What was run
 ----------------
 
-The checks that were made are listed below. The layout checks are those
-of runs port-08 and top-10, both on the RTL of commit ``3c2ea74``.
+The checks that were made are listed below. The partition's layout checks
+are those of run port-09, on the RTL of commit ``3c2ea74``. The top's
+routed checks are those of run top-10, on the same RTL with the earlier
+cell buses. Its placement and tree on the re-pipelined buses are those of
+runs top-19 and top-17, built from commits ``31f7f32`` and ``cc26dc4``.
 
-===========================  ==============================================  =====================
+===========================  ==============================================  ================================
 Check                        Result                                          Run, command
-===========================  ==============================================  =====================
-Sign-off, partition          SIGNOFF PASS, 26 checks, timing at SS, TT and   port-08, ``signoff``
+===========================  ==============================================  ================================
+Sign-off, partition          SIGNOFF PASS, 27 checks, timing at SS, TT and   port-09, ``signoff``
                              FF, gate-level simulation, DRC, LVS, drop and
                              mutants among them
-Sign-off, top                SIGNOFF FAIL, 19 checks passed, the others      top-10, ``signoff``
-                             failed or open as in section 9
+ECO stage, partition         run port-09 passed through unchanged (nothing   port-09 and eco-01,
+                             to fix), run port-08 byte for byte, with        ``make port-eco``
+                             slack, electrical, DRC, LVS and routing
+                             passing on the result
+ECO cases                    25 ps of setup and 5 ps of hold margin reached  eco-01, ``make eco-tight``,
+                             in two rounds, a router cut short (297          ``make eco-bad``
+                             violations) and a round that does not converge
+                             refused
+Partition inputs             partition side 107.3 to 173.2 ps against        port-09, ``make port-inputs``
+                             277.8 ps, no hold cell at any cell-bus pin
+Partition geometry           360 of 1,063 M6 tracks (33.9%) free in the      port-09, ``make geometry``
+                             abstract, 769 (72.3%) in the routed database,
+                             bands over 36.7% of the core height
+Sign-off, top                SIGNOFF FAIL on the earlier cell buses, 19      top-10, ``signoff``
+                             checks passed, the others failed or open as in
+                             section 9
+Top placement                worst setup -165.9 ps at SS with ideal clocks,  top-19, ``make top-report``,
+                             TNS -8.0 ns, 44,790 tracks of global-route      ``make top-congestion``
+                             overflow before extra iterations
+Top clock tree               on estimated wires, partition pins, insertion,  top-17, ``make clock-tree``,
+                             skew and 48 of 48 macro clock pins within       ``make skew-schedule``,
+                             their limits, the partition's own window and    ``make top-clocks``
+                             the top's 25 ps band missed (section 3.2),
+                             23 of 23 items of ``make top-clocks``, hold
+                             +9.4 ps with 2,866 hold buffers (1.66% of cell
+                             area)
+Top global route             stopped without converging, detailed routing    top-17, ``make top-route``
+                             not started (section 9)
 Sustained workload           199.52 Gb/s forwarded, at least 199 required    port-08 and top-10,
                                                                              ``signoff`` bench
-Coverage and mutants         pass at both levels                             port-08 and top-10,
+Coverage and mutants         pass at both levels, the partition's check      port-09 and top-10,
+                             catching 28 of 30 and 18 of 20 control mutants  ``signoff``
+Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
-Gate-level simulation, top   22 of 22 items                                  top-10, ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
 Scan flush                   every chain of both routed levels               port-08 and top-10,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL
-Hold buffers                 partition 8.33%, top 3.78% of cell area, under  port-08 and top-10,
+Hold buffers                 partition 8.32%, top 3.78% of cell area, under  port-09 and top-10,
                              10%                                             ``make hold-buffers``
 SLVT share                   partition 13.8%, top 17.1%, under 35%           port-08 and top-10,
                                                                              ``make slvt-share``
 Hand-off views               62 of 63 items, the top's TT model out of       port-08 and top-10,
                              corner order on one table (section 10.6)        ``make handoff-check``
-===========================  ==============================================  =====================
+===========================  ==============================================  ================================
 
 8.2 What was not run
 --------------------
 
+No routed layout of the top on the re-pipelined cell buses exists yet.
+The global route of run top-17 did not converge, so detailed routing,
+finishing and sign-off were not run on it, and the placement of run
+top-19 has neither a tree nor a route. The top has had no sign-off run
+since run top-10. Every routed figure of the top in this document (setup
+and hold at every corner, slew and capacitance, port skew, DRC, LVS,
+drop and routing) is therefore that run's, on the earlier cell buses. The
+tree of run top-17 was measured only on estimated wires and by the
+project's own checks.
+
+Flat timing (``make flat-timing``) and the cell-bus check (``make
+cell-bus``) still read the routed layouts of runs top-10 and port-08.
+Neither has seen the re-pipelined buses or the partition's inputs of run
+port-09.
+
 The hand-off views were written from copies of the databases of runs
-port-08 and top-10, with the stages whose inputs have changed since held
-back (section 10.6). No chip-level flow has read them.
+port-08 and top-10, with the stages whose inputs had changed held back
+(section 10.6). They have not been written from the signed-off partition
+of run port-09, and no chip-level flow has read them. The scan flush,
+the SLVT share and ``make port-clocks`` were not run on run port-09.
 
-The corrected limits have not been applied in a run. The top's size
-(79,081 cells against 120,000 allowed), its drop against 2.4% and both
-outline goals were not checked, and run top-10 checked drop against 2%.
-The partition's run port-08 was checked against a drop share of 1%.
+Run port-09 was signed off with the corrected limits in place. The top's
+corrected limits have not yet been applied in a sign-off run. Its size (76,210 cells
+synthesized without buffers and ties in run top-16, against 120,000
+allowed), its drop against 2.4% and its outline goal were not checked,
+and run top-10 checked drop against 2%. The current grid has been
+measured only by ``make grid-drop`` on a copy of run top-10's layout
+(section 7.2).
 
-The top was routed with setup repair off and without antenna repair after
-detailed routing, and sign-off counted antenna as not applicable at both
-levels. No dynamic drop analysis has been made.
+Run top-10 was routed with setup repair off and without antenna repair
+after detailed routing. The top's flow now repairs setup after placement,
+after the tree and after global routing, and it runs antenna repair after
+detailed routing, but no routed top shows the result. Sign-off counted
+antenna as not applicable at both levels. No dynamic drop analysis has
+been made.
 
 8.3 Estimates
 -------------
@@ -593,59 +706,115 @@ levels. No dynamic drop analysis has been made.
 The SRAMs of the kit have a typical view only, and sign-off derates them
 by 10% at every corner. Every figure that depends on their timing or
 power is therefore an estimate: the top's setup and hold at every corner,
-flat timing across both levels, the macro clock pins' schedule, the bank
-read and chain walk budgets, the macros' power, and the top's timing
-models in the hand-off. The partition holds no SRAM, and its figures do
-not depend on these models.
+placed, after the tree and routed, flat timing across both levels, the
+macro clock pins' schedule, the bank read and chain walk budgets, the
+macros' power, and the top's timing models in the hand-off. The partition
+holds no SRAM, and its figures do not depend on these models.
 
 9. Open misses
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's open list. Figures marked as estimates rest on the
-SRAMs' typical-only models.
+and the project's open list. Figures of runs top-17 and top-19 are on the
+re-pipelined cell buses, with placement parasitics or estimated wires.
+Figures of run top-10 are routed, on the earlier cell buses, and they
+stand until a routed top replaces them. Figures marked as estimates rest
+on the SRAMs' typical-only models.
 
-===========================  ==============================================  ======================  =============================
+===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
-===========================  ==============================================  ======================  =============================
-Setup, func                  -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
+===========================  ==============================================  ======================  ================================
+Setup, func, placed          -165.9 ps at SS with ideal clocks, TNS          not negative            top-19, ``make top-report``
+                             -8.0 ns (estimate)
+Setup, func, after the tree  -231.7 ps at SS after four repair passes, TNS   not negative            top-17, the flow's clock stage
+                             -12.5 ns, from the buffer manager's per-bank
+                             state to its candidate pair
+                             (``pair_second_q[0]``) across the spine
+                             (estimate)
+Setup, func, routed          -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
                              endpoints, -1,038.2 ps at TT, -841.8 ps at FF,
                              from ``enq_ready`` through the write mux into
-                             the write data registers (estimate)
-Hold, func and shift         -166.8 ps at SS on 96 endpoints, -163.4 ps at   not negative            top-10, ``signoff`` slack
-                             TT and FF, on the write data registers' scan
-                             paths (estimate)
+                             the write data registers, on the earlier cell
+                             buses (estimate)
+Hold, func and shift         routed -166.8 ps at SS on 96 endpoints,         not negative            top-10, ``signoff`` slack, and
+                             -163.4 ps at TT and FF, on the write data                               top-17, the flow's clock stage
+                             registers' scan paths (estimate), +9.4 ps
+                             after the tree of run top-17 with 2,866 hold
+                             buffers
+MAC input hold               the partition's view asks 15.7 ps of hold at    the wire across the     top-17, the flow's clock stage
+                             ``mac_rx_data`` at SS and 8 ps of               edge gap alone
+                             uncertainty, against 2 ps of wire
+                             (-26.9 ps on ``u_port0/mac_rx_data[21]``
+                             placed), so the top pads the MAC inputs with
+                             hold buffers in the channels
 Output setup                 ``scan_out[12]`` from ``u_port3``, -154.8 ps    not negative            top-10, ``signoff`` slack
-                             at SS, -48.4 ps at TT
+                             at SS, -48.4 ps at TT, against the earlier
+                             555 ps budget
 Slew and capacitance         slew over 0.32 ns on 5,551 pins at SS (worst    0.32 ns, 92.16 fF       top-10, ``signoff``
                              0.883 ns), capacitance over its limit on 80                             electrical
                              to 85 pins (worst 113.0 fF)
-Clock skew at the ports      280.4 ps on ``core_clk`` at SS,                 55.6 ps, 60 ps          top-10, ``signoff`` clocks
-                             clock slew 114.8 ps at TT on 10 pins
-Clock tree across levels     partition pins 355.7 to 445.6 ps, insertion     section 3.2             top-10, ``make clock-tree``
+Clock skew at the ports      routed 280.4 ps on ``core_clk`` at SS, clock    55.6 ps, 60 ps          top-10, ``signoff`` clocks, and
+                             slew 114.8 ps at TT on 10 pins, 26.3 ps and                             top-17, ``make top-clocks``
+                             58.3 ps after the tree of run top-17 (section
+                             3.2)
+Clock tree across levels     after the tree, partition pin to sinks 195.5    section 3.2             top-17, ``make clock-tree``
+                             to 228.0 ps, the top's 12,658 unscheduled
+                             sinks -21.6 to +72.9 ps from the partitions'
+                             mean of 508.1 ps
+Clock tree, routed           partition pins 355.7 to 445.6 ps, insertion     section 3.2             top-10, ``make clock-tree``
                              913.1 ps, unscheduled skew 517.6 ps
-Skew schedule                0 of 48 macro clock pins within 20 ps of        within 20 ps            top-10,
-                             -80 ps (estimate)                                                       ``make skew-schedule``
+Skew schedule                routed 0 of 48 macro clock pins within 20 ps    within 20 ps            top-10 and top-17,
+                             of -80 ps, 48 of 48 after the tree of run                               ``make skew-schedule``
+                             top-17 on estimated wires (estimate)
 Flat timing                  setup -1,446.4 ps on 7,532 endpoints, hold      not negative            top-10 with port-08,
                              -166.8 ps on 174 at SS, with the partition's                            ``make flat-timing``
                              SDC in every copy (estimate)                                            (run flat-01)
-Cell buses                   27 of 80 path sides over their budget           25% and 65% of the      top-10 with port-08,
-                                                                             period                  ``make cell-bus``
-M6 left to the top           320 of 1,063 tracks (30.1%)                     a third                 port-08, ``make geometry``
-Partition LEF                the top was built on the partition's views      the routed LEF          top-10, ``signoff`` macros
+Cell buses                   27 of 80 path sides over their budget on the    25% and 65% of the      top-10 with port-08,
+                             earlier buses, the inputs' partition side now   period                  ``make cell-bus``, and port-09,
+                             107.3 to 173.2 ps, the top side not measured                            ``make port-inputs``
+                             on the re-pipelined buses
+Partition LEF                run top-10 was built on the partition's views   the routed LEF          top-10, ``signoff`` macros
                              after its tree, whose LEF differs in its
-                             threshold-voltage obstructions
+                             threshold-voltage obstructions, and runs
+                             top-13 to top-15 on the routed views
 Top TT timing model          ``ring_clk`` shortest tree to a falling edge    TT between FF and SS    top-10,
                              477.1 ps at TT, 473.3 ps at SS                                          ``make handoff-check``
-Static drop                  2.53% on VDD, 3.00% on VSS                      2.4%                    top-10, ``signoff`` ir
+Static drop                  2.53% on VDD, 3.00% on VSS, 1.18% and 1.10%     2.4%                    top-10, ``signoff`` ir, and
+                             with the current grid by ``make grid-drop``                             grid-01
+Global route                 did not converge on the tree of run top-17,     no overflow             top-17, ``make top-route``,
+                             overflow before extra iterations 76,804 there,                          ``make top-congestion``, and
+                             52,070 on its placement and 44,790 on run                               top-19
+                             top-19's
 Routing                      68,652 violations after two detailed            none                    top-10, ``signoff`` routing
                              iterations, 45,603 tracks of global overflow
 DRC                          16 of 19 rules fail, mostly along the spine     none                    top-10, ``signoff`` drc
 LVS                          1,140 shorts, VDD to VSS among them             none                    top-10, ``signoff`` lvs
-===========================  ==============================================  ======================  =============================
+===========================  ==============================================  ======================  ================================
+
+Global routing of run top-17's tree did not end. The stock step, with 30
+extra iterations and no congestion allowed, was stopped in its 11th extra
+iteration after about 50 minutes. A copy with 10 extra iterations and
+congestion allowed ended its tenth with overflow left, took the
+non-default rule off a trunk net (``GRT-0273``) and began its iterations
+again, and it was stopped in its fifth. The router reports its overflow
+only at its end, so neither run gave a figure. The overflow that remains
+lies in the spine, where the link RAMs take M2 and M4 under the east
+merges, and on the macros' pin edges, which the placement of run top-19
+relieved. The
+flow starts detailed routing only on a global route without overflow.
+
+The MAC input hold miss comes from the partition's constraints. Its SDC
+refers the MAC input budget to its own clock arrival at its registers, so
+that its timing view asks for hold that the 2 ps wire from the top's pin
+cannot give. The top's hold repair therefore buffers these inputs. Since
+the edge gap has no rows, the buffers are legalized up to 80 um away, in
+the channels beside the partitions, and a buffered MAC net no longer runs
+straight across the gap. The fix belongs in the partition's constraints
+and has not been made.
 
 The top's GDS of run top-10 carries the router's leftover violations and
-shorts, so it cannot be taped out as it stands.
+shorts, so it cannot be taped out as it stands. The re-pipelined top has
+no GDS.
 
 10. Hand-off views
 ==================
@@ -888,6 +1057,8 @@ found.
 The top's GDS holds each shape of the 155 library and via cells that it
 shares with the partition twice, once from its own stream and once from
 the partition's GDS, which the merge adds. The area covered is the same.
-The views have not been read by a chip-level flow. The top's views are
-those of run top-10, which is not signed off (section 9), and its GDS
-carries the router's leftover violations.
+The views have not been read by a chip-level flow. The partition's views
+are those of run port-08, not of the signed-off run port-09. The top's
+views are those of run top-10, on the earlier cell buses, which is not
+signed off (section 9), and its GDS carries the router's leftover
+violations.
