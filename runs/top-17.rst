@@ -73,7 +73,8 @@ overflow from ``make top-congestion``.
 The worst setup path is again the buffer manager's candidate pair, from
 ``u_bufmgr/g_bank[7].issue_push_index[0]`` to ``pair_second_q[0]``
 through eight wire buffers across the spine (-168.4 ps placed). The four
-setup repair passes after the tree took it from -237.9 to -228.0 ps.
+setup repair passes after the tree took it from -237.9 to -228.0 ps, and
+hold repair and legalization left -231.7 ps.
 
 3. Clock tree
 =============
