@@ -113,7 +113,7 @@ clock-01 (the first build of the top's clock trunk), whose records are in
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-09, `signoff` |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 107.3 to 173.2 ps, no hold cell at any pin | port-09 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 101,952 tracks of global-route overflow before extra iterations, not routed; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-16 `make top-congestion`; top-10 `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 44,790 tracks of global-route overflow before extra iterations; the stock global route of run top-17's tree did not converge, so the flow did not route it; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-19 `make top-congestion`; top-17; top-10 `signoff` |
 
 ## Status
 
@@ -130,17 +130,24 @@ Its whole sign-off run ended SIGNOFF FAIL, and every miss stands in
 buses have been re-pipelined without changing a cycle count (specification
 section 10.4, design review DR-21 to DR-25), the bench checks the 8 cycles
 from a boundary to the first cell in the transmit FIFO, and the top has
-been placed six times (runs top-11 to top-16). On run top-16, every path
-of the cell buses meets timing at placement but the grant (-25.7 ps), the
-worst setup is -199.9 ps at SS with ideal clocks, in the buffer manager's
-candidate pair, and one global route without extra iterations leaves
-101,952 tracks of overflow, against 248,600 on run top-13. The top has
-not been routed again, because its global route does not yet end without
-overflow.
+been rebuilt on the re-pipelined buses:
 
-![cqf_top placed (run top-16)](runs/pictures/top-16-place.png)
+- Run top-17 leaves the ports unbuffered, since each MAC pin faces its
+  partition's pin across the 2 um edge gap and the port buffers pulled
+  every MAC net along it. That halved the global-route overflow of the
+  placed top (101,952 to 52,070 tracks before extra iterations). Its
+  clock trunk now gives each register clock gate a tap and a tree. After
+  the tree, on estimated wires, it meets the partition pin window,
+  insertion (581.0 ps), unscheduled skew (94.5 ps), the macro schedule
+  (48 of 48 pins) and the port clock checks. Setup is -231.7 ps after
+  the tree. Its global route did not converge.
+- Run top-19 sets out the repair buffers that the write data's 512-bit
+  broadcast stacked on the macros' pin edges, for 44,790 tracks of
+  overflow placed and -165.9 ps of setup at SS with ideal clocks.
 
-The picture shows the placed top of run top-16: the eight partitions in
+![cqf_top placed (run top-19)](runs/pictures/top-19-place.png)
+
+The picture shows the placed top of run top-19: the eight partitions in
 two rows, the two bank rows between them, the link RAMs and free lists in
 the spine, and the standard cells as a density map, most of them in the
 spine and west of the bank field.
@@ -149,19 +156,25 @@ Open:
 
 - Top timing: the buffer manager picks its candidate pair in one cycle
   from the state of all eight free lists at both ends of the spine, about
-  900 ps of logic and wire (-199.9 ps placed, run top-16). The routed
-  figures of `signoff/pending` are those of run top-10.
-- Top routing: 101,952 tracks of global-route overflow before extra
-  iterations (run top-16), in the spine around the link RAMs and along
-  the MAC edges of the die.
-- Top clock tree: run top-10 routed the partitions' pins at 355.7 to
-  445.6 ps, with 913.1 ps of insertion. The tree is now a trunk with
-  taps (run clock-01, specification section 11.1), which meets the pin
-  window, insertion, skew and the schedule after the tree on estimated
-  wires, and has not been routed yet. On the re-pipelined buses it leaves
-  the nets behind the four write-column clock gates without a tree (run
-  top-16). The partition's own tree starts at 188.8 ps, below the
-  window's 200 ps.
+  900 ps of logic and wire (-165.9 ps placed, run top-19). It needs a
+  restructured allocation in the RTL. The routed figures of
+  `signoff/pending` are those of run top-10.
+- Top routing: the overflow left lies in the spine, where the link RAMs
+  take M2 and M4 under the east write and read merges and the bank data,
+  and on the macros' pin edges. Moving the link RAMs to the spine's west
+  end met the control loops with more room but raised the overflow to
+  56,735 (run top-19, section 3). The floorplan of the spine is the next
+  step. Detailed routing, finishing and the top's sign-off were not run
+  on the re-pipelined buses by the flow.
+- Top clock tree: the partition's own tree starts at 195.5 ps, below the
+  window's 200 ps, and the largest register groups and the gated write
+  columns arrive up to 72.9 ps after the partitions' mean, against 25 ps
+  (run top-17).
+- MAC input hold: the partition refers its MAC input budget to its own
+  clock arrival, so its timing view asks 15.7 ps of hold at `mac_rx_data`
+  that the top's 2 ps wire cannot give, and the top pads those inputs
+  with hold buffers in the channels beside the partitions. The fix
+  belongs in the partition's constraints.
 - Top drop: the new grid reads 1.18% on VDD and 1.10% on VSS on the
   routed layout of run top-10 (`make grid-drop`, `runs/grid-01.rst`),
   against 2.53% and 3.00% on the old grid; sign-off has not read it yet.
