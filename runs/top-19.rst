@@ -85,6 +85,11 @@ then spread north into the bank row's channels and the overflow rose to
 56,735, with 4,301 in one bin west of the bank field. It was not adopted,
 and the floorplan script is unchanged.
 
+A third trial placed run top-19's settings at a density of 0.40 in place
+of 0.55. It lowered the overflow only to 42,040 and cost setup (-277.8 ps, TNS
+-29.9 ns, with ``make top-report`` against -165.9 ps and -8.0 ns), so the
+density stays at 0.55.
+
 4. Not run
 ==========
 
