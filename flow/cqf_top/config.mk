@@ -195,9 +195,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clear_ndr.tcl
 # ECO
 # ----------------------------------------------------------------------------
 
-# The top misses setup by 1,446.5 ps on 7,288 endpoints and its router
-# leaves 68,652 violations, far beyond a round of repair on the routed
-# database. The ECO reports its timing and passes the database on.
+# The top misses setup by 231.7 ps after its tree (run top-17), in the
+# buffer manager's candidate pair, far beyond a round of repair on the
+# routed database. The ECO reports its timing and passes the database on.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0
 export ECO_ROUNDS       = 0
