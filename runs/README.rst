@@ -327,6 +327,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 16,723 (placed)
      - top-17.rst
+   * - top-18
+     - cqf_top, trial route of top-17's tree (congestion allowed, two detailed iterations)
+     - global route; detailed route stopped in its first iteration
+     - -414.3 (global route, no repair)
+     - \-
+     - -117.0 (global route, no repair)
+     - 75,578 (no extra iterations)
+     - 154,523 at 80% of the first iteration
+     - \-
+     - top-18.rst
    * - top-19
      - cqf_top, stacked bus buffers set out over the bank channels
      - place
