@@ -113,7 +113,7 @@ clock-01 (the first build of the top's clock trunk), whose records are in
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-09, `signoff` |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 107.3 to 173.2 ps, no hold cell at any pin | port-09 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 44,790 tracks of global-route overflow before extra iterations; the stock global route of run top-17's tree did not converge, so the flow did not route it; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-19 `make top-congestion`; top-17; top-10 `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 44,790 tracks of global-route overflow before extra iterations; the stock global route of run top-17's tree did not converge, so the flow did not route it; a trial route outside the flow (run top-18, congestion allowed) stopped in its first detailed iteration at 154,523 violations; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-19 `make top-congestion`; top-17; top-18; top-10 `signoff` |
 
 ## Status
 
