@@ -88,9 +88,9 @@ Column  Ports      Receive group x (um)      Transmit group x (um)
 ======  =========  ========================  ========================
 
 From run top-17 on, the top's ports are left unbuffered, so that each MAC
-pin is joined to its partition's pin by the wire across the edge gap. On
-the MAC inputs, hold repair still adds buffers, which are placed in the
-channels beside the partitions (section 9).
+pin is joined to its partition's pin by the wire across the edge gap.
+Since run port-10 the partition pads its MAC inputs for hold itself
+(section 4.2).
 
 Every other signal pin lies on the west edge, on M4. The groups are
 listed below from south to north.
@@ -331,7 +331,12 @@ buses and schedule inputs 833 ps outside the partition (75% of the
 period, since the top's side spans up to 460 um to the spine),
 ``core_rst_n`` 555 ps from the top's synchronizer, its MAC pins 1,030 ps
 (the top's 1,020 ps and 10 ps for the wire across the edge gap) and its
-ring pins 5,000 ps, half the period on each side between nodes.
+ring pins 5,000 ps, half the period on each side between nodes. The MAC
+pins count from the partition's clock pin, not from the mean arrival at
+its registers, because the top refers its MAC pins to that clock pin. The
+partition's hold repair therefore covers its own tree on the MAC inputs,
+and its timing view asks for no hold time at them (at most -75.5 ps at
+SS and -33.1 ps at FF, on ``mac_tx_ready``, in the views of run port-10).
 
 4.3 Exceptions
 --------------
@@ -741,12 +746,11 @@ Hold, func and shift         routed -166.8 ps at SS on 96 endpoints,         not
                              registers' scan paths (estimate), +9.4 ps
                              after the tree of run top-17 with 2,866 hold
                              buffers
-MAC input hold               the partition's view asks 15.7 ps of hold at    the wire across the     top-17, the flow's clock stage
-                             ``mac_rx_data`` at SS and 8 ps of               edge gap alone
-                             uncertainty, against 2 ps of wire
-                             (-26.9 ps on ``u_port0/mac_rx_data[21]``
-                             placed), so the top pads the MAC inputs with
-                             hold buffers in the channels
+MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
+                             time at its MAC inputs, and the top placed on   edge gap alone
+                             its views meets hold into them by +100.8 ps
+                             at FF with ideal clocks (before it, 15.7 ps
+                             asked at SS and padded by the top)
 Output setup                 ``scan_out[12]`` from ``u_port3``, -154.8 ps    not negative            top-10, ``signoff`` slack
                              at SS, -48.4 ps at TT, against the earlier
                              555 ps budget
@@ -803,14 +807,11 @@ merges, and on the macros' pin edges, which the placement of run top-19
 relieved. The
 flow starts detailed routing only on a global route without overflow.
 
-The MAC input hold miss comes from the partition's constraints. Its SDC
-refers the MAC input budget to its own clock arrival at its registers, so
-that its timing view asks for hold that the 2 ps wire from the top's pin
-cannot give. The top's hold repair therefore buffers these inputs. Since
-the edge gap has no rows, the buffers are legalized up to 80 um away, in
-the channels beside the partitions, and a buffered MAC net no longer runs
-straight across the gap. The fix belongs in the partition's constraints
-and has not been made.
+The MAC input hold miss came from the partition's constraints, which
+referred the MAC inputs to the mean clock arrival at its registers. Since
+run port-10 they count from its clock pin, where the top refers its MAC
+pins, so that the partition pads them itself (section 4.2). The top's
+tree and routing have not been run on those views.
 
 The top's GDS of run top-10 carries the router's leftover violations and
 shorts, so it cannot be taped out as it stands. The re-pipelined top has

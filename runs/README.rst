@@ -347,6 +347,36 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 16,717
      - top-19.rst
+   * - port-10
+     - cqf_port, MAC ports counted from the clock pin
+     - GDS, SIGNOFF PASS
+     - +16.0 (sign-off, SS, output budget)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0
+     - 0
+     - 5,436
+     - port-10.rst
+   * - top-20
+     - cqf_top, buffer manager pairs chosen per outcome (branch ``bufmgr-pair``), port-10 after its tree
+     - place
+     - -78.8
+     - -2,654
+     - \-
+     - 44,860 (placed, no extra iterations)
+     - \-
+     - 16,484
+     - top-20.rst
+   * - top-21
+     - cqf_top on port-10, main's RTL and settings
+     - place
+     - -166.9
+     - -7,682
+     - \-
+     - 44,853 (placed, no extra iterations)
+     - \-
+     - 16,719
+     - top-21.rst
 
 2. Reproducing
 ==============
@@ -375,8 +405,9 @@ The pictures in ``runs/pictures`` are drawn from the placed databases by
 top-07 after their clock trees (standard cells as a density map, macros
 by kind, pins in red). ``port-06-route.png`` is the flow's own final picture
 of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
-``port-07-route.png``, ``port-08-route.png``, ``top-10-route.png`` and
-``port-09-route.png`` those of runs port-07, port-08, top-10 and port-09.
+``port-07-route.png``, ``port-08-route.png``, ``top-10-route.png``,
+``port-09-route.png`` and ``port-10-route.png`` those of runs port-07,
+port-08, top-10, port-09 and port-10.
 ``top-11-place.png`` to ``top-17-place.png`` and ``top-19-place.png`` are
 drawn from the placed databases of runs top-11 to top-17 (all but top-14)
 and top-19.

@@ -47,11 +47,13 @@ name = ["mac_rx_*", "mac_tx_ready"]
 modes = ["func"]
 input_ns = [0.0, 1.03]
 driver = "BUFx4_ASAP7_75t_L"
+against = "pin"
 [[timing.port]]
 name = ["mac_tx_valid", "mac_tx_data*", "mac_tx_ctrl*"]
 modes = ["func"]
 output_ns = [0.0, 1.03]
 load_ff = 4
+against = "pin"
 [[timing.port]]
 name = ["ring_rst_n", "ring_in_*"]
 modes = ["func"]
@@ -72,6 +74,18 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.555]
 load_ff = 4
+[[timing.port]]
+name = ["mac_rx_*", "mac_tx_ready"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+against = "pin"
+[[timing.port]]
+name = ["mac_tx_valid", "mac_tx_data*", "mac_tx_ctrl*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4
+against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["shift"]

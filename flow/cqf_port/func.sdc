@@ -75,18 +75,20 @@ set_input_delay  {*}$core -min 0   [get_ports core_rst_n]
 # ----------------------------------------------------------------------------
 
 # The specification's 1,020 ps at the top pins, plus 10 ps for the top's
-# wire across the channel, since the pins face their MAC pins.
-set rx [at_mean_arrival rx_clk]
+# wire across the channel, since the pins face their MAC pins. The MAC
+# ports count from the clock pin, where the top refers its MAC pins, so
+# the partition pads its own inputs for hold across its tree.
+set rx_pin [list -clock rx_clk]
 set mac_rx_inputs [get_ports {mac_rx_valid mac_rx_data* mac_rx_ctrl*}]
-set_input_delay  {*}$rx -max 1030 $mac_rx_inputs
-set_input_delay  {*}$rx -min 0    $mac_rx_inputs
+set_input_delay  {*}$rx_pin -max 1030 $mac_rx_inputs
+set_input_delay  {*}$rx_pin -min 0    $mac_rx_inputs
 
-set tx [at_mean_arrival tx_clk]
+set tx_pin [list -clock tx_clk]
 set mac_tx_outputs [get_ports {mac_tx_valid mac_tx_data* mac_tx_ctrl*}]
-set_input_delay  {*}$tx -max 1030 [get_ports mac_tx_ready]
-set_input_delay  {*}$tx -min 0    [get_ports mac_tx_ready]
-set_output_delay {*}$tx -max 1030 $mac_tx_outputs
-set_output_delay {*}$tx -min 0    $mac_tx_outputs
+set_input_delay  {*}$tx_pin -max 1030 [get_ports mac_tx_ready]
+set_input_delay  {*}$tx_pin -min 0    [get_ports mac_tx_ready]
+set_output_delay {*}$tx_pin -max 1030 $mac_tx_outputs
+set_output_delay {*}$tx_pin -min 0    $mac_tx_outputs
 
 # ----------------------------------------------------------------------------
 # ring_clk: ring
@@ -107,6 +109,8 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 
 # Chain d runs on its own clock: 0 core_clk, 1 rx_clk, 2 tx_clk, 3 ring_clk.
 # The chains do not shift in this mode, and the ports get half a period.
+set rx [at_mean_arrival rx_clk]
+set tx [at_mean_arrival tx_clk]
 set scan_clocks {core 555 rx 1280 tx 1280 ring 5000}
 set chain 0
 foreach {clock budget} $scan_clocks {

@@ -71,15 +71,16 @@ set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
+# The MAC ports count from the clock pin, as in functional mode
 set mac_rx_inputs [get_ports {mac_rx_valid mac_rx_data* mac_rx_ctrl*}]
-set_input_delay  {*}$rx -max 4000 $mac_rx_inputs
-set_input_delay  {*}$rx -min 0    $mac_rx_inputs
+set_input_delay  -clock rx_clk -max 4000 $mac_rx_inputs
+set_input_delay  -clock rx_clk -min 0    $mac_rx_inputs
 
 set mac_tx_outputs [get_ports {mac_tx_valid mac_tx_data* mac_tx_ctrl*}]
-set_input_delay  {*}$tx -max 4000 [get_ports mac_tx_ready]
-set_input_delay  {*}$tx -min 0    [get_ports mac_tx_ready]
-set_output_delay {*}$tx -max 4000 $mac_tx_outputs
-set_output_delay {*}$tx -min 0    $mac_tx_outputs
+set_input_delay  -clock tx_clk -max 4000 [get_ports mac_tx_ready]
+set_input_delay  -clock tx_clk -min 0    [get_ports mac_tx_ready]
+set_output_delay -clock tx_clk -max 4000 $mac_tx_outputs
+set_output_delay -clock tx_clk -min 0    $mac_tx_outputs
 
 set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]

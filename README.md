@@ -11,9 +11,9 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_port routed (run port-09)](runs/pictures/port-09-route.png)
+![cqf_port routed (run port-10)](runs/pictures/port-10-route.png)
 
-The picture shows the routed partition of run port-09 (136.08 x 68.04 um),
+The picture shows the routed partition of run port-10 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
@@ -67,7 +67,7 @@ Since the freeze:
   global-route overflow (`runs/top-13.rst`).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
-5,421 um2 of standard cells (34,260 cells, run port-09), and the top's own
+5,436 um2 of standard cells (34,403 cells, run port-10), and the top's own
 logic takes 15,784 um2 (103,734 cells, run top-10) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
@@ -75,7 +75,7 @@ buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants.
-Flow figures come from runs port-08 and port-09 (the partition, routed
+Flow figures come from runs port-08 to port-10 (the partition, routed
 and signed off), top-10 (the top on its earlier cell buses, routed and
 streamed, with its whole sign-off run), top-12 to top-19 (the top on the
 re-pipelined cell buses, placed, and run top-17 to its clock tree) and
@@ -88,41 +88,42 @@ clock-01 (the first build of the top's clock trunk), whose records are in
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
-| Partition setup at SS, routed | not negative | +36.8 ps inside, +12.3 ps on the cell bus's outputs | port-09, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass (hold +6.8 ps at FF) | port-09, `signoff` |
+| Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
 | Top setup at SS | not negative | -165.9 ps placed with ideal clocks, -231.7 ps after the tree and its repair, from the buffer manager's candidate pair; on the earlier buses -1,446.5 ps routed | top-19 `make top-report`; top-17 clock stage; top-10 `signoff` |
-| Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,260 routed | port-09, `signoff` |
+| Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
-| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,421 um2 of cells routed | port-09, `signoff` |
+| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
-| core_clk, partition pin to sinks | 200 to 240 ps | 222.8 ps | port-08, `signoff` |
+| core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
 | core_clk, partition pins | 290 to 310 ps | 297.8 to 298.5 ps; pin to sinks 195.5 to 228.0 ps, below the window | top-17 after the tree, estimated wires, `make clock-tree` |
 | core_clk insertion, any sink | at most 595 ps | 581.0 ps, unscheduled skew 94.5 ps; the top's registers -21.6 to +72.9 ps from the partitions' mean, against 25 ps | top-17 after the tree, `make clock-tree` |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | 48 of 48 within 20 ps, -94.6 to -74.4 ps (-82.7 to -57.3 ps at FF) | top-17 after the tree, `make skew-schedule` |
 | Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | 26.3 ps, 58.3 ps | top-17 after the tree, `make top-clocks` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.32%, top 1.66% after the tree (3.78% routed on the earlier buses) | port-09, top-17, top-10, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 13.8%, top 17.1%, whole design 14.8% | port-08, top-10 routed, `make slvt-share` |
-| M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-09, `make geometry` |
+| Hold buffers | under 10% of cell area | partition 8.57%, top 1.66% after the tree (3.78% routed on the earlier buses) | port-10, top-17, top-10, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 13.7%, top 17.1%, whole design 14.8% (with run port-08) | port-10, top-10 routed, `make slvt-share` |
+| M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-10, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains and the routed top's 3 pass | port-08, top-10, `make scan-flush` on the routed databases |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | setup -1,446.4 ps, hold -166.8 ps at SS (routed), with the partition's own SDC in every copy | top-10 with port-08, `make flat-timing` (run flat-01) |
 | Cell-bus paths (DR-14) | partition side 25%, top side 65% | 27 of 80 sides over, on the earlier cell buses | top-10, `make cell-bus` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-09, `signoff` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | port-10, `signoff` |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
-| Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 107.3 to 173.2 ps, no hold cell at any pin | port-09 routed, `make port-inputs` |
+| Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 108.9 to 172.8 ps, no hold cell at any pin | port-10 routed, `make port-inputs` |
 | Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 44,790 tracks of global-route overflow before extra iterations; the stock global route of run top-17's tree did not converge, so the flow did not route it; a trial route outside the flow (run top-18, congestion allowed) stopped in its first detailed iteration at 154,523 violations; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-19 `make top-congestion`; top-17; top-18; top-10 `signoff` |
 
 ## Status
 
-The partition is signed off: on the layout of run port-09, `signoff run
-signoff/cqf_port.toml` ended SIGNOFF PASS with 27 checks passed, timing at
+The partition is signed off: on the layout of run port-10, `signoff run
+signoff/cqf_port.toml` ended SIGNOFF PASS with 28 checks passed, timing at
 every corner, gate-level simulation, DRC, LVS, drop and mutants among them
-(`runs/port-09.rst`). Its cell-bus inputs now carry their hold delay
-behind the input buffer, and its M6 bands leave 360 of 1,063 tracks to the
-top. The top is not signed off.
+(`runs/port-10.rst`). Its cell-bus inputs carry their hold delay behind
+the input buffer, its MAC ports count from its clock pin, so that it pads
+its own MAC inputs for hold, and its M6 bands leave 360 of 1,063 tracks to
+the top. The top is not signed off.
 
 The top's last routed layout, run top-10, is on the earlier cell buses.
 Its whole sign-off run ended SIGNOFF FAIL, and every miss stands in
@@ -170,16 +171,11 @@ Open:
   window's 200 ps, and the largest register groups and the gated write
   columns arrive up to 72.9 ps after the partitions' mean, against 25 ps
   (run top-17).
-- MAC input hold: the partition refers its MAC input budget to its own
-  clock arrival, so its timing view asks 15.7 ps of hold at `mac_rx_data`
-  that the top's 2 ps wire cannot give, and the top pads those inputs
-  with hold buffers in the channels beside the partitions. The fix
-  belongs in the partition's constraints.
 - Top drop: the new grid reads 1.18% on VDD and 1.10% on VSS on the
   routed layout of run top-10 (`make grid-drop`, `runs/grid-01.rst`),
   against 2.53% and 3.00% on the old grid; sign-off has not read it yet.
-- Cell buses (DR-14): the partition side of every input is 107.3 to
-  173.2 ps against 277.8 ps (run port-09); the top side waits for a
+- Cell buses (DR-14): the partition side of every input is 108.9 to
+  172.8 ps against 277.8 ps (run port-10); the top side waits for a
   routed top on the re-pipelined buses.
 - Flat timing: with the partition's own SDC applied in every copy, the
   partitions' crossings leave the failing lists (704 setup and 704 hold
