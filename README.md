@@ -157,9 +157,13 @@ Open:
 
 - Top timing: the buffer manager picks its candidate pair in one cycle
   from the state of all eight free lists at both ends of the spine, about
-  900 ps of logic and wire (-165.9 ps placed, run top-19). It needs a
-  restructured allocation in the RTL. The routed figures of
-  `signoff/pending` are those of run top-10.
+  900 ps of logic and wire (-166.9 ps placed, run top-21). Choosing the
+  pairs per outcome, with each bank laying its own popped state over its
+  kept state, takes the placed top to -78.8 ps (run top-20, branch
+  `bufmgr-pair`). That change is not on main, because the top's mutant
+  sample on its netlist catches 25 of 30 against 26, with one survivor in
+  the changed logic that the bench cannot reach (below). The routed
+  figures of `signoff/pending` are those of run top-10.
 - Top routing: the overflow left lies in the spine, where the link RAMs
   take M2 and M4 under the east write and read merges and the bank data,
   and on the macros' pin edges. Moving the link RAMs to the spine's west
@@ -188,7 +192,11 @@ Open:
   (`make handoff-check`, 62 of 63 items); the top's TT model has one
   ring_clk arc out of corner order.
 
-Weaknesses known and not yet covered: the bench does not catch a walk
+Weaknesses known and not yet covered: the bench does not exercise the
+buffer manager's choice after a pop when at most one other bank can give
+a cell, which happens only within a few cells of a full buffer, where the
+reference model accepts either fate for a frame (run top-20, mutant on
+`pop_ptr[2:0] != 3'd7` in the able bit after a pop); the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
