@@ -377,6 +377,56 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 16,719
      - top-21.rst
+   * - top-22
+     - cqf_top, link RAMs at the spine's west end, routability-driven placement (top-20's RTL)
+     - place
+     - -431.7
+     - -13,615
+     - \-
+     - 17,599 (placed, no extra iterations)
+     - \-
+     - 17,042
+     - top-22.rst
+   * - top-23
+     - cqf_top, routability-driven placement with the link RAMs at the centre (top-20's RTL)
+     - global placement, stopped (not converging)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-22.rst
+   * - top-24
+     - cqf_top, as top-22 with timing-driven global placement
+     - place
+     - -308.0
+     - -5,054
+     - \-
+     - 27,851 (placed, no extra iterations)
+     - \-
+     - 14,514
+     - top-22.rst
+   * - top-25
+     - cqf_top, as top-24 with a guide for the read mux over the spine band
+     - place
+     - -567.5
+     - -47,507
+     - \-
+     - 56,194 (placed, no extra iterations)
+     - \-
+     - 15,838
+     - top-22.rst
+   * - top-26
+     - cqf_top, as top-22 with a guide for the read mux over the spine band
+     - place
+     - -723.2
+     - -48,560
+     - \-
+     - 34,940 (placed, no extra iterations)
+     - \-
+     - 16,886
+     - top-22.rst
 
 2. Reproducing
 ==============
@@ -408,6 +458,7 @@ of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
 ``port-07-route.png``, ``port-08-route.png``, ``top-10-route.png``,
 ``port-09-route.png`` and ``port-10-route.png`` those of runs port-07,
 port-08, top-10, port-09 and port-10.
-``top-11-place.png`` to ``top-17-place.png`` and ``top-19-place.png`` are
-drawn from the placed databases of runs top-11 to top-17 (all but top-14)
-and top-19.
+``top-11-place.png`` to ``top-17-place.png``, ``top-19-place.png``,
+``top-22-place.png`` and ``top-24-place.png`` are drawn from the placed
+databases of runs top-11 to top-17 (all but top-14), top-19, top-22 and
+top-24.

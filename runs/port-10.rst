@@ -102,7 +102,7 @@ The mutants check caught 28 of 30 (93.3%) and 18 of 20 control mutants
 4. Not checked
 ==============
 
-The top was placed on these views (runs top-21 to top-24) but not taken
+The top was placed on these views (runs top-21 to top-26) but not taken
 through its tree or routing, so the hold of the MAC inputs after the
 top's tree, flat timing and the cell-bus check were not run on them. The
 geometry check's floorplan part for the top failed, since this build

@@ -75,3 +75,17 @@ tell a missed cell from a full buffer. A test that holds the buffer near
 full for long enough to take two cells in a row from one bank, across the
 end of its pop word, has not been written. Until it has, the change stays
 off main, and the README lists the weakness.
+
+The other four survivors of that sample were looked at for a test that
+the bench lacks. Three have no effect that a test can see within a run: a
+statistics counter's bit 28, a free list's read enable held high (its read
+data is used only in the cycle that it loads), and a slot clock gate fed
+the inverted clock, whose registers then load the same values half a cycle
+earlier. The fourth lengthens by one receive clock the settling of port
+4's receive FIFO after its reset. The bench's run ``resets`` was extended
+on the branch (commit ``f3adf18``) with a receive reset of port 4 and a
+frame in its first clock after, as it has for port 2. The bench passes,
+and the mutant still survives (25 of 30 again), since the reset handshake
+across the FIFO takes longer than the extra cycle. The extension stays on
+the branch, because the partition's sign-off of run port-10 read the bench
+without it.

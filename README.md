@@ -78,8 +78,8 @@ measured. Function figures come from the bench, coverage and mutants.
 Flow figures come from runs port-08 to port-10 (the partition, routed
 and signed off), top-10 (the top on its earlier cell buses, routed and
 streamed, with its whole sign-off run), top-12 to top-19 (the top on the
-re-pipelined cell buses, placed, and run top-17 to its clock tree) and
-clock-01 (the first build of the top's clock trunk), whose records are in
+re-pipelined cell buses, placed, and run top-17 to its clock tree),
+top-20 to top-26 (placed on run port-10) and clock-01 (the first build of the top's clock trunk), whose records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
@@ -90,7 +90,7 @@ clock-01 (the first build of the top's clock trunk), whose records are in
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -165.9 ps placed with ideal clocks, -231.7 ps after the tree and its repair, from the buffer manager's candidate pair; on the earlier buses -1,446.5 ps routed | top-19 `make top-report`; top-17 clock stage; top-10 `signoff` |
+| Top setup at SS | not negative | -166.9 ps placed with ideal clocks (-78.8 ps with the per-outcome pairs, not on main), -231.7 ps after the tree and its repair, from the buffer manager's candidate pair; on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-17 clock stage; top-10 `signoff` |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
@@ -168,9 +168,15 @@ Open:
   take M2 and M4 under the east write and read merges and the bank data,
   and on the macros' pin edges. Moving the link RAMs to the spine's west
   end met the control loops with more room but raised the overflow to
-  56,735 (run top-19, section 3). The floorplan of the spine is the next
-  step. Detailed routing, finishing and the top's sign-off were not run
-  on the re-pipelined buses by the flow.
+  56,735 (run top-19, section 3). With routability-driven placement on
+  as well, the overflow falls to 17,599 and 27,851 (runs top-22 and
+  top-24), but the read mux is then scattered over the die (bank read
+  -431.7 and -308.0 ps), and a guide that holds it in the spine band
+  pushes the buffer manager's pair logic out instead (runs top-25 and
+  top-26, `runs/top-22.rst`). The spine band cannot hold both, so the
+  floorplan of the spine is still the next step. Detailed routing,
+  finishing and the top's sign-off were not run on the re-pipelined
+  buses by the flow.
 - Top clock tree: the partition's own tree starts at 195.5 ps, below the
   window's 200 ps, and the largest register groups and the gated write
   columns arrive up to 72.9 ps after the partitions' mean, against 25 ps
