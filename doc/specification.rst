@@ -1274,15 +1274,22 @@ After about 100 ps for the two registers, the top side allows about 1.35
 ps per um over 460 um, an estimate until the placed timing of these paths.
 
 The partition's port budgets follow from the top's wire lengths. They are
-listed below as the delay outside the partition.
+listed below as the delay outside the partition, with the clock arrival
+that they count from.
 
-==============================  ======================  ===================================
-Partition ports                 Input, output delay     Reason
-==============================  ======================  ===================================
-Cell buses, ``cyc_*``           0.833 ns                75% of ``core_clk`` outside
-MAC receive and transmit        1.02 ns                 pins abut the die edge
-Ring                            7.0 ns                  3 ns inside, 4 ns between nodes
-==============================  ======================  ===================================
+==============================  ===================  =====================  ===================================
+Partition ports                 Input, output delay  Counted from           Reason
+==============================  ===================  =====================  ===================================
+Cell buses, ``cyc_*``           0.833 ns             mean register arrival  75% of ``core_clk`` outside
+MAC receive and transmit        1.03 ns              clock pin              the top's 1.02 ns and its 10 ps wire
+Ring                            5.0 ns               mean register arrival  half the period between nodes
+==============================  ===================  =====================  ===================================
+
+The cell buses run between registers of the two levels, whose clocks the
+top balances to the partitions' mean register arrival. The MAC data comes
+from outside the block on the MAC clock as it enters, and the top refers
+its MAC pins to the partition's clock pin, so the partition pads its MAC
+inputs for hold across its own tree.
 
 At the top, the MAC pins have 1.02 ns input and output delay, ``time_ns``
 0.5 ns and the ring 4.5 ns.
