@@ -427,6 +427,16 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 16,886
      - top-22.rst
+   * - top-27
+     - cqf_top, the tree of top-21 on port-10
+     - clock tree
+     - -186.6
+     - -10,981
+     - +10.0 (flow, after hold repair)
+     - \-
+     - \-
+     - 17,433
+     - top-27.rst
 
 2. Reproducing
 ==============

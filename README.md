@@ -79,7 +79,7 @@ Flow figures come from runs port-08 to port-10 (the partition, routed
 and signed off), top-10 (the top on its earlier cell buses, routed and
 streamed, with its whole sign-off run), top-12 to top-19 (the top on the
 re-pipelined cell buses, placed, and run top-17 to its clock tree),
-top-20 to top-26 (placed on run port-10) and clock-01 (the first build of the top's clock trunk), whose records are in
+top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and clock-01 (the first build of the top's clock trunk), whose records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
@@ -90,18 +90,18 @@ top-20 to top-26 (placed on run port-10) and clock-01 (the first build of the to
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -166.9 ps placed with ideal clocks (-78.8 ps with the per-outcome pairs, not on main), -231.7 ps after the tree and its repair, from the buffer manager's candidate pair; on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-17 clock stage; top-10 `signoff` |
+| Top setup at SS | not negative | -166.9 ps placed with ideal clocks (-78.8 ps with the per-outcome pairs, not on main), -186.6 ps after the tree and its repair (top-27, link RAM path); on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-27 clock stage; top-10 `signoff` |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | 297.8 to 298.5 ps; pin to sinks 195.5 to 228.0 ps, below the window | top-17 after the tree, estimated wires, `make clock-tree` |
-| core_clk insertion, any sink | at most 595 ps | 581.0 ps, unscheduled skew 94.5 ps; the top's registers -21.6 to +72.9 ps from the partitions' mean, against 25 ps | top-17 after the tree, `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | 48 of 48 within 20 ps, -94.6 to -74.4 ps (-82.7 to -57.3 ps at FF) | top-17 after the tree, `make skew-schedule` |
-| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | 26.3 ps, 58.3 ps | top-17 after the tree, `make top-clocks` |
+| core_clk, partition pins | 290 to 310 ps | 297.8 to 298.5 ps; pin to sinks 195.0 to 228.2 ps, below the window | top-27 after the tree, estimated wires, `make clock-tree` |
+| core_clk insertion, any sink | at most 595 ps | 581.0 ps, unscheduled skew 94.5 ps; the top's registers -21.3 to +73.1 ps from the partitions' mean, against 25 ps | top-27 after the tree, `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | 48 of 48 within 20 ps, -93.5 to -61.6 ps (-82.2 to -43.5 ps at FF) | top-27 after the tree, `make skew-schedule` |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | 26.1 ps, 58.3 ps | top-27 after the tree, `make top-clocks` |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.57%, top 1.66% after the tree (3.78% routed on the earlier buses) | port-10, top-17, top-10, `make hold-buffers` |
+| Hold buffers | under 10% of cell area | partition 8.57%, top 1.03% after the tree, none on the MAC inputs (3.78% routed on the earlier buses) | port-10, top-27, top-10, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 13.7%, top 17.1%, whole design 14.8% (with run port-08) | port-10, top-10 routed, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-10, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
