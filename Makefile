@@ -214,9 +214,10 @@ place: port-place top-place
 # Sign-off
 # ============================================================================
 
-# Both levels to GDS with their views, then the sign-off command on each
-# (the partition first, since the top reads its run) and the own scripts.
-# A level that fails does not stop the rest; the target fails at the end.
+# Both levels to GDS with their views, the sign-off command on each and the
+# own scripts. The partition's run starts once its views exist and goes
+# beside the top's flow, which reads only those views. A level that fails
+# does not stop the other; the target fails at the end.
 .PHONY: signoff views signoff-port signoff-top
 views: port-abstract port-typical top-final
 
@@ -226,11 +227,15 @@ signoff-port: port-abstract port-typical
 signoff-top: top-final
 	signoff run signoff/cqf_top.toml --out $(BUILD)/signoff/cqf_top
 
-signoff: views
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-port || status=1; \
+signoff:
+	@mkdir -p $(BUILD)/signoff; status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory port-abstract port-typical || status=1; \
+	( $(MAKE) --no-print-directory signoff-port > $(BUILD)/signoff/signoff-port.log 2>&1 ) & port_run=$$!; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	wait $$port_run || status=1; \
+	tail -n 3 $(BUILD)/signoff/signoff-port.log; \
 	$(MAKE) --no-print-directory own || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -291,7 +291,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff run` on each (partition first), then the own checks |
+| `make signoff` | both levels to GDS, `signoff run` on each (the partition's beside the top's flow, once its views exist), then the own checks, with the total time in minutes |
 | `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and a standalone SDC of each mode, under `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | the hand-off views read back, and the check on an empty view and on swapped corners |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
