@@ -437,6 +437,36 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 17,433
      - top-27.rst
+   * - top-28
+     - cqf_top, top-20's synthesis, link RAMs east of the bank field
+     - place
+     - -124.7
+     - -5,248
+     - \-
+     - 123,394 (placed, no extra iterations)
+     - \-
+     - 16,320
+     - top-28.rst
+   * - top-29
+     - cqf_top, as top-28 with routability-driven placement
+     - place (stopped in repair at -661.2 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-28.rst
+   * - top-31
+     - cqf_top, top-20's synthesis, main's floorplan at density 0.35
+     - place
+     - -242.3
+     - -33,081
+     - \-
+     - 40,250 (placed, no extra iterations)
+     - \-
+     - 16,783
+     - top-28.rst
 
 2. Reproducing
 ==============
