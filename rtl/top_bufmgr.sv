@@ -204,40 +204,26 @@ module top_bufmgr
     end
   end
 
-  // Pairs of the next cycle, with no pop and with a pop from each bank, of
-  // which the candidates' own are selected. A clear of the free lists is
-  // not looked at, because the reset lasts at least two cycles and the
-  // initialization 32, and in their later cycles the state is clear.
+  // Pairs of the next cycle, with no pop and with a pop from either
+  // candidate. Each bank lays its own popped state over its kept state for
+  // the candidate that it holds, so the pair logic reads each bank once
+  // per outcome, across the spine, and no pop from another bank is
+  // looked at. A clear of the free lists is not looked at, because the
+  // reset lasts at least two cycles and the initialization 32, and in
+  // their later cycles the state is clear.
   logic [BANKS-1:0]      able_kept;
-  logic [BANKS-1:0]      able_popped;
+  logic [BANKS-1:0]      able_first;
+  logic [BANKS-1:0]      able_second;
   logic [BANKS-1:0][7:0] index_kept;
-  logic [BANKS-1:0][7:0] index_popped;
+  logic [BANKS-1:0][7:0] index_first;
+  logic [BANKS-1:0][7:0] index_second;
   pair_t                 pair_none;
-  pair_t [BANKS-1:0]     pair_popped;
   pair_t                 pair_first;
   pair_t                 pair_second;
 
-  always_comb begin
-    logic [BANKS-1:0]      able;
-    logic [BANKS-1:0][7:0] index;
-
-    pair_none = pick_pair(able_kept, round_robin, index_kept);
-
-    for (int bank = 0; bank < BANKS; bank++) begin
-      able        = able_kept;
-      index       = index_kept;
-      able[bank]  = able_popped[bank];
-      index[bank] = index_popped[bank];
-      pair_popped[bank] = pick_pair(able, 3'(bank + 1), index);
-    end
-
-    pair_first  = '0;
-    pair_second = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      pair_first  = pair_first | (pair_popped[bank] & {$bits(pair_t){first_select[bank]}});
-      pair_second = pair_second | (pair_popped[bank] & {$bits(pair_t){second_select[bank]}});
-    end
-  end
+  assign pair_none   = pick_pair(able_kept, round_robin, index_kept);
+  assign pair_first  = pick_pair(able_first, encode(first_select) + 3'd1, index_first);
+  assign pair_second = pick_pair(able_second, encode(second_select) + 3'd1, index_second);
 
   pair_t pair_none_q;
   pair_t pair_first_q;
@@ -403,11 +389,20 @@ module top_bufmgr
     assign filled_kept   = push || (popped ? !base_one : !base_zero);
     assign filled_popped = push ? (popped ? !base_one : !base_zero) : (popped ? !base_two : !base_one);
 
-    assign able_kept[bank]    = (load_capture || pop_word_valid) && filled_kept;
-    assign able_popped[bank]  = (load_capture || (pop_word_valid && pop_ptr[2:0] != 3'd7))
-                                && filled_popped;
-    assign index_kept[bank]   = pop_word_next[8*lane_kept +: 8];
-    assign index_popped[bank] = pop_word_next[8*lane_popped +: 8];
+    logic       able_popped;
+    logic [7:0] index_popped;
+
+    assign able_kept[bank]  = (load_capture || pop_word_valid) && filled_kept;
+    assign able_popped      = (load_capture || (pop_word_valid && pop_ptr[2:0] != 3'd7))
+                              && filled_popped;
+    assign index_kept[bank] = pop_word_next[8*lane_kept +: 8];
+    assign index_popped     = pop_word_next[8*lane_popped +: 8];
+
+    // Own state for the pairs after a pop from either candidate
+    assign able_first[bank]   = first_select[bank] ? able_popped : able_kept[bank];
+    assign able_second[bank]  = second_select[bank] ? able_popped : able_kept[bank];
+    assign index_first[bank]  = first_select[bank] ? index_popped : index_kept[bank];
+    assign index_second[bank] = second_select[bank] ? index_popped : index_kept[bank];
 
     // Macro
     logic [5:0]  write_address;
