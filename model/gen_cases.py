@@ -786,11 +786,11 @@ def drops():
 def resets():
     case = Case("resets", seed=2)
     cycle = DEFAULT_CYCLE
-    mapping = {0: 1, 1: 2, 2: 3, 3: 0}
+    mapping = {0: 1, 1: 2, 2: 3, 3: 0, 4: 4}
     streams = plain_streams(case, mapping)
-    start = start_all(case, range(4))
+    start = start_all(case, range(5))
     probe = top_port_reg(6, GUARD)
-    for port in range(4):
+    for port in range(5):
         case.tx_mode(port, READY_HIGH)
 
     # Ring reset while idle, released between a rising and a falling ring edge,
@@ -806,12 +806,14 @@ def resets():
 
     t_tx = start + 3 * cycle + 400
     t_rx = t_tx + 600
+    t_rx_south = t_rx + 300
     t_stop = t_rx + 600
     t_run = t_stop + 900
-    t_core = t_run + 300 + 13 * RING_OP_NS
+    t_core = t_run + 300 + 14 * RING_OP_NS
     case.engine.add_window("tx", 1, t_tx, t_tx + 100)
     case.engine.add_window("tx", 2, t_tx + 300, t_tx + 400)
     case.engine.add_window("rx", 2, t_rx, t_rx + 100)
+    case.engine.add_window("rx", 4, t_rx_south, t_rx_south + 100)
     case.engine.add_window("rx", 3, t_stop, t_run + 20)
 
     # Port 0 sends an odd number of 64-byte frames before its clock stops, so
@@ -826,6 +828,10 @@ def resets():
     case.frame(2, 400, streams[2], at_ns=t_rx - 60)
     case.frame(2, 64, streams[2], slot=case.links[2].slot_at(t_rx + 100))
     case.line_rate(2, t_rx + 150, t_core - 1500, streams[2], short)
+    case.line_rate(4, start + 20, t_rx_south - 200, streams[4], short)
+    case.frame(4, 400, streams[4], at_ns=t_rx_south - 60)
+    case.frame(4, 64, streams[4], slot=case.links[4].slot_at(t_rx_south + 100))
+    case.line_rate(4, t_rx_south + 150, t_core - 1500, streams[4], short)
     case.line_rate(3, start + 20, t_stop - 400, streams[3], short)
     case.frame(3, 1000, streams[3], at_ns=t_stop - 100)
     case.links[3].free_slot = case.links[3].slot_at(t_run)
@@ -845,6 +851,12 @@ def resets():
     case.wait(t_rx + 100)
     case.reset(RESET_RX | 2, 1)
 
+    # The same receive reset on a partition of the south row
+    case.wait(t_rx_south)
+    case.reset(RESET_RX | 4, 0)
+    case.wait(t_rx_south + 100)
+    case.reset(RESET_RX | 4, 1)
+
     # Receive reset of port 3 in mid-frame, its clock stopped before and well after
     case.wait(t_stop)
     case.rx_clock(3, 0)
@@ -861,6 +873,7 @@ def resets():
     case.read_part_counters(2, ["drop_tx_reset"], epoch=0)
     case.read_part_counters(2, ["drop_truncated"], epoch=0)
     case.read_part_counters(3, ["drop_truncated"], epoch=0)
+    case.read_part_counters(4, ["drop_truncated"], epoch=0)
 
     # Entries 1 to 7 of port 3 are filled, and must read as zero after the core reset
     spare = list(range(1, 8))
@@ -882,7 +895,7 @@ def resets():
     case.read(0, probe, 0x44)
 
     # Ports 0 and 1 are configured again, then port 0's clock returns
-    for port in range(4):
+    for port in range(5):
         case.engine.schedules[port][0].valid_to = t_core
     case.staged = {p: {} for p in range(PORTS)}
     case.tables = {p: {} for p in range(PORTS)}
@@ -892,7 +905,7 @@ def resets():
         case.stream(port, 0, stream)
     reset_end = case.t
     case.engine.add_core_reset(t_core, reset_end)
-    for port in range(4):
+    for port in range(5):
         for version in case.engine.tables[port]:
             if version.commit_lo < t_core:
                 version.valid_to = min(version.valid_to, t_core)
