@@ -243,7 +243,8 @@
       "+test=links",
       "+test=init",
       "+test=gate",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=freelist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1396,6 +1396,11 @@ gate           G = 0 on all eight ports, each holding the first of two frames in
 boundary       every port forwarding to itself with T = 2.4 us and starts 300 ns apart, so that one port
                rotates at a time, and 32 bins of 1 to 4 cells whose first cells lie in all eight banks. Each
                bin's first cell must reach the transmit FIFO within 8 core cycles of its boundary (section 6.3)
+freelist       seven ports send one-cell frames in a fixed order a few core cycles apart, so that each fills
+               one bank with frames held for a cycle (T = 18 us), while the eighth port's frames carry a MAC
+               error and cycle one cell each through the discard chain. With only that bank left to allocate,
+               held frames alternate with pairs of first cells in consecutive cycles, whose second cell meets
+               every lane of the free-list word and its reload (section 5.4). Every held frame must leave intact
 =============  ==========================================================================================
 
 The sign-off bench may not reach inside the design, so the latency of
