@@ -243,8 +243,7 @@
       "+test=links",
       "+test=init",
       "+test=gate",
-      "+test=boundary",
-      "+test=freelist"
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1387,8 +1387,15 @@ fill           ``core_clk`` held so that each receive FIFO fills (a frame in the
                eight ports sending frames over budget, none of which is stored
 links          last cells of frames in two bins placed so that one bank's link write queue holds three
                entries, eight times, in every bank (sections 5.3 and 5.4)
-init           ENGINE_STATUS read during the free-list fill after a core reset (it must read 0) and
-               after it (1), then all eight ports at line rate with 65-byte frames, none of which is lost
+init           seven ports send one-cell frames in a fixed order a few core cycles apart, so that each fills
+               one bank with frames held for a cycle (T = 18 us), while the eighth port's frames carry a MAC
+               error and cycle one cell each through the discard chain. With only that bank left to allocate,
+               held frames alternate with pairs of first cells in consecutive cycles, whose second cell meets
+               every lane of the free-list word and its reload (section 5.4). Every held frame must leave
+               intact. This part runs first after power-on, where allocation starts at bank 0, so the bank
+               left is bank 2. A core reset follows, with ENGINE_STATUS read during the free-list fill (it
+               must read 0) and after it (1), then all eight ports at line rate with 65-byte frames, none of
+               which is lost
 gate           G = 0 on all eight ports, each holding the first of two frames in a bin so that the second
                is loaded at the last ``tx_clk`` edge before the transmit boundary. The second must start
                within 3 ns after the boundary, where a gate closed with the guard's lead would hold it
@@ -1396,11 +1403,6 @@ gate           G = 0 on all eight ports, each holding the first of two frames in
 boundary       every port forwarding to itself with T = 2.4 us and starts 300 ns apart, so that one port
                rotates at a time, and 32 bins of 1 to 4 cells whose first cells lie in all eight banks. Each
                bin's first cell must reach the transmit FIFO within 8 core cycles of its boundary (section 6.3)
-freelist       seven ports send one-cell frames in a fixed order a few core cycles apart, so that each fills
-               one bank with frames held for a cycle (T = 18 us), while the eighth port's frames carry a MAC
-               error and cycle one cell each through the discard chain. With only that bank left to allocate,
-               held frames alternate with pairs of first cells in consecutive cycles, whose second cell meets
-               every lane of the free-list word and its reload (section 5.4). Every held frame must leave intact
 =============  ==========================================================================================
 
 The sign-off bench may not reach inside the design, so the latency of

@@ -15,7 +15,7 @@ from cqf_model import (  # noqa: E402
     DEFAULT_CAP, DEFAULT_CYCLE, DROP_NO_CELL, DROP_OVER_CAP, Engine, Frame, GUARD,
     OVERRUN_CELLS, PARTITION_CELLS, PART_COUNTERS, PART_ID, PORT_CTRL, PORT_INFO, PORT_STATUS, PORTS,
     RX_OFFSET, RX_PERIOD_NS, START_HI, START_INDEX, START_LO, Schedule, Stream,
-    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, cells, hop_of, rx_phase_ns, rx_time,
+    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, cells, hop_of, rx_phase_ns,
     stream_reg, top_port_reg, words,
 )
 
@@ -339,7 +339,9 @@ class Case:
                     continue
                 mask = sum(1 << e for e in f.egress)
                 flags = (EXPECT_MUST if f.must else 0) | (EXPECT_ALT if f.drain_alt else 0)
-                cycle = self.schedules[min(f.egress)].cycle
+                # A core reset in the run can end the schedule that the bin drained under
+                egress = min(f.egress)
+                cycle = (self.engine.schedule_at(egress, f.drain) or self.schedules[egress]).cycle
                 latest = 0 if f.latest in (0, math.inf) else math.ceil(f.latest)
                 out.write(f"{f.ident:04x}{mask:02x}{flags:01x}0{math.floor(f.drain):08x}"
                           f"{latest:08x}{math.floor(f.append):08x}{cycle:06x}00\n")
@@ -1034,76 +1036,7 @@ def fill():
     return case
 
 
-def freelist():
-    case = Case("freelist", seed=14)
-    cycle = 18000
-    late = cycle - math.ceil(APPEND_LATENCY_NS)
-    churner = 2
-    partner = 6
-    holders = [port for port in range(PORTS) if port != churner]
-    streams = plain_streams(case, {port: PERMUTATION[port] for port in range(PORTS)})
-    spare = PERMUTATION[churner]
-    shared = Stream(da=0, vlan=120 + partner, egress=spare, budget=BIG_BUDGET)
-    case.stream(partner, 1, shared)
-    start = start_all(case, range(PORTS), cycle=cycle, offsets={port: late for port in range(PORTS)})
-    # Each holder's egress port ends at exactly its cap of 256 cells
-    case.engine.cap_exact.update(PERMUTATION[port] for port in holders)
-    for port in range(PORTS):
-        case.tx_mode(port, READY_PACED)
-
-    # Every port sends one cell per round, two receive clocks after the port
-    # before it, so with no bank read the cells take the banks in turn and
-    # each port keeps to one bank. The seven holders fill their banks with
-    # frames held until the first boundary. The churner's frames carry a MAC
-    # error, so its one stored cell goes back through the discard chain and
-    # its bank's free list is popped and refilled on every round.
-    bank_cells = CELLS // PORTS
-    spacing = 16
-    first = max(case.links[port].slot_at(start + 30) for port in range(PORTS))
-    for n in range(bank_cells):
-        for port in range(PORTS):
-            slot = first + spacing * n + 2 * port
-            if port == churner:
-                case.frame(port, 72, streams[port], slot=slot, error=True)
-            else:
-                case.frame(port, 64, streams[port], slot=slot)
-    filled = rx_time(0, first + spacing * bank_cells)
-
-    # Only the churner's bank has free cells now. Each step holds two or three
-    # frames, then sends erroneous frames from two ports of one clock phase,
-    # whose first cells are allocated in consecutive cycles. The second of
-    # them meets every lane of the free-list word, the reload after the last
-    # lane included, where it finds no cell. A cell handed out again from the
-    # old word would overwrite a held frame.
-    slot = case.links[churner].slot_at(filled + 1500)
-    held = []
-    for n in range(32):
-        for _ in range(2 if n < 24 else 3):
-            held.append(case.frame(churner, 64, streams[churner], slot=slot))
-            slot += spacing
-        case.frame(churner, 72, streams[churner], slot=slot, error=True)
-        case.frame(partner, 72, shared, slot=slot, error=True)
-        slot += spacing
-    case.engine.run()
-    last = max(f.last_ns for f in case.engine.frames)
-    if last > start + late - 500:
-        raise ValueError("freelist: traffic runs into the first receive boundary")
-
-    # Free cells after the fill, and with the held frames of the second phase
-    case.wait(filled + 300)
-    case.read(0, TOP_FREE_CELLS, bank_cells - 8, bank_cells, mask=0xFFF)
-    case.wait(last + 300)
-    stored = (PORTS - 1) * bank_cells + len(held)
-    case.read(0, TOP_FREE_CELLS, CELLS - stored - 8, CELLS - stored, mask=0xFFF)
-
-    case.drain(start + cycle + 9000)
-    case.read_part_counters(churner, ["fwd_frames", "drop_mac_error"])
-    case.no_leaks(3000)
-    case.finish(start + cycle + 12000)
-    return case
-
-
-RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, freelist]
+RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill]
 
 
 def main():
