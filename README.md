@@ -90,7 +90,7 @@ top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and c
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -166.9 ps placed with ideal clocks (-78.8 ps with the per-outcome pairs, not on main), -186.6 ps after the tree and its repair (top-27, link RAM path); on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-27 clock stage; top-10 `signoff` |
+| Top setup at SS | not negative | -78.8 ps placed with ideal clocks (per-outcome pairs; -166.9 ps before them), -186.6 ps after the tree and its repair on the RTL before them (top-27, link RAM path); on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-27 clock stage; top-10 `signoff` |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
@@ -155,15 +155,12 @@ spine and west of the bank field.
 
 Open:
 
-- Top timing: the buffer manager picks its candidate pair in one cycle
-  from the state of all eight free lists at both ends of the spine, about
-  900 ps of logic and wire (-166.9 ps placed, run top-21). Choosing the
-  pairs per outcome, with each bank laying its own popped state over its
-  kept state, takes the placed top to -78.8 ps (run top-20, branch
-  `bufmgr-pair`). That change is not on main, because the top's mutant
-  sample on its netlist catches 25 of 30 against 26, with one survivor in
-  the changed logic that the bench cannot reach (below). The routed
-  figures of `signoff/pending` are those of run top-10.
+- Top timing: the buffer manager chooses its candidate pairs per outcome,
+  each bank laying its own popped state over its kept state, which took
+  the placed top from -166.9 ps (run top-21) to -78.8 ps (run top-20).
+  The worst placed path still runs from a bank's push index at the end of
+  the spine into the pair choice at its centre. The routed figures of
+  `signoff/pending` are those of run top-10.
 - Top routing: the overflow left lies in the spine, where the link RAMs
   take M2 and M4 under the east write and read merges and the bank data,
   and on the macros' pin edges. Moving the link RAMs to the spine's west
@@ -198,11 +195,12 @@ Open:
   (`make handoff-check`, 62 of 63 items); the top's TT model has one
   ring_clk arc out of corner order.
 
-Weaknesses known and not yet covered: the bench does not exercise the
-buffer manager's choice after a pop when at most one other bank can give
-a cell, which happens only within a few cells of a full buffer, where the
-reference model accepts either fate for a frame (run top-20, mutant on
-`pop_ptr[2:0] != 3'd7` in the able bit after a pop); the bench does not catch a walk
+Weaknesses known and not yet covered: the bench's run `init` starves one
+bank of free cells (bank 2) in the buffer manager's choice after a pop,
+and only because its free-list part comes first after power-on, where
+allocation starts at bank 0 (a reset or traffic ahead of it would starve
+another bank); the other banks' choice after a pop with no other bank
+able is not exercised; the bench does not catch a walk
 issued in the rotation cycle when only that mask is removed; the bench's
 run `fill` holds and slows `core_clk` to reach states the 900 MHz grants
 keep the receive FIFO from, which is outside the operating point; the
