@@ -178,11 +178,24 @@ top-cts: top-place
 	  --output $(TOP)/4_cts.odb -- \
 	  $(call TOP_ORFS,do-cts)
 
+# TOP_ROUTE = congested routes a top that cannot route clean
+# (signoff/pending, cqf_top:routing): one global route that keeps its
+# overflow (congested_route.tcl), then two detailed-route iterations
+# without antenna rounds. Its layout is not signed off.
+TOP_ROUTE ?= clean
+TOP_ROUTE_clean     = $(call TOP_ORFS,do-route)
+TOP_ROUTE_congested = sh -c "\
+  $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/congested_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
+    CONGESTED_ROUTE_ITERATIONS=3) && \
+  $(call TOP_ORFS,DETAILED_ROUTE_END_ITERATION=2 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)"
+
 top-route: top-cts
-	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp --input flow/scripts/clear_ndr.tcl \
+	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp --key '$(TOP_ROUTE)' \
+	  --input flow/scripts/clear_ndr.tcl flow/scripts/congested_route.tcl \
 	  --settings flow/cqf_top/config.mk:Routing $(PLATFORM_MK):Routing \
 	  --output $(TOP)/5_route.odb -- \
-	  $(call TOP_ORFS,do-route)
+	  $(TOP_ROUTE_$(TOP_ROUTE))
 
 # As port-eco
 top-eco: top-route
