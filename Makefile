@@ -187,7 +187,7 @@ TOP_ROUTE_clean     = $(call TOP_ORFS,do-route)
 TOP_ROUTE_congested = sh -c "\
   $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/congested_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
     CONGESTED_ROUTE_ITERATIONS=3) && \
-  $(call TOP_ORFS,DETAILED_ROUTE_END_ITERATION=2 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+  $(call TOP_ORFS,DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)"
 
 top-route: top-cts
