@@ -108,3 +108,20 @@ top's tree, flat timing and the cell-bus check were not run on them. The
 geometry check's floorplan part for the top failed, since this build
 holds no placed top in ``build/``. ``make handoff`` and the scan flush
 were not run on this layout.
+
+5. Sign-off again on new bench cases
+====================================
+
+The bench's run ``resets`` gained a receive reset of port 4, and the
+case writer now takes each frame's cycle from the schedule in force when
+its bin drains (commit ``9d343dc``). The partition's bench reads that
+run, so ``signoff run signoff/cqf_port.toml -j 4`` was repeated on the
+same layout with the merged cases. It ended as before::
+
+    PASS  bench        15 of 15 items passed, 787 s
+    PASS  coverage     3 of 3 items passed, 1001 s
+    PASS  mutants      2 of 2 items passed, 1822 s
+    SIGNOFF PASS cqf_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup (+16.0 ps on the outputs), hold (+7.0 ps) and the mutants (28 of
+30, control 18 of 20) are unchanged.
