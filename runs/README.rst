@@ -467,6 +467,26 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - 16,783
      - top-28.rst
+   * - top-30
+     - cqf_top, trial route of top-27's tree, every clock rule dropped
+     - detailed route (3 iterations)
+     - -290.9 (global route, no repair)
+     - -106,206
+     - -267.8 (global route)
+     - 5,878 (3 extra iterations)
+     - 17,317
+     - \-
+     - top-30.rst
+   * - top-32
+     - cqf_top, main with the per-outcome pairs, route mode congested
+     - global route
+     - -412.7 (global route, no repair)
+     - -134,892
+     - -114.6 (global route)
+     - 6,130 (3 extra iterations)
+     - \-
+     - 16,529
+     - top-32.rst
 
 2. Reproducing
 ==============

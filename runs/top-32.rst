@@ -1,0 +1,63 @@
+=====================================================
+top-32: main through the congested route mode
+=====================================================
+
+1. Run
+======
+
+Run top-32 builds main after the merge of the buffer manager's
+per-outcome pairs (commit ``8724707``) on the partition of run port-10,
+through the flow's own stages: ``make top-cts NUM_CORES=5``, then ``make
+top-final TOP_ROUTE=congested NUM_CORES=8``. The route mode drops every
+clock rule before global routing, keeps clock nets on M5 to M7, allows
+congestion with three extra iterations and ends detailed routing after
+two iterations (``flow/scripts/congested_route.tcl``, run top-30).
+
+2. Figures
+==========
+
+The table gives the figures of each stage at SS beside those of run
+top-27, the tree on the RTL before the per-outcome pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-27
+     - top-32
+   * - Placed setup, ideal clocks (``make top-report``)
+     - -166.9 ps, TNS -7.7 ns (run top-21)
+     - -79.3 ps, TNS -5.7 ns
+   * - Standard-cell area after placement
+     - 16,719 um2 (run top-21)
+     - 16,529 um2 (99,509 cells)
+   * - Setup and hold after the tree and its repair
+     - -186.6 ps, +10.0 ps
+     - -141.5 ps, +9.4 ps
+   * - Hold buffers inserted after the tree
+     - 1,766
+     - 1,054
+   * - Global-route overflow after three extra iterations
+     - \-
+     - 6,130 (M6 3,268, M4 1,887)
+   * - Setup and hold at global route, before repair
+     - \-
+     - -412.7 ps (TNS -134.9 ns), -114.6 ps
+
+3. Clock after global routing
+=============================
+
+The estimate before routing puts the tree's registers about 500 ps
+after the clock's entry at SS. On the global route they lie far apart,
+and the worst paths in both directions are clock skew, not logic::
+
+    setup  u_linkram/read_addr_q[10] (clock at 800.0 ps) to the link RAM
+           read gate of bank 7 (394.9 ps), SS, -412.7 ps
+    hold   write_column_q[20] (463.6 ps) to write_select_q[40] (658.2 ps),
+           FF, -109.7 ps
+
+With the trunk's double-width rule dropped and its nets and the register
+trees routed around the congested spine, the tree's delays no longer
+follow the plan that the taps were balanced to. The tree's nets have to
+be routed ahead of the signal nets, with their rules kept and without
+detours, before the top's timing after routing can be judged.
