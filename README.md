@@ -90,7 +90,7 @@ top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and c
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -78.8 ps placed with ideal clocks (per-outcome pairs; -166.9 ps before them), -186.6 ps after the tree and its repair on the RTL before them (top-27, link RAM path); on the earlier buses -1,446.5 ps routed | top-21 and top-20 `make top-report`; top-27 clock stage; top-10 `signoff` |
+| Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair, -412.7 ps at global route without repair (clock skew); on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock and route stages; top-21; top-10 `signoff` |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
@@ -113,7 +113,7 @@ top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and c
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | port-10, `signoff` |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 108.9 to 172.8 ps, no hold cell at any pin | port-10 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses placed with 44,790 tracks of global-route overflow before extra iterations; the stock global route of run top-17's tree did not converge, so the flow did not route it; a trial route outside the flow (run top-18, congestion allowed) stopped in its first detailed iteration at 154,523 violations; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-19 `make top-congestion`; top-17; top-18; top-10 `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses: 6,130 tracks of global-route overflow after three extra iterations with the clock rules dropped (route mode congested); 17,317 detailed-route violations after three iterations on the RTL before the per-outcome pairs; the stock global route does not converge; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-32 `make top-final TOP_ROUTE=congested`; top-30; top-17; top-10 `signoff` |
 
 ## Status
 
@@ -161,19 +161,24 @@ Open:
   The worst placed path still runs from a bank's push index at the end of
   the spine into the pair choice at its centre. The routed figures of
   `signoff/pending` are those of run top-10.
-- Top routing: the overflow left lies in the spine, where the link RAMs
-  take M2 and M4 under the east write and read merges and the bank data,
-  and on the macros' pin edges. Moving the link RAMs to the spine's west
-  end met the control loops with more room but raised the overflow to
-  56,735 (run top-19, section 3). With routability-driven placement on
-  as well, the overflow falls to 17,599 and 27,851 (runs top-22 and
-  top-24), but the read mux is then scattered over the die (bank read
-  -431.7 and -308.0 ps), and a guide that holds it in the spine band
-  pushes the buffer manager's pair logic out instead (runs top-25 and
-  top-26, `runs/top-22.rst`). The spine band cannot hold both, so the
-  floorplan of the spine is still the next step. Detailed routing,
-  finishing and the top's sign-off were not run on the re-pipelined
-  buses by the flow.
+- Top routing: the stock global route never ends, because under overflow
+  the router drops one clock rule a round and starts its iterations again.
+  With every clock rule dropped at once, three extra iterations leave
+  6,130 tracks of overflow on main (run top-32) and 5,878 on the tree of
+  run top-27, whose detailed routing ended with 17,317 violations after
+  three iterations (run top-30), against 68,652 for the earlier buses.
+  The flow's route mode `TOP_ROUTE=congested` routes that way. The
+  overflow left lies in the spine's centre and over the south bank row's
+  read nets. The floorplan trials of the spine (link RAMs west, east or
+  at a lower density, routability-driven placement, a guide for the read
+  mux; runs top-19 and top-22 to top-31) each raised the overflow or lost
+  the bank read or the pair choice, and main keeps its floorplan.
+- Top clock after routing: without the trunk's rule, and routed around
+  the congested spine, the tree no longer follows its plan. On run
+  top-32's global route the skew between register groups is up to 405
+  ps, which sets the worst setup (-412.7 ps) and hold (-114.6 ps) paths.
+  The tree's nets are to be routed first, on their rules and without
+  detours.
 - Top clock tree: the partition's own tree starts at 195.5 ps, below the
   window's 200 ps, and the largest register groups and the gated write
   columns arrive up to 72.9 ps after the partitions' mean, against 25 ps
@@ -293,6 +298,7 @@ Other targets:
 | `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and a standalone SDC of each mode, under `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | the hand-off views read back, and the check on an empty view and on swapped corners |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
+| `make top-final TOP_ROUTE=congested` | the top routed with its overflow kept and every clock rule dropped, two detailed-route iterations; the layout is not signed off |
 | `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
 | `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
 | `make own`, `make own-bad` | the own checks, and each on its bad input |
