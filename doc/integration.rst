@@ -12,11 +12,12 @@ partition ``cqf_port`` (``u_port0`` to ``u_port7``), 32 SRAM macros and
 the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
-The partition is signed off on the layout of run port-09. The top's cell
+The partition is signed off on the layout of run port-10. The top's cell
 buses have since been re-pipelined (Cairns-CQF specification, section
-10.4), and the re-pipelined top has been built to its clock tree in run
-top-17 and placed again in run top-19, but it has not been routed. The
-last routed top is that of run top-10, on the earlier cell buses. It was
+10.4), and the re-pipelined top has been built to its clock tree and
+global route in run top-32 (congested route mode, section 9), but the
+flow has not routed it clean. The last top that the flow took through
+sign-off is that of run top-10, on the earlier cell buses. It was
 streamed to GDS with the partitions merged and is not signed off. The
 open misses are listed in section 9. Every figure below names the run
 that measured it. Figures without a run are limits or budgets of the
@@ -729,23 +730,26 @@ on the SRAMs' typical-only models.
 ===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
 ===========================  ==============================================  ======================  ================================
-Setup, func, placed          -165.9 ps at SS with ideal clocks, TNS          not negative            top-19, ``make top-report``
-                             -8.0 ns (estimate)
-Setup, func, after the tree  -231.7 ps at SS after four repair passes, TNS   not negative            top-17, the flow's clock stage
-                             -12.5 ns, from the buffer manager's per-bank
-                             state to its candidate pair
-                             (``pair_second_q[0]``) across the spine
+Setup, func, placed          -79.3 ps at SS with ideal clocks, TNS -5.7      not negative            top-32, ``make top-report``
+                             ns (estimate)
+Setup, func, after the tree  -141.5 ps at SS after four repair passes        not negative            top-32, the flow's clock stage
                              (estimate)
+Setup, func, global route    -412.7 ps at SS, TNS -134.9 ns, without         not negative            top-32, the route stage
+                             repair, set by the routed tree's skew (a
+                             link RAM address register clocked at 800.0
+                             ps against 394.9 ps at the read gate it
+                             feeds) (estimate)
 Setup, func, routed          -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
                              endpoints, -1,038.2 ps at TT, -841.8 ps at FF,
                              from ``enq_ready`` through the write mux into
                              the write data registers, on the earlier cell
                              buses (estimate)
 Hold, func and shift         routed -166.8 ps at SS on 96 endpoints,         not negative            top-10, ``signoff`` slack, and
-                             -163.4 ps at TT and FF, on the write data                               top-17, the flow's clock stage
+                             -163.4 ps at TT and FF, on the write data                               top-32, clock and route stages
                              registers' scan paths (estimate), +9.4 ps
-                             after the tree of run top-17 with 2,866 hold
-                             buffers
+                             after the tree of run top-32 with 1,054 hold
+                             buffers, -114.6 ps at FF at its global route
+                             without repair (clock skew)
 MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
                              time at its MAC inputs, and the top placed on   edge gap alone
                              its views meets hold into them by +100.8 ps
