@@ -61,3 +61,16 @@ trees routed around the congested spine, the tree's delays no longer
 follow the plan that the taps were balanced to. The tree's nets have to
 be routed ahead of the signal nets, with their rules kept and without
 detours, before the top's timing after routing can be judged.
+
+4. Trunk rule kept
+==================
+
+A second global route of the same tree kept the trunk's double-width rule
+(``clear_ndr.tcl`` alone, clock nets on M5 to M7, three extra
+iterations). Under the overflow left, the router dropped the rule of one
+trunk net a round, each round with its three iterations: in 45 minutes it
+had dropped 8 of the 22 (the register feeds north-west and north-east,
+``trunk_1``, the macros' feed and the taps of ``u_port4`` to
+``u_port7``), and it was stopped. Keeping the rule through a congested
+global route is not possible with the stock router, so the trunk has to
+be routed, or its tracks reserved, before the signal nets.
