@@ -44,6 +44,18 @@ top-27, the tree on the RTL before the per-outcome pairs.
      - \-
      - -412.7 ps (TNS -134.9 ns), -114.6 ps
 
+The own clock checks on the tree with estimated wires (the recipe of
+``runs/clock-01.rst``) gave::
+
+    clock_tree: FAIL, 9 of 21 items failed
+      partition pin to sinks 195.0 to 228.2 ps (200 to 240), pins 298.0 to 298.7 ps
+      top's 12658 unscheduled sinks -19.3 to +75.9 ps from the partitions' mean 508.1 ps (within 25)
+      insertion at most 584.0 ps, unscheduled skew 95.2 ps
+    skew_schedule: PASS, 0 of 55 items failed
+    top_clocks: FAIL, 1 of 23 items failed
+      clock slew at TT 133.2 ps at u_buffer/read_data[1470]$_DFF_P_/CLK (at most 60), 10 of 12803 pins over
+    hold_buffers: PASS, 1807 cells, 1.07% of standard-cell area
+
 3. Clock after global routing
 =============================
 
