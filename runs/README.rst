@@ -479,12 +479,12 @@ without taps. A run with a record of its own is named in the last column.
      - top-30.rst
    * - top-32
      - cqf_top, main with the per-outcome pairs, route mode congested
-     - global route
-     - -412.7 (global route, no repair)
-     - -134,892
-     - -114.6 (global route)
+     - detailed route (2 iterations)
+     - -542.9 (routed, extracted)
+     - -213,370
+     - -141.8 (FF, routed)
      - 6,130 (3 extra iterations)
-     - \-
+     - 17,926
      - 16,529
      - top-32.rst
 

@@ -43,6 +43,18 @@ top-27, the tree on the RTL before the per-outcome pairs.
    * - Setup and hold at global route, before repair
      - \-
      - -412.7 ps (TNS -134.9 ns), -114.6 ps
+   * - Detailed-route violations by iteration
+     - \-
+     - 58,803, 17,926 (1 h 27 in all, peak 33.4 GB)
+   * - Routed setup at SS, extracted (ECO stage's report)
+     - \-
+     - -542.9 ps on 2,305 endpoints (TNS -213.4 ns)
+   * - Routed hold at FF, extracted
+     - \-
+     - -141.8 ps on 1,568 endpoints
+   * - Slew and capacitance violations, routed
+     - \-
+     - 1,450 and 2
 
 The own clock checks on the tree with estimated wires (the recipe of
 ``runs/clock-01.rst``) gave::
@@ -55,6 +67,14 @@ The own clock checks on the tree with estimated wires (the recipe of
     top_clocks: FAIL, 1 of 23 items failed
       clock slew at TT 133.2 ps at u_buffer/read_data[1470]$_DFF_P_/CLK (at most 60), 10 of 12803 pins over
     hold_buffers: PASS, 1807 cells, 1.07% of standard-cell area
+
+The ECO stage, which repairs nothing at the top (``ECO_ROUNDS = 0``),
+reported on the routed, extracted layout::
+
+    eco: before  slow  setup -542.9 ps, 2305 under 0 ps (213369.9 ps short)   hold  -89.7 ps, 332 under 0 ps (8635.3 ps short)
+    eco: before  fast  setup -115.5 ps,  93 under 0 ps (4916.4 ps short)   hold -141.8 ps, 1568 under 0 ps (45776.9 ps short)
+    eco: before  slew 1450, capacitance 2, fanout 0 violations
+    eco: before detailed-route violations 17926
 
 3. Clock after global routing
 =============================
