@@ -90,7 +90,7 @@ top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and c
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair, -412.7 ps at global route without repair (clock skew); on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock and route stages; top-21; top-10 `signoff` |
+| Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair, -412.7 ps at global route without repair and -542.9 ps routed and extracted in the congested route mode (clock skew); on the earlier buses -1,446.5 ps routed | top-32 `make top-report`, clock, route and ECO stages; top-21; top-10 `signoff` |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
@@ -113,7 +113,7 @@ top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree) and c
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | port-10, `signoff` |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 108.9 to 172.8 ps, no hold cell at any pin | port-10 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses: 6,130 tracks of global-route overflow after three extra iterations with the clock rules dropped (route mode congested); 17,317 detailed-route violations after three iterations on the RTL before the per-outcome pairs; the stock global route does not converge; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-32 `make top-final TOP_ROUTE=congested`; top-30; top-17; top-10 `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses: 6,130 tracks of global-route overflow after three extra iterations with the clock rules dropped, and 17,926 detailed-route violations after two iterations (route mode congested, not signed off); the stock global route does not converge; the earlier buses routed with 68,652 violations and through a whole sign-off run, every miss in `signoff/pending` | top-32 `make top-final TOP_ROUTE=congested`; top-17; top-10 `signoff` |
 
 ## Status
 
