@@ -734,11 +734,13 @@ Setup, func, placed          -79.3 ps at SS with ideal clocks, TNS -5.7      not
                              ns (estimate)
 Setup, func, after the tree  -141.5 ps at SS after four repair passes        not negative            top-32, the flow's clock stage
                              (estimate)
-Setup, func, global route    -412.7 ps at SS, TNS -134.9 ns, without         not negative            top-32, the route stage
+Setup, func, congested       -412.7 ps at SS, TNS -134.9 ns, without         not negative            top-32, route and ECO stages
                              repair, set by the routed tree's skew (a
                              link RAM address register clocked at 800.0
                              ps against 394.9 ps at the read gate it
-                             feeds) (estimate)
+                             feeds), routed and extracted -542.9 ps on
+                             2,305 endpoints, hold -141.8 ps at FF, with
+                             17,926 detailed-route violations (estimate)
 Setup, func, routed          -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
                              endpoints, -1,038.2 ps at TT, -841.8 ps at FF,
                              from ``enq_ready`` through the write mux into
@@ -789,12 +791,13 @@ Top TT timing model          ``ring_clk`` shortest tree to a falling edge    TT 
                              477.1 ps at TT, 473.3 ps at SS                                          ``make handoff-check``
 Static drop                  2.53% on VDD, 3.00% on VSS, 1.18% and 1.10%     2.4%                    top-10, ``signoff`` ir, and
                              with the current grid by ``make grid-drop``                             grid-01
-Global route                 did not converge on the tree of run top-17,     no overflow             top-17, ``make top-route``,
-                             overflow before extra iterations 76,804 there,                          ``make top-congestion``, and
-                             52,070 on its placement and 44,790 on run                               top-19
-                             top-19's
-Routing                      68,652 violations after two detailed            none                    top-10, ``signoff`` routing
-                             iterations, 45,603 tracks of global overflow
+Global route                 the stock route does not converge; with every   no overflow             top-17, top-30 and top-32
+                             clock rule dropped, 6,130 tracks after three
+                             extra iterations on main (5,878 on run
+                             top-27's tree)
+Routing                      17,926 violations after two detailed            none                    top-32, route stage, and
+                             iterations (congested route mode), 68,652 on                            top-10, ``signoff`` routing
+                             the earlier buses
 DRC                          16 of 19 rules fail, mostly along the spine     none                    top-10, ``signoff`` drc
 LVS                          1,140 shorts, VDD to VSS among them             none                    top-10, ``signoff`` lvs
 ===========================  ==============================================  ======================  ================================
