@@ -165,8 +165,10 @@ Open:
   the router drops one clock rule a round and starts its iterations again.
   With every clock rule dropped at once, three extra iterations leave
   6,130 tracks of overflow on main (run top-32) and 5,878 on the tree of
-  run top-27, whose detailed routing ended with 17,317 violations after
-  three iterations (run top-30), against 68,652 for the earlier buses.
+  run top-27. Detailed routing then ended with 17,926 violations after
+  two iterations on main (setup -542.9 ps at SS and hold -141.8 ps at FF,
+  extracted, no repair) and 17,317 after three on the tree of run top-27
+  (run top-30), against 68,652 for the earlier buses.
   The flow's route mode `TOP_ROUTE=congested` routes that way. The
   overflow left lies in the spine's centre and over the south bank row's
   read nets. The floorplan trials of the spine (link RAMs west, east or
