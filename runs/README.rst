@@ -479,7 +479,7 @@ without taps. A run with a record of its own is named in the last column.
      - top-30.rst
    * - top-32
      - cqf_top, main with the per-outcome pairs, route mode congested
-     - detailed route (2 iterations)
+     - GDS (2 detailed-route iterations)
      - -542.9 (routed, extracted)
      - -213,370
      - -141.8 (FF, routed)

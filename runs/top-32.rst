@@ -106,3 +106,16 @@ had dropped 8 of the 22 (the register feeds north-west and north-east,
 ``u_port7``), and it was stopped. Keeping the rule through a congested
 global route is not possible with the stock router, so the trunk has to
 be routed, or its tracks reserved, before the signal nets.
+
+5. Finishing
+============
+
+The finishing stage streamed the GDS with the routed partitions of run
+port-10 merged. Its final report measured a worst drop of 41.5 mV on VDD
+and 37.4 mV on VSS with the flow's own supply model, which is not the
+sign-off analysis. ``runs/pictures/top-32-route.png`` is the flow's final
+picture, scaled down: the router's violations lie along the spine's west
+end and centre and at the south bank row's pin edges. No sign-off run,
+flat timing or hand-off build has read this layout.
+
+.. image:: pictures/top-32-route.png

@@ -146,12 +146,14 @@ been rebuilt on the re-pipelined buses:
   broadcast stacked on the macros' pin edges, for 44,790 tracks of
   overflow placed and -165.9 ps of setup at SS with ideal clocks.
 
-![cqf_top placed (run top-19)](runs/pictures/top-19-place.png)
+![cqf_top routed in the congested route mode (run top-32, not signed off)](runs/pictures/top-32-route.png)
 
-The picture shows the placed top of run top-19: the eight partitions in
-two rows, the two bank rows between them, the link RAMs and free lists in
-the spine, and the standard cells as a density map, most of them in the
-spine and west of the bank field.
+The picture is the flow's final picture of run top-32 (commit
+`8724707`), scaled down: the top routed in the congested route mode, with
+the eight partitions in two rows and the two bank rows between them. The
+white marks are the 17,926 violations that the detailed router left
+after two iterations, along the spine's west end and centre and at the
+south bank row's pin edges. The layout is not signed off.
 
 Open:
 
