@@ -519,6 +519,8 @@ of run port-06, scaled down, ``top-09-route.png`` that of run top-09 and
 ``port-09-route.png`` and ``port-10-route.png`` those of runs port-07,
 port-08, top-10, port-09 and port-10.
 ``top-11-place.png`` to ``top-17-place.png``, ``top-19-place.png``,
-``top-22-place.png`` and ``top-24-place.png`` are drawn from the placed
-databases of runs top-11 to top-17 (all but top-14), top-19, top-22 and
-top-24.
+``top-22-place.png``, ``top-24-place.png`` and ``top-28-place.png`` are
+drawn from the placed databases of runs top-11 to top-17 (all but
+top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png`` is the
+flow's final picture of run top-32, scaled down and reduced to 64
+colours.
