@@ -140,7 +140,8 @@ M6      signals (over a partition only in its     signals, supply straps every 5
         channels between the bank and
         partition rows
 M7      signals, supply straps every 21.6 um,     not used
-        two pairs over each link RAM
+        two pairs over each link RAM and
+        free list
 M8      supply straps every 16.2 um               not used
 M9      supply straps every 32.4 um, supply pins  not used
 ======  ========================================  =======================================

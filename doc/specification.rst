@@ -868,8 +868,16 @@ banks.
 Each bank is a pair of 33.25 x 84 um macros. The left one is mirrored (MY),
 so both pin edges face a 24 um channel between them that holds the bank's
 address and data fanout. The link RAMs (8.36 x 33.6 um) and free lists
-(8.36 x 28 um) are turned so that their pins face the center of the spine,
-one row of four pairs under each bank row. The west column holds the
+(8.36 x 28 um) stand upright in the spine between the bank rows, in pairs
+of the same kind whose pin edges face a shared 10 um channel (left MY,
+right R0): the four link-RAM pairs in the centre and two free-list pairs
+at each end, each pair holding banks b and b + 4. They were first planned
+on their sides with their pins towards the spine's centre line. Turned, a
+macro's M4 pins lie on a horizontal edge, 0.096 um apart, and each can
+leave only by a via up to M5: the link RAMs' corner pin had no access
+point there, and the free lists' two pin edges held about 12,000 of the
+18,053 violations left after two detailed-route iterations (runs top-34
+and top-35). The west column holds the
 ``time_ns`` capture, the timer, the ring node and the clock entry. The die
 is derived below from the partition outline of section 10.1 and is an
 estimate until the flow's floorplan.

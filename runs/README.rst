@@ -532,6 +532,18 @@ without taps. A run with a record of its own is named in the last column.
      - 18,053, as in run top-34
      - 16,529, as in run top-34
      - top-35.rst, rtl-01.rst
+   * - top-36
+     - cqf_top, free lists upright beside the link RAMs (``make top-cts``,
+       then ``make top-final TOP_ROUTE=staged``, 8 threads), otherwise run
+       top-35
+     - GDS (2 detailed-route iterations)
+     - -367.0 (routed, extracted)
+     - -138,619
+     - -84.6 (FF, routed)
+     - 3,155 (signal nets, 3 extra iterations)
+     - 9,343
+     - 16,528
+     - top-36.rst
    * - rtl-01
      - cqf_top, sign-off's rtl check on the synthesized database and on
        single floorplan steps of run top-35
@@ -577,6 +589,7 @@ port-08, top-10, port-09 and port-10.
 ``top-11-place.png`` to ``top-17-place.png``, ``top-19-place.png``,
 ``top-22-place.png``, ``top-24-place.png`` and ``top-28-place.png`` are
 drawn from the placed databases of runs top-11 to top-17 (all but
-top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png`` and
-``top-34-route.png`` are the flow's final pictures of runs top-32 and
-top-34, scaled down and reduced to 64 colours.
+top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
+``top-34-route.png`` and ``top-36-route.png`` are the flow's final
+pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
+colours.

@@ -126,3 +126,14 @@ tell a real difference in that cluster from the failure above.
 - Not done: a small design that shows the check's failure alone, and a
   run of the check on a final netlist whose chains are stitched with SI
   from the same register's D, which would change the scan design.
+
+5. Tried again
+==============
+
+The row was tried again on the floorplan database of run top-36 (the
+same RTL and scan swap, the free lists standing upright), with the same
+command and signoff 1.6d: the check failed as before, 2,055 of 12,853
+registers' next states and 584 of 11,672 macro inputs not matched, the
+same five registers reported as differing, the note that the comparison
+holds scan_en at 0, and 135 RTL and 65 netlist registers without a
+partner. The row stays a ``tool:`` row.

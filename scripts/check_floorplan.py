@@ -201,14 +201,15 @@ def check_macros(block):
             wrong.append(f"bank {bank}")
     check(len(rams) == 16 and not wrong, f"banks: left MY, right R0, {BANK_CHANNEL:.0f} um channel ({len(wrong)} wrong)")
 
-    spine = block.getCoreArea()
-    middle = (spine.yMin() + spine.yMax()) / 2
+    frees = macros_of(block, "fakeregfile_64x64")
     wrong = []
-    for inst in macros_of(block, "fakeregfile_64x64"):
-        upper = inst.getBBox().yMin() > middle
-        if inst.getOrient() != ("R90" if upper else "R270"):
-            wrong.append(inst.getName())
-    check(not wrong, f"free lists turned to the spine's centre line ({len(wrong)} wrong)")
+    for pair in range(len(frees) // 2):
+        left, right = frees[pair], frees[pair + len(frees) // 2]
+        channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
+        if left.getOrient() != "MY" or right.getOrient() != "R0" or abs(channel - LINK_CHANNEL) > 0.1:
+            wrong.append(f"free lists {pair} and {pair + len(frees) // 2}")
+    check(len(frees) == 8 and not wrong,
+          f"free lists upright: left MY, right R0, {LINK_CHANNEL:.0f} um channel ({len(wrong)} wrong)")
 
     links = macros_of(block, "fakeregfile_128x64")
     wrong = []

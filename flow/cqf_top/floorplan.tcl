@@ -82,8 +82,8 @@ set row_center [expr {($row_left + $row_right) / 2}]
 #
 # The 1,024 data wires of a bank enter its channel, which at 16 um had about
 # 730 vertical tracks. The channels between the partition and bank rows are
-# 33.6 um, 12 um plus two pitches of the M6 supply straps, so that the
-# turned free lists keep their place on those straps.
+# 33.6 um, 12 um plus two pitches of the M6 supply straps, a width kept
+# from the time when the free lists lay on their sides under those straps.
 set row_channel  33.6
 set bank_channel 24.0
 set bank_gap     2.0
@@ -120,19 +120,22 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # Spine
 # ----------------------------------------------------------------------------
 
-# Free lists lie on their sides in two rows, pins towards the spine's
-# centre line: R90 turns the pin edge south in the upper row, R270 north in
-# the lower row. Each row holds the free lists of the four banks above or
-# below it, two at each end.
+# The link RAMs and free lists stand upright in the band between the two
+# bank rows, in pairs whose pin edges face a shared channel (MY, then R0):
+# the link RAMs in the centre, west to east banks 0 and 4, 1 and 5, 2 and 6,
+# 3 and 7, and the free lists in two pairs at each end, banks 0 and 4, 1
+# and 5 to the west, 2 and 6, 3 and 7 to the east. Upright, a macro's M4
+# pins lie on a vertical edge and each leaves it along its own M4 track.
 #
-# Link RAMs stand upright in the band between the two rows, in pairs whose
-# pin edges face a shared channel (MY, then R0), west to east banks 0 and 4,
-# 1 and 5, 2 and 6, 3 and 7. On their sides, the global router's pin access
-# found no access point for rdata_out[0] (DRT-0073): that pin lies 0.048 um
-# from the macro's corner, and turned, the M4 via enclosure has no room
-# there. The free lists' corner pin lies 0.096 um in and is reached.
-set spine_gap    4.0
-set macro_gap    4.0
+# On their sides, the link RAMs' pin access found no access point for
+# rdata_out[0] (DRT-0073): that pin lies 0.048 um from the macro's corner,
+# and turned, the M4 via enclosure has no room there. The free lists lay
+# on their sides in two rows until run top-35, pins towards the spine's
+# centre line; there every M4 pin, 0.096 um from the next on a horizontal
+# edge, could leave only by a via up to M5, and 12,000 of the 18,053
+# detailed-route violations left after two iterations (run top-34, M4
+# end-of-line keep-out and spacing most of them) lay within 5 um of those
+# two pin edges.
 set link_channel 10.0
 set link_gap     6.0
 set links [instances_of fakeregfile_128x64]
@@ -142,68 +145,30 @@ if {[llength $links] != 8 || [llength $frees] != 8} {
 }
 lassign [size_of fakeregfile_128x64] link_width link_length
 lassign [size_of fakeregfile_64x64] free_width free_length
-
-set upper_row [expr {$north_banks - $spine_gap - $free_width}]
-set lower_row [expr {$south_banks + $ram_height + $spine_gap}]
-foreach {row first orientation y} [list upper 0 R90 $upper_row lower 4 R270 $lower_row] {
-  set half [expr {2 * $link_length + 2 * $free_length + 3.5 * $macro_gap}]
-  set x [expr {$row_center - $half}]
-  foreach offset {0 1} {
-    place [lindex $frees [expr {$first + $offset}]] $x $y $orientation
-    set x [expr {$x + $free_length + $macro_gap}]
-  }
-  set x [expr {$row_center + $half - 2 * $free_length - $macro_gap}]
-  foreach offset {2 3} {
-    place [lindex $frees [expr {$first + $offset}]] $x $y $orientation
-    set x [expr {$x + $free_length + $macro_gap}]
-  }
-}
-
-# A turned free list has its M4 pins, 0.024 um squares, on a horizontal
-# edge, where each is reached only by a via up to M5 as wide as the pin.
-# Where the pins' centres missed the M5 tracks, the access vias fell
-# between tracks and the detailed router found no path from them
-# (DRT-0255, run top-07). Each free list therefore moves along its row, by
-# less than half a track pitch, until its pins' centres lie on M5 tracks
-# (0.012 um plus a multiple of 0.048 um).
-proc center_pins_on_m5 {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} {
-      break
-    }
-  }
-  set box [$iterm getBBox]
-  set center [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pitch  [expr {round(0.048 * $dbu)}]
-  set offset [expr {round(0.012 * $dbu)}]
-  set shift  [expr {$offset + round(double($center - $offset) / $pitch) * $pitch - $center}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus LOCKED
-  puts [format "floorplan: %s moved %+.3f um to put its pins on M5 tracks" \
-    [$inst getName] [expr {double($shift) / $dbu}]]
-}
-
-foreach inst $frees {
-  center_pins_on_m5 $inst
-}
-
-set band_bottom [expr {$lower_row + $free_width}]
-set band_top    $upper_row
-if {$band_top - $band_bottom < $link_length + 4.0} {
+set band_bottom [expr {$south_banks + $ram_height}]
+set band_top    $north_banks
+if {$band_top - $band_bottom < $link_length + 8.0} {
   error "floorplan: spine band of [expr {$band_top - $band_bottom}] um is too low for upright link RAMs"
 }
-set link_y [expr {($band_bottom + $band_top - $link_length) / 2}]
+set link_y [expr {round(($band_bottom + $band_top - $link_length) / 2 / 0.27) * 0.27}]
+# The free lists' pins have the link RAMs' offsets from the macro's lower
+# edge; 2.16 um is a multiple of both the row height and the M4 pitch, so
+# the free lists' pins fall on the same M4 tracks as the link RAMs'.
+set free_y [expr {$link_y + 2.16}]
 set pair_width [expr {2 * $link_width + $link_channel}]
 set x [expr {$row_center - (4 * $pair_width + 3 * $link_gap) / 2}]
+set links_left $x
 for {set pair 0} {$pair < 4} {incr pair} {
   place [lindex $links $pair] $x $link_y MY
   place [lindex $links [expr {$pair + 4}]] [expr {$x + $link_width + $link_channel}] $link_y R0
   set x [expr {$x + $pair_width + $link_gap}]
 }
-
+set links_right [expr {$x - $link_gap}]
+set free_pair [expr {2 * $free_width + $link_channel}]
+foreach {pair x} [list     0 [expr {$links_left - 2 * ($free_pair + $link_gap)}]     1 [expr {$links_left - $free_pair - $link_gap}]     2 [expr {$links_right + $link_gap}]     3 [expr {$links_right + $free_pair + 2 * $link_gap}]] {
+  place [lindex $frees $pair] $x $free_y MY
+  place [lindex $frees [expr {$pair + 4}]] [expr {$x + $free_width + $link_channel}] $free_y R0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -82,21 +82,14 @@ add_pdn_stripe -grid ram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 10.
 add_pdn_connect -grid ram_upright -layers {M4 M5}
 add_pdn_connect -grid ram_upright -layers {M5 M6}
 
-# Turned free lists: their M4 supply pins now run north to south, so they
-# are reached from the M6 straps across them.
-define_pdn_grid -name regfile_turned -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeregfile_64x64}
-add_pdn_connect -grid regfile_turned -layers {M4 M6}
-
-# Upright link RAMs: 8.36 um wide, narrower than the core's 10.8 um M5
-# pitch, so they get M5 straps of their own across their M4 supply pins,
-# joined to the core's M6 straps. Two M7 pairs over each take its current
-# straight up to the M8 straps of the spine, which the core's M7 at 21.6 um
-# does for few of them.
+# Upright link RAMs and free lists: 8.36 um wide, narrower than the core's
+# 10.8 um M5 pitch, so they get M5 straps of their own across their M4
+# supply pins, joined to the core's M6 straps. Two M7 pairs over each take
+# its current straight up to the M8 straps of the spine, which the core's M7
+# at 21.6 um does for few of them.
 define_pdn_grid -name regfile_upright -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeregfile_128x64}
+  -cells {fakeregfile_128x64 fakeregfile_64x64}
 add_pdn_stripe -grid regfile_upright -layer M5 -width 0.12  -spacing 0.072 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid regfile_upright -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid regfile_upright -layers {M4 M5}
