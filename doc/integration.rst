@@ -18,7 +18,8 @@ that of run port-11, built by ``make signoff`` from a clean checkout
 (Cairns-CQF specification, section 10.4). The re-pipelined top was built
 by the same ``make signoff`` run through routing and GDS in the staged
 route mode (run top-34, section 9), with 18,053 detailed-route violations
-left, and it is not signed off. The top that the flow last took through a
+left, and it is not signed off. Run top-36, with the free lists standing
+upright, left 9,343. The top that the flow last took through a
 whole sign-off run before that is the one of run top-10, on the earlier
 cell buses. The
 open misses are listed in section 9. Every figure below names the run
@@ -804,24 +805,27 @@ Cell buses                   3 of 80 path sides over their budget, the       25%
                              enqueue's top side of three partitions up to    period                  ``make cell-bus``
                              810.0 ps against 722.1 ps (27 of 80 on the                              (signoff-01)
                              earlier buses)
-RTL match                    2,055 of 12,853 registers and 584 macro         every register          top-34, ``signoff`` rtl
-                             inputs of the final netlist not matched to the                          (signoff-01); top-35
-                             RTL; the check fails on the scan-swapped                                (rtl-01)
-                             netlist even with every SE tied low, and passes
-                             on the synthesized one (a tool: row); stand-in
-                             make rtl-synth: rtl on the synthesized
-                             database 6 of 6, and equiv of the final netlist
-                             against it passed; the bench passes on the
-                             final netlist
-Global route                 the stock route does not converge; the clock    no overflow             top-34 (signoff-01), top-17,
-                             nets alone route without overflow on their                              top-30 and top-32
-                             rules, the signal nets then leave 4,877
-                             tracks after three extra iterations (staged
-                             route mode); with every clock rule dropped,
-                             6,130 tracks on main
-Routing                      18,053 violations after two detailed            none                    top-34 route stage, top-32,
-                             iterations (staged route mode), 17,926 in the                           and top-10, ``signoff``
-                             congested mode, 68,652 on the earlier buses                             routing
+RTL match                    2,055 of 12,853 registers and 584 macro inputs  every register          top-34, ``signoff`` rtl
+                             of the final netlist not matched to the RTL;                            (signoff-01); top-35 (rtl-01)
+                             the check fails on the scan-swapped netlist
+                             even with every SE tied low, and passes on the
+                             synthesized one (a tool: row); stand-in make
+                             rtl-synth: rtl on the synthesized database 6
+                             of 6, and equiv of the final netlist against
+                             it passed; the bench passes on the final
+                             netlist
+Global route                 the stock route does not converge; the clock    no overflow             top-36, top-34 (signoff-01),
+                             nets alone route without overflow on their                              top-17, top-30 and top-32
+                             rules, the signal nets then leave 3,155 tracks
+                             after three extra iterations with the free
+                             lists upright, 4,877 with them on their sides
+                             (staged route mode); with every clock rule
+                             dropped, 6,130 tracks
+Routing                      9,343 violations after two detailed iterations  none                    top-36 and top-34 route stage,
+                             with the free lists upright, 18,053 with them                           top-32, and top-10, ``signoff``
+                             on their sides (staged route mode), 17,926 in                           routing
+                             the congested mode, 68,652 on the earlier
+                             buses
 DRC                          16 of 19 rules fail, mostly along the spine's   none                    top-34, ``signoff`` drc
                              centre, and M6.W.3 on 16 markers                                        (signoff-01), and top-10
 LVS                          660 shorts, VDD to VSS among them (1,140 on     none                    top-34, ``signoff`` lvs

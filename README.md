@@ -11,15 +11,16 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_top routed in the staged route mode (run top-34, not signed off)](runs/pictures/top-34-route.png)
+![cqf_top routed in the staged route mode (run top-36, not signed off)](runs/pictures/top-36-route.png)
 
-The picture is the flow's final picture of run top-34 (`make signoff` from
-a clean checkout, commit `af81802` for its route, record signoff-01),
-scaled down: the top routed in the staged route mode, with the eight
-partitions in two rows and the two bank rows between them. The white
-marks are the 18,053 violations that the detailed router left after two
-iterations, along the spine's west end and centre and at the south bank
-row's pin edges. The layout is not signed off.
+The picture is the flow's final picture of run top-36 (commit `93f1d0f`,
+record top-36), scaled down: the top routed in the staged route mode, with
+the eight partitions in two rows, the two bank rows between them and the
+link RAMs and free lists upright in the spine. The white marks are the
+9,343 violations that the detailed router left after two iterations, along
+the spine's west end and around the link RAMs, half of run top-34's
+18,053 since the free lists no longer lie on their sides. The layout is
+not signed off.
 
 The design is described in `doc/specification.rst` (the datasheet, with
 floorplan, clocking and the derived sizes), `doc/interface.rst` (ports,
@@ -124,7 +125,7 @@ whose records are in `runs/`.
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 108.9 to 172.8 ps, no hold cell at any pin | port-10 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses in the staged route mode: the clock nets alone route without overflow and keep the trunk's rules, the signal nets then leave 4,877 tracks of overflow after three extra iterations, and detailed routing leaves 18,053 violations after two iterations, on M2 to M4 in the spine; GDS streamed with the partitions merged, not signed off; in the congested mode 6,130 tracks and 17,926 violations; the stock global route does not converge; the earlier buses routed with 68,652 violations | top-34 (`make signoff`, signoff-01); top-32; top-17; top-10 `signoff` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | re-pipelined buses in the staged route mode: the clock nets alone route without overflow and keep the trunk's rules; with the free lists upright the signal nets then leave 3,155 tracks of overflow after three extra iterations, and detailed routing leaves 9,343 violations after two iterations, on M2 and M3 in the spine (top-36); with the free lists on their sides 4,877 tracks and 18,053 violations (top-34); GDS streamed with the partitions merged, not signed off; in the congested mode 6,130 tracks and 17,926 violations; the stock global route does not converge; the earlier buses routed with 68,652 violations | top-36; top-34 (`make signoff`, signoff-01); top-32; top-17; top-10 `signoff` |
 
 ## Status
 
@@ -194,13 +195,19 @@ Open:
   the router drops one clock rule a round and starts its iterations again.
   The staged route mode (`TOP_ROUTE=staged`, run top-33) routes the clock
   nets first, alone, on M6 and M7: they route without overflow and keep
-  every trunk rule. The signal nets then leave 4,877 tracks of overflow
-  after three extra iterations, and detailed routing 18,053 violations
-  after two (run top-34, in the `make signoff` run), against 6,130 and
-  17,926 with every clock rule dropped (run top-32) and 68,652 for the
-  earlier buses. The overflow left lies in the spine's centre (link RAM,
-  buffer manager and bank read nets) and over the south bank row's read
-  nets. The floorplan trials of the spine (link RAMs west, east or
+  every trunk rule. The signal nets then leave 3,155 tracks of overflow
+  after three extra iterations, and detailed routing 9,343 violations
+  after two (run top-36), against 4,877 and 18,053 with the free lists on
+  their sides (run top-34, in the `make signoff` run), 6,130 and 17,926
+  with every clock rule dropped (run top-32) and 68,652 for the earlier
+  buses. Turned, each free list's M4 pins could leave their horizontal
+  edge only by vias up to M5, and about 12,000 of run top-34's violations
+  lay on those two edges; upright, 13 lie near them (record top-36). The
+  overflow left lies in the link RAMs' band and over the south bank row,
+  where the merged write bus's buffer trees to all sixteen bank macros
+  cross on M6, the only horizontal layer over the macros; the violations
+  lie on M2 and M3 in the rows beside the link RAMs and at the spine's
+  west end. The floorplan trials of the spine (link RAMs west, east or
   at a lower density, routability-driven placement, a guide for the read
   mux; runs top-19 and top-22 to top-31) each raised the overflow or lost
   the bank read or the pair choice, and main keeps its floorplan.
