@@ -1140,34 +1140,35 @@ clock pins of each link RAM and free list. A pin's offset is its arrival,
 midway between early and late, less the mean of the unscheduled sinks at
 the same corner. The table below is written by ``scripts/skew_table.py``
 from the check's output. Its figures are those of the routed top of run
-top-34, read by the check in the own checks of the ``make signoff`` run
-(record signoff-01); before it, the table held run top-17's figures after
-the clock tree, on estimated wires, with 48 of 48 pins within 20 ps. Each
+top-36 (record top-36), with the free lists upright; before it, the table
+held the routed top of run top-34 (record signoff-01), with 29 of 48 pins
+within 20 ps, and run top-17's figures after the clock tree, on estimated
+wires, with 48 of 48. Each
 row covers one memory in banks 0 to 3 or in banks 4 to 7. The table is
 regenerated with the command below, which reads the check's
 ``achieved.csv`` from the build, or the file given as ``SKEW_ACHIEVED``.
-Run top-34's figures were read from that run's build in this way::
+Run top-36's figures were read from that run's build in this way::
 
-    make skew-table SKEW_RUN=top-34 SKEW_STAGE="routed and extracted, in the make signoff run of record signoff-01" SKEW_ACHIEVED=PATH/achieved.csv
+    make skew-table SKEW_RUN=top-36 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-36"
 
 .. BEGIN skew_achieved
 
-.. Written by scripts/skew_table.py from achieved.csv (run top-34), to be
+.. Written by scripts/skew_table.py from achieved.csv (run top-36), to be
    regenerated rather than edited.
 
 =============  ======  ============  ===============  ================  ================  =======================  ============
 Memory         Banks   Clock pins    Planned SS (ps)  Achieved SS (ps)  Achieved FF (ps)  Farthest from plan (ps)  Within 20 ps
 =============  ======  ============  ===============  ================  ================  =======================  ============
-Shared buffer  0 to 3  8 clk         -80              -75.9 to -65.0    -54.6 to -46.4    +15.0 (bank 3 half 0)    8 of 8
-Shared buffer  4 to 7  8 clk         -80              -106.6 to -83.5   -84.5 to -63.7    -26.6 (bank 5 half 0)    5 of 8
-Link RAM       0 to 3  8 wclk, rclk  -80              -120.1 to -107.0  -106.2 to -96.2   -40.1 (bank 1 rclk)      0 of 8
-Link RAM       4 to 7  8 wclk, rclk  -80              -115.9 to -110.7  -106.8 to -99.5   -35.9 (bank 4 wclk)      0 of 8
-Free list      0 to 3  8 wclk, rclk  -80              -98.0 to -67.8    -71.3 to -55.9    -18.0 (bank 0 rclk)      8 of 8
-Free list      4 to 7  8 wclk, rclk  -80              -96.6 to -91.3    -73.2 to -68.2    -16.6 (bank 4 wclk)      8 of 8
+Shared buffer  0 to 3  8 clk         -80              -49.1 to -27.0    -19.8 to 5.6      +53.0 (bank 2 half 1)    0 of 8
+Shared buffer  4 to 7  8 clk         -80              -99.7 to -75.8    -87.7 to -56.6    -19.7 (bank 7 half 1)    8 of 8
+Link RAM       0 to 3  8 wclk, rclk  -80              -96.8 to -66.4    -87.9 to -52.4    -16.8 (bank 3 rclk)      8 of 8
+Link RAM       4 to 7  8 wclk, rclk  -80              -99.3 to -69.9    -90.1 to -55.7    -19.3 (bank 7 rclk)      8 of 8
+Free list      0 to 3  8 wclk, rclk  -80              -105.8 to -64.2   -95.9 to -50.4    -25.8 (bank 2 wclk)      4 of 8
+Free list      4 to 7  8 wclk, rclk  -80              -104.1 to -66.0   -94.8 to -51.3    -24.1 (bank 6 rclk)      4 of 8
 =============  ======  ============  ===============  ================  ================  =======================  ============
 
-Figures of run top-34, routed and extracted, in the make signoff run of
-record signoff-01. 29 of 48 pins are within 20 ps of plan at SS.
+Figures of run top-36, routed and extracted, read by make skew-schedule on
+the build of record top-36. 32 of 48 pins are within 20 ps of plan at SS.
 
 .. END skew_achieved
 

@@ -150,3 +150,76 @@ The flow's final picture is ``runs/pictures/top-36-route.png``, scaled
 down and reduced to 64 colours: the white marks of the detailed router's
 violations now lie along the spine's west end and around the link RAMs,
 and no longer on the free lists' rows.
+
+7. Sign-off and own checks
+==========================
+
+``make signoff-top TOP_ROUTE=staged`` ran the top's whole sign-off run on
+the layout (signoff 1.6d, with run top-35's partition views). A first
+start without ``TOP_ROUTE=staged`` found the route stage's key changed and
+began the stock global route; it was stopped after 14 minutes, before
+that step wrote a database, and the route stage's stamp was written again
+for the staged route's outputs, unchanged (``make top-route
+TOP_ROUTE=staged TOP_ROUTE_staged=true``). The run took 101 minutes
+(routing alone 6,037 s) and ended::
+
+    SIGNOFF FAIL cqf_top (not signed off): 21 passed; failed: levels, record; open: rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-36
+   * - slack
+     - open, 34 of 42: setup -367.0 ps at SS on 1,994 of 36,963 endpoints
+       (TNS -138.6 ns, the read gate of link RAM bank 7), -70.9 ps at TT
+       on 59, met at FF; hold -2.1 ps at SS on 2, -16.7 ps at TT on 51,
+       -35.3 ps at FF on 315; the same in shift
+   * - electrical
+     - open, 4 of 13: slew over 0.32 ns on 1,224 pins at SS, 67 at TT, 43
+       at FF (worst ``clkbuf_0_ring_clk/A``); one capacitance miss at FF;
+       1,170 ports meet logic with no buffer, as the flow leaves the
+       top's ports unbuffered
+   * - clocks
+     - open, 13 of 16: clock slew 84.0 ps at TT on 3 pins against 60;
+       port skew on core_clk 57.3 ps at FF against 55.55 ps on
+       ``u_dequeue/deq_valid[4]``, within it at SS and TT
+   * - drc (546 of 2,728 windows)
+     - open, 3 of 20: M4 bends (230), M4 spacing (168 and 276), M5 and
+       M6 spacing, M6.W.3 on 25 markers, among others, around the link
+       RAMs and in the rows beside them
+   * - lvs
+     - open, 6 of 7: 668 shorts (660 in run top-34)
+   * - routing
+     - open, 4 of 38: 1,215 shorts, end-of-line keep-out (2,734 on M2),
+       metal spacing (1,218 on M3) and the router's other leftovers;
+       4 of 45 in run top-34, with 1,328 shorts
+   * - rtl
+     - open, 4 of 6, as in record rtl-01 (a ``tool:`` row)
+   * - levels
+     - failed: no sign-off run of the partition had judged its GDS, the
+       one rebuilt in run top-35; ``make signoff-port`` was started after
+       this run
+   * - record
+     - failed: power 145.08 mW against 204.01 mW recorded, setup -0.367 ns
+       against -0.460 ns; the figures were recorded again with
+       ``signoff run --only power,slack --record``
+   * - ir, power, grid, macros, corners, parasitics, equiv, gatesim,
+       bench, mutants, coverage, design, structure, crossings, placement,
+       sdc, constrained, exceptions, size, lock
+     - pass
+
+The own checks (``make -k flat-timing cell-bus clock-tree skew-schedule
+top-clocks hold-buffers`` on this build, 31 minutes, beside the sign-off
+run) gave: flat setup -366.9 ps at SS and hold -63.9 ps at SS and
+-90.8 ps at FF; 3 of 80 cell-bus sides over their budget (up to 829.1 ps
+against 722.1 ps); the partitions' clock pins at 334.1 to 350.7 ps
+against 290 to 310 ps, insertion 657.5 ps and unscheduled skew 133.3 ps;
+32 of 48 macro clock pins within 20 ps of plan (29 in run top-34), every
+link RAM pin among them, the buffer macros of banks 0 to 3 up to 53.0 ps
+late and 8 free-list pins up to 25.8 ps early (the specification's table,
+section 11.2, is regenerated from this run); hold buffers 1.27% of the
+top's cell area. The other own checks (port clocks, port inputs, SLVT
+share, geometry, the rtl stand-in) were not run on this build.

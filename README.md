@@ -97,18 +97,18 @@ whose records are in `runs/`.
 | Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
-| Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair; in the staged route mode -257.6 ps at global route without repair and -459.8 ps routed and extracted on 1,956 endpoints (the link RAM's read address into its read gate, 1,158.8 ps of logic and wire and the launching register group 109 ps later than planned); in the congested mode -412.7 ps and -542.9 ps; on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock stage; top-34 route and ECO stages (signoff-01); top-32; top-10 `signoff` |
-| Top hold, routed | not negative | -27.3 ps at FF on 285 endpoints and -9.1 ps at SS on 5 in the staged route mode, against -141.8 ps on 1,568 in the congested mode | top-34 ECO stage (signoff-01); top-32 |
+| Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair; with the free lists upright -367.0 ps routed on 1,994 endpoints at sign-off (-131.3 ps placed, -195.1 ps after the tree, -352.1 ps at global route; run top-36); in the staged route mode with the free lists on their sides -257.6 ps at global route without repair and -459.8 ps routed and extracted on 1,956 endpoints (the link RAM's read address into its read gate, 1,158.8 ps of logic and wire and the launching register group 109 ps later than planned); in the congested mode -412.7 ps and -542.9 ps; on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock stage; top-36 `signoff` slack; top-34 route and ECO stages (signoff-01); top-32; top-10 `signoff` |
+| Top hold, routed | not negative | -35.3 ps at FF on 315 endpoints, -16.7 ps at TT on 51 and -2.1 ps at SS on 2 with the free lists upright (top-36 at sign-off); -27.3 ps at FF on 285 endpoints and -9.1 ps at SS on 5 in the staged route mode before, against -141.8 ps on 1,568 in the congested mode | top-36 `signoff` slack; top-34 ECO stage (signoff-01); top-32 |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | routed 344.5 to 352.6 ps; 297.8 to 298.5 ps after the tree on estimated wires; pin to sinks 194.9 to 228.3 ps, below the window | top-34 `make clock-tree` (signoff-01); top-27 |
-| core_clk insertion, any sink | at most 595 ps | routed 673.8 ps, unscheduled skew 137.7 ps, the top's registers -21.6 to +116.1 ps from the partitions' mean against 25 ps; 581.0 ps and 94.5 ps after the tree on estimated wires | top-34 `make clock-tree` (signoff-01); top-27 |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 29 of 48 within 20 ps, -120.1 to -65.0 ps at SS (-106.8 to -46.4 ps at FF), the link RAMs 27 to 40 ps early; 48 of 48 after the tree on estimated wires | top-34 `make skew-schedule` (signoff-01); top-27 |
-| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed 55.6 ps at TT and 58.6 ps at FF on one port register against 55.55 ps, clock slew 116.0 ps at TT on 8 of 12,803 pins; 26.1 ps and 58.3 ps after the tree on estimated wires | top-34 `signoff` clocks (signoff-01); top-27 `make top-clocks` |
-| Top static drop | 2.4% per rail at the top | 1.11% on VDD, 1.10% on VSS, routed | top-34 `signoff` ir (signoff-01) |
+| core_clk, partition pins | 290 to 310 ps | routed 334.1 to 350.7 ps (top-36), 344.5 to 352.6 ps (top-34); 297.8 to 298.5 ps after the tree on estimated wires; pin to sinks 194.9 to 228.3 ps, below the window | top-36 `make clock-tree`; top-34 `make clock-tree` (signoff-01); top-27 |
+| core_clk insertion, any sink | at most 595 ps | routed 657.5 ps, unscheduled skew 133.3 ps, the top's registers -28.2 to +105.1 ps from the partitions' mean against 25 ps (top-36); 673.8 ps and 137.7 ps (top-34); 581.0 ps and 94.5 ps after the tree on estimated wires | top-36 `make clock-tree`; top-34 `make clock-tree` (signoff-01); top-27 |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 32 of 48 within 20 ps, -105.8 to -27.0 ps at SS (-95.9 to +5.6 ps at FF), every link RAM pin within 20 ps, the buffer macros of banks 0 to 3 up to 53.0 ps late and 8 free-list pins up to 25.8 ps early (top-36); 29 of 48 (top-34); 48 of 48 after the tree on estimated wires | top-36 `make skew-schedule`; top-34 `make skew-schedule` (signoff-01); top-27 |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed 57.3 ps at FF on one port register against 55.55 ps, within it at SS and TT, clock slew 84.0 ps at TT on 3 pins (top-36); 55.6 ps at TT and 58.6 ps at FF, clock slew 116.0 ps at TT on 8 of 12,803 pins; 26.1 ps and 58.3 ps after the tree on estimated wires | top-36 `signoff` clocks; top-34 `signoff` clocks (signoff-01); top-27 `make top-clocks` |
+| Top static drop | 2.4% per rail at the top | passes at sign-off, routed (top-36); 1.11% on VDD, 1.10% on VSS, routed (top-34) | top-36 and top-34 `signoff` ir (signoff-01) |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.3 / 5.0 ps, tx 74.8 / 7.6 ps | port-07, `make port-clocks` |
 | Hold buffers | under 10% of cell area | partition 8.57%, top 1.03% after the tree, none on the MAC inputs (3.78% routed on the earlier buses) | port-10, top-27, top-10, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 13.7%, top 17.1%, whole design 14.8% (with run port-08) | port-10, top-10 routed, `make slvt-share` |
@@ -117,8 +117,8 @@ whose records are in `runs/`.
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | the routed partition's 4 chains and the routed top's 3 pass | port-08, top-10, `make scan-flush` on the routed databases |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | routed setup -459.9 ps at SS, hold -98.1 ps at SS and -76.5 ps at FF, with the partition's own SDC in every copy; on the earlier buses setup -1,446.4 ps | top-34 with port-11, `make flat-timing` (signoff-01); top-10 (run flat-01) |
-| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 3 of 80 sides over (the enqueue's top side of three partitions, up to 810.0 ps against 722.1 ps); 27 of 80 on the earlier buses | top-34, `make cell-bus` (signoff-01); top-10 |
+| Flat timing, both levels | not negative | routed setup -366.9 ps at SS, hold -63.9 ps at SS and -90.8 ps at FF (top-36); setup -459.9 ps at SS, hold -98.1 ps at SS and -76.5 ps at FF (top-34), with the partition's own SDC in every copy; on the earlier buses setup -1,446.4 ps | top-36, `make flat-timing`; top-34 with port-11, `make flat-timing` (signoff-01); top-10 (run flat-01) |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 3 of 80 sides over (the enqueue's top side of three partitions, up to 829.1 ps against 722.1 ps, top-36; up to 810.0 ps, top-34); 27 of 80 on the earlier buses | top-36, `make cell-bus`; top-34, `make cell-bus` (signoff-01); top-10 |
 | RTL to the top's final netlist | every register and macro input proved | `signoff` rtl fails on the scan-swapped netlist (2,055 of 12,853 registers, a `tool:` row: it also fails with every SE tied low); stand-in `make rtl-synth`: rtl on the synthesized database passes 6 of 6, and equiv of the final netlist against it passes (12,851 registers, 11,672 macro inputs on run top-35); the stand-in passes | top-34 (signoff-01); top-35 (rtl-01) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | port-10, `signoff` |
 | Runs repeat at a pinned thread count | the same figures | run top-35, built again from an empty build folder at 8 threads, repeated run top-34 to the last count: placed area, timing after the tree and at global route, 4,877 tracks of overflow, 61,055 and 18,053 detailed-route violations, the extracted timing | top-35 |
@@ -155,6 +155,20 @@ passes (1.11% on VDD and 1.10% on VSS against 2.4%); the macros and drop
 checks failed only on pending rows that no longer applied, and the record
 check on the figures of run top-10, all now brought up to date. Every miss
 stands in `signoff/pending` with its figure.
+
+Run top-36 then stood the free lists upright beside the link RAMs and
+routed the top again in the staged route mode from its floorplan, on the
+partition views of run top-35 (record top-36). Its whole sign-off run
+(`make signoff-top TOP_ROUTE=staged`) ended SIGNOFF FAIL with 21 checks
+passed: routing (1,215 shorts, against 1,328), DRC, LVS (668 shorts),
+slack (setup -367.0 ps at SS, against -459.9 ps; hold -35.3 ps at FF),
+clocks (port skew 57.3 ps at FF against 55.55 ps, clock slew 84.0 ps at
+TT) and electrical stay open, the rtl check fails as in record rtl-01,
+the levels check failed because no sign-off run of the partition had yet
+judged the partition GDS rebuilt in run top-35, and the record check
+failed on the moved power and setup figures, which were recorded again
+(`runs/signoff.csv`). Static drop, power, the grid, the macros and the
+function checks pass.
 
 Before it, the top's last routed layout was run top-10, on the earlier
 cell buses, whose whole sign-off run also ended SIGNOFF FAIL
