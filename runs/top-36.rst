@@ -200,12 +200,17 @@ The checks:
      - open, 4 of 6, as in record rtl-01 (a ``tool:`` row)
    * - levels
      - failed: no sign-off run of the partition had judged its GDS, the
-       one rebuilt in run top-35; ``make signoff-port`` was started after
-       this run
+       one rebuilt in run top-35. ``make signoff-port`` then ran on it and
+       ended ``SIGNOFF PASS cqf_port: 28 passed``; the top's levels check
+       was not run again after it
    * - record
      - failed: power 145.08 mW against 204.01 mW recorded, setup -0.367 ns
-       against -0.460 ns; the figures were recorded again with
-       ``signoff run --only power,slack --record``
+       against -0.460 ns. ``signoff run --only power,slack --record``
+       (25 minutes) then wrote four figures to ``runs/signoff.csv``: setup
+       -0.366953 ns and hold -0.035253 ns, as in the whole run, but power
+       203.899 mW, not the whole run's 145.08 mW, so the power figure
+       still differs from the whole run's; the cause of the difference
+       was not found, and a whole run with ``--record`` was not made
    * - ir, power, grid, macros, corners, parasitics, equiv, gatesim,
        bench, mutants, coverage, design, structure, crossings, placement,
        sdc, constrained, exceptions, size, lock

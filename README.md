@@ -165,9 +165,13 @@ slack (setup -367.0 ps at SS, against -459.9 ps; hold -35.3 ps at FF),
 clocks (port skew 57.3 ps at FF against 55.55 ps, clock slew 84.0 ps at
 TT) and electrical stay open, the rtl check fails as in record rtl-01,
 the levels check failed because no sign-off run of the partition had yet
-judged the partition GDS rebuilt in run top-35, and the record check
-failed on the moved power and setup figures, which were recorded again
-(`runs/signoff.csv`). Static drop, power, the grid, the macros and the
+judged the partition GDS rebuilt in run top-35 (`make signoff-port` then
+ended SIGNOFF PASS on it, 28 checks; the top's run was not repeated after
+it), and the record check
+failed on the moved power and setup figures. Recorded again with
+`--only power,slack --record` (`runs/signoff.csv`), setup and hold took
+the whole run's figures, but power read 203.9 mW there against the whole
+run's 145.08 mW, a difference not explained yet. Static drop, power, the grid, the macros and the
 function checks pass.
 
 Before it, the top's last routed layout was run top-10, on the earlier
