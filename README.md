@@ -86,7 +86,9 @@ streamed, with its whole sign-off run), top-12 to top-19 (the top on the
 re-pipelined cell buses, placed, and run top-17 to its clock tree),
 top-20 to top-27 (placed on run port-10, and run top-27 to its clock tree), clock-01 (the first build of the top's clock trunk), top-32 and top-34
 (main routed, top-34 in the `make signoff` run of record signoff-01, from
-a clean checkout) and top-33 (the trials that led to the staged route),
+a clean checkout), top-33 (the trials that led to the staged route),
+top-35 (run top-34 repeated) and top-36 (the free lists upright, routed
+and through its whole sign-off run),
 whose records are in `runs/`.
 
 | Target | Specification | Measured | Source |
