@@ -101,7 +101,10 @@
       "+test=drops",
       "+test=start",
       "+test=fill",
-      "+test=gate"
+      "+test=gate",
+      "+test=restart_cut",
+      "+test=restart_tag",
+      "+test=tx_reset_count"
     ]
   },
   "spec": "doc/specification.rst",

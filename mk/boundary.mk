@@ -7,7 +7,7 @@
 BOUNDARY       := $(BUILD)/boundary
 BOUNDARY_BENCH := $(BOUNDARY)/obj/bench
 BOUNDARY_FILES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BOUNDARY_RUNS   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BOUNDARY_RUNS   = $(shell $(PYTHON) scripts/bench_runs.py design.json signoff/cqf_top.toml)
 BOUNDARY_ARGS  := +verilator+seed+1 +period_ns=1.111
 
 # The same sources and runs as the sign-off bench, with the project's clock

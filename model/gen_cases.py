@@ -60,6 +60,7 @@ READY_HIGH = 0
 READY_PACED = 1
 READY_LOW = 2
 READY_FOLLOW = 3
+READY_SLOW = 4
 
 # Frame flags
 FLAG_ERROR = 0x1
@@ -69,6 +70,7 @@ FLAG_TAGGED = 0x4
 # Expected frame flags
 EXPECT_MUST = 0x1
 EXPECT_ALT = 0x2
+EXPECT_FREE = 0x4
 
 ID_REG = 0x43514601
 PART_ID_REG = 0x43515001
@@ -234,8 +236,24 @@ class Case:
         schedule.valid_from = self.t
         self.engine.add_schedule(port, schedule)
         self.schedules[port] = schedule
+        self.gate(port, schedule)
+
+    def gate(self, port, schedule):
         self.op(OP_GATE, addr=port, c=schedule.start, d=schedule.cycle, mask=schedule.guard,
                 e=schedule.index)
+
+    def recommit(self, port, schedule):
+        # START_INDEX and GUARD are written even when 0, since they hold the last commit's values
+        base = lambda offset: top_port_reg(port, offset)
+        self.write(0, base(START_LO), schedule.start & 0xFFFFFFFF)
+        self.write(0, base(START_INDEX), schedule.index)
+        self.write(0, base(GUARD), schedule.guard)
+        self.write(0, base(PORT_CTRL), 1)
+        self.gate(port, schedule)
+
+    def stop(self, port):
+        self.write(0, top_port_reg(port, PORT_CTRL), 0)
+        self.op(OP_GATE, addr=port)
 
     def start_time(self, margin=600):
         return math.ceil((self.t + margin) / 100) * 100
@@ -338,7 +356,8 @@ class Case:
                 if f.fate not in ("fwd", "may") or not f.egress:
                     continue
                 mask = sum(1 << e for e in f.egress)
-                flags = (EXPECT_MUST if f.must else 0) | (EXPECT_ALT if f.drain_alt else 0)
+                flags = (EXPECT_MUST if f.must else 0) | (EXPECT_ALT if f.drain_alt else 0) \
+                    | (EXPECT_FREE if getattr(f, "free", False) else 0)
                 # A core reset in the run can end the schedule that the bin drained under
                 egress = min(f.egress)
                 cycle = (self.engine.schedule_at(egress, f.drain) or self.schedules[egress]).cycle
@@ -382,10 +401,11 @@ def plain_streams(case, mapping, budget=BIG_BUDGET, entry=0):
     return streams
 
 
-def start_all(case, ports, cycle=DEFAULT_CYCLE, offsets=None, caps=None):
+def start_all(case, ports, cycle=DEFAULT_CYCLE, offsets=None, caps=None, guards=None):
     ports = list(ports)
     schedules = [Schedule(start=0, cycle=cycle, offset=(offsets or {}).get(port, 0),
-                          cap=(caps or {}).get(port, DEFAULT_CAP)) for port in ports]
+                          cap=(caps or {}).get(port, DEFAULT_CAP), guard=(guards or {}).get(port, 0))
+                 for port in ports]
     ops = sum(case.start_ops(s) for s in schedules) + 1
     start = case.start_time(margin=200 + RING_OP_NS * ops)
     for port, schedule in zip(ports, schedules):
@@ -1036,7 +1056,204 @@ def fill():
     return case
 
 
-RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill]
+# ----------------------------------------------------------------------------
+# Stops, restarts and commits to a running port
+# ----------------------------------------------------------------------------
+
+# Port 1 sends to port 0, whose partition is the one that the partition's
+# sign-off observes
+EGRESS = 0
+INGRESS = 1
+
+# A ring write lands at the top about 45 ns after its control step. The
+# stops' steps are timed from their boundary, the commits' before it.
+CUT_STOP_NS = 140
+TAG_STOP_NS = 100
+COMMIT_BEFORE_NS = 120
+
+# Commits to a running port: its cycle, guard before the first commit,
+# cycles of traffic and idle time after each frame of a sender
+COMMIT_CYCLE = 1100
+COMMIT_GUARD_NS = 200
+COMMIT_CYCLES = 22
+COMMIT_IDLE_NS = 450
+
+# Cycle in which each RUN write lands, cycles from that one to S, and the new G
+COMMITS = [(2, 4, 150), (8, 5, 200), (15, 4, 120)]
+
+
+def free_after(case, egress, frames, not_before):
+    # Frames whose bin waits across a stop or a commit: any order, no latest start
+    for frame in frames:
+        if egress in frame.egress and frame.fate == "fwd":
+            frame.free = True
+            frame.latest = 0
+            frame.drain = max(frame.drain, not_before)
+
+
+def restart_cut():
+    case = Case("restart_cut", seed=21)
+    stream = Stream(da=0, vlan=500, egress=EGRESS, budget=BIG_BUDGET)
+    case.stream(INGRESS, 0, stream)
+    start_all(case, [EGRESS, INGRESS])
+    schedule = case.schedules[EGRESS]
+
+    # A, B, C and D back to back in receive cycle k, draining in cycle k + 2
+    k = 1
+    burst = [case.frame(INGRESS, 692, stream, at_ns=schedule.rx_boundary(k) + 100)]
+    burst += [case.frame(INGRESS, length, stream) for length in (1409, 64, 68)]
+    drain = schedule.tx_boundary(k + 2)
+
+    # Six more frames in the next three receive cycles. The 187-byte frame
+    # heads the bin that drains first after the restart.
+    later = []
+    for cycle_offset, lengths in ((1, (187, 300)), (2, (64, 500)), (3, (128, 1000))):
+        at = schedule.rx_boundary(k + cycle_offset) + 100
+        later += [case.frame(INGRESS, lengths[0], stream, at_ns=at), case.frame(INGRESS, lengths[1], stream)]
+    case.engine.run()
+
+    # RUN = 0 lands about 180 ns after the boundary, once the top has begun
+    # B and while A is still on the MAC. The port starts again four cycles
+    # after the one it stopped in.
+    restart = Schedule(start=schedule.tx_boundary(k + 6), index=(k + 6) % 3)
+    free_after(case, EGRESS, burst[1:] + later, restart.start)
+    case.wait(drain + CUT_STOP_NS)
+    case.stop(EGRESS)
+    case.wait(restart.start - 4 * RING_OP_NS - 400)
+    case.recommit(EGRESS, restart)
+
+    case.drain(restart.start + 5 * DEFAULT_CYCLE)
+    case.read_part_counters(EGRESS, ["tx_frames", "drop_tag"])
+    case.no_leaks(3000)
+    case.finish(restart.start + 7 * DEFAULT_CYCLE)
+    return case
+
+
+def restart_tag():
+    case = Case("restart_tag", seed=22)
+    stream = Stream(da=0, vlan=501, egress=EGRESS, budget=BIG_BUDGET)
+    case.stream(INGRESS, 0, stream)
+    start_all(case, [EGRESS, INGRESS])
+    schedule = case.schedules[EGRESS]
+
+    # 24 one-cell frames in receive cycle k
+    k = 1
+    frames = [case.frame(INGRESS, 64, stream, at_ns=schedule.rx_boundary(k) + 100)]
+    frames += [case.frame(INGRESS, 64, stream) for _ in range(23)]
+    drain = schedule.tx_boundary(k + 2)
+    case.engine.run()
+
+    # RUN = 0 lands about 150 ns into the drain, so the frames read before
+    # it wait in the partition. The restart five cycles on moves the draining
+    # bin two on.
+    restart = Schedule(start=schedule.tx_boundary(k + 7), index=(k + 7) % 3)
+    free_after(case, EGRESS, frames, drain)
+    case.wait(drain + TAG_STOP_NS)
+    case.stop(EGRESS)
+    case.wait(restart.start - 4 * RING_OP_NS - 400)
+    case.recommit(EGRESS, restart)
+
+    case.drain(restart.start + 4 * DEFAULT_CYCLE)
+    case.read_part_counters(EGRESS, ["tx_frames", "drop_tag"])
+    case.no_leaks(3000)
+    case.finish(restart.start + 6 * DEFAULT_CYCLE)
+    return case
+
+
+def tx_reset_count():
+    case = Case("tx_reset_count", seed=23)
+    stream = Stream(da=0, vlan=502, egress=EGRESS, budget=BIG_BUDGET)
+    case.stream(INGRESS, 0, stream)
+    start_all(case, [EGRESS, INGRESS])
+    schedule = case.schedules[EGRESS]
+    case.tx_mode(EGRESS, READY_LOW)
+
+    # Six one-cell frames of one bin: one offered on the MAC, one in the
+    # transmit FIFO, one partly in it and three in the cell buffer
+    k = 1
+    frames = [case.frame(INGRESS, 64, stream, at_ns=schedule.rx_boundary(k) + 100)]
+    frames += [case.frame(INGRESS, 64, stream) for _ in range(5)]
+    drain = schedule.tx_boundary(k + 2)
+    case.engine.run()
+
+    # None of them may leave
+    for frame in frames:
+        frame.fate = "drop"
+        frame.must = False
+
+    reset = drain + 500
+    case.wait(reset)
+    case.reset(RESET_TX | EGRESS, 0)
+    case.wait(reset + 1000)
+    case.reset(RESET_TX | EGRESS, 1)
+    case.tx_mode(EGRESS, READY_HIGH)
+
+    # Three frames reached the FIFO and all six are lost. The one cut on the
+    # MAC counts in both (interface reference, section 6.2).
+    case.wait(reset + 3000)
+    hop = hop_of(EGRESS)
+    case.read(hop, PART_COUNTERS["tx_frames"], 3)
+    case.read(hop, PART_COUNTERS["drop_tx_reset"], 6)
+    case.no_leaks(3000)
+    case.finish(case.t + 2000)
+    return case
+
+
+def commit_cut():
+    case = Case("commit_cut", seed=24)
+    cycle = COMMIT_CYCLE
+    senders = [1, 2, 3, 4]
+    streams = {}
+    for port in senders:
+        streams[port] = Stream(da=0, vlan=510 + port, egress=EGRESS, budget=BIG_BUDGET)
+        case.stream(port, 0, streams[port])
+
+    # The bins wait from each commit to its start, so the egress port is
+    # given half the buffer
+    start = start_all(case, [EGRESS] + senders, cycle=cycle, caps={EGRESS: CELLS // 2},
+                      guards={EGRESS: COMMIT_GUARD_NS})
+    schedule = case.schedules[EGRESS]
+    case.tx_mode(EGRESS, READY_SLOW)
+
+    # Frames of two to five cells, a little more than the slow MAC takes
+    # outside the guard, so the draining bin holds frames at every boundary
+    end = start + COMMIT_CYCLES * cycle
+    frames = []
+    for port in senders:
+        frames += case.line_rate(port, start + 20, end, streams[port], lambda rng: rng.randint(65, 320),
+                                 idle_ns=COMMIT_IDLE_NS)
+    case.engine.run()
+    for frame in frames:
+        frame.latest = 0
+
+    # RUN = 1 again with the same T and R, a new guard and a start on the
+    # grid 3 or 4 boundaries after the commit. Each RUN write lands in the
+    # guard window, where the partition is full and the top waits for a
+    # credit, mostly in the middle of a frame. The schedule registers are
+    # read only at a commit, so they are written ahead of RUN.
+    for m, ahead, guard in COMMITS:
+        at = schedule.tx_boundary(m + 1) - COMMIT_BEFORE_NS
+        again = Schedule(start=schedule.tx_boundary(m + ahead), index=(m + ahead) % 3, cycle=cycle, guard=guard)
+        case.wait(at - 3 * RING_OP_NS - 100)
+        case.write(0, top_port_reg(EGRESS, START_LO), again.start & 0xFFFFFFFF)
+        case.write(0, top_port_reg(EGRESS, START_INDEX), again.index)
+        case.write(0, top_port_reg(EGRESS, GUARD), again.guard)
+        case.wait(at)
+        case.write(0, top_port_reg(EGRESS, PORT_CTRL), 1)
+        case.gate(EGRESS, again)
+        free_after(case, EGRESS, [f for f in frames if at - 2 * cycle <= f.drain < again.start + 2 * cycle], 0)
+
+    # The commits hold the bins for some cycles, so the backlog takes long to clear
+    case.drain(end + 20 * cycle)
+    case.read_part_counters(EGRESS, ["tx_frames", "drop_tag"])
+    case.read_top_counters(EGRESS, ["drop_over_cap"])
+    case.no_leaks(3000)
+    case.finish(end + 22 * cycle)
+    return case
+
+
+RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, restart_cut, restart_tag,
+        tx_reset_count, commit_cut]
 
 
 def main():

@@ -33,14 +33,16 @@ top_function() {
   step top-function signoff run signoff/cqf_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/top-function"
 }
 
-# Four-state reset check and the boundary latency, with the design's
-# assertions, each with its bad case
+# Four-state reset check, the boundary latency and the partition's own
+# bench, with the design's assertions, each with its bad case
 reset_checks() {
   step xcheck make xcheck &
   step xcheck-fails make xcheck-bad &
   wait
   step bench-boundary make bench-boundary
   step bench-boundary-fails make bench-boundary-bad
+  step bench-port make bench-port
+  step bench-port-fails make bench-port-bad
 }
 
 # Partition flow and its checks

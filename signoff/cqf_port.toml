@@ -173,3 +173,14 @@ scheme = "qualified"
 from = ["u_ring.u_node.request_write", "u_ring.u_node.request_data", "u_ring.u_node.request_address"]
 to = ["u_ring.u_node.access_write", "u_ring.u_node.access_data", "u_ring.u_node.access_address"]
 reason = "ring request held until the synchronized request toggle shows it"
+
+# ============================================================================
+# Partition bench
+# ============================================================================
+# The partition alone, with its inputs driven as the top drives them, for
+# a capture in the boundary cycle and a frame that spans two receive
+# boundaries, which the top-level bench cannot place exactly
+[[extra_bench]]
+top = "cqf_port_tb"
+files = ["tb/port/cqf_port_tb.sv"]
+plusargs = ["+test=tag_edge", "+test=budget_span"]

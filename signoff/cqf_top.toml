@@ -124,6 +124,18 @@ gds = "build/flow/cqf_port/6_final.gds"
 lib = { slow = "build/flow/cqf_port/cqf_port_slow.lib", typical = "build/flow/cqf_port/cqf_port_typical.lib", fast = "build/flow/cqf_port/cqf_port_fast.lib" }
 
 # ============================================================================
+# Directed runs beyond the bench's twelve
+# ============================================================================
+# Stops, restarts and commits with frames in flight, and a transmit reset
+# with frames past the cell buffer. The bench itself holds twelve runs at
+# most, so these run as a second bench of the same top.
+[[extra_bench]]
+top = "cqf_tb"
+files = ["rtl/macros/fakeram7_256x256.sv", "rtl/macros/fakeregfile_128x64.sv", "rtl/macros/fakeregfile_64x64.sv",
+         "tb/cqf_tb.sv"]
+plusargs = ["+test=restart_cut", "+test=commit_cut", "+test=restart_tag", "+test=tx_reset_count"]
+
+# ============================================================================
 # Built files
 # ============================================================================
 # The top's database, the routed one by default. The stand-in for the rtl

@@ -50,6 +50,7 @@ module cqf_tb;
   localparam int READY_PACED  = 1;
   localparam int READY_LOW    = 2;
   localparam int READY_FOLLOW = 3;
+  localparam int READY_SLOW   = 4;
 
   // Frame and expectation flags
   localparam int FLAG_ERROR  = 0;
@@ -57,6 +58,7 @@ module cqf_tb;
   localparam int FLAG_TAGGED = 2;
   localparam int EXPECT_MUST = 0;
   localparam int EXPECT_ALT  = 1;
+  localparam int EXPECT_FREE = 2;
 
   localparam real ORDER_FUZZ_NS = 40.0;
 
@@ -551,13 +553,17 @@ module cqf_tb;
                      id, p, start, expect_latest[id]));
     end
 
-    // Order: bin by bin, then by append time
-    if (real'(expect_append[id]) <= last_append[p][ingress]) begin
-      fail($sformatf("frame %0d from port %0d overtook an earlier frame of its port on port %0d",
-                     id, ingress, p));
+    // Order: bin by bin, then by append time. A frame whose bin waited
+    // across a stop or a commit of a running port may leave in any order,
+    // so it is not checked and does not move the order state.
+    placed = expect_flags[id][EXPECT_FREE];
+    if (!placed) begin
+      if (real'(expect_append[id]) <= last_append[p][ingress]) begin
+        fail($sformatf("frame %0d from port %0d overtook an earlier frame of its port on port %0d",
+                       id, ingress, p));
+      end
+      last_append[p][ingress] = real'(expect_append[id]);
     end
-    last_append[p][ingress] = real'(expect_append[id]);
-    placed = 1'b0;
     for (int alt = 0; alt < 2 && !placed; alt++) begin
       if (alt == 1 && !expect_flags[id][EXPECT_ALT]) break;
       drain = expect_drain[id] + alt * expect_cycle[id];
@@ -682,11 +688,13 @@ module cqf_tb;
       end
 
       // Ready for the next edge: a MAC with 20 bytes of preamble and gap,
-      // or one that raises ready only after it sees valid
+      // one that raises ready only after it sees valid, or one that takes
+      // a word in three cycles of every five
       case (ready_mode[p])
         READY_LOW:    tx_ready[p] <= 1'b0;
         READY_PACED:  tx_ready[p] <= in_frame || slot + 1 >= allowed;
         READY_FOLLOW: tx_ready[p] <= tx_valid[p];
+        READY_SLOW:   tx_ready[p] <= (slot % 5) < 3;
         default:      tx_ready[p] <= 1'b1;
       endcase
     end
@@ -803,7 +811,7 @@ module cqf_tb;
   endfunction
 
   // Bins that the model fills for sure: a frame that must leave, without a
-  // second drain time allowed
+  // second drain time allowed and in its bin's order
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       next_boundary[p] = 0;
@@ -818,7 +826,7 @@ module cqf_tb;
     end
     wait (loaded);
     for (int id = 1; id < IDS; id++) begin
-      if (!expect_flags[id][EXPECT_MUST] || expect_flags[id][EXPECT_ALT]) continue;
+      if (!expect_flags[id][EXPECT_MUST] || expect_flags[id][EXPECT_ALT] || expect_flags[id][EXPECT_FREE]) continue;
       for (int p = 0; p < PORTS; p++)
         if (expect_mask[id][p]) filled_bin[bin_key(p, expect_drain[id])] = 1'b1;
     end
@@ -1142,6 +1150,9 @@ module cqf_tb;
         OP_GATE: begin
           if (port == 'hF) begin
             for (int p = 0; p < PORTS; p++) gate_on[p] = 1'b0;
+          end else if (op[95:64] == 0) begin
+            // A stopped port
+            gate_on[port] = 1'b0;
           end else begin
             gate_on[port] = 1'b1;
             gate_start[port] = longint'(op[127:96]);
