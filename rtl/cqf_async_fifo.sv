@@ -24,7 +24,8 @@ module cqf_async_fifo #(
   input  logic             read_enable,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
-  output logic             read_held
+  output logic             read_held,
+  output logic             read_far_stopped
 );
 
   localparam int WRITE_COUNT_W = $clog2(WRITE_SETTLE + 1);
@@ -247,7 +248,8 @@ module cqf_async_fifo #(
   end
 
   assign write_stopped = !write_rst_seen_n || !write_rst_late_n || write_in_reset_seen;
-  assign read_held     = !read_rst_n || read_in_reset || write_stopped;
+  assign read_held        = !read_rst_n || read_in_reset || write_stopped;
+  assign read_far_stopped = write_stopped;
   assign read_clear    = write_stopped || (read_state == REQUEST && write_answer_seen);
 
   // Answer to the write side's request

@@ -143,7 +143,8 @@ module cqf_port
 
   // A side keeps its cleared pointer for longer than one far clock period
   // before it leaves reset: 1 x 2.56 ns on the MAC side, 3 x 1.111 ns on
-  // the core side.
+  // the core side. The receive side has no use for the far side's reset.
+  /* verilator lint_off PINCONNECTEMPTY */
   cqf_async_fifo #(
     .WIDTH        (71),
     .DEPTH        (8),
@@ -162,8 +163,10 @@ module cqf_port
     .read_enable       (rx_fifo_read),
     .read_valid        (rx_fifo_valid),
     .read_data         (rx_fifo_out),
-    .read_held         (rx_core_held)
+    .read_held         (rx_core_held),
+    .read_far_stopped  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic        pack_ready;
   logic        word_write;
@@ -317,6 +320,8 @@ module cqf_port
   logic        tx_fifo_write;
   logic [68:0] tx_fifo_in;
   logic        tx_held;
+  logic        tx_core_stopped;
+  logic        tx_sent_toggle;
   logic        tx_fifo_read;
   logic        tx_fifo_valid;
   logic [68:0] tx_fifo_out;
@@ -336,6 +341,7 @@ module cqf_port
     .deq_credit       (deq_credit),
     .tx_bin           (tx_bin),
     .tx_held          (tx_core_held),
+    .sent_toggle      (tx_sent_toggle),
     .fifo_full        (tx_fifo_full),
     .fifo_write       (tx_fifo_write),
     .fifo_word        (tx_fifo_in),
@@ -364,13 +370,15 @@ module cqf_port
     .read_enable       (tx_fifo_read),
     .read_valid        (tx_fifo_valid),
     .read_data         (tx_fifo_out),
-    .read_held         (tx_held)
+    .read_held         (tx_held),
+    .read_far_stopped  (tx_core_stopped)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   port_tx_mac u_tx_mac (
     .tx_clk         (tx_clk),
     .tx_held        (tx_held),
+    .core_stopped   (tx_core_stopped),
     .gate_open_core (tx_open),
     .fifo_valid     (tx_fifo_valid),
     .fifo_word      (tx_fifo_out),
@@ -378,7 +386,8 @@ module cqf_port
     .mac_tx_valid   (mac_tx_valid),
     .mac_tx_data    (mac_tx_data),
     .mac_tx_ctrl    (mac_tx_ctrl),
-    .mac_tx_ready   (mac_tx_ready)
+    .mac_tx_ready   (mac_tx_ready),
+    .sent_toggle    (tx_sent_toggle)
   );
 
   // ==========================================================================

@@ -264,6 +264,7 @@ module cqf_top
   logic [PORTS-1:0] rotate_queue;
   logic             rotate_any;
   logic [PORTS-1:0] rotate_first;
+  logic [PORTS-1:0][1:0] drain_before;
 
   top_timer u_timer (
     .clk             (core_clk),
@@ -287,7 +288,8 @@ module cqf_top
     .rotate          (rotate),
     .rotate_queue    (rotate_queue),
     .rotate_any      (rotate_any),
-    .rotate_first    (rotate_first)
+    .rotate_first    (rotate_first),
+    .drain_before    (drain_before)
   );
 
   // ---------------------------------------------------------------------------
@@ -460,6 +462,7 @@ module cqf_top
     .rotate           (rotate_queue),
     .rotate_any       (rotate_any),
     .rotate_first     (rotate_first),
+    .drain_before     (drain_before),
     .issue_valid      (issue_valid),
     .issue_discard    (issue_discard),
     .issue_port       (issue_port),

@@ -206,9 +206,16 @@ module port_classify #(
   logic                            parity;
   logic                            parity_next;
   logic                            frame_parity;
+  logic                            charge_parity;
+  logic                            own_clear;
+  logic                            frame_aged;
+  logic                            charge_aged;
+  logic [23:0]                     count_aged;
   logic [STREAM_ENTRIES-1:0][23:0] count_even;
   logic [STREAM_ENTRIES-1:0][23:0] count_odd;
+  logic [23:0]                     count_selected;
   logic                            charge_write;
+  logic                            charge_count;
   logic [23:0]                     charge_total;
 
   assign parity_next = parity ^ rx_start;
@@ -227,13 +234,33 @@ module port_classify #(
     end
   end
 
+  // A frame whose words span two receive boundaries sees its own cycle's
+  // counter cleared for the cycle after next. Its count is kept aside at
+  // that clear, so the frame is still checked against its own cycle, and it
+  // charges no counter, since that cycle can take no more frames.
+  assign own_clear = rx_start && (parity_next == frame_parity);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || frame_start) begin
+      frame_aged <= 1'b0;
+    end else if (own_clear) begin
+      frame_aged <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (own_clear && !frame_aged) begin
+      count_aged <= count_selected;
+    end
+  end
+
   // Only the counters of the cycle that starts are cleared. A clear wins
   // over a charge to the same counter.
   for (genvar e = 0; e < STREAM_ENTRIES; e++) begin : g_count
     always_ff @(posedge core_clk) begin
       if (!core_rst_n || (rx_start && !parity_next)) begin
         count_even[e] <= '0;
-      end else if (charge_write && stream_select[e] && !frame_parity) begin
+      end else if (charge_count && stream_select[e] && !charge_parity) begin
         count_even[e] <= charge_total;
       end
     end
@@ -241,7 +268,7 @@ module port_classify #(
     always_ff @(posedge core_clk) begin
       if (!core_rst_n || (rx_start && parity_next)) begin
         count_odd[e] <= '0;
-      end else if (charge_write && stream_select[e] && frame_parity) begin
+      end else if (charge_count && stream_select[e] && charge_parity) begin
         count_odd[e] <= charge_total;
       end
     end
@@ -254,7 +281,6 @@ module port_classify #(
   logic        check_first;
   logic        check_second;
   logic        early_drop;
-  logic [23:0] count_selected;
   logic [23:0] count_first;
   logic [10:0] charge;
   logic [24:0] total;
@@ -284,8 +310,18 @@ module port_classify #(
 
   always_ff @(posedge core_clk) begin
     if (frame_end) begin
-      count_first <= (rx_start && parity_next == frame_parity) ? 24'd0 : count_selected;
-      charge      <= end_bytes + 11'd21;
+      count_first   <= frame_aged ? count_aged : count_selected;
+      charge        <= end_bytes + 11'd21;
+      charge_parity <= frame_parity;
+    end
+  end
+
+  // The frame's counter may also be cleared while the check runs
+  always_ff @(posedge core_clk) begin
+    if (frame_end) begin
+      charge_aged <= frame_aged || own_clear;
+    end else if (rx_start && parity_next == charge_parity) begin
+      charge_aged <= 1'b1;
     end
   end
 
@@ -303,6 +339,7 @@ module port_classify #(
   // A one-word frame starts and ends in the same cycle, so its early verdict
   // takes priority over the clear at frame start.
   assign charge_write = check_second && !over_budget;
+  assign charge_count = charge_write && !charge_aged;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -22,6 +22,7 @@ module port_tx_cells
 
   // Transmit FIFO write
   input  logic                 tx_held,
+  input  logic                 sent_toggle,
   input  logic                 fifo_full,
   output logic                 fifo_write,
   output logic [68:0]          fifo_word,
@@ -46,6 +47,7 @@ module port_tx_cells
   logic [SLOTS-1:0]                write_select;
   logic [1:0]                      read_slot;
   logic [1:0]                      last_tx_bin;
+  logic [1:0]                      previous_bin;
   logic                            boundary;
   logic                            free;
 
@@ -53,6 +55,16 @@ module port_tx_cells
 
   always_ff @(posedge core_clk) begin
     last_tx_bin <= tx_bin;
+  end
+
+  // Bin that drained before the current one, which a restart can leave
+  // more than one bin back
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      previous_bin <= 2'd2;
+    end else if (boundary) begin
+      previous_bin <= last_tx_bin;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -113,10 +125,12 @@ module port_tx_cells
     end
 
     // Cells still waiting at a boundary take the new draining bin, so a
-    // leftover frame passes the check however many boundaries it waits.
+    // leftover frame passes the check however many boundaries it waits. A
+    // cell of the bin that drained until now, captured at the boundary, is
+    // retagged with them.
     always_ff @(posedge core_clk) begin
       if (capture) begin
-        slot_bin[s] <= deq_bin;
+        slot_bin[s] <= (boundary && deq_bin == last_tx_bin) ? tx_bin : deq_bin;
       end else if (boundary) begin
         slot_bin[s] <= tx_bin;
       end
@@ -132,7 +146,7 @@ module port_tx_cells
   logic                        head_last;
   logic [5:0]                  head_bytes;
   logic [1:0]                  head_bin;
-  logic [1:0]                  closed_bin;
+  logic [1:0]                  head_tag;
   logic                        bin_ok;
   logic                        in_frame;
   logic                        dropping;
@@ -150,8 +164,9 @@ module port_tx_cells
   assign head_bytes = slot_bytes[read_slot];
   assign head_bin   = slot_bin[read_slot];
 
-  assign closed_bin = (tx_bin == 2'd0) ? 2'd2 : tx_bin - 2'd1;
-  assign bin_ok     = (head_bin == tx_bin) || (head_bin == closed_bin);
+  // The head is checked with the tag that the boundary gives it
+  assign head_tag   = boundary ? tx_bin : head_bin;
+  assign bin_ok     = (head_tag == tx_bin) || (head_tag == previous_bin);
   assign at_start   = head_valid && !in_frame && !dropping;
 
   // A transmit reset cuts the frame in progress, and every cell up to the
@@ -185,6 +200,66 @@ module port_tx_cells
   end
 
   // ==========================================================================
+  // Frames past the cell buffer
+  // ==========================================================================
+
+  // Frames whose last word is in the transmit FIFO or on the MAC. The MAC
+  // side toggles for each frame whose last word it takes outside a reset. A
+  // transmit reset clears the FIFO, so the frames still counted once the
+  // hold has lasted longer than the toggle takes to cross are lost.
+  logic       sent_sync;
+  logic       sent_seen;
+  logic       sent;
+  logic [2:0] held_age;
+  logic       settled;
+  logic [4:0] flight;
+  logic [4:0] lost;
+  logic       count_lost;
+
+  cqf_sync #(.WIDTH(1)) u_sent_sync (
+    .clk      (core_clk),
+    .async_in (sent_toggle),
+    .sync_out (sent_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sent_seen <= 1'b0;
+    end else begin
+      sent_seen <= sent_sync;
+    end
+  end
+
+  assign sent = sent_sync != sent_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !tx_held) begin
+      held_age <= '0;
+    end else if (!settled) begin
+      held_age <= held_age + 3'd1;
+    end
+  end
+
+  assign settled    = held_age == 3'd7;
+  assign count_lost = lost != '0 && !cut;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || settled) begin
+      flight <= '0;
+    end else begin
+      flight <= flight + 5'(fifo_write && eof) - 5'(sent && flight != '0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lost <= '0;
+    end else begin
+      lost <= lost + (settled ? flight : 5'd0) - 5'(count_lost);
+    end
+  end
+
+  // ==========================================================================
   // Credits and counter events
   // ==========================================================================
 
@@ -198,7 +273,7 @@ module port_tx_cells
       deq_credit       <= free;
       ev_tx_frame      <= fifo_write && sof;
       ev_drop_tag      <= reject;
-      ev_drop_tx_reset <= cut;
+      ev_drop_tx_reset <= cut || count_lost;
     end
   end
 

@@ -5,6 +5,7 @@
 module port_tx_mac (
   input  logic        tx_clk,
   input  logic        tx_held,
+  input  logic        core_stopped,
 
   // Gate level, registered on core_clk
   input  logic        gate_open_core,
@@ -18,7 +19,10 @@ module port_tx_mac (
   output logic        mac_tx_valid,
   output logic [63:0] mac_tx_data,
   output logic [7:0]  mac_tx_ctrl,
-  input  logic        mac_tx_ready
+  input  logic        mac_tx_ready,
+
+  // Frame sent, to the core's drop count
+  output logic        sent_toggle
 );
 
   logic gate_open;
@@ -47,6 +51,17 @@ module port_tx_mac (
       if (fifo_read) begin
         in_frame <= !head_eof;
       end
+    end
+  end
+
+  // A last word taken outside a reset ends a frame on the wire. The toggle
+  // keeps its value through a transmit reset, so the core sees no false
+  // edge, and is cleared only while the core side is in reset.
+  always_ff @(posedge tx_clk) begin
+    if (core_stopped) begin
+      sent_toggle <= 1'b0;
+    end else if (!tx_held && mac_tx_valid && mac_tx_ready && mac_tx_ctrl[1]) begin
+      sent_toggle <= !sent_toggle;
     end
   end
 

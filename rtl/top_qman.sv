@@ -14,6 +14,7 @@ module top_qman
   input  logic [PORTS-1:0]                  rotate,
   input  logic                              rotate_any,
   input  logic [PORTS-1:0]                  rotate_first,
+  input  logic [PORTS-1:0][1:0]             drain_before,
 
   // Walk issue in D0
   input  logic                              issue_valid,
@@ -73,10 +74,6 @@ module top_qman
 
   function automatic logic [1:0] next_bin(input logic [1:0] bin);
     return (bin == 2'd2) ? 2'd0 : bin + 2'd1;
-  endfunction
-
-  function automatic logic [1:0] prev_bin(input logic [1:0] bin);
-    return (bin == 2'd0) ? 2'd2 : bin - 2'd1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -192,10 +189,12 @@ module top_qman
     logic       leftovers;
     logic       splice_new;
 
+    // The bin that drained before is the previous one, except at the first
+    // boundary of a restart, which can name any bin or the same one
     assign new_drain = tx_bin[port];
-    assign old_drain = prev_bin(new_drain);
-    // The first boundary after a start carries nothing, since no bin drained
-    assign leftovers = !rotate_first[port] && (count[port][old_drain] != 12'd0);
+    assign old_drain = drain_before[port];
+    assign leftovers = !rotate_first[port] && (old_drain != new_drain)
+                       && (count[port][old_drain] != 12'd0);
 
     assign splice_new = rotate[port] && leftovers && (count[port][new_drain] != 12'd0);
 

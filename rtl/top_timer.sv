@@ -34,7 +34,8 @@ module top_timer
   output logic [PORTS-1:0]       rotate,
   output logic [PORTS-1:0]       rotate_queue,
   output logic                   rotate_any,
-  output logic [PORTS-1:0]       rotate_first
+  output logic [PORTS-1:0]       rotate_first,
+  output logic [PORTS-1:0][1:0]  drain_before
 );
 
   // Countdown width: T and R are below 2^24 and a start is loaded within 2^24 ns
@@ -175,6 +176,7 @@ module top_timer
   for (genvar port = 0; port < PORTS; port++) begin : g_port
 
     logic                     running;
+    logic                     started;
     logic                     pending;
     logic                     far;
     logic                     rx_active;
@@ -263,6 +265,7 @@ module top_timer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         running               <= 1'b0;
+        started               <= 1'b0;
         pending               <= 1'b0;
         far                   <= 1'b0;
         rx_active             <= 1'b0;
@@ -275,6 +278,7 @@ module top_timer
         cyc_rx_start[port]    <= 1'b0;
         cyc_tx_bin[port]      <= 2'd0;
         cyc_rx_bin[port]      <= 2'd0;
+        drain_before[port]    <= 2'd0;
       end else if (cfg_stop[port] || cfg_commit[port]) begin
         running             <= 1'b0;
         pending             <= 1'b0;
@@ -300,14 +304,18 @@ module top_timer
           far <= 1'b0;
         end
 
-        // Transmit boundaries
-        rotate_first[port]  <= tx_hit && pending;
+        // Transmit boundaries. Only the first start after a reset finds no
+        // bin that drained before it. A later start, after a stop or a
+        // commit, carries what is left in the bin that was draining then.
+        rotate_first[port]  <= tx_hit && !started;
         boundary_near[port] <= armed && near;
         if (tx_hit) begin
-          running          <= 1'b1;
-          pending          <= 1'b0;
-          cyc_tx_bin[port] <= tx_bin_next;
-          tx_bin_next      <= next_bin(tx_bin_next);
+          running            <= 1'b1;
+          started            <= 1'b1;
+          pending            <= 1'b0;
+          cyc_tx_bin[port]   <= tx_bin_next;
+          drain_before[port] <= cyc_tx_bin[port];
+          tx_bin_next        <= next_bin(tx_bin_next);
         end
 
         // Gate

@@ -130,8 +130,8 @@ from = ["tx_open", "u_ring.u_node.ack_toggle", "u_ring.u_node.request_toggle",
         "u_rx_fifo.write_request",
         "u_tx_fifo.read_answer", "u_tx_fifo.read_gray", "u_tx_fifo.read_in_reset", "u_tx_fifo.read_request",
         "u_tx_fifo.write_answer", "u_tx_fifo.write_gray", "u_tx_fifo.write_in_reset", "u_tx_fifo.write_ptr[4]",
-        "u_tx_fifo.write_request"]
-reason = "FIFO Gray pointers (the top bit is shared with the binary pointer), the FIFOs' reset handshakes, the transmit gate level and the ring node's toggles, each into a two-stage cqf_sync"
+        "u_tx_fifo.write_request", "u_tx_mac.sent_toggle"]
+reason = "FIFO Gray pointers (the top bit is shared with the binary pointer), the FIFOs' reset handshakes, the transmit gate level, the frame-sent toggle of the MAC side and the ring node's toggles, each into a two-stage cqf_sync"
 
 [[crossing]]
 scheme = "reset"
