@@ -6,7 +6,7 @@ OWN        := $(BUILD)/own
 OWN_PYTHON ?= python3
 OWN_ODB    := openroad -no_splash -threads 2 -python -exit
 OWN_CHECKS := flat-timing cell-bus clock-tree port-clocks port-inputs skew-schedule top-clocks hold-buffers slvt-share geometry \
-  rtl-synth
+  rtl-synth scan-flush
 
 .PHONY: own own-bad own-views flat-sessions flat-sdc-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 

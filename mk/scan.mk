@@ -4,12 +4,12 @@
 
 SCAN         := $(BUILD)/scan
 SCAN_FLUSH   := $(PYTHON) $(PROJECT_ROOT)/scripts/scan_flush.py
-PORT_SCAN_DB ?= $(PORT)/3_place.odb
-TOP_SCAN_DB  ?= $(TOP)/3_place.odb
+PORT_SCAN_DB ?= $(PORT)/$(OWN_STAGE).odb
+TOP_SCAN_DB  ?= $(TOP)/$(OWN_STAGE).odb
 
 .PHONY: scan-flush scan-flush-port scan-flush-top scan-flush-bad
 
-# Every chain of each level, from its database as it stands
+# Every chain of each level, from the routed databases unless told otherwise
 scan-flush: scan-flush-port scan-flush-top
 
 scan-flush-port:
