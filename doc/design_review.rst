@@ -89,9 +89,10 @@ model, bench run or report that covers it.
 |       |          | index cannot be synchronized as a Gray code. | crossing, and the gate closes early by   |          |                              |
 |       |          |                                              | its delay.                               |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
-| DR-11 | minor    | At word rate with 65-byte frames the buffer  | The range is stated, and the workload    | 7        | bench run workload           |
-|       |          | holds about 2T, so a T above 1.47 us drops   | uses T = 1.2 us.                         |          |                              |
-|       |          | frames. T must also be at least 987 ns.      |                                          |          |                              |
+| DR-11 | minor    | At word rate with 65-byte frames the buffer  | A capacity rule bounds the budgets and   | 7        | bench run workload           |
+|       |          | holds more than 2T of traffic, so a long T   | caps for each T, and the workload uses   |          |                              |
+|       |          | with full budgets drops frames. T must also  | T = 1.2 us.                              |          |                              |
+|       |          | be at least 987 ns.                          |                                          |          |                              |
 +-------+----------+----------------------------------------------+------------------------------------------+----------+------------------------------+
 | DR-12 | minor    | Budgets in frame bytes let bins overfill by  | Budgets are in wire bytes, and a frame   | 2.1      | bench run offsets            |
 |       |          | the 20 bytes of preamble and gap per frame,  | is charged its length plus 20.           |          |                              |

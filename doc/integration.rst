@@ -396,7 +396,8 @@ Reset              Domain               Synchronized
 =================  ===================  ==================================================
 ``core_rst_n``     ``core_clk``         once at the top, then registered again at each
                                         partition's pin and in the top's units
-``ring_rst_n``     ``ring_clk``         once at the top, for every ring node
+``ring_rst_n``     ``ring_clk``         once at the top and registered once more, for
+                                        every ring node
 ``macN_rx_rst_n``  ``macN_rx_clk``      in ``u_portN``
 ``macN_tx_rst_n``  ``macN_tx_clk``      in ``u_portN``
 =================  ===================  ==================================================
@@ -444,10 +445,13 @@ Reset               Effect
                     crossed into its ``tx_clk``, and that frame is then cut.
 ``macN_rx_rst_n``   The receive side of port N discards every word. The frame in progress ends
                     as truncated, and PORT_INFO bit 8 is set.
-``macN_tx_rst_n``   ``macN_tx_valid`` falls and the frame on the MAC is cut. While the reset
-                    lasts, frames for port N are dropped at frame start and counted in
-                    DROP_TX_RESET, and their credits are returned, so the port's bins keep
-                    draining. PORT_INFO bit 9 is set.
+``macN_tx_rst_n``   ``macN_tx_valid`` falls at the first ``macN_tx_clk`` edge after the reset
+                    is asserted, so a word offered then can still be taken at that edge, also
+                    at the first edge after a stopped clock returns. The frame on the MAC is
+                    cut. While the reset lasts, frames for port N are dropped at frame start
+                    and their credits are returned, so the port's bins keep draining. Every
+                    frame lost to the reset, in the partition or on the MAC, is counted once
+                    in DROP_TX_RESET. PORT_INFO bit 9 is set.
 ``ring_rst_n``      Packets on the ring are lost and ``ring_out_valid`` is low. Registers keep
                     their values, and an access already passed to a core side is performed
                     once and its answer discarded. The host must send a lost request again.
@@ -487,15 +491,20 @@ Step  Node              Registers                                       Rule
 1     each partition    STREAM_DA_LO, STREAM_DA_HI, STREAM_MATCH and    Write all four words of one entry before the
                         STREAM_BUDGET of each entry, in that order      next. Writing STREAM_BUDGET commits the entry
                                                                         with its budget in wire bytes per receive
-                                                                        cycle.
-2     top               CELL_CAP of each egress port                    Default 256. Twice the cells that the budgets
-                                                                        towards a port allow in one cycle must fit its
-                                                                        cap, and the eight caps must sum to at most
-                                                                        2,048 (Cairns-CQF specification, section 7).
-3     top               CYCLE_TIME, RX_OFFSET and GUARD of each port    T from 987 ns to 1.47 us, R from -26 ns to
-                                                                        T - 26 ns, G as given below.
+                                                                        cycle. The budgets towards one egress port
+                                                                        total at most (T - G - 25 ns) / 0.32 ns
+                                                                        bytes.
+2     top               CELL_CAP of each egress port                    Default 256. With C the cells that the budgets
+                                                                        towards a port allow in one cycle (2 per 85
+                                                                        wire bytes), its cap is at least 2.2 C + 4,
+                                                                        or 3 C when two or more ingress ports feed
+                                                                        it. The eight caps sum to at most 2,048
+                                                                        (Cairns-CQF specification, section 7).
+3     top               CYCLE_TIME, RX_OFFSET and GUARD of each port    T from 987 ns, R from -26 ns to T - 26 ns, G
+                                                                        as given below.
 4     top               START_LO, START_HI and START_INDEX              S in the future, I from 0 to 2.
-5     top               PORT_CTRL bit 0 (RUN) = 1                       Commits S, I, T, R and G together.
+5     top               PORT_CTRL bit 0 (RUN) = 1                       Commits S, I, T, R and G together. A running
+                                                                        port is stopped from the commit until S.
 6     top               PORT_STATUS                                     Bit 1 while the start is pending, bit 0 once
                                                                         the port runs, bit 2 (START_LATE) if S was
                                                                         not in the future.
@@ -505,14 +514,17 @@ The streams and caps are loaded before any port starts, so that the
 first receive cycle is already policed. A frame that matches no valid
 stream entry is dropped and counted in DROP_NO_MATCH. The schedule
 registers are read only at a commit, so a write to them while the port
-runs changes nothing until RUN is written with 1 again.
+runs changes nothing until RUN is written with 1 again, which stops the
+port until its new start (section 6.3).
 
 With G above 0 no frame starts on ``macN_tx_*`` in the last G ns of a
 cycle. With G = 0 the gate stays open up to the boundary, and a guard
 with G + 13 ns equal to or above T keeps it shut. The shortest T of
 987 ns carries the longest frame of 1,522 bytes with a guard that covers
-it. Above 1.47 us the buffer can run out at word rate, and above 1.74 us
-at line rate.
+it. With the default caps every port can be budgeted at the full rate of
+its link up to T = 1.58 us, or 1.19 us where two or more ingress ports feed
+one egress port. At a longer T the budgets must be lower, or the caps
+moved between ports.
 
 6.3 Port start
 --------------
@@ -522,16 +534,20 @@ with transmit cycle I beginning there. The top compares S with
 ``time_ns`` 2 core cycles after the PORT_CTRL write, and the commit takes
 effect 2 core cycles later. The host must therefore choose S later than
 the chip time at which its PORT_CTRL write reaches the top, with margin
-for the ring. A start that is not later is rejected, the port stays
-stopped and START_LATE is set until the next commit. A start further
-ahead than 2^23 ns (about 8.4 ms) is held by an epoch compare, so a
-start far ahead is accepted as well.
+for the ring. A start that is not later is rejected. The port is then
+stopped, even if it was running, and START_LATE is set until the next
+commit. A start further ahead than 2^23 ns (about 8.4 ms) is held by an
+epoch compare, so a start far ahead is accepted as well.
 
 Ports that forward to each other must have the same cycle time, start
 times a whole number of cycles apart and indices that differ by the same
-number modulo 3. Writing RUN = 0 stops a port. Its gate closes and its
-bins stop rotating, the frame being read is read to its end, and stored
-frames stay in their bins and drain after the next start.
+number modulo 3. Writing RUN = 0 stops a port, and a commit to a running
+port stops it until its new S. Its gate closes and its bins stop rotating,
+the frame being read is read to its end, and stored frames stay in their
+bins and drain after the next start. At the first boundary after the stop,
+the cells left in the bin that was draining go ahead of the new draining
+bin and are counted in OVERRUN_CELLS, unless that bin is the new draining
+bin (Cairns-CQF specification, section 5.2).
 
 7. Supply and power
 ===================

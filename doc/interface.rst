@@ -175,11 +175,14 @@ Each port runs its own cycle schedule, on the chip time ``time_ns``. A
 port is started by software with a start time S in the future, the index
 I (modulo 3) of the transmit cycle that begins at S, a cycle time T, a
 receive offset R and a guard window G, committed together by writing RUN.
-The commit takes effect 4 core cycles after the PORT_CTRL write. S is
-compared with ``time_ns`` 2 core cycles after the write, and a start time
-that is not later is rejected: the port stays stopped and START_LATE is
-set. R must lie from -26 ns to T - 26 ns (Cairns-CQF specification,
-section 6.2), and outside that range the schedule is not defined.
+The commit takes effect 4 core cycles after the PORT_CTRL write. A commit
+to a running port stops it at the commit, as RUN = 0 does (section 6.1),
+and from then until S its gate stays closed and its bins do not rotate. S
+is compared with ``time_ns`` 2 core cycles after the write. A start time
+that is not later is rejected. The port is then stopped, even if it was
+running, and START_LATE is set. R must lie from -26 ns to T - 26 ns
+(Cairns-CQF specification, section 6.2), and outside that range the
+schedule is not defined.
 
 ``time_ns`` advances by 1 or 2 ns in each ``core_clk`` cycle at 900 MHz. A
 step of 4 to 15 ns is counted as 3 ns, so the boundaries of every running
@@ -196,10 +199,22 @@ Ports that forward to each other must be given start times that differ by
 a whole number of cycle times, with indices that differ by the same number
 modulo 3, and one cycle time.
 
+From the commit until S + R a frame belongs to receive cycle I - 1, so that
+it can leave with its egress port's next drain of bin (I + 1) mod 3. While
+a port is stopped, a frame takes the bin of the port's last receive cycle,
+which is bin 0 after a core reset and bin (I + 1) mod 3 from a commit on.
+It is charged to its stream's byte count of that last cycle, because no
+count is cleared while the port is stopped.
+
 Within a bin, frames from one ingress port leave in their order of arrival,
 and frames from different ingress ports leave in the order in which the
 top appended them. A frame that is still arriving when its bin starts
-draining goes out one cycle late, with the next bin.
+draining goes out one cycle late, with the next bin. A frame whose arrival
+spans two or more transmit boundaries still leaves whole and once, in the
+first or second transmit cycle after the one in which the top appends it,
+about 26 ns after its last word (the latency L of the Cairns-CQF
+specification, section 6.1). Its order against later frames of its ingress
+port is then free.
 
 The transmit gate of port N opens at each transmit boundary. With G above
 zero it closes early enough that no frame starts on ``macN_tx_*`` in the
@@ -231,7 +246,7 @@ The packet's words are listed below.
      - Field
    * - 0
      - 15:12
-     - hop count: the node that serves the request
+     - hop count: the node that serves the request, 0 in a response
    * - 0
      - 11
      - 1 for a write, 0 for a read
@@ -246,7 +261,7 @@ The packet's words are listed below.
      - tag, returned unchanged
    * - 1
      - 15:0
-     - register address
+     - register address, returned unchanged in the response
    * - 2
      - 15:0
      - data bits 15:0: write data, or read data in a response
@@ -295,14 +310,21 @@ node until a ring reset.
 
 A packet that is cut by a ring reset, at this node or an earlier one, is
 shorter than four words and is dropped, so the host gets no answer and
-must send the request again. A ring reset does not withdraw an access that
-the node has already passed to its core side. That access is performed
-exactly once and its result is discarded. After either reset ends, the
-first request is served normally: no earlier access is performed again,
-and no response carries data of an earlier access.
+must send the request again. The nodes leave a ring reset at the third
+``ring_clk`` edge after ``ring_rst_n`` rises, two edges in the reset
+synchronizer (Cairns-CQF specification, section 8) and one in the register
+that drives every node. Word 0 of a packet is taken at the fourth edge at
+the earliest, and a packet begun before it is lost and must be sent again.
+A ring reset does not withdraw an access that the node has already passed
+to its core side. That access is performed exactly once and its result is
+discarded. After either reset ends, the first request is served normally:
+no earlier access is performed again, and no response carries data of an
+earlier access.
 
 6. Registers
 ============
+
+Bits outside a register's fields read as 0 and are ignored on write.
 
 6.1 Top node (hop 0)
 --------------------
@@ -339,7 +361,9 @@ reset. Unlisted addresses answer with status 2.
      - RW
      - 0
      - bit 0 RUN: writing 1 commits START, START_INDEX, CYCLE_TIME,
-       RX_OFFSET and GUARD; writing 0 stops the port's schedule
+       RX_OFFSET and GUARD; writing 0 stops the port's schedule. Bit 0
+       reads back the value last written, also after a start rejected as
+       late.
    * - +0x01, +0x02
      - START_LO, START_HI
      - RW
@@ -392,27 +416,36 @@ reset. Unlisted addresses answer with status 2.
      - DROP_OVER_CAP
      - R
      - 0
-     - frames to egress port N discarded at the cell cap
+     - frames to egress port N discarded at the cell cap, also when the
+       partition later drops the frame for its own cause
    * - +0x12
      - DROP_NO_CELL
      - R
      - 0
-     - frames from ingress port N discarded for lack of a free cell
+     - frames from ingress port N discarded for lack of a free cell, also
+       when the partition later drops the frame for its own cause
 
 The schedule registers are read by the timer only at a commit, so a write
-to them while the port runs changes nothing until the next commit. Stopping
-a port closes its gate and stops its rotations, but the frame that the top
-has begun to read is read to its end. Frames already in its bins stay there
-and drain after the next start. Frames can leave in a different order
-across a stop and restart, and each still leaves whole and once. The top
-node registers its status and event inputs, so its counters and status
+to them while the port runs changes nothing until the next commit. A port
+is stopped by writing RUN = 0 and, until its new start, by a commit.
+Stopping a port closes its gate and stops its rotations, but the frame that
+the top has begun to read is read to its end. If that frame has not started
+on the MAC, the partition sends it once the gate opens again. Frames
+already in its bins stay there and drain after the next start. At the
+first boundary after a stop or a commit, the cells left in the bin that was
+draining when the port stopped go ahead of the new draining bin and are
+counted in OVERRUN_CELLS, unless that bin is the new draining bin itself
+(Cairns-CQF specification, section 5.2). Frames can leave in a different
+order across a stop and restart, and each still leaves whole and once. The
+top node registers its status and event inputs, so its counters and status
 bits lag the engine by one core cycle.
 
 6.2 Partition node (hops 1 to 8)
 --------------------------------
 
 The partition's registers are listed below. Stream entry e, for e from 0
-to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
+to STREAM_ENTRIES - 1 (7), is at ``0x100 + 4 * e``. Unlisted addresses,
+those of entries 8 to 15 among them, answer with status 2.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +464,7 @@ to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
      - PORT_INFO
      - R
      - \-
-     - bits 5:0 STREAM_ENTRIES; bit 8 receive side in reset, bit 9
+     - bits 5:0 STREAM_ENTRIES (8); bit 8 receive side in reset, bit 9
        transmit side in reset
    * - 0x010
      - RX_FRAMES
@@ -477,8 +510,10 @@ to STREAM_ENTRIES - 1, is at ``0x100 + 4 * e``.
      - DROP_TX_RESET
      - R
      - 0
-     - frames dropped because the transmit side was in reset. A frame
-       cut in progress is counted here and in TX_FRAMES.
+     - frames lost to a transmit reset, each once: frames in the cell
+       buffer, frames whose words are in the transmit FIFO and the frame
+       begun on the MAC. A frame whose first word was written toward the
+       MAC is also counted in TX_FRAMES.
    * - +0
      - STREAM_DA_LO
      - RW
@@ -515,7 +550,11 @@ first of: truncated, MAC error, no match, over budget.
 A frame is charged its length plus 20 bytes of preamble and gap against its
 stream's count for the receive cycle of its first word. It is dropped when
 the count would exceed the budget, and is then not charged. A frame
-dropped as truncated or for a MAC error is not charged either.
+dropped as truncated or for a MAC error is not charged either. A frame
+whose last word comes two or more receive boundaries after its first is
+still checked against the count of its first word's cycle, which is kept
+aside when its counter is cleared, and it charges no counter, since that
+cycle can take no more frames.
 
 7. Scan
 =======
@@ -623,7 +662,9 @@ receive FIFO. For a frame's first word this is the edge that captures the
 frame's bin from the registered ``cyc_rx_bin``. A frame found bad before
 any of its cells has been offered sends nothing, and ``enq_first`` marks
 the first cell that is actually sent. The partition's latencies are listed
-below.
+below. A latency of N core cycles ends at the Nth core edge after the edge
+named, which registers the output, so that it can be taken from that edge
+on.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,7 @@ the rules of the Cairns-CQF interface reference, section 3, and writes the
 words into the receive FIFO. On ``core_clk``, ``port_rx_parse`` counts the
 bytes and extracts the destination address and VLAN ID, and
 ``port_classify`` matches them against the stream table
-(``STREAM_ENTRIES`` = 16, within a planned range of 8 to 32). When several
+(``STREAM_ENTRIES`` = 8, within a planned range of 8 to 32). When several
 valid entries match, the lowest-numbered entry is used. The match is known
 before the first cell is complete, so a frame that matches no entry is
 dropped without sending any cell.
@@ -52,6 +52,12 @@ counter of the starting cycle is cleared, so a frame that ends after a
 receive boundary is still charged to its own cycle. The frame is charged
 its length plus 20 bytes of preamble and gap when its last word is parsed.
 The budget compare is a 24-bit add and compare in one cycle.
+
+A frame whose last word comes two or more receive boundaries after its
+first finds its own cycle's counter cleared for a later cycle. The count is
+kept aside at that clear, so the frame is still checked against the count
+of its own cycle. Such a frame charges no counter, because its cycle can
+take no further frame.
 
 The counter that takes a frame with several faults, and the frames that
 are charged against a budget, are given in the Cairns-CQF interface
@@ -74,11 +80,13 @@ boundary (at T = 1.2 us, a base 10 s in the past is 8.3 million steps).
 
 A port is started by committing S, I, T, R and G together with RUN, as
 given in the Cairns-CQF interface reference, section 4. The commit pulse
-comes one cycle after the PORT_CTRL write. Because the ring commits one
-port at a time, all eight ports share one commit datapath of two stages.
-The first registers the port's settings. The second checks S against the
-registered time and forms the first distances. When S is not later, the
-port stays stopped and START_LATE is set. Otherwise the counters are loaded
+comes one cycle after the PORT_CTRL write, and it stops the port as RUN = 0
+does, so a port that was running stays stopped from the commit to its new
+start (section 5.4). Because the ring commits one port at a time, all eight
+ports share one commit datapath of two stages. The first registers the
+port's settings. The second checks S against the registered time and forms
+the first distances. When S is not later, the port remains stopped, even if
+it was running, and START_LATE is set. Otherwise the counters are loaded
 with the distances to S and to S + R + ``RX_LATENCY_NS``, with index I for
 the transmit cycle at S. Until the first receive boundary the receive cycle
 is I - 1, and a receive boundary already past at the commit (R negative) is
@@ -129,13 +137,17 @@ that the caps and budgets must follow.
 
 The top reads cells only from the draining bin of a port and tags each
 cell with that bin (``deq_bin``). ``port_tx_cells`` holds up to four cells.
-At each transmit boundary it retags the cells waiting in its buffer with
-the new draining bin, so leftovers that wait across two boundaries keep
-their order. At a frame's first cell it admits the tag of the draining bin
-and the tag of the previous draining bin, which covers cells read just
-before the boundary and still on the bus. A frame with any other tag is
-dropped and counted in DROP_TAG. The later cells of an admitted frame are
-not checked.
+It keeps the bin that drained before the current one in a register, which
+after a restart can hold either other bin. At each transmit boundary, in
+the cycle in which its registered ``cyc_tx_bin`` changes, it retags the
+cells waiting in its buffer with the new draining bin, so leftovers that
+wait across two boundaries keep their order. In that cycle the head of the
+buffer is checked with the new draining bin, and a cell captured with the
+tag of the bin that drained until then is retagged as well. At a frame's
+first cell it admits the tag of the draining bin and the tag of the
+previous draining bin, which covers cells read just before the boundary
+and still on the bus. A frame with any other tag is dropped and counted in
+DROP_TAG. The later cells of an admitted frame are not checked.
 
 A frame starts when its first word is offered on ``mac_tx_*``, and it
 starts only while the gate is open. The bin check is made on the
@@ -148,6 +160,12 @@ delays, and the compare is made before the step of up to 3 ns is taken, so
 the gate closes 0 to 3 ns earlier than the lead requires. With G = 0 the
 timer applies no lead. The resulting rules at the MAC pins are given in the
 Cairns-CQF interface reference, section 4.
+
+``port_tx_mac`` flips a toggle for each frame whose last word the MAC takes
+outside a transmit reset, and the toggle crosses into ``core_clk`` through
+a two-flop synchronizer. ``port_tx_cells`` thereby knows how many frames
+it has written toward the MAC that have not yet left, and it counts them
+when a transmit reset clears the FIFO (section 9.2).
 
 2.5 Drops
 ---------
@@ -420,8 +438,15 @@ cycles later).
 The dequeue arbiter does not issue port p in its boundary-compare and
 rotation cycles, and no enqueue operation is executed in a cycle in which
 any port rotates. A rotation therefore never meets a walk step or an append
-of the same bins. The first boundary after a start carries no leftovers,
-because no bin has drained before it.
+of the same bins.
+
+Only the first boundary after a core reset carries no leftovers, because
+no bin has drained before it. The first boundary of any later start, after
+a stop or a commit, takes the bin that was draining when the port stopped
+as the old draining bin. Its cells are put ahead of the new draining bin
+and counted in OVERRUN_CELLS as at any boundary, unless it is itself the
+new draining bin (a restart on the same bin), whose cells then simply drain
+first.
 
 5.3 Operations, link write queues and bypass
 --------------------------------------------
@@ -463,10 +488,11 @@ Port p issues only when all of these hold:
 * it is in neither its boundary-compare nor its rotation cycle,
 * no cell write has claimed the bank read of its D1 (the read yield below).
 
-A stopped port therefore finishes the frame it has begun, and the partition
-never receives a frame cut by a stop. A port's chain can be walked one cell
-per cycle, because the link read, the bypass compare and the head mux close
-in one cycle.
+A port stopped by RUN = 0 or by a commit therefore finishes the frame it
+has begun, and the partition never receives a frame cut by a stop. A frame
+that has not started on the MAC waits in the partition until the gate
+opens again. A port's chain can be walked one cell per cycle, because the
+link read, the bypass compare and the head mux close in one cycle.
 
 A port's credits count free slots of its four-cell transmit buffer. The top
 holds four after a core reset, takes one at each issue and gets one back
@@ -640,28 +666,74 @@ Cell rate, eight ports             8 x 2 cells / 27.2 ns                       0
 Same at word rate                  8 x 2 cells / 23.04 ns                      0.694 /ns
 Cells per core cycle               0.588 x 1.111                               0.65
 Same at word rate                  0.694 x 1.111                               0.77
-Longest T                          2,048 / (2 x 0.588 /ns)                     1.74 us
-Same at word rate                  2,048 / (2 x 0.694 /ns)                     1.47 us
-Longest T, one port at its cap     256 / (2 x 0.0735 /ns)                      1.74 us
-Same at word rate                  256 / (2 x 0.0868 /ns)                      1.47 us
 =================================  ==========================================  ===========
 
 The guard window must cover the longest frame when frames of all sizes are
 allowed, and the open time must still carry one such frame, which gives
-the shortest T. The buffer holds about 2T of traffic, one bin filling, one
-full and the draining one emptying at the fill rate, which gives the
-longest T. It is 1.74 us at line rate and 1.47 us for any word stream that
-the MAC interface allows. At the 1.2 us of the sustained workload (section
-15.2), 65-byte frames need about 1,412 cells in all (176 per port) at line
-rate and 1,667 (208 per port) at word rate.
+the shortest T. Where each egress port forwards the frames of one ingress
+port, the buffer holds about 2T of traffic, with one bin filling, one full
+and the draining one emptying at the fill rate. At the 1.2 us of the
+sustained workload (section 15.2), 65-byte frames then need about 1,412
+cells in all (176 per port) at line rate and 1,667 (208 per port) at word
+rate.
 
 The caps and budgets must follow a capacity rule. For each egress port p,
 let B(p) be the sum of the budgets, in wire bytes per cycle, of every stream
 that targets p. A wire byte costs at most 2/85 of a cell (a 65-byte frame),
-so the cells of one cycle are at most C(p) = 2 B(p) / 85. The rule is that 2
-C(p) is at most CELL_CAP(p) for every p, and that the sum of the eight caps
-is at most 2,048. A conforming stream then finds neither the cap nor an
-empty free list, and with the default cap of 256 the sum is exactly 2,048.
+so the cells of one cycle are at most C(p) = 2 B(p) / 85. Port p holds the
+bin that waits to drain, at most C(p) cells, together with the unread cells
+of its draining bin and the cells of its filling bin. The rule has three
+parts:
+
+1. B(p) x 0.32 ns, the time of a full bin at 25 Gb/s, is at most
+   T - G - 25 ns, so the draining bin is read and sent within its cycle
+   and leaves no cell behind at the next boundary.
+2. CELL_CAP(p) is at least 2 C(p) + E(p), where E(p) is the most cells by
+   which the filling bin can run ahead of the reads of the draining bin.
+   This gives 2.2 C(p) + 4 when every stream towards p comes from one
+   ingress port, and 3 C(p) when two or more ingress ports feed p.
+3. The eight caps sum to at most 2,048.
+
+The margins and the longest T are derived below.
+
+=========================================  ==============================================  ============
+Quantity                                   Arithmetic                                      Value
+=========================================  ==============================================  ============
+Boundary to a bin's first word on the MAC  14 x 1.111 ns to the capture with eight ports   25 ns
+                                           rotating (section 6.3), + 8.8 ns (interface
+                                           reference, section 8.1)
+First words of a new cycle, before the     L + 2 ns at R = -L (sections 2.2 and 6.2)       28 ns
+transmit boundary
+Boundary to the draining bin's first read  13 x 1.111 ns (section 6.3)                     14.4 ns
+Cells before the first read, one ingress   0.0868 /ns x (28 + 14.4) ns, two frames         4
+port at word rate
+Gain of word rate on a drain at 25 Gb/s    1 - 0.0735 / 0.0868                             0.153 C(p)
+Cap, one ingress port                      2 C(p) + 0.153 C(p) + 4, rounded up             2.2 C(p) + 4
+Cap, two or more ingress ports             2 C(p) + C(p)                                   3 C(p)
+Time per cell at a full budget             85 / 2 x 0.32 ns                                13.6 ns
+Longest T, one ingress port per egress     25 ns + 13.6 ns x (256 - 4) / 2.2               1.58 us
+port
+Same, two or more ingress ports            25 ns + 13.6 ns x 256 / 3                       1.19 us
+=========================================  ==============================================  ============
+
+Cells of a new receive cycle can reach the top before the draining bin's
+first read when R is negative. After that read, the draining bin's cells
+leave at no less than 25 Gb/s of wire bytes, 0.0735 cells per ns for
+65-byte frames, while one ingress port at word rate fills at up to 0.0868
+cells per ns, so the filling bin gains at most 15.3% of C(p) on them. Two or
+more ingress ports can fill the bin before the draining bin has been read
+at all, which takes a whole C(p). A load in which every frame keeps to its
+stream's budget, carries no MAC error and ends within its receive cycle
+then finds neither the cap nor an empty free list, as long as every egress
+port runs and its MAC takes words at line rate or faster. With the default
+cap of 256 the eight caps sum to exactly 2,048.
+
+The longest T is the longest at which every port can still be budgeted at
+the full 25 Gb/s of its link, B(p) = (T - 25 ns) / 0.32 ns with G = 0,
+within the default cap. It is 1.58 us where each egress port forwards one
+ingress port and 1.19 us where two or more ingress ports feed one egress
+port. At a longer T the budgets must stay below the link's rate, or the
+caps must be moved between ports.
 
 The cap is checked at every cell, and not only at a frame's first cell,
 because of cases such as this one. At T = 1.4 us with the default cap,
@@ -700,6 +772,7 @@ Transmit gate, per port          core to tx           open level synchronized (s
 FIFO reset, per FIFO             both ways            reset and in-reset levels, clear request (section 9.3)
 Receive side in reset            rx to core           synchronized reset level
 Transmit side in reset           tx to core           synchronized reset level
+Frame sent, per port             tx to core           toggle synchronized (section 2.4)
 Ring access, per node            ring to core, back   request and acknowledge toggles, held request and response
 Reset inputs                     pin to each domain   ``cqf_reset_sync``, asserted at once, released after 2 edges
 ===============================  ===================  =============================================================
@@ -744,11 +817,21 @@ Reset               Effect
                     side can still start a frame, which is then cut. Ring requests are answered with status 1
                     while the reset lasts.
 ``macN_rx_rst_n``   The receive side of port N discards every word. The core side of its receive FIFO holds,
-                    ends the frame in progress as truncated and clears its pointer. PORT_INFO bit 8 is set.
-``macN_tx_rst_n``   ``macN_tx_valid`` is low and the frame on the MAC is cut. The core side of the transmit FIFO
-                    holds, clears its pointer and drops the frame in progress. While the reset lasts frames are
-                    dropped at frame start and counted in DROP_TX_RESET, and their credits are returned, so
-                    the port's bins keep draining. PORT_INFO bit 9 is set.
+                    ends the frame in progress as truncated and clears its pointer, and the words still in the
+                    FIFO are discarded. A frame whose last word was sampled at the pins less than 5.9 ns before
+                    the reset (7.0 ns from pin to parse, less the 1.1 ns in which the reset cannot yet hold the
+                    core side) can therefore be counted as truncated, and an earlier one too while the core side
+                    waits for the top. A frame whose SOF was still in the FIFO is not seen. PORT_INFO bit 8 is
+                    set.
+``macN_tx_rst_n``   ``macN_tx_valid`` falls at the first ``tx_clk`` edge after the reset is asserted, so a word
+                    offered then can still be taken at that edge, also at the first edge after a stopped
+                    ``tx_clk`` returns. The frame on the MAC is cut. The core side of the transmit FIFO holds,
+                    clears its pointer and drops the frame in progress. Every frame lost to the reset is
+                    counted once in DROP_TX_RESET. Frames in the cell buffer, the one in progress among them,
+                    are counted as they are dropped, with their credits returned, so the port's bins keep
+                    draining. Frames written toward the MAC whose last word the MAC has not taken outside the
+                    reset are counted once the hold has lasted 7 core cycles, one per core cycle after the cell
+                    buffer's own drops. PORT_INFO bit 9 is set.
 ``ring_rst_n``      The ring side of every node resets. Packets on the ring are lost, and ``ring_out_valid``
                     is low. Registers keep their values. The request toggles keep theirs too, so an access
                     already open finishes on the core side once and its result is discarded.

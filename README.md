@@ -3,7 +3,7 @@
 Cairns-CQF is the cyclic queuing and forwarding engine of an eight-port 25G
 TSN bridge, in ASAP7 at 900 MHz. Each port partition (`cqf_port`, hardened
 once and placed eight times) matches received frames against its stream
-table, polices each stream's bytes per cycle, assigns every frame to one of
+table of 8 entries, polices each stream's bytes per cycle, assigns every frame to one of
 three cycle bins of its egress port and packs it into 64-byte cells. The
 top (`cqf_top`) stores the cells in a 128 KB buffer of 16 SRAM macros,
 chains them into frames and bins through eight link RAMs and eight free
