@@ -15,7 +15,7 @@ from cqf_model import (  # noqa: E402
     DEFAULT_CAP, DEFAULT_CYCLE, DROP_NO_CELL, DROP_OVER_CAP, Engine, Frame, GUARD,
     OVERRUN_CELLS, PARTITION_CELLS, PART_COUNTERS, PART_ID, PORT_CTRL, PORT_INFO, PORT_STATUS, PORTS,
     RX_OFFSET, RX_PERIOD_NS, START_HI, START_INDEX, START_LO, Schedule, Stream,
-    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, cells, hop_of, rx_phase_ns,
+    TOP_ENGINE_STATUS, TOP_FREE_CELLS, TOP_ID, WIRE_OVERHEAD, cells, hop_of, rx_phase_ns, rx_time,
     stream_reg, top_port_reg, words,
 )
 
@@ -152,8 +152,8 @@ class Case:
     def reset(self, which, level):
         self.op(OP_RESET, addr=which, c=level)
 
-    def rx_clock(self, port, run):
-        self.op(OP_RX_CLOCK, addr=port, c=run)
+    def rx_clock(self, port, run, hold=False):
+        self.op(OP_RX_CLOCK, addr=port, c=run | (int(hold) << 1))
 
     def core_clock(self, run, period_ps=0):
         self.op(OP_CORE_CLOCK, c=run, d=period_ps)
@@ -1252,8 +1252,79 @@ def commit_cut():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Budget of a frame over two receive boundaries
+# ----------------------------------------------------------------------------
+
+AGE_INGRESS = 0
+AGE_EGRESS = 1
+AGE_BUDGET = 1600
+
+# Control steps fall on whole ns. A receive clock is stopped or started at
+# least this far from its rising edges, so the words taken are known.
+EDGE_CLEAR_NS = 0.5
+
+
+def clear_of_edges(port, t):
+    t = math.ceil(t)
+    while True:
+        into = (t - rx_phase_ns(port)) % RX_PERIOD_NS
+        if EDGE_CLEAR_NS <= into <= RX_PERIOD_NS - EDGE_CLEAR_NS:
+            return t
+        t += 1
+
+
+def held_frame(case, frame, stop_ns, run_ns):
+    # The words from the stop on wait on the pins and go on at the first
+    # rising edge after run_ns
+    link = case.links[frame.ingress]
+    taken = link.slot_at(stop_ns) - frame.slot
+    last = link.slot_at(run_ns) + words(frame.length) - 1 - taken
+    if not 0 < taken < words(frame.length):
+        raise ValueError(f"frame {frame.ident}: the receive clock does not stop inside it")
+    frame.last_ns = rx_time(frame.ingress, last)
+    link.wire = 8 * (last + 1) + WIRE_OVERHEAD
+    link.free_slot = last + 2
+
+
+def budget_age():
+    case = Case("budget_age", seed=25)
+    stream = Stream(da=0, vlan=520, egress=AGE_EGRESS, budget=AGE_BUDGET)
+    case.stream(AGE_INGRESS, 0, stream)
+    start_all(case, [AGE_INGRESS, AGE_EGRESS])
+    schedule = case.schedules[AGE_INGRESS]
+
+    # W takes 1020 of the 1600 wire bytes of receive cycle k. X follows in
+    # k, and its clock stops after some words and starts again in k + 2.
+    k = 1
+    case.frame(AGE_INGRESS, 1000, stream, at_ns=schedule.rx_boundary(k) + 100)
+    late = case.frame(AGE_INGRESS, 700, stream)
+    stop = clear_of_edges(AGE_INGRESS, late.first_ns + 60)
+    run = clear_of_edges(AGE_INGRESS, schedule.rx_boundary(k + 2) + 100)
+    held_frame(case, late, stop, run)
+
+    # Y and Z fill 1540 bytes of cycle k + 2, which X may not have charged
+    after = [case.frame(AGE_INGRESS, 700, stream), case.frame(AGE_INGRESS, 800, stream)]
+    case.engine.run()
+    if late.fate != "drop" or any(f.fate != "fwd" for f in after):
+        raise ValueError("budget_age: X must be the only frame over budget")
+    if after[-1].last_ns >= schedule.rx_boundary(k + 3):
+        raise ValueError("budget_age: Y and Z run past receive cycle k + 2")
+
+    case.wait(stop)
+    case.rx_clock(AGE_INGRESS, 0, hold=True)
+    case.wait(run)
+    case.rx_clock(AGE_INGRESS, 1, hold=True)
+
+    case.drain(schedule.rx_boundary(k + 6))
+    case.read_part_counters(AGE_INGRESS, ["rx_frames", "fwd_frames", "drop_over_budget", "drop_truncated"])
+    case.no_leaks(3000)
+    case.finish(schedule.rx_boundary(k + 8))
+    return case
+
+
 RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, restart_cut, restart_tag,
-        tx_reset_count, commit_cut]
+        tx_reset_count, commit_cut, budget_age]
 
 
 def main():

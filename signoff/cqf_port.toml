@@ -178,9 +178,10 @@ reason = "ring request held until the synchronized request toggle shows it"
 # Partition bench
 # ============================================================================
 # The partition alone, with its inputs driven as the top drives them, for
-# a capture in the boundary cycle and a frame that spans two receive
-# boundaries, which the top-level bench cannot place exactly
+# a capture in the boundary cycle, a frame that spans two receive
+# boundaries and budgets that bind in both counter parities on every
+# entry, which the top-level bench cannot place exactly
 [[extra_bench]]
 top = "cqf_port_tb"
 files = ["tb/port/cqf_port_tb.sv"]
-plusargs = ["+test=tag_edge", "+test=budget_span"]
+plusargs = ["+test=tag_edge", "+test=budget_span", "+test=budget_parity"]

@@ -343,7 +343,11 @@ module cqf_tb;
   // rising edge update its nonblocking targets before the design samples them.
   // Even and odd ports share two phases per MAC clock, because every distinct
   // edge time costs a full evaluation and eight phases halve the speed.
+  // A clock stopped in hold mode keeps the word on the pins until a rising
+  // edge takes it, so a frame in progress goes on where it stopped.
   bit     rx_run  [PORTS];
+  bit     rx_hold [PORTS];
+  bit     rx_taken[PORTS];
   longint rx_slot [PORTS];
   event   rx_tick [PORTS];
   longint tx_edges[PORTS];
@@ -352,10 +356,15 @@ module cqf_tb;
     initial begin
       rx_clk[p] = 1'b0;
       rx_run[p] = 1'b1;
+      rx_hold[p] = 1'b0;
+      rx_taken[p] = 1'b0;
       rx_slot[p] = 0;
       forever begin
         #(0.400 + 1.160 * (p % 2) + rx_slot[p] * RX_PERIOD - $realtime);
-        if (rx_run[p]) rx_clk[p] = 1'b1;
+        if (rx_run[p]) begin
+          rx_clk[p] = 1'b1;
+          rx_taken[p] = 1'b1;
+        end
         #(RX_PERIOD / 2.0);
         rx_clk[p] = 1'b0;
         rx_slot[p]++;
@@ -439,6 +448,8 @@ module cqf_tb;
       active = 1'b0;
       forever begin
         @(rx_tick[p]);
+        if (rx_hold[p] && rx_valid[p] && !rx_taken[p]) continue;
+        rx_taken[p] = 1'b0;
         rec = rx_mem[record];
         if (!active && record < RX_RECORDS && rec[135:124] != 0 && rec[159:156] == p
             && longint'(rec[123:92]) == rx_slot[p]) begin
@@ -1135,7 +1146,10 @@ module cqf_tb;
           if (op[31:0] == 0) set_reset(port, op[96]);
           else set_reset_at(port, op[96], longint'(op[31:0]));
         end
-        OP_RX_CLOCK: rx_run[port] = op[96];
+        OP_RX_CLOCK: begin
+          rx_run[port] = op[96];
+          rx_hold[port] = op[97];
+        end
         OP_CORE_CLOCK: begin
           core_run = op[96];
           if (op[95:64] != 0) core_period_next = real'(op[95:64]) / 1000.0;

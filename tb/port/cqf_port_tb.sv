@@ -13,7 +13,7 @@ module cqf_port_tb;
 
   localparam int  RECORDS      = 64;
   localparam int  FRAME_BYTES  = 2048;
-  localparam int  FRAMES       = 16;
+  localparam int  FRAMES       = 64;
   localparam int  MAX_ERRORS   = 20;
   localparam real CORE_PERIOD  = 1.111;
   localparam real RX_PERIOD    = 2.5597;
@@ -31,12 +31,14 @@ module cqf_port_tb;
   localparam logic [7:0] REC_SCENARIO = 8'h01;
   localparam logic [7:0] REC_COUNTER  = 8'h02;
 
-  localparam int SCENARIO_TAG_EDGE    = 1;
-  localparam int SCENARIO_BUDGET_SPAN = 2;
+  localparam int SCENARIO_TAG_EDGE      = 1;
+  localparam int SCENARIO_BUDGET_SPAN   = 2;
+  localparam int SCENARIO_BUDGET_PARITY = 3;
 
   // Partition registers (interface reference, section 6.2)
   localparam int REG_ID        = 'h000;
   localparam int REG_STREAM    = 'h100;
+  localparam int ENTRIES       = 8;
   localparam int STREAM_VLAN   = 300;
   localparam int STREAM_EGRESS = 5;
   localparam int STREAM_BUDGET = 1000;
@@ -194,6 +196,8 @@ module cqf_port_tb;
   // Frame contents
   // --------------------------------------------------------------------------
 
+  int frame_vlan [FRAMES];
+
   // The stream's address is 0, bytes 9 and 10 carry the frame number and
   // the payload a hash of it
   function automatic logic [7:0] frame_byte(input int id, input int i);
@@ -205,8 +209,8 @@ module cqf_port_tb;
       10: return 8'(id);
       12: return 8'h81;
       13: return 8'h00;
-      14: return 8'(STREAM_VLAN >> 8);
-      15: return 8'(STREAM_VLAN);
+      14: return 8'(frame_vlan[id] >> 8);
+      15: return 8'(frame_vlan[id]);
       16: return 8'h88;
       17: return 8'hB5;
       default: return 8'(id * 31 + i * 7 + (i >> 8) + 8'h5A);
@@ -558,6 +562,54 @@ module cqf_port_tb;
       fail($sformatf("frame 1 took bin %0d, expected %0d", enq_frame_bin[1], (k + 2) % 3));
   endtask
 
+  // Receive cycle 0 is the first after reset and takes the odd counters, so
+  // cycles 1 and 3 take the even ones and cycle 2 the odd ones. Every entry
+  // holds a stream of its own, each with the same frames. The first frame
+  // of cycles 2 and 3 is over the budget against the cycle before and must
+  // pass. The second frame of cycles 1 and 2 is over it against its own
+  // cycle and must be dropped.
+  localparam int PARITY_FRAMES = 5;
+  localparam int PARITY_BUDGET = 180;
+
+  int parity_length [PARITY_FRAMES] = '{64, 80, 80, 64, 80};
+  int parity_cycle  [PARITY_FRAMES] = '{1, 1, 2, 2, 3};
+  bit parity_passes [PARITY_FRAMES] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+
+  task automatic budget_parity();
+    for (int e = 0; e < ENTRIES; e++) begin
+      ring_write(REG_STREAM + 4 * e + 2, 32'(STREAM_VLAN + e) | (32'(STREAM_EGRESS) << 16) | (32'd1 << 31));
+      ring_write(REG_STREAM + 4 * e + 3, PARITY_BUDGET);
+    end
+
+    rx_base = $realtime + 300.0;
+    rx_running = 1'b1;
+    for (int k = 1; k <= 3; k++) begin
+      while ($realtime < rx_boundary(k) + 100.0) @(negedge rx_clk);
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int n = 0; n < PARITY_FRAMES; n++) begin
+          if (parity_cycle[n] != k) continue;
+          frame_vlan[1 + PARITY_FRAMES * e + n] = STREAM_VLAN + e;
+          receive_frame(1 + PARITY_FRAMES * e + n, parity_length[n]);
+          repeat (4) @(negedge rx_clk);
+        end
+      end
+      if ($realtime >= rx_boundary(k + 1)) fail($sformatf("the frames ran past receive cycle %0d", k));
+    end
+    #500;
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int n = 0; n < PARITY_FRAMES; n++) begin
+        int id;
+        id = 1 + PARITY_FRAMES * e + n;
+        if (parity_passes[n] && !enq_seen[id])
+          fail($sformatf("frame %0d of entry %0d in receive cycle %0d was not forwarded", id, e, parity_cycle[n]));
+        if (!parity_passes[n] && enq_seen[id])
+          fail($sformatf("frame %0d of entry %0d in receive cycle %0d was forwarded over the budget", id, e,
+                         parity_cycle[n]));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -568,21 +620,26 @@ module cqf_port_tb;
     for (int r = 0; r < RECORDS; r++) records[r] = '0;
     for (int id = 0; id < FRAMES; id++) begin
       frame_length[id] = 0;
+      frame_vlan[id] = STREAM_VLAN;
       enq_seen[id] = 1'b0;
       tx_seen[id] = 1'b0;
     end
     $readmemh($sformatf("tests/cases/%s/port.mem", test_name), records);
     scenario = 0;
     if (records[0][55:48] == REC_SCENARIO) scenario = int'(records[0][31:0]);
-    if (scenario != SCENARIO_TAG_EDGE && scenario != SCENARIO_BUDGET_SPAN) begin
+    if (scenario != SCENARIO_TAG_EDGE && scenario != SCENARIO_BUDGET_SPAN
+        && scenario != SCENARIO_BUDGET_PARITY) begin
       $display("BENCH FAIL no scenario for test '%s'", test_name);
       $finish;
     end
 
     reset_all();
     expect_register(REG_ID, 32'h43515001);
-    if (scenario == SCENARIO_TAG_EDGE) tag_edge();
-    else budget_span();
+    case (scenario)
+      SCENARIO_TAG_EDGE:    tag_edge();
+      SCENARIO_BUDGET_SPAN: budget_span();
+      default:              budget_parity();
+    endcase
 
     // Counters against the run file
     for (int r = 1; r < RECORDS; r++) begin
