@@ -1498,6 +1498,43 @@ boundary       every port forwarding to itself with T = 2.4 us and starts 300 ns
                bin's first cell must reach the transmit FIFO within 8 core cycles of its boundary (section 6.3)
 =============  ==========================================================================================
 
+The bench holds twelve runs at most, so the directed runs below are a
+second list of the same testbench, which the mutant and coverage checks
+and ``make bench-boundary`` also run.
+
+==============  ==========================================================================================
+Run             Content
+==============  ==========================================================================================
+restart_cut     four frames drained by one port, RUN = 0 while the first is on the MAC, more frames sent
+                while it is stopped, and a restart on the grid two bins on. Every frame must leave whole
+                and once (section 5.2)
+commit_cut      a port under a slow MAC fed by four ports, committed while running with new guards and a
+                new S 3 or 4 cycles ahead, three times. Every frame must leave whole and once
+restart_tag     24 one-cell frames, RUN = 0 while their bin drains and a restart two bins on. All 24 must
+                leave with DROP_TAG at 0 (section 2.4)
+tx_reset_count  six frames toward a MAC that holds ready low, one offered, one in the transmit FIFO, one
+                partly in it and three in the cell buffer, then a transmit reset. TX_FRAMES must read 3
+                and DROP_TX_RESET 6 (section 9.2)
+budget_age      a frame held at the pins from its receive cycle k to k + 2, over budget only against the
+                count of cycle k. It must be dropped, and the frames of cycle k + 2 must pass (section 2.1)
+==============  ==========================================================================================
+
+The partition's own bench (``cqf_port_tb``, ``make bench-port``) drives
+``cqf_port`` alone, with its inputs as the top drives them, for cases that
+the top cannot place to the core edge. Its runs are a further list of the
+partition's sign-off bench.
+
+=============  ==========================================================================================
+Run            Content
+=============  ==========================================================================================
+tag_edge       a one-cell frame with the tag of the bin that drained until the boundary, captured in the
+               cycle in which the registered draining bin changes, waiting past the next boundary
+               behind a stalled MAC. It must leave (section 2.4)
+budget_span    a frame whose words span two receive boundaries, followed by frames of the later cycle
+               that fit its budget only without the first frame's bytes (section 2.1)
+budget_parity  budgets of all 8 stream entries binding in consecutive even and odd receive cycles
+=============  ==========================================================================================
+
 The sign-off bench may not reach inside the design, so the latency of
 section 6.3 is measured on ``cqf_boundary_tb``. It wraps the testbench and
 probes each partition's transmit FIFO write, ``deq_valid`` and

@@ -70,6 +70,19 @@ Since the freeze:
   two partitions, because the single register's 512 wires ran along both
   row channels, where the placed top of run top-13 left most of its
   global-route overflow (`runs/top-13.rst`).
+- Commit `d8c3892` repairs four functions that directed runs showed
+  failing (bench runs `restart_cut`, `commit_cut`, `restart_tag`,
+  `tx_reset_count`, and the partition bench's `tag_edge` and
+  `budget_span`): after a stop or a commit to a running port, the first
+  boundary puts the leftovers of the bin that was draining at the stop
+  ahead of the new draining bin, so the frame begun before the stop is
+  read to its end (specification section 5.2); the partition checks a
+  first cell against the new draining bin in the boundary cycle and
+  against the bin that drained before, kept in a register (section 2.4);
+  every frame lost to a transmit reset, also in the transmit FIFO or on
+  the MAC, is counted in DROP_TX_RESET (section 9.2); and a frame whose
+  words span two receive boundaries is checked against its own cycle's
+  count (section 2.1).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
 5,436 um2 of standard cells (34,403 cells, run port-10), and the top's own
@@ -95,8 +108,8 @@ whose records are in `runs/`.
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | partition 28, top 26 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 16 | `signoff --only mutants` |
+| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `47bde9f`) | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `47bde9f`) | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
 | Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair; with the free lists upright -367.0 ps routed on 1,994 endpoints at sign-off (-131.3 ps placed, -195.1 ps after the tree, -352.1 ps at global route; run top-36); in the staged route mode with the free lists on their sides -257.6 ps at global route without repair and -459.8 ps routed and extracted on 1,956 endpoints (the link RAM's read address into its read gate, 1,158.8 ps of logic and wire and the launching register group 109 ps later than planned); in the congested mode -412.7 ps and -542.9 ps; on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock stage; top-36 `signoff` slack; top-34 route and ECO stages (signoff-01); top-32; top-10 `signoff` |
@@ -290,32 +303,33 @@ by the partition's mutant check in one run and left undecided, and so a
 survivor, in another run on the same RTL. The check gives each proof
 about a minute, so its verdict on this mutant can differ between runs.
 
-Two mutants of the current RTL survive, and the bench cannot show either.
-The first inverts bit 2 of the next value of the buffer manager's
+The mutant checks pass at both levels on commit `47bde9f`: at the top
+26 of 30 drawn mutants and 17 of 20 control mutants are caught, in the
+partition 29 of 30 and 18 of 20 (`signoff --only mutants`, with the
+directed runs). The survivors are a counter's bit 28, which no short run
+reaches, a clock gate's inverted clock and a register file's read gate
+held on at the top, the settle count and a reset handshake state of a
+receive FIFO, the ring node's request synchroniser, and the buffer
+manager's `init_word` below; no test has yet been written that catches
+the others. The partition bench's run `tag_edge` now catches the mutant
+that held `head_bin == tx_bin` true in the bin check, which the top-level
+bench could not reach.
+
+One survivor is equivalent, although the mutant check's own proof did
+not finish. It inverts bit 2 of the next value of the buffer manager's
 `init_word`, which changes the order in which the free lists are filled
 at reset. After any reset the counter then runs 4, 1, 6, 3, 0, 5, 2, 7,
 12 and so on to 31 in place of 0 to 31, so each list writes its 32 words
 in another order, each exactly once and with the same data. The fill
 ends, and `init_done` rises, in the same cycle as before, because the
 counter reads 31 only in its last step. The lists are held clear and
-unread until then, and the counter is not read outside the fill. The
-mutant is therefore equivalent, although the mutant check's own proof
-did not finish.
+unread until then, and the counter is not read outside the fill.
 
-The second holds `head_bin == tx_bin` true in the partition's bin check,
-so no frame is dropped by it. It survives at both levels because the top
-never sends a first cell with another tag than the draining bin or the
-previous one. The top tags each cell with its port's draining bin when
-the cell is issued, issues a first cell only while the port runs and
-outside its boundary-compare and rotation cycles, and moves the draining
-bin on by one at each boundary. The only other change, to START_INDEX at
-the first boundary after a commit, reaches the partition at least two
-cycles after the last first cell issued before the commit has been
-captured, and the partition retags every waiting cell at that change.
-DROP_TAG therefore stays 0 with the real top, and the bench, which drives
-the partitions only through the top, cannot reach this mutant. This is
-argued from the RTL and not proved. A bench that drives `cqf_port` on its
-own with a stale tag would reach it.
+The transmit-reset count relies on the transmit side's hold lasting at
+least 8 core cycles, so that every frame the MAC took before the reset
+has been reported across the crossing. The transmit FIFO's reset
+handshake keeps the hold for about 15 core cycles at least, but no
+assertion checks it.
 
 ## Release 1.0
 
@@ -372,6 +386,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the four-state reset check with its bad case, every bench run on
 the probed testbench with the design's assertions compiled in and the
 boundary latency measured (`make bench-boundary`, with its bad case), the
+partition's own bench (`make bench-port`, with its bad case), the
 partition's flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the scan flush of its chains and on a cut chain, the
