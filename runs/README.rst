@@ -555,6 +555,17 @@ without taps. A run with a record of its own is named in the last column.
      - \-
      - \-
      - rtl-01.rst
+   * - port-12
+     - cqf_port, 8 entries, the function repairs of commit ``d8c3892``
+       (``make port-abstract port-typical NUM_CORES=8``)
+     - GDS, signed off
+     - +14.1 (routed, extracted)
+     - 0
+     - +6.4 (FF)
+     - \-
+     - 0
+     - 5,462
+     - port-12.rst
 
 2. Reproducing
 ==============
@@ -592,4 +603,4 @@ drawn from the placed databases of runs top-11 to top-17 (all but
 top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
 ``top-34-route.png`` and ``top-36-route.png`` are the flow's final
 pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
-colours.
+colours, and ``port-12-route.png`` that of run port-12.
