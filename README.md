@@ -85,7 +85,7 @@ Since the freeze:
   count (section 2.1).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
-5,436 um2 of standard cells (34,403 cells, run port-10), and the top's own
+5,462 um2 of standard cells (34,693 cells, run port-12), and the top's own
 logic takes 15,784 um2 (103,734 cells, run top-10) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
@@ -110,13 +110,13 @@ whose records are in `runs/`.
 | Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `47bde9f`) | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `47bde9f`) | `signoff --only mutants` |
-| Partition setup at SS, routed | not negative | +38.9 ps inside, +16.0 ps on the cell bus's outputs | port-10, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass (hold +7.0 ps at FF) | port-10, `signoff` |
+| Partition setup at SS, routed | not negative | +17.6 ps inside, +14.1 ps on the cell bus's outputs | port-12, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass (hold +6.4 ps at FF) | port-12, `signoff` |
 | Top setup at SS | not negative | -79.3 ps placed with ideal clocks (-166.9 ps before the per-outcome pairs), -141.5 ps after the tree and its repair; with the free lists upright -367.0 ps routed on 1,994 endpoints at sign-off (-131.3 ps placed, -195.1 ps after the tree, -352.1 ps at global route; run top-36); in the staged route mode with the free lists on their sides -257.6 ps at global route without repair and -459.8 ps routed and extracted on 1,956 endpoints (the link RAM's read address into its read gate, 1,158.8 ps of logic and wire and the launching register group 109 ps later than planned); in the congested mode -412.7 ps and -542.9 ps; on the earlier buses -1,446.5 ps routed | top-32 `make top-report` and clock stage; top-36 `signoff` slack; top-34 route and ECO stages (signoff-01); top-32; top-10 `signoff` |
 | Top hold, routed | not negative | -35.3 ps at FF on 315 endpoints, -16.7 ps at TT on 51 and -2.1 ps at SS on 2 with the free lists upright (top-36 at sign-off); -27.3 ps at FF on 285 endpoints and -9.1 ps at SS on 5 in the staged route mode before, against -141.8 ps on 1,568 in the congested mode | top-36 `signoff` slack; top-34 ECO stage (signoff-01); top-32 |
-| Partition size | 29,000 cells planned, at most 1.5 times that | 28,791 synthesized, 34,403 routed | port-10, `signoff` |
+| Partition size | 29,000 cells planned, at most 1.5 times that | 29,372 synthesized, 34,693 routed | port-12, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
-| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,436 um2 of cells routed | port-10, `signoff` |
+| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,462 um2 of cells routed | port-12, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
 | core_clk, partition pins | 290 to 310 ps | routed 334.1 to 350.7 ps (top-36), 344.5 to 352.6 ps (top-34); 297.8 to 298.5 ps after the tree on estimated wires; pin to sinks 194.9 to 228.3 ps, below the window | top-36 `make clock-tree`; top-34 `make clock-tree` (signoff-01); top-27 |
@@ -135,7 +135,7 @@ whose records are in `runs/`.
 | Flat timing, both levels | not negative | routed setup -366.9 ps at SS, hold -63.9 ps at SS and -90.8 ps at FF (top-36); setup -459.9 ps at SS, hold -98.1 ps at SS and -76.5 ps at FF (top-34), with the partition's own SDC in every copy; on the earlier buses setup -1,446.4 ps | top-36, `make flat-timing`; top-34 with port-11, `make flat-timing` (signoff-01); top-10 (run flat-01) |
 | Cell-bus paths (DR-14) | partition side 25%, top side 65% | 3 of 80 sides over (the enqueue's top side of three partitions, up to 829.1 ps against 722.1 ps, top-36; up to 810.0 ps, top-34); 27 of 80 on the earlier buses | top-36, `make cell-bus`; top-34, `make cell-bus` (signoff-01); top-10 |
 | RTL to the top's final netlist | every register and macro input proved | `signoff` rtl fails on the scan-swapped netlist (2,055 of 12,853 registers, a `tool:` row: it also fails with every SE tied low); stand-in `make rtl-synth`: rtl on the synthesized database passes 6 of 6, and equiv of the final netlist against it passes (12,851 registers, 11,672 macro inputs on run top-35); the stand-in passes | top-34 (signoff-01); top-35 (rtl-01) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | port-10, `signoff` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written | port-12, `signoff` |
 | Runs repeat at a pinned thread count | the same figures | run top-35, built again from an empty build folder at 8 threads, repeated run top-34 to the last count: placed area, timing after the tree and at global route, 4,877 tracks of overflow, 61,055 and 18,053 detailed-route violations, the extracted timing | top-35 |
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
@@ -144,11 +144,14 @@ whose records are in `runs/`.
 
 ## Status
 
-The partition is signed off: on the layout of run port-10, `signoff run
-signoff/cqf_port.toml` ended SIGNOFF PASS with 28 checks passed, timing at
-every corner, gate-level simulation, DRC, LVS, drop and mutants among them
-(`runs/port-10.rst`), and `make signoff` from a clean checkout rebuilt it
-as run port-11 with the same verdict (`runs/signoff-01.rst`). Its
+The partition is signed off: on the layout of run port-12, built on the
+repaired RTL of commit `d8c3892`, `signoff run signoff/cqf_port.toml
+--record` ended SIGNOFF PASS with 27 checks passed, timing at every
+corner, gate-level simulation, DRC, LVS, drop and mutants among them, and
+wrote its figures to `runs/signoff.csv` (`runs/port-12.rst`). The RTL
+before the repairs was signed off as run port-10 and rebuilt by `make
+signoff` from a clean checkout as run port-11 (`runs/signoff-01.rst`);
+`make signoff` has not been run from a clean checkout since. Its
 cell-bus inputs carry their hold delay behind the input buffer, its MAC
 ports count from its clock pin, so that it pads its own MAC inputs for
 hold, and its M6 bands leave 360 of 1,063 tracks to the top. The top is
@@ -210,9 +213,9 @@ re-pipelined buses:
   broadcast stacked on the macros' pin edges, for 44,790 tracks of
   overflow placed and -165.9 ps of setup at SS with ideal clocks.
 
-![cqf_port routed (run port-10)](runs/pictures/port-10-route.png)
+![cqf_port routed (run port-12)](runs/pictures/port-12-route.png)
 
-The picture shows the routed partition of run port-10 (136.08 x 68.04 um),
+The picture shows the routed partition of run port-12 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
