@@ -290,16 +290,17 @@ levels.
 ==============================  ==========  =========
 Chains                          Flops       Run
 ==============================  ==========  =========
-4N (``core_clk``)               6,720       port-08
-4N + 1 (``rx_clk``)             675         port-08
-4N + 2 (``tx_clk``)             108         port-08
-4N + 3 (``ring_clk``)           142         port-08
+4N (``core_clk``)               6,765       port-12
+4N + 1 (``rx_clk``)             675         port-12
+4N + 2 (``tx_clk``)             109         port-12
+4N + 3 (``ring_clk``)           142         port-12
 32 and 33 (``core_clk``)        6,264 each  top-10
 34 (``ring_clk``)               142         top-10
 ==============================  ==========  =========
 
-The longest chain takes 6,720 shift cycles, 67.2 us at 100 MHz. Neither
-the partition of run port-09 nor the re-pipelined top has been flushed.
+The longest chain takes 6,765 shift cycles, 67.7 us at 100 MHz. The
+re-pipelined top has not been flushed, so the lengths of chains 32 to 34
+are those of run top-10.
 
 4.2 Port budgets
 ----------------
@@ -683,7 +684,7 @@ Coverage and mutants         pass at both levels, the partition's check      por
 Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
-Scan flush                   every chain of both routed levels               port-08 and top-10,
+Scan flush                   every chain of both routed levels               port-12 and top-10,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL

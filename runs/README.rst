@@ -566,6 +566,18 @@ without taps. A run with a record of its own is named in the last column.
      - 0
      - 5,462
      - port-12.rst
+   * - top-37
+     - cqf_top on the repaired RTL of commit ``d8c3892`` and run port-12's
+       views, the ring clock routed with the signal nets (commit
+       ``86d121f``), otherwise run top-36
+     - GDS (2 detailed-route iterations), not judged by sign-off
+     - -393.1 (routed, extracted)
+     - -179,944
+     - -200.1 (SS, routed)
+     - 4,422 (signal nets, 3 extra iterations)
+     - 9,954
+     - \-
+     - top-37.rst
 
 2. Reproducing
 ==============
