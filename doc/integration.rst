@@ -294,13 +294,11 @@ Chains                          Flops       Run
 4N + 1 (``rx_clk``)             675         port-12
 4N + 2 (``tx_clk``)             109         port-12
 4N + 3 (``ring_clk``)           142         port-12
-32 and 33 (``core_clk``)        6,264 each  top-10
-34 (``ring_clk``)               142         top-10
+32 and 33 (``core_clk``)        6,340 each  top-37
+34 (``ring_clk``)               142         top-37
 ==============================  ==========  =========
 
-The longest chain takes 6,765 shift cycles, 67.7 us at 100 MHz. The
-re-pipelined top has not been flushed, so the lengths of chains 32 to 34
-are those of run top-10.
+The longest chain takes 6,765 shift cycles, 67.7 us at 100 MHz.
 
 4.2 Port budgets
 ----------------
@@ -684,7 +682,7 @@ Coverage and mutants         pass at both levels, the partition's check      por
 Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
-Scan flush                   every chain of both routed levels               port-12 and top-10,
+Scan flush                   every chain of both routed levels               port-12 and top-37,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL

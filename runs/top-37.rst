@@ -71,5 +71,7 @@ The hold paths of -200.1 ps at SS were not traced. The clock step's
 check counts overflow markers only, and did not stop on the dropped rule
 of ``clknet_core_clk_feed_registers_south_east``, which a check of the
 log for GRT-0273 would. The top's sign-off run (``make signoff-top
-TOP_ROUTE=staged``), its scan flush and the own checks were not run on
-this layout, and its picture was not drawn. The top is not signed off.
+TOP_ROUTE=staged``) and the own checks other than the scan flush were
+not run on this layout, and its picture was not drawn. ``make
+scan-flush-top`` on its final database passed every chain (6,340, 6,340
+and 142 flops). The top is not signed off.

@@ -130,7 +130,7 @@ whose records are in `runs/`.
 | M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-10, `make geometry` |
 | Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-07 floorplan |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | the routed partition's 4 chains pass on run port-12 (6,765, 675, 109 and 142 flops); the top's routed database of run top-37 not yet flushed (its 3 chains last passed on run top-10) | port-12, top-10, `make scan-flush` on the routed databases (one of `make signoff`'s own checks) |
+| Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-12 (6,765, 675, 109 and 142 flops) and the top's 3 on run top-37 (6,340, 6,340 and 142) | port-12, top-37, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
 | Flat timing, both levels | not negative | routed setup -366.9 ps at SS, hold -63.9 ps at SS and -90.8 ps at FF (top-36); setup -459.9 ps at SS, hold -98.1 ps at SS and -76.5 ps at FF (top-34), with the partition's own SDC in every copy; on the earlier buses setup -1,446.4 ps | top-36, `make flat-timing`; top-34 with port-11, `make flat-timing` (signoff-01); top-10 (run flat-01) |
 | Cell-bus paths (DR-14) | partition side 25%, top side 65% | 3 of 80 sides over (the enqueue's top side of three partitions, up to 829.1 ps against 722.1 ps, top-36; up to 810.0 ps, top-34); 27 of 80 on the earlier buses | top-36, `make cell-bus`; top-34, `make cell-bus` (signoff-01); top-10 |
@@ -179,8 +179,8 @@ The top has been built once more on the repaired RTL, as run top-37
 staged route mode, with the ring clock's tree routed with the signal nets.
 It leaves 4,422 tracks of global-route overflow and 9,954 detailed-route
 violations, and the flow's extracted reading gives setup -393.1 ps and
-hold -200.1 ps at SS. Neither its sign-off run, its scan flush nor the
-own checks have been run on it, so the top's sign-off figures below and
+hold -200.1 ps at SS. Every scan chain of its routed database flushes.
+Neither its sign-off run nor the other own checks have been run on it, so the top's sign-off figures below and
 in `signoff/pending` are still those of run top-36, on the RTL before the
 repairs.
 
