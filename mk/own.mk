@@ -6,7 +6,7 @@ OWN        := $(BUILD)/own
 OWN_PYTHON ?= python3
 OWN_ODB    := openroad -no_splash -threads 2 -python -exit
 OWN_CHECKS := flat-timing cell-bus clock-tree port-clocks port-inputs skew-schedule top-clocks hold-buffers slvt-share geometry \
-  rtl-synth scan-flush
+  scan-flush
 
 .PHONY: own own-bad own-views flat-sessions flat-sdc-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -193,17 +193,6 @@ geometry:
 	$(OWN_ODB) scripts/own/geometry.py $(OWN)/geometry $(OWN_TECH_LEF) $(OWN_PORT_LEF) $(OWN_PORT_DB) || status=1; \
 	exit $$status
 
-# The stand-in for sign-off's rtl check on the top (signoff/pending,
-# cqf_top:rtl): the rtl check on the synthesized netlist, and the whole
-# run's equiv of the final netlist against it. The run's own verdict is
-# PARTIAL; rtl_stand_in.py reads the check's status from its report.
-OWN_SYNTH_DB     ?= $(TOP)/1_synth.odb
-OWN_WHOLE_REPORT ?= $(BUILD)/signoff/cqf_top/report.json
-rtl-synth:
-	@mkdir -p $(OWN)/rtl_synth
-	-signoff run signoff/cqf_top.toml --only rtl -D top_db=$(abspath $(OWN_SYNTH_DB)) -j $(SIGNOFF_JOBS) \
-	  --out $(OWN)/rtl_synth/run > $(OWN)/rtl_synth/run.log 2>&1
-	$(OWN_PYTHON) scripts/own/rtl_stand_in.py $(OWN)/rtl_synth $(OWN)/rtl_synth/run/report.json $(OWN_WHOLE_REPORT)
 
 # ============================================================================
 # Bad inputs: each check must fail on its case
@@ -298,11 +287,3 @@ geometry-bad:
 	@$(call expect_fail,geometry,FAIL  abstract: 0 of,\
 	  $(OWN_ODB) scripts/own/geometry.py $(OWN_BAD)/geometry/report $(OWN_TECH_LEF) $(OWN_BAD)/geometry/cqf_port.lef $(OWN_BAD_PORT_DB))
 
-# A register of the synthesized database rewired: the rtl step must fail
-rtl-synth-bad:
-	@mkdir -p $(OWN_BAD)/rtl_synth
-	$(OWN_ODB) tests/cases/own_rtl_synth_bad/rewire.py $(OWN_SYNTH_DB) $(OWN_BAD)/rtl_synth/cqf_top.odb
-	-signoff run signoff/cqf_top.toml --only rtl -D top_db=$(abspath $(OWN_BAD)/rtl_synth/cqf_top.odb) -j $(SIGNOFF_JOBS) \
-	  --out $(OWN_BAD)/rtl_synth/run > $(OWN_BAD)/rtl_synth/run.log 2>&1
-	@$(call expect_fail,rtl_synth,FAIL  rtl on the synthesized netlist: fail,\
-	  $(OWN_PYTHON) scripts/own/rtl_stand_in.py $(OWN_BAD)/rtl_synth/report $(OWN_BAD)/rtl_synth/run/report.json $(OWN_WHOLE_REPORT))

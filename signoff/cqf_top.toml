@@ -139,9 +139,7 @@ plusargs = ["+test=restart_cut", "+test=commit_cut", "+test=restart_tag", "+test
 # ============================================================================
 # Built files
 # ============================================================================
-# The top's database, the routed one by default. The stand-in for the rtl
-# check (signoff/pending, cqf_top:rtl; make rtl-synth) gives the database
-# of the synthesized netlist with -D top_db=build/flow/cqf_top/1_synth.odb.
+# The top's database, the routed one by default
 [vars]
 top_db = "build/flow/cqf_top/6_final.odb"
 
