@@ -1223,35 +1223,34 @@ clock pins of each link RAM and free list. A pin's offset is its arrival,
 midway between early and late, less the mean of the unscheduled sinks at
 the same corner. The table below is written by ``scripts/skew_table.py``
 from the check's output. Its figures are those of the routed top of run
-top-36 (record top-36), with the free lists upright; before it, the table
-held the routed top of run top-34 (record signoff-01), with 29 of 48 pins
-within 20 ps, and run top-17's figures after the clock tree, on estimated
-wires, with 48 of 48. Each
+top-37 (record top-37), on the repaired RTL; run top-36 (record top-36)
+had 32 of 48 pins within 20 ps, and run top-17, after the clock tree on
+estimated wires, 48 of 48. Each
 row covers one memory in banks 0 to 3 or in banks 4 to 7. The table is
 regenerated with the command below, which reads the check's
 ``achieved.csv`` from the build, or the file given as ``SKEW_ACHIEVED``.
-Run top-36's figures were read from that run's build in this way::
+Run top-37's figures were read from that run's build in this way::
 
-    make skew-table SKEW_RUN=top-36 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-36"
+    make skew-table SKEW_RUN=top-37 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-37"
 
 .. BEGIN skew_achieved
 
-.. Written by scripts/skew_table.py from achieved.csv (run top-36), to be
+.. Written by scripts/skew_table.py from achieved.csv (run top-37), to be
    regenerated rather than edited.
 
 =============  ======  ============  ===============  ================  ================  =======================  ============
 Memory         Banks   Clock pins    Planned SS (ps)  Achieved SS (ps)  Achieved FF (ps)  Farthest from plan (ps)  Within 20 ps
 =============  ======  ============  ===============  ================  ================  =======================  ============
-Shared buffer  0 to 3  8 clk         -80              -49.1 to -27.0    -19.8 to 5.6      +53.0 (bank 2 half 1)    0 of 8
-Shared buffer  4 to 7  8 clk         -80              -99.7 to -75.8    -87.7 to -56.6    -19.7 (bank 7 half 1)    8 of 8
-Link RAM       0 to 3  8 wclk, rclk  -80              -96.8 to -66.4    -87.9 to -52.4    -16.8 (bank 3 rclk)      8 of 8
-Link RAM       4 to 7  8 wclk, rclk  -80              -99.3 to -69.9    -90.1 to -55.7    -19.3 (bank 7 rclk)      8 of 8
-Free list      0 to 3  8 wclk, rclk  -80              -105.8 to -64.2   -95.9 to -50.4    -25.8 (bank 2 wclk)      4 of 8
-Free list      4 to 7  8 wclk, rclk  -80              -104.1 to -66.0   -94.8 to -51.3    -24.1 (bank 6 rclk)      4 of 8
+Shared buffer  0 to 3  8 clk         -80              -76.4 to -49.3    -37.3 to -7.6     +30.7 (bank 2 half 1)    4 of 8
+Shared buffer  4 to 7  8 clk         -80              -120.8 to -92.3   -101.7 to -70.1   -40.8 (bank 6 half 1)    2 of 8
+Link RAM       0 to 3  8 wclk, rclk  -80              -126.3 to -84.5   -101.2 to -63.7   -46.3 (bank 3 rclk)      5 of 8
+Link RAM       4 to 7  8 wclk, rclk  -80              -143.3 to -90.7   -108.3 to -66.2   -63.3 (bank 7 rclk)      4 of 8
+Free list      0 to 3  8 wclk, rclk  -80              -139.5 to -95.3   -113.5 to -70.7   -59.5 (bank 2 rclk)      4 of 8
+Free list      4 to 7  8 wclk, rclk  -80              -136.7 to -95.6   -110.6 to -70.8   -56.7 (bank 6 wclk)      2 of 8
 =============  ======  ============  ===============  ================  ================  =======================  ============
 
-Figures of run top-36, routed and extracted, read by make skew-schedule on
-the build of record top-36. 32 of 48 pins are within 20 ps of plan at SS.
+Figures of run top-37, routed and extracted, read by make skew-schedule on
+the build of record top-37. 21 of 48 pins are within 20 ps of plan at SS.
 
 .. END skew_achieved
 

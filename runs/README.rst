@@ -570,13 +570,14 @@ without taps. A run with a record of its own is named in the last column.
      - cqf_top on the repaired RTL of commit ``d8c3892`` and run port-12's
        views, the ring clock routed with the signal nets (commit
        ``86d121f``), otherwise run top-36
-     - GDS (2 detailed-route iterations), not judged by sign-off
-     - -393.1 (routed, extracted)
+     - GDS (2 detailed-route iterations), SIGNOFF FAIL (23 checks
+       passed)
+     - -393.1 (sign-off)
      - -179,944
-     - -200.1 (SS, routed)
+     - -198.6 (SS, ring output, sign-off)
      - 4,422 (signal nets, 3 extra iterations)
      - 9,954
-     - \-
+     - 17,343 (sign-off)
      - top-37.rst
 
 2. Reproducing
