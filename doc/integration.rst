@@ -12,16 +12,10 @@ partition ``cqf_port`` (``u_port0`` to ``u_port7``), 32 SRAM macros and
 the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
-The partition is signed off on the layout of run port-10, and again on
-that of run port-11, built by ``make signoff`` from a clean checkout
-(record signoff-01). The top's cell buses have since been re-pipelined
-(Cairns-CQF specification, section 10.4). The re-pipelined top was built
-by the same ``make signoff`` run through routing and GDS in the staged
-route mode (run top-34, section 9), with 18,053 detailed-route violations
-left, and it is not signed off. Run top-36, with the free lists standing
-upright, left 9,343. The top that the flow last took through a
-whole sign-off run before that is the one of run top-10, on the earlier
-cell buses. The
+The partition is signed off on the layout of run port-12. The top was
+built on the same RTL through routing and GDS in the staged route
+mode (run top-37, section 9), with 9,954 detailed-route violations left;
+its whole sign-off run fails, and it is not signed off. The
 open misses are listed in section 9. Every figure below names the run
 that measured it. Figures without a run are limits or budgets of the
 specification.
@@ -585,15 +579,13 @@ Top, VDD, current grid   2.4%         16.8 mV            1.18% (8.29 mV) at a pa
                                                          buffers                                 ``make grid-drop``
 Top, VSS, current grid   2.4%         16.8 mV            1.10% (7.73 mV) at the supply pins of   grid-01 on top-10,
                                                          ``u_port1``                             ``make grid-drop``
-Top, VDD, routed         2.4%         16.8 mV            1.11% (7.79 mV)                         top-34, ``signoff``
-                                                                                                 (signoff-01)
-Top, VSS, routed         2.4%         16.8 mV            1.10% (7.72 mV)                         top-34, ``signoff``
-                                                                                                 (signoff-01)
+Top, VDD, routed         2.4%         16.8 mV            1.51% (10.5 mV)                         top-37, ``signoff``
+Top, VSS, routed         2.4%         16.8 mV            1.12% (7.83 mV)                         top-37, ``signoff``
 =======================  ===========  =================  ======================================  =====================
 
-The current grid was read by sign-off on the routed layout of run top-34
-(``make signoff``): its ir check passes on both rails, at about half the
-top's share. The notes below are on the earlier layout.
+The current grid was read by sign-off on the routed layout of run top-37:
+its ir check passes on both rails, 1.51% on VDD and 1.12% on VSS
+against the top's share of 2.4%. The notes below are on the earlier layout.
 
 On run top-10's own grid both rails of the top miss their share, and the
 top's VSS drop with the partition's 0.21% added is over the 3% limit. Run
@@ -748,125 +740,89 @@ holds no SRAM, and its figures do not depend on these models.
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's open list. Figures of runs top-17 and top-19 are on the
-re-pipelined cell buses, with placement parasitics or estimated wires.
-Figures of run top-10 are routed, on the earlier cell buses, and they
-stand until a routed top replaces them. Figures marked as estimates rest
-on the SRAMs' typical-only models.
+and the project's own checks, on the routed top of run top-37 and the
+partition of run port-12. Figures marked as estimates rest on the SRAMs'
+typical-only models.
 
 ===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
 ===========================  ==============================================  ======================  ================================
-Setup, func, placed          -79.3 ps at SS with ideal clocks, TNS -5.7      not negative            top-32, ``make top-report``
-                             ns (estimate)
-Setup, func, after the tree  -141.5 ps at SS after four repair passes        not negative            top-32, the flow's clock stage
+Setup, func, routed          -393.1 ps at SS on 2,302 of 37,011 endpoints    not negative            top-37, ``signoff`` slack and
+                             (TNS -179.9 ns), the link RAM's read address                            route stage
+                             into the read gate of bank 7; -116.7 ps at TT
+                             on 146 and -37.0 ps at FF on 30; -245.6 ps
+                             after the tree and -235.8 ps at global route
                              (estimate)
-Setup, func, staged route    -257.6 ps at SS at global route without         not negative            top-34, route and ECO stages
-                             repair, routed and extracted -459.8 ps on                               (signoff-01)
-                             1,956 endpoints (TNS -148.1 ns), -82.4 ps at
-                             FF; the link RAM's read address into its read
-                             gate, 1,158.8 ps of path with the launching
-                             group 109 ps late (estimate)
-Setup, func, congested       -412.7 ps at SS at global route, routed and     not negative            top-32, route and ECO stages
-                             extracted -542.9 ps on 2,305 endpoints, set by
-                             the routed tree's skew (estimate)
-Setup, func, routed          -1,446.5 ps at SS on 7,288 of 36,703            not negative            top-10, ``signoff`` slack
-                             endpoints, -1,038.2 ps at TT, -841.8 ps at FF,
-                             from ``enq_ready`` through the write mux into
-                             the write data registers, on the earlier cell
-                             buses (estimate)
-Hold, func and shift         routed -166.8 ps at SS on 96 endpoints,         not negative            top-10, ``signoff`` slack, and
-                             -163.4 ps at TT and FF, on the write data                               top-32, clock and route stages
-                             registers' scan paths (estimate), +9.4 ps
-                             after the tree of run top-32 with 1,054 hold
-                             buffers; routed in the staged mode -27.3 ps
-                             at FF on 285 endpoints and -9.1 ps at SS on
-                             5 (run top-34), in the congested mode -141.8
-                             ps at FF (run top-32)
+Hold, func and shift         -39.1 ps at SS on 35 endpoints (scan hops),     not negative            top-37, ``signoff`` slack
+                             -80.8 ps at TT on 145 and -115.2 ps at FF on
+                             393, the ring hop from ``u_port1`` into
+                             ``u_port2`` (estimate)
+Output hold, ring            ``ring_out_data`` -198.6 ps at SS on 21 of 612  not negative            top-37, ``signoff`` slack
+                             endpoints, -85.5 ps at TT, -24.1 ps at FF: the
+                             ring clock reaches the partitions' pins at
+                             436.9 to 686.3 ps at SS and the top's ring
+                             registers at 979.3 ps
 MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
                              time at its MAC inputs, and the top placed on   edge gap alone
-                             its views meets hold into them by +100.8 ps
-                             at FF with ideal clocks (before it, 15.7 ps
-                             asked at SS and padded by the top)
-Output setup                 ``scan_out[12]`` from ``u_port3``, -154.8 ps    not negative            top-10, ``signoff`` slack
-                             at SS, -48.4 ps at TT, against the earlier
-                             555 ps budget
-Slew and capacitance         slew over 0.32 ns on 1,319 pins at SS (worst    0.32 ns, the cells'     top-34, ``signoff``
-                             0.702 ns at a write column gate's enable),      limits                  electrical (signoff-01)
-                             181 at TT, 140 at FF; capacitance over its
-                             limit on 1 or 2 pins (5,551 pins and 80 to 85
-                             on the earlier buses)
-Clock skew at the ports      routed 55.6 ps at TT and 58.6 ps at FF on       55.55 ps, 60 ps         top-34, ``signoff`` clocks
-                             ``core_clk`` on one port register, clock slew                           (signoff-01), and top-10
-                             116.0 ps at TT on 8 pins; 280.4 ps on the
-                             earlier buses (section 3.2)
-Clock tree across levels     after the tree, partition pin to sinks 195.5    section 3.2             top-17, ``make clock-tree``
-                             to 228.0 ps, the top's 12,658 unscheduled
-                             sinks -21.6 to +72.9 ps from the partitions'
-                             mean of 508.1 ps
-Clock tree, routed           partition pins 344.5 to 352.6 ps, insertion     section 3.2             top-34, ``make clock-tree``
-                             673.8 ps, unscheduled skew 137.7 ps, the                                (signoff-01), and top-10
-                             top's sinks up to +116.1 ps from the
-                             partitions' mean (913.1 ps and 517.6 ps on
-                             the earlier buses)
-Skew schedule                routed 29 of 48 macro clock pins within 20 ps   within 20 ps            top-34 (signoff-01) and
-                             of -80 ps, the link RAMs 27 to 40 ps early;                             top-17, ``make
-                             48 of 48 after the tree of run top-17 on                                skew-schedule``
-                             estimated wires (estimate)
-Flat timing                  routed setup -459.9 ps on 1,956 endpoints,      not negative            top-34 with port-11,
-                             hold -98.1 ps at SS and -76.5 ps at FF, with                            ``make flat-timing``
-                             the partition's SDC in every copy (estimate)                            (signoff-01)
-Cell buses                   3 of 80 path sides over their budget, the       25% and 65% of the      top-34 with port-11,
-                             enqueue's top side of three partitions up to    period                  ``make cell-bus``
-                             810.0 ps against 722.1 ps (27 of 80 on the                              (signoff-01)
-                             earlier buses)
-RTL match                    2,055 of 12,853 registers and 584 macro inputs  every register          top-34, ``signoff`` rtl
-                             of the final netlist not matched to the RTL;                            (signoff-01); top-35 (rtl-01)
-                             the check fails on the scan-swapped netlist
-                             even with every SE tied low, and passes on the
-                             synthesized one (a tool: row); stand-in make
-                             rtl-synth: rtl on the synthesized database 6
-                             of 6, and equiv of the final netlist against
-                             it passed; the bench passes on the final
-                             netlist
-Global route                 the stock route does not converge; the clock    no overflow             top-36, top-34 (signoff-01),
-                             nets alone route without overflow on their                              top-17, top-30 and top-32
-                             rules, the signal nets then leave 3,155 tracks
-                             after three extra iterations with the free
-                             lists upright, 4,877 with them on their sides
-                             (staged route mode); with every clock rule
-                             dropped, 6,130 tracks
-Routing                      9,343 violations after two detailed iterations  none                    top-36 and top-34 route stage,
-                             with the free lists upright, 18,053 with them                           top-32, and top-10, ``signoff``
-                             on their sides (staged route mode), 17,926 in                           routing
-                             the congested mode, 68,652 on the earlier
-                             buses
-DRC                          16 of 19 rules fail, mostly along the spine's   none                    top-34, ``signoff`` drc
-                             centre, and M6.W.3 on 16 markers                                        (signoff-01), and top-10
-LVS                          660 shorts, VDD to VSS among them (1,140 on     none                    top-34, ``signoff`` lvs
-                             the earlier buses)                                                      (signoff-01), and top-10
+                             its views meets hold into them by +100.8 ps at
+                             FF with ideal clocks
+Slew and capacitance         slew over 0.32 ns on 1,804 pins at SS (worst    0.32 ns, the cells'     top-37, ``signoff`` electrical
+                             0.68 ns at a write column gate's enable), 185   limits
+                             at TT, 158 at FF; capacitance over its limit
+                             on 5 or 6 pins
+Clock skew at the ports      routed 81.5 ps at SS, 80.1 ps at TT and 79.5    55.55 ps, 60 ps         top-37, ``signoff`` clocks
+                             ps at FF on ``core_clk`` on one port register
+                             (``u_dequeue/deq_valid[4]``); clock slew
+                             passes
+Clock tree, routed           partition pins 334.3 to 340.2 ps, pin to sinks  section 3.2             top-37, ``make clock-tree``
+                             194.8 to 229.2 ps, insertion 669.5 ps,
+                             unscheduled skew 147.7 ps, the top's sinks up
+                             to +119.3 ps from the partitions' mean; met
+                             after the tree on estimated wires (run top-27)
+Skew schedule                routed 21 of 48 macro clock pins within 20 ps   within 20 ps            top-37, ``make skew-schedule``
+                             of -80 ps, -143.3 to -49.3 ps at SS
+                             (estimate); 48 of 48 after the tree on
+                             estimated wires
+Flat timing                  routed setup -393.1 ps at SS on 2,302           not negative            top-37 with port-12, ``make
+                             endpoints, hold -377.2 ps at SS and -168.4 ps                           flat-timing``
+                             at FF into the top's ring node, with the
+                             partition's SDC in every copy (estimate)
+Cell buses                   2 of 80 path sides over their budget, the       25% and 65% of the      top-37 with port-12, ``make
+                             enqueue's top side of ``u_port0`` and           period                  cell-bus``
+                             ``u_port3`` at 763.0 and 757.2 ps against
+                             722.1 ps
+Global route                 the stock route does not converge; in the       no overflow             top-37 route stage
+                             staged route mode the clock nets alone route
+                             without overflow on their rules, and the
+                             signal nets then leave 4,422 tracks after
+                             three extra iterations (M6 2,144, M4 1,781)
+Routing                      9,954 violations after two detailed             none                    top-37, ``signoff`` routing
+                             iterations, 1,262 shorts at sign-off
+DRC                          18 of 21 rules fail, mostly M4 spacing and      none                    top-37, ``signoff`` drc
+                             bends around the link RAMs
+LVS                          643 shorts, VDD to VSS among them               none                    top-37, ``signoff`` lvs
 ===========================  ==============================================  ======================  ================================
 
-Global routing of run top-17's tree did not end. The stock step, with 30
-extra iterations and no congestion allowed, was stopped in its 11th extra
-iteration after about 50 minutes. A copy with 10 extra iterations and
-congestion allowed ended its tenth with overflow left, took the
-non-default rule off a trunk net (``GRT-0273``) and began its iterations
-again, and it was stopped in its fifth. The router reports its overflow
-only at its end, so neither run gave a figure. The overflow that remains
-lies in the spine, where the link RAMs take M2 and M4 under the east
-merges, and on the macros' pin edges, which the placement of run top-19
-relieved. The
-flow starts detailed routing only on a global route without overflow.
+The stock global route does not end on this top: under overflow it drops
+a clock net's non-default rule (``GRT-0273``) and starts its iterations
+again. The staged route mode routes the clock nets first, alone, and
+then the signal nets, and the flow then starts detailed routing with the
+signal nets' overflow left. The overflow lies in the link RAMs' band and
+over the south bank row, where the merged write bus's buffer trees to the
+sixteen bank macros cross on M6.
+
+The ring clock's tree drives four partition pins from each of two spine
+buffers over about 760 um of wire, routed with the signal nets, and the
+tree builder delays the top's ring registers by 36 buffers to match; the
+ring's hold misses come from that difference (record top-37).
 
 The MAC input hold miss came from the partition's constraints, which
 referred the MAC inputs to the mean clock arrival at its registers. Since
 run port-10 they count from its clock pin, where the top refers its MAC
-pins, so that the partition pads them itself (section 4.2). The top's
-tree and routing have not been run on those views.
+pins, so that the partition pads them itself (section 4.2).
 
-The top's GDS of run top-34 carries the router's leftover violations,
-as that of run top-10 did, so it cannot be taped out as it stands.
+The top's GDS of run top-37 carries the router's leftover violations, so
+it cannot be taped out as it stands.
 
 10. Hand-off views
 ==================
