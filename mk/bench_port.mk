@@ -6,7 +6,7 @@
 
 PORT_BENCH      := $(BUILD)/bench_port
 PORT_BENCH_BIN  := $(PORT_BENCH)/obj/bench
-PORT_BENCH_RUNS := tag_edge budget_span budget_parity
+PORT_BENCH_RUNS := tag_edge budget_span budget_parity budget_pause
 
 # The partition's sources with the project's clock gate model and the
 # design's assertions, as for the boundary bench

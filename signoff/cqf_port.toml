@@ -184,4 +184,4 @@ reason = "ring request held until the synchronized request toggle shows it"
 [[extra_bench]]
 top = "cqf_port_tb"
 files = ["tb/port/cqf_port_tb.sv"]
-plusargs = ["+test=tag_edge", "+test=budget_span", "+test=budget_parity"]
+plusargs = ["+test=tag_edge", "+test=budget_span", "+test=budget_parity", "+test=budget_pause"]

@@ -34,6 +34,7 @@ module cqf_port_tb;
   localparam int SCENARIO_TAG_EDGE      = 1;
   localparam int SCENARIO_BUDGET_SPAN   = 2;
   localparam int SCENARIO_BUDGET_PARITY = 3;
+  localparam int SCENARIO_BUDGET_PAUSE  = 4;
 
   // Partition registers (interface reference, section 6.2)
   localparam int REG_ID        = 'h000;
@@ -610,6 +611,39 @@ module cqf_port_tb;
     end
   endtask
 
+  // Stream B (entry 1) takes 920 of its 1000 wire bytes with frame P in
+  // receive cycle k. Frame X of stream A (entry 0) follows in k, but its
+  // word 1, which carries the VLAN tag, waits until after the boundary of
+  // k + 2. X is checked against stream A's count of cycle k, which is 0, so
+  // X and the two frames of A in cycle k + 2 all pass.
+  task automatic budget_pause();
+    int k;
+    for (int e = 0; e < 2; e++) begin
+      ring_write(REG_STREAM + 4 * e + 2, 32'(STREAM_VLAN + e) | (32'(STREAM_EGRESS) << 16) | (32'd1 << 31));
+      ring_write(REG_STREAM + 4 * e + 3, STREAM_BUDGET);
+    end
+    frame_vlan[1] = STREAM_VLAN + 1;
+
+    rx_base = $realtime + 300.0;
+    rx_running = 1'b1;
+    k = 2;
+    while ($realtime < rx_boundary(k) + 100.0) @(negedge rx_clk);
+    receive_frame(1, 900);
+    repeat (4) @(negedge rx_clk);
+    receive_frame(2, 200, 1, rx_boundary(k + 2) + 100.0);
+    repeat (4) @(negedge rx_clk);
+    receive_frame(3, 700);
+    repeat (4) @(negedge rx_clk);
+    receive_frame(4, 200);
+    if ($realtime >= rx_boundary(k + 3)) fail("the frames of stream A ran past receive cycle k + 2");
+    #500;
+
+    for (int id = 1; id <= 4; id++)
+      if (!enq_seen[id]) fail($sformatf("frame %0d was not forwarded", id));
+    if (enq_seen[2] && enq_frame_bin[2] != 2'((k + 2) % 3))
+      fail($sformatf("frame 2 took bin %0d, expected %0d", enq_frame_bin[2], (k + 2) % 3));
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -628,7 +662,7 @@ module cqf_port_tb;
     scenario = 0;
     if (records[0][55:48] == REC_SCENARIO) scenario = int'(records[0][31:0]);
     if (scenario != SCENARIO_TAG_EDGE && scenario != SCENARIO_BUDGET_SPAN
-        && scenario != SCENARIO_BUDGET_PARITY) begin
+        && scenario != SCENARIO_BUDGET_PARITY && scenario != SCENARIO_BUDGET_PAUSE) begin
       $display("BENCH FAIL no scenario for test '%s'", test_name);
       $finish;
     end
@@ -636,9 +670,10 @@ module cqf_port_tb;
     reset_all();
     expect_register(REG_ID, 32'h43515001);
     case (scenario)
-      SCENARIO_TAG_EDGE:    tag_edge();
-      SCENARIO_BUDGET_SPAN: budget_span();
-      default:              budget_parity();
+      SCENARIO_TAG_EDGE:     tag_edge();
+      SCENARIO_BUDGET_SPAN:  budget_span();
+      SCENARIO_BUDGET_PAUSE: budget_pause();
+      default:               budget_parity();
     endcase
 
     // Counters against the run file
