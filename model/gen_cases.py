@@ -1081,6 +1081,9 @@ COMMIT_IDLE_NS = 450
 # Cycle in which each RUN write lands, cycles from that one to S, and the new G
 COMMITS = [(2, 4, 150), (8, 5, 200), (15, 4, 120)]
 
+# A stop or a commit lands about 45 ns after this step into its cycle
+HOLD_STOP_NS = 400
+
 
 def free_after(case, egress, frames, not_before):
     # Frames whose bin waits across a stop or a commit: any order, no latest start
@@ -1252,6 +1255,52 @@ def commit_cut():
     return case
 
 
+def hold(name, seed, vlan, commit):
+    case = Case(name, seed=seed)
+    stream = Stream(da=0, vlan=vlan, egress=EGRESS, budget=BIG_BUDGET)
+    case.stream(INGRESS, 0, stream)
+    start_all(case, [EGRESS, INGRESS])
+    schedule = case.schedules[EGRESS]
+
+    # Three frames in receive cycle c + 1 go to bin c mod 3, which drains
+    # in cycle c and is empty when the port stops there
+    c = 1
+    frames = [case.frame(INGRESS, 300, stream, at_ns=schedule.rx_boundary(c + 1) + 100)]
+    frames += [case.frame(INGRESS, length, stream) for length in (500, 200)]
+    case.engine.run()
+    if any(f.fate != "fwd" or f.drain != schedule.tx_boundary(c + 3) for f in frames):
+        raise ValueError(f"{name}: the frames do not drain in cycle c + 3")
+
+    # S and I are written while the port runs, so that RUN = 1 lands in
+    # cycle c and the restart moves the draining bin to (c + 2) mod 3
+    restart = Schedule(start=schedule.tx_boundary(c + 2), index=(c + 2) % 3)
+    stop = schedule.tx_boundary(c) + HOLD_STOP_NS
+    case.wait(stop - 2 * RING_OP_NS - 100)
+    case.write(0, top_port_reg(EGRESS, START_LO), restart.start & 0xFFFFFFFF)
+    case.write(0, top_port_reg(EGRESS, START_INDEX), restart.index)
+    case.wait(stop)
+    if not commit:
+        case.stop(EGRESS)
+    case.write(0, top_port_reg(EGRESS, PORT_CTRL), 1)
+    case.gate(EGRESS, restart)
+
+    # No cell is carried at the restart, since the old draining bin held nothing
+    case.drain(schedule.tx_boundary(c + 5))
+    case.read(0, top_port_reg(EGRESS, OVERRUN_CELLS), 0)
+    case.read_part_counters(EGRESS, ["tx_frames", "drop_tag"])
+    case.no_leaks(3000)
+    case.finish(schedule.tx_boundary(c + 7))
+    return case
+
+
+def restart_hold():
+    return hold("restart_hold", 26, 503, commit=False)
+
+
+def commit_hold():
+    return hold("commit_hold", 27, 504, commit=True)
+
+
 # ----------------------------------------------------------------------------
 # Budget of a frame over two receive boundaries
 # ----------------------------------------------------------------------------
@@ -1324,7 +1373,7 @@ def budget_age():
 
 
 RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, restart_cut, restart_tag,
-        tx_reset_count, commit_cut, budget_age]
+        tx_reset_count, commit_cut, budget_age, restart_hold, commit_hold]
 
 
 def main():
