@@ -305,6 +305,19 @@ class Engine:
             raise ValueError(f"frame {frame.ident}: ports {frame.ingress} and {egress} are not aligned")
         return k, drain, tx
 
+    def held_drain(self, egress, frame, stop_ns, restart):
+        # Only the frames in the draining bin at a stop go ahead at the
+        # restart. A frame appended to that bin during the stop keeps it and
+        # drains in its first cycle from the restart on.
+        old = self.schedule_at(egress, stop_ns)
+        draining = old.index + math.floor((stop_ns - old.start) / old.cycle)
+        steps = (frame.drain - old.start) / old.cycle
+        if frame.drain_alt or steps != int(steps) or (old.index + int(steps)) % BINS != draining % BINS:
+            return frame.drain
+        if not old.tx_boundary(draining) < frame.drain < restart.start:
+            return frame.drain
+        return restart.tx_boundary(restart.index + (draining - restart.index) % BINS)
+
     def in_window(self, kind, port, begin, end):
         for window in self.windows:
             if window.kind != kind or (port is not None and window.port != port):

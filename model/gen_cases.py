@@ -1085,13 +1085,13 @@ COMMITS = [(2, 4, 150), (8, 5, 200), (15, 4, 120)]
 HOLD_STOP_NS = 400
 
 
-def free_after(case, egress, frames, not_before):
+def free_after(case, egress, frames, not_before, stop_ns, restart):
     # Frames whose bin waits across a stop or a commit: any order, no latest start
     for frame in frames:
         if egress in frame.egress and frame.fate == "fwd":
             frame.free = True
             frame.latest = 0
-            frame.drain = max(frame.drain, not_before)
+            frame.drain = max(case.engine.held_drain(egress, frame, stop_ns, restart), not_before)
 
 
 def restart_cut():
@@ -1119,7 +1119,7 @@ def restart_cut():
     # B and while A is still on the MAC. The port starts again four cycles
     # after the one it stopped in.
     restart = Schedule(start=schedule.tx_boundary(k + 6), index=(k + 6) % 3)
-    free_after(case, EGRESS, burst[1:] + later, restart.start)
+    free_after(case, EGRESS, burst[1:] + later, restart.start, drain + CUT_STOP_NS, restart)
     case.wait(drain + CUT_STOP_NS)
     case.stop(EGRESS)
     case.wait(restart.start - 4 * RING_OP_NS - 400)
@@ -1150,7 +1150,7 @@ def restart_tag():
     # it wait in the partition. The restart five cycles on moves the draining
     # bin two on.
     restart = Schedule(start=schedule.tx_boundary(k + 7), index=(k + 7) % 3)
-    free_after(case, EGRESS, frames, drain)
+    free_after(case, EGRESS, frames, drain, drain + TAG_STOP_NS, restart)
     case.wait(drain + TAG_STOP_NS)
     case.stop(EGRESS)
     case.wait(restart.start - 4 * RING_OP_NS - 400)
@@ -1244,7 +1244,8 @@ def commit_cut():
         case.wait(at)
         case.write(0, top_port_reg(EGRESS, PORT_CTRL), 1)
         case.gate(EGRESS, again)
-        free_after(case, EGRESS, [f for f in frames if at - 2 * cycle <= f.drain < again.start + 2 * cycle], 0)
+        free_after(case, EGRESS, [f for f in frames if at - 2 * cycle <= f.drain < again.start + 2 * cycle], 0,
+                   at, again)
 
     # The commits hold the bins for some cycles, so the backlog takes long to clear
     case.drain(end + 20 * cycle)
