@@ -537,10 +537,11 @@ times a whole number of cycles apart and indices that differ by the same
 number modulo 3. Writing RUN = 0 stops a port, and a commit to a running
 port stops it until its new S. Its gate closes and its bins stop rotating,
 the frame being read is read to its end, and stored frames stay in their
-bins and drain after the next start. At the first boundary after the stop,
-the cells left in the bin that was draining go ahead of the new draining
-bin and are counted in OVERRUN_CELLS, unless that bin is the new draining
-bin (Cairns-CQF specification, section 5.2).
+bins and drain after the next start. Frames that arrive during the stop
+drain in their own bin's cycle. At the first boundary after the stop, the
+cells that the draining bin held at the stop and that are still unread go
+ahead of the new draining bin and are counted in OVERRUN_CELLS, unless
+that bin is the new draining bin (Cairns-CQF specification, section 5.2).
 
 7. Supply and power
 ===================

@@ -431,11 +431,12 @@ is stopped by writing RUN = 0 and, until its new start, by a commit.
 Stopping a port closes its gate and stops its rotations, but the frame that
 the top has begun to read is read to its end. If that frame has not started
 on the MAC, the partition sends it once the gate opens again. Frames
-already in its bins stay there and drain after the next start. At the
-first boundary after a stop or a commit, the cells left in the bin that was
-draining when the port stopped go ahead of the new draining bin and are
-counted in OVERRUN_CELLS, unless that bin is the new draining bin itself
-(Cairns-CQF specification, section 5.2). Frames can leave in a different
+already in its bins stay there and drain after the next start, and frames
+that reach its bins during the stop drain in their own bin's cycle. At the
+first boundary after a stop or a commit, the cells that the bin draining at
+the stop still held then and that have not been read go ahead of the new
+draining bin and are counted in OVERRUN_CELLS, unless that bin is the new
+draining bin itself (Cairns-CQF specification, section 5.2). Frames can leave in a different
 order across a stop and restart, and each still leaves whole and once. The
 top node registers its status and event inputs, so its counters and status
 bits lag the engine by one core cycle.
@@ -552,9 +553,10 @@ stream's count for the receive cycle of its first word. It is dropped when
 the count would exceed the budget, and is then not charged. A frame
 dropped as truncated or for a MAC error is not charged either. A frame
 whose last word comes two or more receive boundaries after its first is
-still checked against the count of its first word's cycle, which is kept
-aside when its counter is cleared, and it charges no counter, since that
-cycle can take no more frames.
+still checked against its stream's count of its first word's cycle, which
+is kept aside when that cycle's counters are cleared, also while its VLAN
+tag has not arrived, and it charges no counter, since that cycle can take
+no more frames.
 
 7. Scan
 =======

@@ -54,10 +54,11 @@ its length plus 20 bytes of preamble and gap when its last word is parsed.
 The budget compare is a 24-bit add and compare in one cycle.
 
 A frame whose last word comes two or more receive boundaries after its
-first finds its own cycle's counter cleared for a later cycle. The count is
-kept aside at that clear, so the frame is still checked against the count
-of its own cycle. Such a frame charges no counter, because its cycle can
-take no further frame.
+first finds its own cycle's counters cleared for a later cycle. The counts
+of every stream entry are kept aside at that clear, because the frame's
+match may not be known yet when its header is late, so the frame is still
+checked against its own stream's count of its own cycle. Such a frame
+charges no counter, because its cycle can take no further frame.
 
 The counter that takes a frame with several faults, and the frames that
 are charged against a budget, are given in the Cairns-CQF interface
@@ -443,10 +444,18 @@ of the same bins.
 Only the first boundary after a core reset carries no leftovers, because
 no bin has drained before it. The first boundary of any later start, after
 a stop or a commit, takes the bin that was draining when the port stopped
-as the old draining bin. Its cells are put ahead of the new draining bin
-and counted in OVERRUN_CELLS as at any boundary, unless it is itself the
-new draining bin (a restart on the same bin), whose cells then simply drain
-first.
+as the old draining bin. The cells that it held at the stop and that are
+not yet read, the rest of a begun frame among them, are put ahead of the
+new draining bin and counted in OVERRUN_CELLS as at any boundary, unless
+it is itself the new draining bin (a restart on the same bin), whose cells
+then simply drain first.
+
+Frames appended to the old draining bin while the port is stopped belong
+to a later cycle and stay in that bin. ``top_qman`` counts their cells
+and keeps the first one's head and the tail and byte count of the last
+cell ahead of it. At the first boundary it splits the chain there: the
+part ahead joins the new draining bin, and the old bin keeps the appended
+frames, with that head and their count.
 
 5.3 Operations, link write queues and bypass
 --------------------------------------------

@@ -210,6 +210,7 @@ module port_classify #(
   logic                            own_clear;
   logic                            frame_aged;
   logic                            charge_aged;
+  logic [STREAM_ENTRIES-1:0][23:0] count_aside;
   logic [23:0]                     count_aged;
   logic [STREAM_ENTRIES-1:0][23:0] count_even;
   logic [STREAM_ENTRIES-1:0][23:0] count_odd;
@@ -235,9 +236,10 @@ module port_classify #(
   end
 
   // A frame whose words span two receive boundaries sees its own cycle's
-  // counter cleared for the cycle after next. Its count is kept aside at
-  // that clear, so the frame is still checked against its own cycle, and it
-  // charges no counter, since that cycle can take no more frames.
+  // counters cleared for the cycle after next. They are kept aside at that
+  // clear, every entry's, because the frame's match may not be known yet,
+  // so the frame is still checked against its own cycle. It charges no
+  // counter, since that cycle can take no more frames.
   assign own_clear = rx_start && (parity_next == frame_parity);
 
   always_ff @(posedge core_clk) begin
@@ -250,7 +252,9 @@ module port_classify #(
 
   always_ff @(posedge core_clk) begin
     if (own_clear && !frame_aged) begin
-      count_aged <= count_selected;
+      for (int e = 0; e < STREAM_ENTRIES; e++) begin
+        count_aside[e] <= frame_parity ? count_odd[e] : count_even[e];
+      end
     end
   end
 
@@ -290,8 +294,10 @@ module port_classify #(
 
   always_comb begin
     count_selected = '0;
+    count_aged     = '0;
     for (int e = 0; e < STREAM_ENTRIES; e++) begin
       count_selected = count_selected | ({24{stream_select[e]}} & (frame_parity ? count_odd[e] : count_even[e]));
+      count_aged     = count_aged | ({24{stream_select[e]}} & count_aside[e]);
     end
   end
 

@@ -193,15 +193,48 @@ module top_qman
     // boundary of a restart, which can name any bin or the same one
     assign new_drain = tx_bin[port];
     assign old_drain = drain_before[port];
-    assign leftovers = !rotate_first[port] && (old_drain != new_drain)
-                       && (count[port][old_drain] != 12'd0);
+
+    // Frames appended to the stopped port's draining bin. They sit behind
+    // the cells left at the stop and keep their bin at the restart, so the
+    // chain is cut after the last cell left at the stop.
+    logic                   fresh_append;
+    logic [11:0]            fresh;
+    logic [CELL_ADDR_W-1:0] fresh_head;
+    logic [CELL_ADDR_W-1:0] cut_tail;
+    logic [5:0]             cut_tail_bytes;
+
+    assign fresh_append = op_done && op_append && !op_discard && op_port == port
+                          && !running[port] && op_bin == tx_bin[port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || rotate[port]) begin
+        fresh <= 12'd0;
+      end else if (fresh_append) begin
+        fresh <= fresh + {7'd0, op_cells};
+      end
+      if (fresh_append && fresh == 12'd0) begin
+        fresh_head     <= op_head;
+        cut_tail       <= target_tail;
+        cut_tail_bytes <= target_tail_bytes;
+      end
+    end
+
+    logic [11:0]            left_cells;
+    logic [CELL_ADDR_W-1:0] left_tail;
+    logic [5:0]             left_tail_bytes;
+
+    assign left_cells      = count[port][old_drain] - fresh;
+    assign left_tail       = (fresh != 12'd0) ? cut_tail : tail[port][old_drain];
+    assign left_tail_bytes = (fresh != 12'd0) ? cut_tail_bytes : tail_bytes[port][old_drain];
+
+    assign leftovers = !rotate_first[port] && (old_drain != new_drain) && (left_cells != 12'd0);
 
     assign splice_new = rotate[port] && leftovers && (count[port][new_drain] != 12'd0);
 
     // Leftover cells join the bin that starts draining
     logic [11:0] carried;
 
-    assign carried = count[port][new_drain] + count[port][old_drain];
+    assign carried = count[port][new_drain] + left_cells;
 
     for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
 
@@ -217,8 +250,10 @@ module top_qman
       // append only select one. A walk, an append and a rotation never meet
       // on a bin.
       always_ff @(posedge clk) begin
-        if (!rst_n || (rotate[port] && leftovers && bin == old_drain)) begin
+        if (!rst_n) begin
           count[port][bin] <= 12'd0;
+        end else if (rotate[port] && leftovers && bin == old_drain) begin
+          count[port][bin] <= fresh;
         end else if (rotate[port] && leftovers && bin == new_drain) begin
           count[port][bin] <= carried;
         end else if (append) begin
@@ -232,6 +267,8 @@ module top_qman
         head_next[port][bin] = head[port][bin];
         if (rotate[port] && bin == new_drain && leftovers) begin
           head_next[port][bin] = head[port][old_drain];
+        end else if (rotate[port] && bin == old_drain && leftovers && fresh != 12'd0) begin
+          head_next[port][bin] = fresh_head;
         end else if (append && count[port][bin] == 12'd0) begin
           head_next[port][bin] = op_head;
         end else if (advance_valid && !advance_discard && advance_port == port
@@ -246,8 +283,8 @@ module top_qman
 
       always_ff @(posedge clk) begin
         if (rotate[port] && bin == new_drain && leftovers && count[port][bin] == 12'd0) begin
-          tail[port][bin]       <= tail[port][old_drain];
-          tail_bytes[port][bin] <= tail_bytes[port][old_drain];
+          tail[port][bin]       <= left_tail;
+          tail_bytes[port][bin] <= left_tail_bytes;
         end else if (append) begin
           tail[port][bin]       <= op_tail;
           tail_bytes[port][bin] <= op_last_bytes;
@@ -310,11 +347,11 @@ module top_qman
           splice_valid[port] <= 1'b0;
         end
       end
-      ev_overrun_cells[port] <= count[port][old_drain];
+      ev_overrun_cells[port] <= left_cells;
       if (splice_new) begin
-        splice_addr[port]  <= tail[port][old_drain];
+        splice_addr[port]  <= left_tail;
         splice_next        <= head[port][new_drain];
-        splice_bytes       <= tail_bytes[port][old_drain];
+        splice_bytes       <= left_tail_bytes;
       end
     end
 
