@@ -146,6 +146,7 @@ export CLOCK_TAP_CELL      = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPAN    = 165
 export CLOCK_BRANCH_OFFSET = 10
 export CLOCK_TAP_OFFSET    = 3
+export CLOCK_RING_OFFSET   = 6
 export CLOCK_TRUNK_RULE    = clock_trunk
 export CLOCK_TRUNK_ACROSS  = M6
 export CLOCK_TRUNK_ALONG   = M7
@@ -157,10 +158,11 @@ export CLOCK_DELAY_STEP_PS = 15
 export CLOCK_TAP_SIZES     = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
-# clock_trunk.tcl adds -clk_nets with its tap nets and ring_clk. Without
-# that list the builder buffers the trunk again. Its clock-net repair is
-# left out: it timed the trunk on the default wire and put SLVT buffers
-# into it, 30 ps later at the partition pins. Each tap stands in its group.
+# clock_trunk.tcl adds -clk_nets with its tap nets and the ring registers'
+# tap net. Without that list the builder buffers the trunk again. Its
+# clock-net repair is left out: it timed the trunk on the default wire and
+# put SLVT buffers into it, 30 ps later at the partition pins. Each tap
+# stands in its group.
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 100 \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CTS_REPAIR_SETUP = 0

@@ -17,7 +17,7 @@ foreach net [[ord::get_db_block] getNets] {
   if {$rule eq "NULL"} {
     continue
   }
-  if {$rule eq $trunk_rule && ![string match clknet_core_clk_tap_* [$net getName]]} {
+  if {$rule eq $trunk_rule && ![string match clknet_*_clk_tap_* [$net getName]]} {
     incr kept
   } else {
     $net setNonDefaultRule NULL

@@ -446,7 +446,157 @@ puts "clock_trunk: [llength $gate_nets] register clock gates with a tap and a tr
 # The tree builder makes a tree below each register tap and each register
 # clock gate, and only there
 set gate_net_names [lmap net $gate_nets {$net getName}]
-append ::env(CTS_ARGS) " -clk_nets {$register_nets $gate_net_names ring_clk}"
+
+# ----------------------------------------------------------------------------
+# Ring clock
+# ----------------------------------------------------------------------------
+
+# The ring clock gets a trunk of the same shape: from its port down the
+# west column and along the middle to a centre node, a node for each row
+# and each pair of partitions, and a tap in the row channel at the corner
+# of each partition's west edge. The tap's net to the ring_clk pin runs up
+# the side channel with the signal nets, since the clock layers over the
+# partitions have no room for it. The top's ring registers hang on a tap of
+# their own, behind as many nodes as a partition pin, and the tree builder
+# makes only their tree.
+proc ring_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] clknet_ring_clk_$name]
+  $net setSigType CLOCK
+  lappend ::clock_trunk_nets $net
+  return $net
+}
+
+proc ring_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master clkbuf_ring_clk_$name]
+  set x [expr {$x - [$master getWidth] / 2.0 / [$block getDbUnitsPerMicron]}]
+  $inst setLocation [um [expr {round($x / 0.054) * 0.054}]] [um [expr {round($y / 0.27) * 0.27}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lappend ::clock_trunk_cells $inst
+  return $inst
+}
+
+set ring_port [$block findBTerm ring_clk]
+set ring_port_net [$ring_port getNet]
+set ring_pins {north {} south {}}
+set ring_registers {}
+foreach iterm [$ring_port_net getITerms] {
+  if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+    lassign [location $iterm] x y
+    dict lappend ring_pins [expr {$y > $middle_y ? "north" : "south"}] [list $x $y $iterm]
+  } else {
+    lappend ring_registers $iterm
+  }
+}
+dict for {row pins} $ring_pins {
+  if {[llength $pins] != 4} {
+    error "clock_trunk: [llength $pins] ring_clk partition pins in the $row row, 4 expected"
+  }
+  dict set ring_pins $row [lsort -real -index 0 $pins]
+}
+if {![llength $ring_registers]} {
+  error "clock_trunk: no ring_clk register at the top"
+}
+
+set ring_offset $::env(CLOCK_RING_OFFSET)
+set ring_box [[lindex [$ring_port getBPins] 0] getBBox]
+set ring_port_y [expr {([$ring_box yMin] + [$ring_box yMax]) / 2.0 / $dbu}]
+# The centre lies midway between the ring pins, which stand on the
+# partitions' west edges, so that every pair is equally far from it
+set ring_center_x 0.0
+dict for {row pins} $ring_pins {
+  foreach pin $pins {
+    set ring_center_x [expr {$ring_center_x + [lindex $pin 0] / 8.0}]
+  }
+}
+set ring_center_y $center_y
+
+# Entry, down the west column, then along the middle, in spans of at most
+# CLOCK_TRUNK_SPAN
+set points [list [list $entry_x $ring_port_y] [list $entry_x $ring_center_y] [list $ring_center_x $ring_center_y]]
+set source [ring_net entry]
+ring_buffer entry $::trunk_master $entry_x $ring_port_y $ring_port_net $source
+set node 0
+foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set spans [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_SPAN))))}]
+  for {set index 1} {$index <= $spans} {incr index} {
+    set x [expr {$x0 + $index * ($x1 - $x0) / $spans}]
+    set y [expr {$y0 + $index * ($y1 - $y0) / $spans}]
+    set net [ring_net run_[incr node]]
+    ring_buffer run_$node $::trunk_master $x $y $source $net
+    set source $net
+  }
+}
+set ring_center $source
+
+# Rows, pairs and taps. The row nodes stand on the core clock's branch
+# lines, CLOCK_RING_OFFSET further inward, and the taps west of the pins.
+dict for {row pins} $ring_pins {
+  set y [expr {[dict get $branch_y $row] + [inward $row $ring_offset]}]
+  set row_net [ring_net $row]
+  ring_buffer $row $::trunk_master $ring_center_x $y $ring_center $row_net
+  foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    set pair_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0}]
+    set pair_net [ring_net ${row}_$side]
+    ring_buffer ${row}_$side $::trunk_master $pair_x $y $row_net $pair_net
+    foreach pin $pair {
+      lassign $pin x pin_y iterm
+      set partition [[$iterm getInst] getName]
+      set box [[$iterm getInst] getBBox]
+      set edge_y [expr {($row eq "north" ? [$box yMin] : [$box yMax]) / double($dbu)}]
+      set tap_net [ring_net tap_$partition]
+      ring_buffer tap_$partition $::tap_master [expr {$x - $tap_offset}] [expr {$edge_y + [inward $row $tap_offset]}] \
+        $pair_net $tap_net
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+}
+
+# The registers' tap stands on the register nearest their centre, behind
+# two feed nodes, as many as the row and pair nodes ahead of a partition's
+# tap.
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_registers {
+  lassign [location $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set mean_x [expr {$sum_x / [llength $ring_registers]}]
+set mean_y [expr {$sum_y / [llength $ring_registers]}]
+set nearest {}
+foreach iterm $ring_registers {
+  lassign [location $iterm] x y
+  set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $x $y]
+  }
+}
+lassign $nearest distance tap_x tap_y
+set feed_net [ring_net feed_registers]
+ring_buffer feed_registers $::trunk_master $ring_center_x [expr {$ring_center_y + 2 * $ring_offset}] $ring_center $feed_net
+set feed2_net [ring_net feed_registers_2]
+ring_buffer feed_registers_2 $::trunk_master $tap_x [expr {$ring_center_y + 2 * $ring_offset}] $feed_net $feed2_net
+set ring_register_net [odb::dbNet_create $block clknet_ring_clk_registers]
+$ring_register_net setSigType CLOCK
+ring_buffer registers $::tap_master $tap_x $tap_y $feed2_net $ring_register_net
+foreach iterm $ring_registers {
+  $iterm disconnect
+  $iterm connect $ring_register_net
+}
+puts [format "clock_trunk: ring_clk trunk to 8 partition pins and a tap for %d registers at (%.1f, %.1f)" \
+  [llength $ring_registers] $tap_x $tap_y]
+
+append ::env(CTS_ARGS) " -clk_nets {$register_nets $gate_net_names clknet_ring_clk_registers}"
 
 # ----------------------------------------------------------------------------
 # Legalized and fixed

@@ -26,18 +26,17 @@ set signal_guide $::env(RESULTS_DIR)/5_1_grt_signal.guide
 set clock_layers $::env(CLOCK_TRUNK_ACROSS)-$::env(CLOCK_TRUNK_ALONG)
 
 # Clock nets by their type, as the trunk and the tree builder mark them;
-# signal nets are every other net that the router takes. The ring clock's
-# tree goes with the signal nets. It has no rule and a 10 ns period, and
-# routed alone on the trunk's layers its spine buffer reached the
-# partitions' west-edge pins straight across u_port2 and u_port6, whose M7
-# is blocked (69 overflow markers, run top-37).
+# signal nets are every other net that the router takes. The ring clock
+# has a trunk of its own; the nets from its taps to the partitions' pins
+# run up the side channels, where the clock layers have no room, and go
+# with the signal nets.
 proc nets_of {kind} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set clock [expr {[$net getSigType] eq "CLOCK" && ![string match *ring_clk* [$net getName]]}]
+    set clock [expr {[$net getSigType] eq "CLOCK" && ![string match clknet_ring_clk_tap_* [$net getName]]}]
     if {$clock == ($kind eq "clock")} {
       lappend nets $net
     }
