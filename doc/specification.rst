@@ -1525,6 +1525,10 @@ tx_reset_count  six frames toward a MAC that holds ready low, one offered, one i
                 and DROP_TX_RESET 6 (section 9.2)
 budget_age      a frame held at the pins from its receive cycle k to k + 2, over budget only against the
                 count of cycle k. It must be dropped, and the frames of cycle k + 2 must pass (section 2.1)
+restart_hold    RUN = 0 400 ns into transmit cycle c of an idle port and a restart on cycle c + 2, with
+                three frames sent to the old draining bin in receive cycle c + 1. They must leave in cycle
+                c + 3, and OVERRUN_CELLS must read 0 (section 5.2)
+commit_hold     as restart_hold, with a commit alone to the running port in place of RUN = 0
 ==============  ==========================================================================================
 
 The partition's own bench (``cqf_port_tb``, ``make bench-port``) drives
@@ -1541,6 +1545,9 @@ tag_edge       a one-cell frame with the tag of the bin that drained until the b
 budget_span    a frame whose words span two receive boundaries, followed by frames of the later cycle
                that fit its budget only without the first frame's bytes (section 2.1)
 budget_parity  budgets of all 8 stream entries binding in consecutive even and odd receive cycles
+budget_pause   a frame of stream A whose VLAN tag comes after the second receive boundary behind a frame
+               of stream B near its budget. It must be checked against stream A's count and forwarded
+               (section 2.1)
 =============  ==========================================================================================
 
 The sign-off bench may not reach inside the design, so the latency of

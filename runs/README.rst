@@ -579,6 +579,17 @@ without taps. A run with a record of its own is named in the last column.
      - 9,954
      - 17,343 (sign-off)
      - top-37.rst
+   * - top-38
+     - cqf_top as top-37 from its placement, with the ring clock's trunk
+       (commit ``d385686``)
+     - GDS (2 detailed-route iterations), no sign-off run
+     - -410.1 (routed, extracted)
+     - \-
+     - -58.5 (FF, routed, extracted)
+     - 4,559 (signal nets, 3 extra iterations)
+     - 9,422
+     - \-
+     - top-38.rst
 
 2. Reproducing
 ==============
