@@ -82,6 +82,16 @@ Since the freeze:
   the MAC, is counted in DROP_TX_RESET (section 9.2); and a frame whose
   words span two receive boundaries is checked against its own cycle's
   count (section 2.1).
+- Commit `b044797` repairs two functions that directed runs showed
+  failing (bench runs `restart_hold` and `commit_hold`, `restart_cut` and
+  `commit_cut` once the reference model kept the frames appended during a
+  stop in their bin, and the partition bench's `budget_pause`): at the
+  first boundary after a stop or a commit only the cells that the old
+  draining bin held at the stop go ahead of the new draining bin, and the
+  frames appended to it during the stop keep their cycle (specification
+  section 5.2); a frame whose VLAN tag comes after the second receive
+  boundary is checked against its own stream's count of its own cycle,
+  since every entry's count is kept aside (section 2.1).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
 5,462 um2 of standard cells (34,693 cells, run port-12), and the top's own
@@ -226,7 +236,19 @@ survivor, in another run on the same RTL. The check gives each proof
 about a minute, so its verdict on this mutant can differ between runs.
 The staged route's clock step counts overflow markers only, and did not
 stop when the router dropped the rule of one core clock feed
-(`clknet_core_clk_feed_registers_south_east`, GRT-0273, run top-37).
+(`clknet_core_clk_feed_registers_south_east`, GRT-0273, runs top-37 and
+top-38).
+
+While a port is stopped, the walk of the frame it has begun and an append
+to its draining bin can fall in the same cycle, since only a running
+port's appends to the draining bin are moved to the next bin. The queue
+manager then keeps the append's count and loses the walk's step, so the
+bin would count one cell too many. This was found by reading the RTL; no
+run places the two in one cycle, and it is not repaired. The reference
+model takes a stop at the time of its control step, about 45 ns before
+the ring write lands, and treats a frame that it moved one bin later as
+if the top had moved it too, which does not hold across a stop for a
+frame spanning more than a cycle; no run has such a frame.
 
 The mutant checks pass at both levels on commit `47bde9f`: at the top
 26 of 30 drawn mutants and 17 of 20 control mutants are caught, in the
