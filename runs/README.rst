@@ -590,6 +590,17 @@ without taps. A run with a record of its own is named in the last column.
      - 9,422
      - \-
      - top-38.rst
+   * - port-13
+     - cqf_port, 8 entries, every entry's count kept aside (commit
+       ``b044797``; ``make port-abstract port-typical NUM_CORES=8``)
+     - GDS, signed off
+     - +18.6 (routed, extracted)
+     - 0
+     - +1.1 (FF)
+     - \-
+     - 0
+     - 5,610
+     - port-13.rst
 
 2. Reproducing
 ==============
@@ -627,4 +638,5 @@ drawn from the placed databases of runs top-11 to top-17 (all but
 top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
 ``top-34-route.png`` and ``top-36-route.png`` are the flow's final
 pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
-colours, and ``port-12-route.png`` that of run port-12.
+colours, and ``port-12-route.png`` and ``port-13-route.png`` those of runs
+port-12 and port-13.
