@@ -12,9 +12,9 @@ partition ``cqf_port`` (``u_port0`` to ``u_port7``), 32 SRAM macros and
 the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
-The partition is signed off on the layout of run port-12. The top was
+The partition is signed off on the layout of run port-13. The top was
 built on the same RTL through routing and GDS in the staged route
-mode (run top-37, section 9), with 9,954 detailed-route violations left;
+mode (run top-39, section 9), with 10,904 detailed-route violations left;
 its whole sign-off run fails, and it is not signed off. The
 open misses are listed in section 9. Every figure below names the run
 that measured it. Figures without a run are limits or budgets of the
@@ -284,15 +284,15 @@ levels.
 ==============================  ==========  =========
 Chains                          Flops       Run
 ==============================  ==========  =========
-4N (``core_clk``)               6,765       port-12
-4N + 1 (``rx_clk``)             675         port-12
-4N + 2 (``tx_clk``)             109         port-12
-4N + 3 (``ring_clk``)           142         port-12
-32 and 33 (``core_clk``)        6,340 each  top-37
-34 (``ring_clk``)               142         top-37
+4N (``core_clk``)               6,933       port-13
+4N + 1 (``rx_clk``)             675         port-13
+4N + 2 (``tx_clk``)             109         port-13
+4N + 3 (``ring_clk``)           142         port-13
+32 and 33 (``core_clk``)        6,500 each  top-39
+34 (``ring_clk``)               142         top-39
 ==============================  ==========  =========
 
-The longest chain takes 6,765 shift cycles, 67.7 us at 100 MHz.
+The longest chain takes 6,933 shift cycles, 69.3 us at 100 MHz.
 
 4.2 Port budgets
 ----------------
@@ -675,7 +675,7 @@ Coverage and mutants         pass at both levels, the partition's check      por
 Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
-Scan flush                   every chain of both routed levels               port-12 and top-37,
+Scan flush                   every chain of both routed levels               port-13 and top-39,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL
@@ -741,67 +741,57 @@ holds no SRAM, and its figures do not depend on these models.
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's own checks, on the routed top of run top-37 and the
-partition of run port-12. Figures marked as estimates rest on the SRAMs'
+and the project's own checks, on the routed top of run top-39 and the
+partition of run port-13. Figures marked as estimates rest on the SRAMs'
 typical-only models.
 
 ===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
 ===========================  ==============================================  ======================  ================================
-Setup, func, routed          -393.1 ps at SS on 2,302 of 37,011 endpoints    not negative            top-37, ``signoff`` slack and
-                             (TNS -179.9 ns), the link RAM's read address                            route stage
-                             into the read gate of bank 7; -116.7 ps at TT
-                             on 146 and -37.0 ps at FF on 30; -245.6 ps
-                             after the tree and -235.8 ps at global route
-                             (estimate)
-Hold, func and shift         -39.1 ps at SS on 35 endpoints (scan hops),     not negative            top-37, ``signoff`` slack
-                             -80.8 ps at TT on 145 and -115.2 ps at FF on
-                             393, the ring hop from ``u_port1`` into
-                             ``u_port2`` (estimate)
-Output hold, ring            ``ring_out_data`` -198.6 ps at SS on 21 of 612  not negative            top-37, ``signoff`` slack
-                             endpoints, -85.5 ps at TT, -24.1 ps at FF: the
-                             ring clock reaches the partitions' pins at
-                             436.9 to 686.3 ps at SS and the top's ring
-                             registers at 979.3 ps
+Setup, func, routed          -448.8 ps at SS on 2,586 of 37,651 endpoints    not negative            top-39, ``signoff`` slack and
+                             (TNS -168.5 ns), the link RAM's read address                            route stage
+                             into the read address of bank 3, 256 ps of it
+                             lost to the clock; -179.1 ps at TT on 51 and
+                             -39.8 ps at FF on 10; -230.5 ps after the tree
+                             and -277.4 ps at global route (estimate)
+Hold, func and shift         -36.8 ps at SS on 21 endpoints, -46.3 ps at TT  not negative            top-39, ``signoff`` slack
+                             on 143 and -54.0 ps at FF on 383, all scan
+                             hops (estimate)
 MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
                              time at its MAC inputs, and the top placed on   edge gap alone
                              its views meets hold into them by +100.8 ps at
                              FF with ideal clocks
-Slew and capacitance         slew over 0.32 ns on 1,804 pins at SS (worst    0.32 ns, the cells'     top-37, ``signoff`` electrical
-                             0.68 ns at a write column gate's enable), 185   limits
-                             at TT, 158 at FF; capacitance over its limit
-                             on 5 or 6 pins
-Clock skew at the ports      routed 81.5 ps at SS, 80.1 ps at TT and 79.5    55.55 ps, 60 ps         top-37, ``signoff`` clocks
+Slew and capacitance         slew over 0.32 ns on 1,158 pins at SS (worst    0.32 ns, the cells'     top-39, ``signoff`` electrical
+                             0.53 ns at a macro clock buffer's input), 73    limits
+                             at TT, 29 at FF; capacitance over its limit
+                             on 1 pin at FF
+Clock skew at the ports      routed 59.2 ps at SS, 65.5 ps at TT and 69.8    55.55 ps, 60 ps         top-39, ``signoff`` clocks
                              ps at FF on ``core_clk`` on one port register
-                             (``u_dequeue/deq_valid[4]``); clock slew
-                             passes
-Clock tree, routed           partition pins 334.3 to 340.2 ps, pin to sinks  section 3.2             top-37, ``make clock-tree``
-                             194.8 to 229.2 ps, insertion 669.5 ps,
-                             unscheduled skew 147.7 ps, the top's sinks up
-                             to +119.3 ps from the partitions' mean; met
+                             (``u_dequeue/deq_valid[4]``); clock slew at TT
+                             150.5 ps on one read register
+Clock tree, routed           partition pins 340.2 to 359.8 ps, pin to sinks  section 3.2             top-39, ``make clock-tree``
+                             200.3 to 229.0 ps, insertion 678.1 ps,
+                             unscheduled skew 146.1 ps, the top's sinks up
+                             to +114.9 ps from the partitions' mean; met
                              after the tree on estimated wires (run top-27)
-Skew schedule                routed 21 of 48 macro clock pins within 20 ps   within 20 ps            top-37, ``make skew-schedule``
-                             of -80 ps, -143.3 to -49.3 ps at SS
+Skew schedule                routed 31 of 48 macro clock pins within 20 ps   within 20 ps            top-39, ``make skew-schedule``
+                             of -80 ps, -111.7 to -24.4 ps at SS
                              (estimate); 48 of 48 after the tree on
                              estimated wires
-Flat timing                  routed setup -393.1 ps at SS on 2,302           not negative            top-37 with port-12, ``make
-                             endpoints, hold -377.2 ps at SS and -168.4 ps                           flat-timing``
-                             at FF into the top's ring node, with the
+Flat timing                  routed setup -448.8 ps at SS on 2,586           not negative            top-39 with port-13, ``make
+                             endpoints, hold -57.6 ps at SS and -101.0 ps                            flat-timing``
+                             at FF into ``u_timer/time_q``, with the
                              partition's SDC in every copy (estimate)
-Cell buses                   2 of 80 path sides over their budget, the       25% and 65% of the      top-37 with port-12, ``make
-                             enqueue's top side of ``u_port0`` and           period                  cell-bus``
-                             ``u_port3`` at 763.0 and 757.2 ps against
-                             722.1 ps
-Global route                 the stock route does not converge; in the       no overflow             top-37 route stage
+Global route                 the stock route does not converge; in the       no overflow             top-39 route stage
                              staged route mode the clock nets alone route
                              without overflow on their rules, and the
-                             signal nets then leave 4,422 tracks after
-                             three extra iterations (M6 2,144, M4 1,781)
-Routing                      9,954 violations after two detailed             none                    top-37, ``signoff`` routing
-                             iterations, 1,262 shorts at sign-off
-DRC                          18 of 21 rules fail, mostly M4 spacing and      none                    top-37, ``signoff`` drc
+                             signal nets then leave 5,127 tracks after
+                             three extra iterations (M4 2,318, M6 2,188)
+Routing                      10,904 violations after two detailed            none                    top-39, ``signoff`` routing
+                             iterations, @SHORTS_TABLE@
+DRC                          19 of 22 rules fail, mostly M4 spacing and      none                    top-39, ``signoff`` drc
                              bends around the link RAMs
-LVS                          643 shorts, VDD to VSS among them               none                    top-37, ``signoff`` lvs
+LVS                          @LVS_TABLE@                                     none                    top-39, ``signoff`` lvs
 ===========================  ==============================================  ======================  ================================
 
 The stock global route does not end on this top: under overflow it drops
@@ -812,17 +802,19 @@ signal nets' overflow left. The overflow lies in the link RAMs' band and
 over the south bank row, where the merged write bus's buffer trees to the
 sixteen bank macros cross on M6.
 
-The ring clock's tree drives four partition pins from each of two spine
-buffers over about 760 um of wire, routed with the signal nets, and the
-tree builder delays the top's ring registers by 36 buffers to match; the
-ring's hold misses come from that difference (record top-37).
+The ring clock has a trunk of its own, with a tap beside each partition's
+west corner and one for the top's ring registers, so the ring's data
+meets hold between partitions and at ``ring_out_data``. The worst setup
+path loses most of its shortfall to the clock: the routed wires from the
+core clock's feed nodes to the register taps put some register groups up
+to 180 ps late (record top-39).
 
 The MAC input hold miss came from the partition's constraints, which
 referred the MAC inputs to the mean clock arrival at its registers. Since
 run port-10 they count from its clock pin, where the top refers its MAC
 pins, so that the partition pads them itself (section 4.2).
 
-The top's GDS of run top-37 carries the router's leftover violations, so
+The top's GDS of run top-39 carries the router's leftover violations, so
 it cannot be taped out as it stands.
 
 10. Hand-off views

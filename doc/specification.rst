@@ -1232,34 +1232,34 @@ clock pins of each link RAM and free list. A pin's offset is its arrival,
 midway between early and late, less the mean of the unscheduled sinks at
 the same corner. The table below is written by ``scripts/skew_table.py``
 from the check's output. Its figures are those of the routed top of run
-top-37 (record top-37), on the repaired RTL; run top-36 (record top-36)
-had 32 of 48 pins within 20 ps, and run top-17, after the clock tree on
-estimated wires, 48 of 48. Each
+top-39 (record top-39), on the RTL of commit ``b044797``; runs top-36 and
+top-37 had 32 and 21 of 48 pins within 20 ps, and run top-17, after the
+clock tree on estimated wires, 48 of 48. Each
 row covers one memory in banks 0 to 3 or in banks 4 to 7. The table is
 regenerated with the command below, which reads the check's
 ``achieved.csv`` from the build, or the file given as ``SKEW_ACHIEVED``.
-Run top-37's figures were read from that run's build in this way::
+Run top-39's figures were read from that run's build in this way::
 
-    make skew-table SKEW_RUN=top-37 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-37"
+    make skew-table SKEW_RUN=top-39 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-39"
 
 .. BEGIN skew_achieved
 
-.. Written by scripts/skew_table.py from achieved.csv (run top-37), to be
+.. Written by scripts/skew_table.py from achieved.csv (run top-39), to be
    regenerated rather than edited.
 
 =============  ======  ============  ===============  ================  ================  =======================  ============
 Memory         Banks   Clock pins    Planned SS (ps)  Achieved SS (ps)  Achieved FF (ps)  Farthest from plan (ps)  Within 20 ps
 =============  ======  ============  ===============  ================  ================  =======================  ============
-Shared buffer  0 to 3  8 clk         -80              -76.4 to -49.3    -37.3 to -7.6     +30.7 (bank 2 half 1)    4 of 8
-Shared buffer  4 to 7  8 clk         -80              -120.8 to -92.3   -101.7 to -70.1   -40.8 (bank 6 half 1)    2 of 8
-Link RAM       0 to 3  8 wclk, rclk  -80              -126.3 to -84.5   -101.2 to -63.7   -46.3 (bank 3 rclk)      5 of 8
-Link RAM       4 to 7  8 wclk, rclk  -80              -143.3 to -90.7   -108.3 to -66.2   -63.3 (bank 7 rclk)      4 of 8
-Free list      0 to 3  8 wclk, rclk  -80              -139.5 to -95.3   -113.5 to -70.7   -59.5 (bank 2 rclk)      4 of 8
-Free list      4 to 7  8 wclk, rclk  -80              -136.7 to -95.6   -110.6 to -70.8   -56.7 (bank 6 wclk)      2 of 8
+Shared buffer  0 to 3  8 clk         -80              -49.8 to -24.4    -19.8 to 9.1      +55.6 (bank 2 half 1)    0 of 8
+Shared buffer  4 to 7  8 clk         -80              -98.5 to -72.5    -85.3 to -58.7    -18.5 (bank 7 half 0)    8 of 8
+Link RAM       0 to 3  8 wclk, rclk  -80              -111.7 to -61.4   -92.5 to -44.8    -31.7 (bank 3 rclk)      7 of 8
+Link RAM       4 to 7  8 wclk, rclk  -80              -99.1 to -71.2    -89.5 to -54.5    -19.1 (bank 7 rclk)      8 of 8
+Free list      0 to 3  8 wclk, rclk  -80              -106.2 to -73.8   -95.5 to -57.1    -26.2 (bank 2 rclk)      4 of 8
+Free list      4 to 7  8 wclk, rclk  -80              -106.4 to -74.6   -95.5 to -57.9    -26.4 (bank 6 rclk)      4 of 8
 =============  ======  ============  ===============  ================  ================  =======================  ============
 
-Figures of run top-37, routed and extracted, read by make skew-schedule on
-the build of record top-37. 21 of 48 pins are within 20 ps of plan at SS.
+Figures of run top-39, routed and extracted, read by make skew-schedule on
+the build of record top-39. 31 of 48 pins are within 20 ps of plan at SS.
 
 .. END skew_achieved
 

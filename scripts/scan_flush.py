@@ -206,9 +206,13 @@ def netlist_facts(module, models):
     for left, right in module.assigns:
         drivers[left] = ("assign", {"A": [right]})
 
-    # Input port behind a net, through the cells that follow
+    # Input port behind a net, through the cells that follow. The routed
+    # top's scan enable passes 64 repeaters on its way to the read
+    # registers, so the walk is bounded by the nets seen, not by a depth.
     def input_port(net, follow):
-        for _ in range(64):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net is None:
                 return None
             if not net.startswith("\\"):

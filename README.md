@@ -11,15 +11,15 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_top routed in the staged route mode (run top-37, not signed off)](runs/pictures/top-37-route.png)
+![cqf_top routed in the staged route mode (run top-39, not signed off)](runs/pictures/top-39-route.png)
 
-The picture is the flow's final picture of run top-37 (commit `86d121f`,
-record top-37), scaled down: the top routed in the staged route mode on
-the repaired RTL, with the eight partitions in two rows, the two bank
-rows between them and the link RAMs and free lists upright in the spine.
-The white marks are the 9,954 violations that the detailed router left
-after two iterations, along the spine's west end and in two bands across
-its centre. The layout is not signed off.
+The picture is the flow's final picture of run top-39 (commit `d385686`,
+record top-39), scaled down: the top routed in the staged route mode on
+the RTL of commit `b044797`, with the eight partitions in two rows, the
+two bank rows between them and the link RAMs and free lists upright in
+the spine. The white marks are the 10,904 violations that the detailed
+router left after two iterations, along the spine's west end and in two
+bands across its centre. The layout is not signed off.
 
 The design is described in `doc/specification.rst` (the datasheet, with
 floorplan, clocking and the derived sizes), `doc/interface.rst` (ports,
@@ -94,129 +94,134 @@ Since the freeze:
   since every entry's count is kept aside (section 2.1).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
-5,462 um2 of standard cells (34,693 cells, run port-12), and the top's own
-logic takes 17,343 um2 (104,195 cells, run top-37) beside 40 macros: 16
+5,610 um2 of standard cells (35,677 cells, run port-13), and the top's own
+logic takes 17,841 um2 (107,899 cells, run top-39) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants.
-Flow figures come from run port-12 (the partition on the repaired RTL,
-routed and signed off) and run top-37 (the top on the repaired RTL,
-routed in the staged route mode, with its whole sign-off run and the own
-checks), with earlier runs where a figure was not measured again; their
-records are in `runs/`.
+Flow figures come from run port-13 (the partition on the RTL of commit
+`b044797`, routed and signed off) and run top-39 (the top on the same RTL
+with the ring clock's trunk, routed in the staged route mode, with its
+whole sign-off run and the own checks), with earlier runs where a figure
+was not measured again; their records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
-| Coverage, lines and branches | 90% | partition 99.27% / 97.98%, top 98.65% / 97.68% (commit `07f586e`) | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `47bde9f`) | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `47bde9f`) | `signoff --only mutants` |
-| Partition setup at SS, routed | not negative | +17.6 ps inside, +14.1 ps on the cell bus's outputs | port-12, `signoff` |
-| Partition hold, DRC, LVS, crossings | clean | pass (hold +6.4 ps at FF) | port-12, `signoff` |
-| Top setup at SS | not negative | -393.1 ps routed at sign-off on 2,302 of 37,011 endpoints (TNS -179.9 ns; the link RAM's read address into the read gate of bank 7), -245.6 ps after the tree and -235.8 ps at global route; run top-36 -367.0 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-37 `signoff` slack and route stage; top-36; top-32 |
-| Top hold, routed | not negative | -39.1 ps at SS on 35 endpoints, -80.8 ps at TT on 145 and -115.2 ps at FF on 393 (the ring hop from `u_port1` into `u_port2`); output hold on `ring_out_data` -198.6 ps at SS; the ring misses come from the ring clock's tree (record top-37); run top-36 -35.3 ps at FF, no ring miss | top-37 `signoff` slack; top-36 |
-| Partition size | 29,000 cells planned, at most 1.5 times that | 29,372 synthesized, 34,693 routed | port-12, `signoff` |
+| Coverage, lines and branches | 90% | partition 99.3% / 97.8%, top 98.0% / 96.9% (commit `d385686`) | `signoff --only coverage` |
+| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `d385686`) | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `d385686`) | `signoff --only mutants` |
+| Partition setup at SS, routed | not negative | +26.6 ps inside, +18.6 ps on the cell bus's outputs | port-13, `signoff` |
+| Partition hold, DRC, LVS, crossings | clean | pass (hold +1.1 ps at FF) | port-13, `signoff` |
+| Top setup at SS | not negative | -448.8 ps routed at sign-off on 2,586 of 37,651 endpoints (TNS -168.5 ns; the link RAM's read address into the read address of bank 3, whose launch register's clock tap loses 180 ps on its routed wire), -230.5 ps after the tree and -277.4 ps at global route; run top-36 -367.0 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-39 `signoff` slack and route stage; top-36; top-32 |
+| Top hold, routed | not negative | -36.8 ps at SS on 21 endpoints, -46.3 ps at TT on 143 and -54.0 ps at FF on 383, all scan hops into the SI pins of `u_qman` and `u_timer` registers; the ring's hold and output hold pass on its own trunk; run top-36 -35.3 ps at FF, run top-37 ring output hold -198.6 ps at SS | top-39 `signoff` slack; top-36; top-37 |
+| Partition size | 29,000 cells planned, at most 1.5 times that | 30,105 synthesized, 35,677 routed | port-13, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
-| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,462 um2 of cells routed | port-12, `signoff` |
+| Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,610 um2 of cells routed | port-13, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | routed 334.3 to 340.2 ps; pin to sinks 194.8 to 229.2 ps, below the window; 297.8 to 298.5 ps after the tree on estimated wires (top-27) | top-37 `make clock-tree`; top-27 |
-| core_clk insertion, any sink | at most 595 ps | routed 669.5 ps, unscheduled skew 147.7 ps, the top's registers -28.4 to +119.3 ps from the partitions' mean against 25 ps; 581.0 ps and 94.5 ps after the tree on estimated wires (top-27) | top-37 `make clock-tree`; top-27 |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 21 of 48 within 20 ps, -143.3 to -49.3 ps at SS (-113.5 to -7.6 ps at FF): the buffer macros of banks 2 and 3 late, those of banks 4, 6 and 7 and most free lists early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-37 `make skew-schedule`; top-27 |
-| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 81.5 ps at SS on one port register (`u_dequeue/deq_valid[4]`) against 55.55 ps; clock slew at TT passes (52.0 ps) | top-37 `signoff` clocks and `make top-clocks` |
-| Top static drop | 2.4% per rail at the top | 1.51% on VDD, 1.12% on VSS, routed | top-37 `signoff` ir |
-| Port clocks in a partition | 350 ps, 80 ps skew | rx 108.0 / 5.7 ps, tx 70.9 / 5.5 ps | port-12, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.00%, top 1.12%, routed | port-12, top-37, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 13.0%, top 17.4%, whole design 14.2%, routed | port-12, top-37, `make slvt-share` |
-| M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-12, `make geometry` |
-| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-37, `make geometry` |
+| core_clk, partition pins | 290 to 310 ps | routed 340.2 to 359.8 ps; pin to sinks 200.3 to 229.0 ps; 297.8 to 298.5 ps after the tree on estimated wires (top-27) | top-39 `make clock-tree`; top-27 |
+| core_clk insertion, any sink | at most 595 ps | routed 678.1 ps, unscheduled skew 146.1 ps, the top's registers -31.2 to +114.9 ps from the partitions' mean against 25 ps; 581.0 ps and 94.5 ps after the tree on estimated wires (top-27) | top-39 `make clock-tree`; top-27 |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 31 of 48 within 20 ps, -111.7 to -24.4 ps at SS (-95.5 to +9.1 ps at FF): the buffer macros of banks 0 to 3 late, four free lists early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-39 `make skew-schedule`; top-27 |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 59.2 ps at SS, 65.5 ps at TT and 69.8 ps at FF on one port register (`u_dequeue/deq_valid[4]`) against 55.55 ps; clock slew at TT 150.5 ps on one pin (`u_buffer/read_data[1550]`) | top-39 `signoff` clocks and `make top-clocks` |
+| Top static drop | 2.4% per rail at the top | @IR@, routed | top-39 `signoff` ir |
+| Port clocks in a partition | 350 ps, 80 ps skew | rx 106.8 / 6.5 ps, tx 75.3 / 6.8 ps | port-13, `make port-clocks` |
+| Hold buffers | under 10% of cell area | partition 8.28%, top 1.06%, routed | port-13, top-39, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 13.9%, top 16.8%, whole design 14.7%, routed | port-13, top-39, `make slvt-share` |
+| M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-13, `make geometry` |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-39, `make geometry` |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-12 (6,765, 675, 109 and 142 flops) and the top's 3 on run top-37 (6,340, 6,340 and 142) | port-12, top-37, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
+| Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-13 (6,933, 675, 109 and 142 flops) and the top's 3 on run top-39 (6,500, 6,500 and 142) | port-13, top-39, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | routed setup -393.1 ps at SS, hold -377.2 ps at SS and -168.4 ps at FF (ring data into the top's ring node), with the partition's own SDC in every copy; run top-36: setup -366.9 ps, hold -63.9 and -90.8 ps | top-37 with port-12, `make flat-timing`; top-36 |
-| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 2 of 80 sides over, the enqueue's top side of `u_port0` and `u_port3` at 763.0 and 757.2 ps against 722.1 ps | top-37 with port-12, `make cell-bus` |
-| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl passes, 6 of 6 | top-37, `signoff` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written | port-12, `signoff` |
+| Flat timing, both levels | not negative | routed setup -448.8 ps at SS, hold -57.6 ps at SS and -101.0 ps at FF (into `u_timer/time_q`), with the partition's own SDC in every copy; run top-37: hold -377.2 ps at SS into the top's ring node | top-39 with port-13, `make flat-timing`; top-37 |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 40 paths within both budgets; run top-37 had 2 of 80 sides over | top-39 with port-13, `make cell-bus` |
+| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl fails, 4 of 6: 2,055 registers and 584 macro inputs not proved, after its pairing by name leaves registers of unchanged modules without a partner, on the synthesized netlist too (tool: row cqf_top:rtl); equiv and gate-level simulation pass; on run top-37 6 of 6 | top-39, `signoff`; top-37 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written | port-13, `signoff` |
 | Runs repeat at a pinned thread count | the same figures | run top-35, built again from an empty build folder at 8 threads, repeated run top-34 to the last count: placed area, timing after the tree and at global route, 4,877 tracks of overflow, 61,055 and 18,053 detailed-route violations, the extracted timing | top-35 |
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
-| Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 137.6 to 189.0 ps | port-12 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed: in the staged route mode the clock nets route alone without overflow, the signal nets then leave 4,422 tracks of overflow after three extra iterations (M6 2,144, M4 1,781), and detailed routing leaves 9,954 violations after two iterations (1,262 shorts at sign-off); run top-36 3,155 tracks and 9,343 violations; GDS streamed with the partitions merged | top-37 `signoff`; top-36 |
+| Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 121.0 to 185.2 ps | port-13 routed, `make port-inputs` |
+| Top routing, GDS, sign-off | SIGNOFF PASS | @ROUTE@ | top-39 `signoff`; top-36 |
 
 ## Status
 
-The partition is signed off: on the layout of run port-12, built on the
-repaired RTL of commit `d8c3892`, `signoff run signoff/cqf_port.toml
---record` ended SIGNOFF PASS with 27 checks passed, timing at every
-corner, gate-level simulation, DRC, LVS, drop and mutants among them, and
-wrote its figures to `runs/signoff.csv` (`runs/port-12.rst`). Its
-cell-bus inputs carry their hold delay behind the input buffer, its MAC
-ports count from its clock pin, so that it pads its own MAC inputs for
-hold, and its M6 bands leave 360 of 1,063 tracks to the top.
+The partition is signed off: on the layout of run port-13, built on the
+RTL of commit `b044797`, `signoff run signoff/cqf_port.toml --record`
+ended SIGNOFF PASS with 27 checks passed, timing at every corner,
+gate-level simulation, DRC, LVS, drop and mutants among them, and wrote
+its figures to `runs/signoff.csv` (`runs/port-13.rst`). Its cell-bus
+inputs carry their hold delay behind the input buffer, its MAC ports
+count from its clock pin, so that it pads its own MAC inputs for hold,
+and its M6 bands leave 360 of 1,063 tracks to the top.
 
-![cqf_port routed (run port-12)](runs/pictures/port-12-route.png)
+![cqf_port routed (run port-13)](runs/pictures/port-13-route.png)
 
-The picture shows the routed partition of run port-12 (136.08 x 68.04 um),
+The picture shows the routed partition of run port-13 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
-The top is not signed off. Run top-37 built it on the same RTL and run
-port-12's views, from synthesis to GDS in the staged route mode (commit
-`86d121f`, `runs/top-37.rst`), and its whole sign-off run (`make
-signoff-top TOP_ROUTE=staged`) ended SIGNOFF FAIL with 23 checks passed:
-the function checks (bench, coverage, mutants, gate-level simulation),
-rtl and equiv, placement, crossings, parasitics, corners, the grid,
-power, static drop, the macros, constraints, exceptions, the SDC and the
-levels pass. Open, each in `signoff/pending` with its figure:
+The top is not signed off. Run top-39 built it on the same RTL with the
+ring clock's own trunk (commit `d385686`), from synthesis to GDS in the
+staged route mode, on run port-12's partition views, which have the same
+outline and pins (`runs/top-39.rst`). Its whole sign-off run, on run
+port-13's views, ended @VERDICT@. Open, each in `signoff/pending` with its
+figure:
 
 - Routing, DRC and LVS: the clock nets route alone on M6 and M7 without
-  overflow and keep the trunk's rules; the signal nets then leave 4,422
-  tracks of overflow after three extra iterations (M6 2,144, M4 1,781),
-  and detailed routing 9,954 violations after two iterations, in the
-  spine's west end and across its centre around the link RAMs (1,262
-  shorts at sign-off, 643 shorts in LVS). The overflow lies in the link
-  RAMs' band and over the south bank row, where the merged write bus's
-  buffer trees to all sixteen bank macros cross on M6, the only
-  horizontal layer over the macros. The floorplan trials of the spine
-  (runs top-19 and top-22 to top-31) each raised the overflow or lost the
-  bank read or the pair choice; standing the free lists upright (run
-  top-36) halved the violations.
-- Setup: -393.1 ps at SS on 2,302 endpoints, the worst from the link
-  RAM's read address into its read gate across the congested spine; the
-  top's ECO stage repairs nothing (ECO_ROUNDS = 0), since no round of
-  repair on the routed top reaches that far.
-- Hold: the ring's data misses at every corner (output hold -198.6 ps at
-  SS, the hop from `u_port1` into `u_port2` -115.2 ps at FF, flat timing
-  -377.2 ps at SS into the top's ring node). The ring clock's two spine
-  buffers each drive four partition pins over about 760 um of wire, which
-  run top-37 routed with the signal nets (150 um of M2 in one net), so
-  that the pins see ring_clk at 436.9 to 686.3 ps at SS and the top's ring
-  registers, behind 36 delay buffers of the tree builder, at 979.3 ps.
-  Routed on the clock layers in the clock step, that net had left 69
-  overflow markers over `u_port2` and `u_port6`. The next layout needs a
-  ring tree with a buffer beside each partition pin, as the core clock's
-  trunk has; it has not been built. The other hold misses are scan hops
-  (-39.1 ps at SS).
-- Clocks and electrical: port skew on core_clk 81.5 ps at SS against
-  55.55 ps on one port register; slew over its limit on 1,804 pins at SS
-  and capacitance on 5 to 6 pins; the top's 1,170 ports are left
-  unbuffered, since each MAC pin faces its partition's pin across the
-  2 um edge gap.
+  overflow and keep every rule; the signal nets then leave 5,127 tracks
+  of overflow after three extra iterations (M4 2,318, M6 2,188), and
+  detailed routing 10,904 violations after two iterations, in the spine's
+  west end and across its centre around the link RAMs (@SHORTS@). The
+  overflow lies in the link RAMs' band and over the south bank row, where
+  the merged write bus's buffer trees to all sixteen bank macros cross on
+  M6, the only horizontal layer over the macros. Run top-36 left 3,155
+  tracks and 9,343 violations.
+- Setup: -448.8 ps at SS on 2,586 endpoints, from the link RAM's read
+  address into the read address of bank 3. The launch register's clock
+  tap takes 179.9 ps on its routed wire from its feed node, so the path
+  loses 256 ps to the clock; the four other register taps read are
+  reached at 440.8 to 547.2 ps. The top's ECO stage repairs nothing
+  (ECO_ROUNDS = 0). Run top-36 read -367.0 ps.
+- Hold: scan hops only, -36.8 ps at SS, -46.3 ps at TT and -54.0 ps at FF
+  (run top-36 -35.3 ps at FF). The ring's data meets hold at every corner
+  and at its output: its trunk reaches the eight partition pins at 415.0
+  to 434.2 ps and the top's ring registers' tap at 405.9 ps, where run
+  top-37's tree had missed output hold by 198.6 ps.
+- Clocks and electrical: port skew on core_clk 59.2 ps at SS and 69.8 ps
+  at FF against 55.55 ps on one port register (run top-36 57.3 ps at FF);
+  clock slew at TT 150.5 ps on one pin; slew over its limit on 1,158
+  pins at SS (run top-36 1,224) and capacitance on 1 pin at FF; the top's
+  1,185 ports are left unbuffered, since each MAC pin faces its
+  partition's pin across the 2 um edge gap.
+- Macros: the partition LEF in the top's database is run port-12's, which
+  differs from run port-13's in the threshold implant shapes of its
+  obstructions. A build from a clean checkout lays the top out on the
+  signed-off partition's views.
+- RTL to netlist: sign-off's rtl check fails 4 of 6 items, on the
+  synthesized netlist too, where its pairing by name leaves registers of
+  modules that the repairs did not change without a partner. It is a
+  `tool:` row (below).
 - The clock tree and schedule across both levels, read by the own checks
-  on the routed top: the partitions' pins see core_clk at 334.3 to
-  340.2 ps against 290 to 310 ps, insertion reaches 669.5 ps against
-  595 ps and unscheduled skew 147.7 ps against 100 ps, and 21 of 48 macro
+  on the routed top: the partitions' pins see core_clk at 340.2 to
+  359.8 ps against 290 to 310 ps, insertion reaches 678.1 ps against
+  595 ps and unscheduled skew 146.1 ps against 100 ps, and 31 of 48 macro
   clock pins are within 20 ps of plan. After the tree, on estimated
   wires, these were met (run top-27).
-- Cell buses (DR-14): 2 of 80 path sides over their budget.
+
+Against the figures stated before the repairs of commit `b044797` (run
+top-36), run top-39 is better in slew, in the macro clock schedule and
+on the cell buses, which now all meet their budgets, and worse in setup
+at SS (-448.8 against -367.0 ps), scan-hop hold at FF (-54.0 against
+-35.3 ps), detailed-route violations (10,904 against 9,343) and port
+skew at FF (69.8 against 57.3 ps). No further layout was run.
 
 The hand-off views were last written from runs port-11 and top-34 of the
 `make signoff` run of record signoff-01 and checked there (`make
 handoff-check`, 63 of 63 items); they have not been written from runs
-port-12 and top-37. `make signoff` has not been run from a clean checkout
+port-13 and top-39. `make signoff` has not been run from a clean checkout
 since that run.
 
 Weaknesses known and not yet covered: the bench's run `init` starves one
@@ -317,9 +322,13 @@ hierarchy, the skew schedule, the top's clock slews and port registers,
 the hold-buffer and SLVT shares, and the partition's geometry. Where
 `signoff` cannot serve the design, the item stays open in a `signoff/pending`
 row whose reason starts with `tool:`, and the smallest own check stands in.
-No such row stands: the top's rtl check, which failed on the scan-swapped
-netlist of runs top-34 to top-36 (record rtl-01), passes on run top-37
-with the same signoff 1.6d; what changed for it has not been traced.
+One such row stands, cqf_top:rtl. The top's rtl check pairs registers by
+name. On run top-39 it leaves registers of unchanged modules without a
+partner and fails on the synthesized netlist as on the final one, with
+the signature of record rtl-01, where on run top-37 it passed 6 of 6. The
+stand-in of record rtl-01, the rtl check on the synthesized netlist,
+fails for the same cause, so no own check stands in for the RTL-to-netlist
+step; equiv and gate-level simulation of the final netlist pass.
 
 ## Use
 
