@@ -580,12 +580,12 @@ Top, VDD, current grid   2.4%         16.8 mV            1.18% (8.29 mV) at a pa
                                                          buffers                                 ``make grid-drop``
 Top, VSS, current grid   2.4%         16.8 mV            1.10% (7.73 mV) at the supply pins of   grid-01 on top-10,
                                                          ``u_port1``                             ``make grid-drop``
-Top, VDD, routed         2.4%         16.8 mV            1.51% (10.5 mV)                         top-37, ``signoff``
-Top, VSS, routed         2.4%         16.8 mV            1.12% (7.83 mV)                         top-37, ``signoff``
+Top, VDD, routed         2.4%         16.8 mV            1.40% (9.80 mV)                         top-39, ``signoff``
+Top, VSS, routed         2.4%         16.8 mV            1.20% (8.41 mV)                         top-39, ``signoff``
 =======================  ===========  =================  ======================================  =====================
 
-The current grid was read by sign-off on the routed layout of run top-37:
-its ir check passes on both rails, 1.51% on VDD and 1.12% on VSS
+The current grid was read by sign-off on the routed layout of run top-39:
+its ir check passes on both rails, 1.40% on VDD and 1.20% on VSS
 against the top's share of 2.4%. The notes below are on the earlier layout.
 
 On run top-10's own grid both rails of the top miss their share, and the
@@ -788,10 +788,10 @@ Global route                 the stock route does not converge; in the       no 
                              signal nets then leave 5,127 tracks after
                              three extra iterations (M4 2,318, M6 2,188)
 Routing                      10,904 violations after two detailed            none                    top-39, ``signoff`` routing
-                             iterations, @SHORTS_TABLE@
+                             iterations, 1,489 shorts at sign-off
 DRC                          19 of 22 rules fail, mostly M4 spacing and      none                    top-39, ``signoff`` drc
                              bends around the link RAMs
-LVS                          @LVS_TABLE@                                     none                    top-39, ``signoff`` lvs
+LVS                          769 shorts, VDD to VSS among them               none                    top-39, ``signoff`` lvs
 ===========================  ==============================================  ======================  ================================
 
 The stock global route does not end on this top: under overflow it drops

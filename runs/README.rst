@@ -601,6 +601,18 @@ without taps. A run with a record of its own is named in the last column.
      - 0
      - 5,610
      - port-13.rst
+   * - top-39
+     - cqf_top on the RTL of commit ``b044797`` with the ring clock's
+       trunk (commit ``d385686``), laid out on run port-12's partition
+       views
+     - GDS (2 detailed-route iterations), SIGNOFF FAIL
+     - -448.8 (sign-off)
+     - -168,472
+     - -54.0 (FF, scan hops, sign-off)
+     - 5,127 (signal nets, 3 extra iterations)
+     - 10,904
+     - 17,841
+     - top-39.rst
 
 2. Reproducing
 ==============
@@ -639,4 +651,4 @@ top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
 ``top-34-route.png`` and ``top-36-route.png`` are the flow's final
 pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
 colours, and ``port-12-route.png`` and ``port-13-route.png`` those of runs
-port-12 and port-13.
+port-12 and port-13, and ``top-39-route.png`` that of run top-39.

@@ -19,11 +19,11 @@ cqf_top,core_area_um2,264950
 cqf_top,die_area_um2,269490
 cqf_top,excepted_endpoints,428
 cqf_top,exceptions,16
-cqf_top,hold_slack_ns,-0.19856
+cqf_top,hold_slack_ns,-0.054002
 cqf_top,max_delays_ns,1.111
 cqf_top,period_ns,1.111
 cqf_top,power_mw,203.899
-cqf_top,setup_slack_ns,-0.393116
+cqf_top,setup_slack_ns,-0.44884
 cqf_top,synth_cells,81794
 cqf_top,timed_endpoints,75160
 cqf_top,wire_length_um,3.6598e+06

@@ -127,7 +127,7 @@ was not measured again; their records are in `runs/`.
 | core_clk insertion, any sink | at most 595 ps | routed 678.1 ps, unscheduled skew 146.1 ps, the top's registers -31.2 to +114.9 ps from the partitions' mean against 25 ps; 581.0 ps and 94.5 ps after the tree on estimated wires (top-27) | top-39 `make clock-tree`; top-27 |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | routed 31 of 48 within 20 ps, -111.7 to -24.4 ps at SS (-95.5 to +9.1 ps at FF): the buffer macros of banks 0 to 3 late, four free lists early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-39 `make skew-schedule`; top-27 |
 | Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 59.2 ps at SS, 65.5 ps at TT and 69.8 ps at FF on one port register (`u_dequeue/deq_valid[4]`) against 55.55 ps; clock slew at TT 150.5 ps on one pin (`u_buffer/read_data[1550]`) | top-39 `signoff` clocks and `make top-clocks` |
-| Top static drop | 2.4% per rail at the top | @IR@, routed | top-39 `signoff` ir |
+| Top static drop | 2.4% per rail at the top | 1.40% on VDD, 1.20% on VSS, routed | top-39 `signoff` ir |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.8 / 6.5 ps, tx 75.3 / 6.8 ps | port-13, `make port-clocks` |
 | Hold buffers | under 10% of cell area | partition 8.28%, top 1.06%, routed | port-13, top-39, `make hold-buffers` |
 | SLVT share | at most 35% of cells | partition 13.9%, top 16.8%, whole design 14.7%, routed | port-13, top-39, `make slvt-share` |
@@ -144,7 +144,7 @@ was not measured again; their records are in `runs/`.
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 121.0 to 185.2 ps | port-13 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | @ROUTE@ | top-39 `signoff`; top-36 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: in the staged route mode the clock nets route alone without overflow, the signal nets then leave 5,127 tracks of overflow after three extra iterations (M4 2,318, M6 2,188), and detailed routing leaves 10,904 violations after two iterations (1,489 shorts at sign-off); run top-36 3,155 tracks and 9,343 violations; GDS streamed with run port-13's partition merged | top-39 `signoff`; top-36 |
 
 ## Status
 
@@ -167,14 +167,21 @@ The top is not signed off. Run top-39 built it on the same RTL with the
 ring clock's own trunk (commit `d385686`), from synthesis to GDS in the
 staged route mode, on run port-12's partition views, which have the same
 outline and pins (`runs/top-39.rst`). Its whole sign-off run, on run
-port-13's views, ended @VERDICT@. Open, each in `signoff/pending` with its
-figure:
+port-13's views, ended SIGNOFF FAIL with 21 checks passed (failed: rtl,
+macros, record; open: routing, drc, lvs, slack, clocks, electrical), in
+102 minutes. The function checks (bench, coverage, mutants, gate-level
+simulation), equiv, placement, crossings, parasitics, corners, the grid,
+power, static drop, constraints, exceptions, the SDC and the levels pass.
+The record check fails on three figures that moved with the RTL (86,282
+synthesized cells against 81,794, 17,841 um2 of cells against 17,226,
+208.6 mW against 203.9), which were not recorded again; the slack figures
+were. Open, each in `signoff/pending` with its figure:
 
 - Routing, DRC and LVS: the clock nets route alone on M6 and M7 without
   overflow and keep every rule; the signal nets then leave 5,127 tracks
   of overflow after three extra iterations (M4 2,318, M6 2,188), and
   detailed routing 10,904 violations after two iterations, in the spine's
-  west end and across its centre around the link RAMs (@SHORTS@). The
+  west end and across its centre around the link RAMs (1,489 shorts at sign-off, 769 shorts in LVS). The
   overflow lies in the link RAMs' band and over the south bank row, where
   the merged write bus's buffer trees to all sixteen bank macros cross on
   M6, the only horizontal layer over the macros. Run top-36 left 3,155
