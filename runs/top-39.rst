@@ -182,8 +182,8 @@ while run on run top-37's synthesized database from a checkout of the
 RTL before commit ``b044797`` it passes 6 of 6 (4 minutes each). The
 registers that it leaves without a partner (``u_dequeue.round_robin``,
 ``advance_port``, ``u_buffer.read_here``, ``u_bufmgr.g_bank[*].fill_word``)
-are in modules that the commit did not change, and the netlist's names
-for them are those of run top-37.
+are in modules that the commit did not change, and the netlist names
+the ``u_buffer.read_here`` registers as run top-37's netlist does.
 
 5. Own checks
 =============
