@@ -1302,6 +1302,74 @@ def commit_hold():
     return hold("commit_hold", 27, 504, commit=True)
 
 
+# Every other port sends to EGRESS. RUN = 0 lands about 45 ns after its
+# step, while the top reads the third long frame.
+STOP_SENDERS = [port for port in range(PORTS) if port != EGRESS]
+STOP_NS = 1040
+BEGUN_LENGTH = 1500
+SMALL_FRAMES = 6
+SMALL_LEAD_NS = 8
+
+
+def stop_append(name, seed, vlan, ahead):
+    case = Case(name, seed=seed)
+    streams = {}
+    for port in STOP_SENDERS:
+        streams[port] = Stream(da=0, vlan=vlan + port, egress=EGRESS, budget=BIG_BUDGET)
+        case.stream(port, 0, streams[port])
+    start_all(case, range(PORTS))
+    schedule = case.schedules[EGRESS]
+
+    # Three long frames of receive cycle c - 2 drain in cycle c. The third
+    # is still being read when the stop lands, until past boundary c + 1.
+    c = 2
+    begun = [case.frame(port, BEGUN_LENGTH, streams[port], at_ns=schedule.rx_boundary(c - 2) + 100 + 50 * n)
+             for n, port in enumerate(STOP_SENDERS[:3])]
+
+    # Short frames of receive cycle c + 1 join the stopped port's draining
+    # bin, c mod 3, while the top still walks the begun frame. The senders'
+    # frames end together, so the appends come in bursts of seven consecutive
+    # core cycles about 24 cycles apart. The walk steps every 18 or 19
+    # cycles, so at least one of any five steps falls in a burst.
+    small = []
+    for port in STOP_SENDERS:
+        small.append(case.frame(port, 64, streams[port], at_ns=schedule.rx_boundary(c + 1) + SMALL_LEAD_NS))
+        small += [case.frame(port, 64, streams[port]) for _ in range(SMALL_FRAMES - 1)]
+    case.engine.run()
+    if any(f.fate != "fwd" or f.drain != schedule.tx_boundary(c) for f in begun):
+        raise ValueError(f"{name}: the long frames do not drain in cycle c")
+    if any(f.fate != "fwd" or f.drain != schedule.tx_boundary(c + 3) for f in small):
+        raise ValueError(f"{name}: the short frames do not drain in cycle c + 3")
+
+    # S and I are written while the port runs, and RUN = 1 follows RUN = 0.
+    # A start on cycle c + 2 moves the draining bin, one on c + 3 keeps it.
+    restart = Schedule(start=schedule.tx_boundary(c + ahead), index=(c + ahead) % 3)
+    stop = schedule.tx_boundary(c) + STOP_NS
+    case.wait(stop - 2 * RING_OP_NS - 100)
+    case.write(0, top_port_reg(EGRESS, START_LO), restart.start & 0xFFFFFFFF)
+    case.write(0, top_port_reg(EGRESS, START_INDEX), restart.index)
+    case.wait(stop)
+    case.stop(EGRESS)
+    case.write(0, top_port_reg(EGRESS, PORT_CTRL), 1)
+    case.gate(EGRESS, restart)
+
+    # The cells held at the stop are all read before the restart, so none is carried
+    case.drain(schedule.tx_boundary(c + 5))
+    case.read(0, top_port_reg(EGRESS, OVERRUN_CELLS), 0)
+    case.read_part_counters(EGRESS, ["tx_frames", "drop_tag"])
+    case.no_leaks(3000)
+    case.finish(schedule.tx_boundary(c + 7))
+    return case
+
+
+def stop_append_move():
+    return stop_append("stop_append_move", 28, 530, ahead=2)
+
+
+def stop_append_same():
+    return stop_append("stop_append_same", 29, 540, ahead=3)
+
+
 # ----------------------------------------------------------------------------
 # Budget of a frame over two receive boundaries
 # ----------------------------------------------------------------------------
@@ -1374,7 +1442,7 @@ def budget_age():
 
 
 RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, restart_cut, restart_tag,
-        tx_reset_count, commit_cut, budget_age, restart_hold, commit_hold]
+        tx_reset_count, commit_cut, budget_age, restart_hold, commit_hold, stop_append_move, stop_append_same]
 
 
 def main():
