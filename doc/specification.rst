@@ -457,6 +457,13 @@ cell ahead of it. At the first boundary it splits the chain there: the
 part ahead joins the new draining bin, and the old bin keeps the appended
 frames, with that head and their count.
 
+While the port is stopped, the walk of its begun frame and an append to the
+same bin can fall in one cycle. The bin's count then grows by the appended
+cells less the cell read. Where the step reads the bin's last cell, which
+has no successor to advance to, the appended frame's first cell becomes the
+bin's head. Both sums are prepared from registers, so the late walk issue
+only selects between them.
+
 5.3 Operations, link write queues and bypass
 --------------------------------------------
 
@@ -1510,26 +1517,32 @@ The bench holds twelve runs at most, so the directed runs below are a
 second list of the same testbench, which the mutant and coverage checks
 and ``make bench-boundary`` also run.
 
-==============  ==========================================================================================
-Run             Content
-==============  ==========================================================================================
-restart_cut     four frames drained by one port, RUN = 0 while the first is on the MAC, more frames sent
-                while it is stopped, and a restart on the grid two bins on. Every frame must leave whole
-                and once (section 5.2)
-commit_cut      a port under a slow MAC fed by four ports, committed while running with new guards and a
-                new S 3 or 4 cycles ahead, three times. Every frame must leave whole and once
-restart_tag     24 one-cell frames, RUN = 0 while their bin drains and a restart two bins on. All 24 must
-                leave with DROP_TAG at 0 (section 2.4)
-tx_reset_count  six frames toward a MAC that holds ready low, one offered, one in the transmit FIFO, one
-                partly in it and three in the cell buffer, then a transmit reset. TX_FRAMES must read 3
-                and DROP_TX_RESET 6 (section 9.2)
-budget_age      a frame held at the pins from its receive cycle k to k + 2, over budget only against the
-                count of cycle k. It must be dropped, and the frames of cycle k + 2 must pass (section 2.1)
-restart_hold    RUN = 0 400 ns into transmit cycle c of an idle port and a restart on cycle c + 2, with
-                three frames sent to the old draining bin in receive cycle c + 1. They must leave in cycle
-                c + 3, and OVERRUN_CELLS must read 0 (section 5.2)
-commit_hold     as restart_hold, with a commit alone to the running port in place of RUN = 0
-==============  ==========================================================================================
+================  ==========================================================================================
+Run               Content
+================  ==========================================================================================
+restart_cut       four frames drained by one port, RUN = 0 while the first is on the MAC, more frames sent
+                  while it is stopped, and a restart on the grid two bins on. Every frame must leave whole
+                  and once (section 5.2)
+commit_cut        a port under a slow MAC fed by four ports, committed while running with new guards and a
+                  new S 3 or 4 cycles ahead, three times. Every frame must leave whole and once
+restart_tag       24 one-cell frames, RUN = 0 while their bin drains and a restart two bins on. All 24 must
+                  leave with DROP_TAG at 0 (section 2.4)
+tx_reset_count    six frames toward a MAC that holds ready low, one offered, one in the transmit FIFO, one
+                  partly in it and three in the cell buffer, then a transmit reset. TX_FRAMES must read 3
+                  and DROP_TX_RESET 6 (section 9.2)
+budget_age        a frame held at the pins from its receive cycle k to k + 2, over budget only against the
+                  count of cycle k. It must be dropped, and the frames of cycle k + 2 must pass (section 2.1)
+restart_hold      RUN = 0 400 ns into transmit cycle c of an idle port and a restart on cycle c + 2, with
+                  three frames sent to the old draining bin in receive cycle c + 1. They must leave in cycle
+                  c + 3, and OVERRUN_CELLS must read 0 (section 5.2)
+commit_hold       as restart_hold, with a commit alone to the running port in place of RUN = 0
+stop_append_move  seven ports to one egress port, RUN = 0 about 1,085 ns into transmit cycle c while the
+                  third 1500-byte frame of the bin is read, then 42 64-byte frames sent to the same bin in
+                  receive cycle c + 1, two of whose appends fall in a cycle of a walk step, and a restart on
+                  cycle c + 2. The begun frame must leave whole, the 42 once and whole in cycle c + 3, and
+                  OVERRUN_CELLS must read 0 (section 5.2)
+stop_append_same  as stop_append_move, with the restart on cycle c + 3 (the same bin)
+================  ==========================================================================================
 
 The partition's own bench (``cqf_port_tb``, ``make bench-port``) drives
 ``cqf_port`` alone, with its inputs as the top drives them, for cases that

@@ -128,10 +128,13 @@ module top_qman
 
   assign append_write = op_append && (target_count != 12'd0);
 
-  // New count of the target bin
+  // New count of the target bin, and the same with a walk step of a stopped
+  // port's begun frame taken from it in the same cycle
   logic [11:0] appended;
+  logic [11:0] appended_walked;
 
-  assign appended = target_count + {7'd0, op_cells};
+  assign appended        = target_count + {7'd0, op_cells};
+  assign appended_walked = target_count + {7'd0, op_cells} - 12'd1;
 
   // Room is checked as if an append wrote every bank. This keeps the bin
   // lookup off the op_done path, at the cost of a rare wait.
@@ -247,8 +250,9 @@ module top_qman
                          && target_bin == bin;
 
       // Every sum is prepared from registers, so the walk issue and the
-      // append only select one. A walk, an append and a rotation never meet
-      // on a bin.
+      // append only select one. A rotation meets neither. A walk step and an
+      // append meet on a bin only while the port is stopped and still reads
+      // its begun frame, and the count then takes both.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           count[port][bin] <= 12'd0;
@@ -257,7 +261,7 @@ module top_qman
         end else if (rotate[port] && leftovers && bin == new_drain) begin
           count[port][bin] <= carried;
         end else if (append) begin
-          count[port][bin] <= appended;
+          count[port][bin] <= decrement ? appended_walked : appended;
         end else if (decrement) begin
           count[port][bin] <= count[port][bin] - 12'd1;
         end
@@ -269,7 +273,10 @@ module top_qman
           head_next[port][bin] = head[port][old_drain];
         end else if (rotate[port] && bin == old_drain && leftovers && fresh != 12'd0) begin
           head_next[port][bin] = fresh_head;
-        end else if (append && count[port][bin] == 12'd0) begin
+        end else if (append && (count[port][bin] == 12'd0
+                                || (decrement && count[port][bin] == 12'd1))) begin
+          // A step that takes the bin's last cell has no advance, so the
+          // append gives the head
           head_next[port][bin] = op_head;
         end else if (advance_valid && !advance_discard && advance_port == port
                      && advance_bin == bin) begin
@@ -313,6 +320,9 @@ module top_qman
       end else if (rotate[port] && leftovers) begin
         drain_ready[port]  <= (carried != 12'd0);
         drain_single[port] <= (carried == 12'd1);
+      end else if (drain_append && drain_issue) begin
+        drain_ready[port]  <= (appended_walked != 12'd0);
+        drain_single[port] <= (appended_walked == 12'd1);
       end else if (drain_append) begin
         drain_ready[port]  <= (appended != 12'd0);
         drain_single[port] <= (appended == 12'd1);

@@ -92,6 +92,13 @@ Since the freeze:
   section 5.2); a frame whose VLAN tag comes after the second receive
   boundary is checked against its own stream's count of its own cycle,
   since every entry's count is kept aside (section 2.1).
+- Commit `QMANFIX` repairs a stopped port's draining bin
+  that counted one cell too many when an append to it and a walk step of
+  the port's begun frame fell in one core cycle (bench runs
+  `stop_append_move` and `stop_append_same`, which failed with a frame
+  sent early and cut, cells freed twice and OVERRUN_CELLS at 2): the bin's
+  count then takes both, and where the step reads the bin's last cell the
+  appended frame gives the bin's head (specification section 5.2).
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
 5,610 um2 of standard cells (35,677 cells, run port-13), and the top's own
@@ -251,13 +258,7 @@ stop when the router dropped the rule of one core clock feed
 (`clknet_core_clk_feed_registers_south_east`, GRT-0273, runs top-37 and
 top-38).
 
-While a port is stopped, the walk of the frame it has begun and an append
-to its draining bin can fall in the same cycle, since only a running
-port's appends to the draining bin are moved to the next bin. The queue
-manager then keeps the append's count and loses the walk's step, so the
-bin would count one cell too many. This was found by reading the RTL; no
-run places the two in one cycle, and it is not repaired. The reference
-model takes a stop at the time of its control step, about 45 ns before
+The reference model takes a stop at the time of its control step, about 45 ns before
 the ring write lands, and treats a frame that it moved one bin later as
 if the top had moved it too, which does not hold across a stop for a
 frame spanning more than a cycle; no run has such a frame.
