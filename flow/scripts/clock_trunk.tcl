@@ -242,6 +242,20 @@ dict for {name net} $::trunk_nodes {
 }
 set macro_feeds [list [feed macros [dict get $::trunk_nodes center]]]
 
+# Register groups in the middle band between the rows lie up to 130 um
+# from every pair node. Hung on a pair feed, they made a star of 425 um
+# whose routed wire came 60 ps slower than its estimate, and the groups
+# were late at their smallest tap. Three feeds on the centre node, at the
+# band's height under the two pair columns and the centre, take them
+# instead. They come two nodes earlier, so clock_taps.tcl delays their
+# taps to the target.
+set pair_columns [lmap side {west east} {lindex [location [[[dict get $::trunk_nodes north_$side] getFirstOutput] getInst]] 0}]
+foreach name {west centre east} x [linsert $pair_columns 1 $center_x] {
+  set feed_net [clock_net feed_registers_middle_$name]
+  place_buffer feed_registers_middle_$name $::trunk_master $x $center_y [dict get $::trunk_nodes center] $feed_net
+  lappend register_feeds [list $x $center_y $feed_net]
+}
+
 proc nearest_feed {x y feeds} {
   set best {}
   foreach feed $feeds {

@@ -92,7 +92,7 @@ Since the freeze:
   section 5.2); a frame whose VLAN tag comes after the second receive
   boundary is checked against its own stream's count of its own cycle,
   since every entry's count is kept aside (section 2.1).
-- Commit `QMANFIX` repairs a stopped port's draining bin
+- Commit `3a04c46` repairs a stopped port's draining bin
   that counted one cell too many when an append to it and a walk step of
   the port's begun frame fell in one core cycle (bench runs
   `stop_append_move` and `stop_append_same`, which failed with a frame
