@@ -1191,7 +1191,12 @@ sinks lie below the window's 200 ps whatever drives the pin.
 Each pair node also drives a feed buffer beside it, which carries the
 clock to the taps of the register groups at about 270 ps. The top's
 registers are gathered by their places into groups of about 800, and each
-group's tap stands on the register nearest the group's centre. The tree
+group's tap stands on the register nearest the group's centre. Each tap
+is fed from the nearest feed. Groups in the band between the two rows lie
+up to 130 um from every pair node, so three further feeds on the centre
+node stand in that band, under the two pair columns and at the centre.
+They are two nodes earlier than the pair feeds, and their taps take delay
+cells to reach the target. The tree
 builder makes a tree below each register tap and nowhere else. The clock
 gates of the macros share taps with the gates within 40 um of them, have
 no tree, and are fed from the centre node, since their pins are due 80 ps
