@@ -13,8 +13,9 @@ the top's own logic. Its ports and registers are given in the Cairns-CQF
 interface reference, and its function in the Cairns-CQF specification.
 
 The partition is signed off on the layout of run port-13. The top was
-built on the same RTL through routing and GDS in the staged route
-mode (run top-39, section 9), with 10,904 detailed-route violations left;
+built on the RTL of commit ``3a04c46``, which changes only the top,
+through routing and GDS in the staged route mode on that partition's
+views (run top-40, section 9), with 10,778 detailed-route violations left;
 its whole sign-off run fails, and it is not signed off. The
 open misses are listed in section 9. Every figure below names the run
 that measured it. Figures without a run are limits or budgets of the
@@ -288,8 +289,8 @@ Chains                          Flops       Run
 4N + 1 (``rx_clk``)             675         port-13
 4N + 2 (``tx_clk``)             109         port-13
 4N + 3 (``ring_clk``)           142         port-13
-32 and 33 (``core_clk``)        6,500 each  top-39
-34 (``ring_clk``)               142         top-39
+32 and 33 (``core_clk``)        6,500 each  top-40
+34 (``ring_clk``)               142         top-40
 ==============================  ==========  =========
 
 The longest chain takes 6,933 shift cycles, 69.3 us at 100 MHz.
@@ -580,13 +581,12 @@ Top, VDD, current grid   2.4%         16.8 mV            1.18% (8.29 mV) at a pa
                                                          buffers                                 ``make grid-drop``
 Top, VSS, current grid   2.4%         16.8 mV            1.10% (7.73 mV) at the supply pins of   grid-01 on top-10,
                                                          ``u_port1``                             ``make grid-drop``
-Top, VDD, routed         2.4%         16.8 mV            1.40% (9.80 mV)                         top-39, ``signoff``
-Top, VSS, routed         2.4%         16.8 mV            1.20% (8.41 mV)                         top-39, ``signoff``
+Top, worse rail, routed  2.4%         16.8 mV            1.29% (9.00 mV)                         top-40, ``signoff``
 =======================  ===========  =================  ======================================  =====================
 
-The current grid was read by sign-off on the routed layout of run top-39:
-its ir check passes on both rails, 1.40% on VDD and 1.20% on VSS
-against the top's share of 2.4%. The notes below are on the earlier layout.
+The current grid was read by sign-off on the routed layout of run top-40:
+its ir check passes on both rails, 1.29% on the worse one against the
+top's share of 2.4% (run top-39 read 1.40% on VDD and 1.20% on VSS). The notes below are on the earlier layout.
 
 On run top-10's own grid both rails of the top miss their share, and the
 top's VSS drop with the partition's 0.21% added is over the 3% limit. Run
@@ -675,7 +675,7 @@ Coverage and mutants         pass at both levels, the partition's check      por
 Gate-level simulation        partition 18 of 18, top 22 of 22 items          port-09 and top-10,
                                                                              ``signoff``
 Clock-domain crossings, top  9 of 9 items on the routed netlist              top-10, ``signoff``
-Scan flush                   every chain of both routed levels               port-13 and top-39,
+Scan flush                   every chain of both routed levels               port-13 and top-40,
                                                                              ``make scan-flush``
 Four-state reset check       no control output unknown (0 of 11 and 0 of     ``make xcheck``
                              142), on the RTL
@@ -683,8 +683,8 @@ Hold buffers                 partition 8.32%, top 3.78% of cell area, under  por
                              10%                                             ``make hold-buffers``
 SLVT share                   partition 13.8%, top 17.1%, under 35%           port-08 and top-10,
                                                                              ``make slvt-share``
-Hand-off views               63 of 63 items (section 10.6); 62 of 63 on      port-11 and top-34,
-                             runs port-08 and top-10                         ``make handoff-check``
+Hand-off views               63 of 63 items (section 10.6); the same on      port-13 and top-40,
+                             runs port-11 and top-34                         ``make handoff-check``
 ===========================  ==============================================  ================================
 
 8.2 What was not run
@@ -741,57 +741,57 @@ holds no SRAM, and its figures do not depend on these models.
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's own checks, on the routed top of run top-39 and the
+and the project's own checks, on the routed top of run top-40 and the
 partition of run port-13. Figures marked as estimates rest on the SRAMs'
 typical-only models.
 
 ===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
 ===========================  ==============================================  ======================  ================================
-Setup, func, routed          -448.8 ps at SS on 2,586 of 37,651 endpoints    not negative            top-39, ``signoff`` slack and
-                             (TNS -168.5 ns), the link RAM's read address                            route stage
-                             into the read address of bank 3, 256 ps of it
-                             lost to the clock; -179.1 ps at TT on 51 and
-                             -39.8 ps at FF on 10; -230.5 ps after the tree
-                             and -277.4 ps at global route (estimate)
-Hold, func and shift         -36.8 ps at SS on 21 endpoints, -46.3 ps at TT  not negative            top-39, ``signoff`` slack
-                             on 143 and -54.0 ps at FF on 383, all scan
-                             hops (estimate)
+Setup, func, routed          -281.3 ps at SS on 2,832 of 37,651 endpoints    not negative            top-40, ``signoff`` slack and
+                             (TNS -161.5 ns), the link RAM's walk count                              route stage
+                             into the read gate of bank 7, captured 263.8
+                             ps ahead of its launch; -9.6 ps at TT on 1;
+                             -185.2 ps after the tree and -178.2 ps at
+                             global route (estimate)
+Hold, func and shift         -13.2 ps at SS on 20 endpoints, -11.0 ps at TT  not negative            top-40, ``signoff`` slack
+                             on 14 (scan hops), -10.5 ps at FF on 25
+                             (``ring_in_data`` into the ring node)
+                             (estimate)
 MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
                              time at its MAC inputs, and the top placed on   edge gap alone
                              its views meets hold into them by +100.8 ps at
                              FF with ideal clocks
-Slew and capacitance         slew over 0.32 ns on 1,158 pins at SS (worst    0.32 ns, the cells'     top-39, ``signoff`` electrical
-                             0.53 ns at a macro clock buffer's input), 73    limits
-                             at TT, 29 at FF; capacitance over its limit
-                             on 1 pin at FF
-Clock skew at the ports      routed 59.2 ps at SS, 65.5 ps at TT and 69.8    55.55 ps, 60 ps         top-39, ``signoff`` clocks
-                             ps at FF on ``core_clk`` on one port register
-                             (``u_dequeue/deq_valid[4]``); clock slew at TT
-                             150.5 ps on one read register
-Clock tree, routed           partition pins 340.2 to 359.8 ps, pin to sinks  section 3.2             top-39, ``make clock-tree``
-                             200.3 to 229.0 ps, insertion 678.1 ps,
-                             unscheduled skew 146.1 ps, the top's sinks up
-                             to +114.9 ps from the partitions' mean; met
-                             after the tree on estimated wires (run top-27)
-Skew schedule                routed 31 of 48 macro clock pins within 20 ps   within 20 ps            top-39, ``make skew-schedule``
-                             of -80 ps, -111.7 to -24.4 ps at SS
+Slew and capacitance         slew over 0.32 ns on 1,493 pins at SS (worst    0.32 ns, the cells'     top-40, ``signoff`` electrical
+                             0.65 ns at a write column's clock gate          limits
+                             enable), 196 at TT, 129 at FF; capacitance
+                             over its limit on 1 to 2 pins
+Clock slew at TT             66.5 ps on two read registers; port skew met    60 ps                   top-40, ``signoff`` clocks
+                             (15.4 ps at SS)
+Clock tree, routed           partition pins 335.5 to 339.6 ps, the top's     section 3.2             top-40, ``make clock-tree``
+                             sinks -57.1 to +37.2 ps from the partitions'
+                             mean; insertion 588.4 ps and unscheduled skew
+                             94.3 ps are met
+Skew schedule                routed 22 of 48 macro clock pins within 20 ps   within 20 ps            top-40, ``make skew-schedule``
+                             of -80 ps, -131.2 to -42.0 ps at SS
                              (estimate); 48 of 48 after the tree on
                              estimated wires
-Flat timing                  routed setup -448.8 ps at SS on 2,586           not negative            top-39 with port-13, ``make
-                             endpoints, hold -57.6 ps at SS and -101.0 ps                            flat-timing``
-                             at FF into ``u_timer/time_q``, with the
+Cell-bus paths               the top side of ``u_port2``'s enqueue at 734.1  722.1 ps                top-40 with port-13, ``make
+                             ps, 1 of 80 sides                                                       cell-bus``
+Flat timing                  routed setup -281.3 ps at SS on 2,832           not negative            top-40 with port-13, ``make
+                             endpoints, hold -18.7 ps at SS and -26.4 ps                             flat-timing``
+                             at FF into the ring node, with the
                              partition's SDC in every copy (estimate)
-Global route                 the stock route does not converge; in the       no overflow             top-39 route stage
+Global route                 the stock route does not converge; in the       no overflow             top-40 route stage
                              staged route mode the clock nets alone route
-                             without overflow on their rules, and the
-                             signal nets then leave 5,127 tracks after
-                             three extra iterations (M4 2,318, M6 2,188)
-Routing                      10,904 violations after two detailed            none                    top-39, ``signoff`` routing
-                             iterations, 1,489 shorts at sign-off
-DRC                          19 of 22 rules fail, mostly M4 spacing and      none                    top-39, ``signoff`` drc
+                             without overflow, and the signal nets then
+                             leave 4,913 tracks after three extra
+                             iterations (M6 2,176, M4 2,117)
+Routing                      10,778 violations after two detailed            none                    top-40, ``signoff`` routing
+                             iterations, 1,540 shorts at sign-off
+DRC                          18 of 21 rules fail, mostly M4 spacing and      none                    top-40, ``signoff`` drc
                              bends around the link RAMs
-LVS                          769 shorts, VDD to VSS among them               none                    top-39, ``signoff`` lvs
+LVS                          805 shorts, VDD to VSS among them               none                    top-40, ``signoff`` lvs
 ===========================  ==============================================  ======================  ================================
 
 The stock global route does not end on this top: under overflow it drops
@@ -804,17 +804,18 @@ sixteen bank macros cross on M6.
 
 The ring clock has a trunk of its own, with a tap beside each partition's
 west corner and one for the top's ring registers, so the ring's data
-meets hold between partitions and at ``ring_out_data``. The worst setup
-path loses most of its shortfall to the clock: the routed wires from the
-core clock's feed nodes to the register taps put some register groups up
-to 180 ps late (record top-39).
+meets hold between partitions and at ``ring_out_data``. The register
+groups between the partition rows are fed from the core clock's centre
+node and reach their targets once routed; the worst setup path now loses
+its shortfall on the macros' side, whose clock gates come up to 51 ps
+earlier than planned (record top-40).
 
 The MAC input hold miss came from the partition's constraints, which
 referred the MAC inputs to the mean clock arrival at its registers. Since
 run port-10 they count from its clock pin, where the top refers its MAC
 pins, so that the partition pads them itself (section 4.2).
 
-The top's GDS of run top-39 carries the router's leftover violations, so
+The top's GDS of run top-40 carries the router's leftover violations, so
 it cannot be taped out as it stands.
 
 10. Hand-off views
@@ -1007,15 +1008,23 @@ must fail on the corner order. The cases are written by
 10.6 What was run
 -----------------
 
-The views were last written from the databases of the ``make signoff``
-run of record signoff-01 (runs port-11 and top-34), in the clone it ran
-in, and checked there::
+The views were last written from the final databases of runs port-13
+and top-40 and checked::
 
-    make handoff-port NUM_CORES=4
-    make handoff-top NUM_CORES=4 TOP_ROUTE=staged
+    make handoff TOP_ROUTE=staged
     make handoff-check TOP_ROUTE=staged
 
-Every stage that they reach was up to date. ``make handoff-port`` took 3
+Every flow stage that they reach was up to date. The check passed 63 of
+63 items, the top's Liberty at TT between FF and SS on all 1,232 of its
+tables of 1 ps or more, and the written top SDC timing as the flow's did
+(-281.3 ps of setup at SS). ``make handoff-check-bad`` was not run on
+these views.
+
+Before them, the views were written from the databases of the ``make
+signoff`` run of record signoff-01 (runs port-11 and top-34), in the
+clone it ran in, and checked there with ``make handoff-port``, ``make
+handoff-top`` and ``make handoff-check`` at NUM_CORES=4. Every stage that
+they reach was up to date. ``make handoff-port`` took 3
 minutes, ``make handoff-top`` 16 and ``make handoff-check`` 7; the
 check passed 63 of 63 items, the top's Liberty at TT between FF and SS
 on all 1,232 of its tables of 1 ps or more, and the written top SDC

@@ -613,6 +613,18 @@ without taps. A run with a record of its own is named in the last column.
      - 10,904
      - 17,841
      - top-39.rst
+   * - top-40
+     - cqf_top on the RTL of commit ``3a04c46`` with three register feeds
+       on the core clock's centre node (commit ``42be2c7``), laid out on
+       run port-13's partition views
+     - GDS (2 detailed-route iterations), SIGNOFF FAIL
+     - -281.3 (sign-off)
+     - -161,504
+     - -13.2 (SS, scan hops, sign-off)
+     - 4,913 (signal nets, 3 extra iterations)
+     - 10,778
+     - 17,943
+     - top-40.rst
 
 2. Reproducing
 ==============
@@ -651,4 +663,5 @@ top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
 ``top-34-route.png`` and ``top-36-route.png`` are the flow's final
 pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
 colours, and ``port-12-route.png`` and ``port-13-route.png`` those of runs
-port-12 and port-13, and ``top-39-route.png`` that of run top-39.
+port-12 and port-13, and ``top-39-route.png`` and ``top-40-route.png``
+those of runs top-39 and top-40.

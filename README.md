@@ -11,13 +11,13 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_top routed in the staged route mode (run top-39, not signed off)](runs/pictures/top-39-route.png)
+![cqf_top routed in the staged route mode (run top-40, not signed off)](runs/pictures/top-40-route.png)
 
-The picture is the flow's final picture of run top-39 (commit `d385686`,
-record top-39), scaled down: the top routed in the staged route mode on
-the RTL of commit `b044797`, with the eight partitions in two rows, the
+The picture is the flow's final picture of run top-40 (commit `42be2c7`,
+record top-40), scaled down: the top routed in the staged route mode on
+the RTL of commit `3a04c46`, with the eight partitions in two rows, the
 two bank rows between them and the link RAMs and free lists upright in
-the spine. The white marks are the 10,904 violations that the detailed
+the spine. The white marks are the 10,778 violations that the detailed
 router left after two iterations, along the spine's west end and in two
 bands across its centre. The layout is not signed off.
 
@@ -102,7 +102,7 @@ Since the freeze:
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
 5,610 um2 of standard cells (35,677 cells, run port-13), and the top's own
-logic takes 17,841 um2 (107,899 cells, run top-39) beside 40 macros: 16
+logic takes 17,943 um2 (108,704 cells, run top-40) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 ## Targets and results
@@ -110,48 +110,50 @@ buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants.
 Flow figures come from run port-13 (the partition on the RTL of commit
-`b044797`, routed and signed off) and run top-39 (the top on the same RTL
-with the ring clock's trunk, routed in the staged route mode, with its
-whole sign-off run and the own checks), with earlier runs where a figure
-was not measured again; their records are in `runs/`.
+`b044797`, routed and signed off, and signed off again on the RTL of
+commit `3a04c46`, which changes only the top) and run top-40 (the top on
+the RTL of commit `3a04c46` with the register feeds of commit `42be2c7`,
+routed in the staged route mode on run port-13's views, with its whole
+sign-off run and the own checks), with earlier runs where a figure was
+not measured again; their records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
-| Coverage, lines and branches | 90% | partition 99.3% / 97.8%, top 98.0% / 96.9% (commit `d385686`) | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `d385686`) | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `d385686`) | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | partition 99.3% / 97.8%, top 97.8% / 96.6% (commit `42be2c7`) | `signoff --only coverage` |
+| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `42be2c7`) | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `42be2c7`) | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +26.6 ps inside, +18.6 ps on the cell bus's outputs | port-13, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +1.1 ps at FF) | port-13, `signoff` |
-| Top setup at SS | not negative | -448.8 ps routed at sign-off on 2,586 of 37,651 endpoints (TNS -168.5 ns; the link RAM's read address into the read address of bank 3, whose launch register's clock tap loses 180 ps on its routed wire), -230.5 ps after the tree and -277.4 ps at global route; run top-36 -367.0 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-39 `signoff` slack and route stage; top-36; top-32 |
-| Top hold, routed | not negative | -36.8 ps at SS on 21 endpoints, -46.3 ps at TT on 143 and -54.0 ps at FF on 383, all scan hops into the SI pins of `u_qman` and `u_timer` registers; the ring's hold and output hold pass on its own trunk; run top-36 -35.3 ps at FF, run top-37 ring output hold -198.6 ps at SS | top-39 `signoff` slack; top-36; top-37 |
+| Top setup at SS | not negative | -281.3 ps routed at sign-off on 2,832 of 37,651 endpoints (TNS -161.5 ns; the link RAM's walk count into the read gate of bank 7, captured 263.8 ps ahead of its launch where the schedule plans 80 ps), -9.6 ps at TT on 1, FF met; -185.2 ps after the tree and -178.2 ps at global route; run top-36 -367.0 ps and run top-39 -448.8 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-40 `signoff` slack and route stage; top-36; top-39; top-32 |
+| Top hold, routed | not negative | -13.2 ps at SS on 20 endpoints and -11.0 ps at TT on 14 (scan hops into `u_buffer/write_select_q`), -10.5 ps at FF on 25 (`ring_in_data` into the top's ring node); run top-36 -35.3 ps and run top-39 -54.0 ps at FF | top-40 `signoff` slack; top-36; top-39 |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 30,105 synthesized, 35,677 routed | port-13, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,610 um2 of cells routed | port-13, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | routed 340.2 to 359.8 ps; pin to sinks 200.3 to 229.0 ps; 297.8 to 298.5 ps after the tree on estimated wires (top-27) | top-39 `make clock-tree`; top-27 |
-| core_clk insertion, any sink | at most 595 ps | routed 678.1 ps, unscheduled skew 146.1 ps, the top's registers -31.2 to +114.9 ps from the partitions' mean against 25 ps; 581.0 ps and 94.5 ps after the tree on estimated wires (top-27) | top-39 `make clock-tree`; top-27 |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 31 of 48 within 20 ps, -111.7 to -24.4 ps at SS (-95.5 to +9.1 ps at FF): the buffer macros of banks 0 to 3 late, four free lists early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-39 `make skew-schedule`; top-27 |
-| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 59.2 ps at SS, 65.5 ps at TT and 69.8 ps at FF on one port register (`u_dequeue/deq_valid[4]`) against 55.55 ps; clock slew at TT 150.5 ps on one pin (`u_buffer/read_data[1550]`) | top-39 `signoff` clocks and `make top-clocks` |
-| Top static drop | 2.4% per rail at the top | 1.40% on VDD, 1.20% on VSS, routed | top-39 `signoff` ir |
+| core_clk, partition pins | 290 to 310 ps | routed 335.5 to 339.6 ps; pin to sinks 200.3 to 229.0 ps; 321.0 to 321.6 ps after the tree on estimated wires, 297.8 to 298.5 ps on run top-27's tree | top-40 `make clock-tree` and tree stage; top-27 |
+| core_clk insertion, any sink | at most 595 ps | routed 588.4 ps and unscheduled skew 94.3 ps, both met; the top's registers -57.1 to +37.2 ps from the partitions' mean against 25 ps | top-40 `make clock-tree` |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 22 of 48 within 20 ps, -131.2 to -42.0 ps at SS (-98.5 to +4.8 ps at FF): the buffer macros of banks 0 to 3 late, the free lists of banks 2, 3, 6 and 7 and three link RAMs early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-40 `make skew-schedule`; top-27 |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 15.4 ps at SS, met at every corner (the top's port registers within 13.3 ps of their mean); clock slew at TT 66.5 ps on two pins (`u_buffer/read_select_q[23]`) | top-40 `signoff` clocks and `make top-clocks` |
+| Top static drop | 2.4% per rail at the top | 1.29% (9.00 mV) at worst, routed | top-40 `signoff` ir |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.8 / 6.5 ps, tx 75.3 / 6.8 ps | port-13, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.28%, top 1.06%, routed | port-13, top-39, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 13.9%, top 16.8%, whole design 14.7%, routed | port-13, top-39, `make slvt-share` |
+| Hold buffers | under 10% of cell area | partition 8.28%, top 1.04%, routed | port-13, top-40, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 13.9%, top 18.5%, whole design 15.2%, routed | port-13, top-40, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-13, `make geometry` |
-| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-39, `make geometry` |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-40, `make geometry` |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
-| Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-13 (6,933, 675, 109 and 142 flops) and the top's 3 on run top-39 (6,500, 6,500 and 142) | port-13, top-39, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
+| Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-13 (6,933, 675, 109 and 142 flops) and the top's 3 on run top-40 (6,500, 6,500 and 142) | port-13, top-40, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | routed setup -448.8 ps at SS, hold -57.6 ps at SS and -101.0 ps at FF (into `u_timer/time_q`), with the partition's own SDC in every copy; run top-37: hold -377.2 ps at SS into the top's ring node | top-39 with port-13, `make flat-timing`; top-37 |
-| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 40 paths within both budgets; run top-37 had 2 of 80 sides over | top-39 with port-13, `make cell-bus` |
-| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl fails, 4 of 6: 2,055 registers and 584 macro inputs not proved, after its pairing by name leaves registers of unchanged modules without a partner, on the synthesized netlist too (tool: row cqf_top:rtl); equiv and gate-level simulation pass; on run top-37 6 of 6 | top-39, `signoff`; top-37 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written | port-13, `signoff` |
+| Flat timing, both levels | not negative | routed setup -281.3 ps at SS, hold -18.7 ps at SS and -26.4 ps at FF (the ring input into the top's ring node), with the partition's own SDC in every copy; run top-39 -448.8 ps, -57.6 ps and -101.0 ps | top-40 with port-13, `make flat-timing`; top-39 |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 1 of 80 sides over: the top side of `u_port2`'s enqueue at 734.1 ps against 722.1 ps; run top-39 had every side within | top-40 with port-13, `make cell-bus`; top-39 |
+| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl open, 4 of 6: 2,051 registers and 584 macro inputs not proved, after its pairing by name leaves registers of unchanged modules without a partner, on run top-39's synthesized netlist too and again on its final one (tool: row cqf_top:rtl); equiv and gate-level simulation pass; on run top-37 6 of 6 | top-40, top-39, `signoff`; top-37 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the RTL of commit `3a04c46`; 27 checks and the record written on commit `b044797` | port-13, `signoff` |
 | Runs repeat at a pinned thread count | the same figures | run top-35, built again from an empty build folder at 8 threads, repeated run top-34 to the last count: placed area, timing after the tree and at global route, 4,877 tracks of overflow, 61,055 and 18,053 detailed-route violations, the extracted timing | top-35 |
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 121.0 to 185.2 ps | port-13 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: in the staged route mode the clock nets route alone without overflow, the signal nets then leave 5,127 tracks of overflow after three extra iterations (M4 2,318, M6 2,188), and detailed routing leaves 10,904 violations after two iterations (1,489 shorts at sign-off); run top-36 3,155 tracks and 9,343 violations; GDS streamed with run port-13's partition merged | top-39 `signoff`; top-36 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, failed only macros, whose pending row nothing failed under and which is now removed: in the staged route mode the clock nets route alone without overflow, the signal nets then leave 4,913 tracks of overflow after three extra iterations (M6 2,176, M4 2,117), and detailed routing leaves 10,778 violations after two iterations (1,540 shorts at sign-off); run top-36 3,155 tracks and 9,343 violations; GDS streamed with run port-13's partition merged | top-40 `signoff`; top-36 |
 
 ## Status
 
@@ -159,7 +161,9 @@ The partition is signed off: on the layout of run port-13, built on the
 RTL of commit `b044797`, `signoff run signoff/cqf_port.toml --record`
 ended SIGNOFF PASS with 27 checks passed, timing at every corner,
 gate-level simulation, DRC, LVS, drop and mutants among them, and wrote
-its figures to `runs/signoff.csv` (`runs/port-13.rst`). Its cell-bus
+its figures to `runs/signoff.csv` (`runs/port-13.rst`). On the RTL of
+commit `3a04c46`, which changes only the top, `make signoff-port` on the
+same layout ended SIGNOFF PASS with 28 checks passed. Its cell-bus
 inputs carry their hold delay behind the input buffer, its MAC ports
 count from its clock pin, so that it pads its own MAC inputs for hold,
 and its M6 bands leave 360 of 1,063 tracks to the top.
@@ -170,73 +174,75 @@ The picture shows the routed partition of run port-13 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
-The top is not signed off. Run top-39 built it on the same RTL with the
-ring clock's own trunk (commit `d385686`), from synthesis to GDS in the
-staged route mode, on run port-12's partition views, which have the same
-outline and pins (`runs/top-39.rst`). Its whole sign-off run, on run
-port-13's views, ended SIGNOFF FAIL with 21 checks passed (failed: rtl,
-macros, record; open: routing, drc, lvs, slack, clocks, electrical), in
-102 minutes. The function checks (bench, coverage, mutants, gate-level
-simulation), equiv, placement, crossings, parasitics, corners, the grid,
-power, static drop, constraints, exceptions, the SDC and the levels pass.
-The record check fails on three figures that moved with the RTL (86,282
-synthesized cells against 81,794, 17,841 um2 of cells against 17,226,
-208.6 mW against 203.9), which were not recorded again; the slack figures
-were. Open, each in `signoff/pending` with its figure:
+The top is not signed off. Run top-40 built it on the RTL of commit
+`3a04c46` with three register feeds on the core clock's centre node
+(commit `42be2c7`), from synthesis to GDS in the staged route mode, on
+run port-13's partition views (`runs/top-40.rst`). Its whole sign-off
+run, `signoff run signoff/cqf_top.toml --record`, ended SIGNOFF FAIL with
+21 checks passed in 92 minutes (failed: macros; open: rtl, routing, drc,
+lvs, slack, clocks, electrical) and wrote its figures to
+`runs/signoff.csv`. The macros check failed only because its pending row
+had nothing left to hold, since the top is now laid out on the views
+that sign-off reads; the row is removed. The function checks (bench,
+coverage, mutants, gate-level simulation), equiv, placement, crossings,
+parasitics, corners, the grid, power, static drop, constraints,
+exceptions, the SDC and the levels pass. Open, each in `signoff/pending`
+with its figure:
 
 - Routing, DRC and LVS: the clock nets route alone on M6 and M7 without
-  overflow and keep every rule; the signal nets then leave 5,127 tracks
-  of overflow after three extra iterations (M4 2,318, M6 2,188), and
-  detailed routing 10,904 violations after two iterations, in the spine's
-  west end and across its centre around the link RAMs (1,489 shorts at sign-off, 769 shorts in LVS). The
-  overflow lies in the link RAMs' band and over the south bank row, where
-  the merged write bus's buffer trees to all sixteen bank macros cross on
-  M6, the only horizontal layer over the macros. Run top-36 left 3,155
-  tracks and 9,343 violations.
-- Setup: -448.8 ps at SS on 2,586 endpoints, from the link RAM's read
-  address into the read address of bank 3. The launch register's clock
-  tap takes 179.9 ps on its routed wire from its feed node, so the path
-  loses 256 ps to the clock; the four other register taps read are
-  reached at 440.8 to 547.2 ps. The top's ECO stage repairs nothing
-  (ECO_ROUNDS = 0). Run top-36 read -367.0 ps.
-- Hold: scan hops only, -36.8 ps at SS, -46.3 ps at TT and -54.0 ps at FF
-  (run top-36 -35.3 ps at FF). The ring's data meets hold at every corner
-  and at its output: its trunk reaches the eight partition pins at 415.0
-  to 434.2 ps and the top's ring registers' tap at 405.9 ps, where run
-  top-37's tree had missed output hold by 198.6 ps.
-- Clocks and electrical: port skew on core_clk 59.2 ps at SS and 69.8 ps
-  at FF against 55.55 ps on one port register (run top-36 57.3 ps at FF);
-  clock slew at TT 150.5 ps on one pin; slew over its limit on 1,158
-  pins at SS (run top-36 1,224) and capacitance on 1 pin at FF; the top's
-  1,185 ports are left unbuffered, since each MAC pin faces its
-  partition's pin across the 2 um edge gap.
-- Macros: the partition LEF in the top's database is run port-12's, which
-  differs from run port-13's in the threshold implant shapes of its
-  obstructions. A build from a clean checkout lays the top out on the
-  signed-off partition's views.
-- RTL to netlist: sign-off's rtl check fails 4 of 6 items, on the
-  synthesized netlist too, where its pairing by name leaves registers of
-  modules that the repairs did not change without a partner. It is a
-  `tool:` row (below).
+  overflow and keep every rule but one (the router dropped the rule of
+  the north-west pair feed, GRT-0273); the signal nets then leave 4,913
+  tracks of overflow after three extra iterations (M6 2,176, M4 2,117),
+  and detailed routing 10,778 violations after two iterations, in the
+  spine's west end and across its centre around the link RAMs (1,540
+  shorts at sign-off, 805 shorts in LVS). The overflow lies in the link
+  RAMs' band and over the south bank row, where the merged write bus's
+  buffer trees to all sixteen bank macros cross on M6, the only
+  horizontal layer over the macros. Run top-36 left 3,155 tracks and
+  9,343 violations.
+- Setup: -281.3 ps at SS on 2,832 endpoints, from the link RAM's walk
+  count into the read gate of bank 7, and -9.6 ps at TT on one. The
+  register taps now reach their groups on time, and the path loses
+  264 ps to the clock on the macros' side: the capturing gate is clocked
+  263.8 ps ahead of the launch register where the schedule plans 80 ps.
+  The top's ECO stage repairs nothing (ECO_ROUNDS = 0). Run top-36 read
+  -367.0 ps and run top-39 -448.8 ps.
+- Hold: -13.2 ps at SS, -11.0 ps at TT (scan hops into
+  `u_buffer/write_select_q`) and -10.5 ps at FF (`ring_in_data` into the
+  top's ring node), against -35.3 ps at FF on run top-36.
+- Clocks and electrical: port skew is met at every corner (15.4 ps at
+  SS); clock slew at TT 66.5 ps on two pins; slew over its limit on 1,493
+  pins at SS (run top-36 1,224, run top-39 1,158), most of them in the
+  link RAMs, the buffer manager and the queue manager in the spine's
+  congested centre, and capacitance on 1 to 2 pins; the top's ports are
+  left unbuffered, since each MAC pin faces its partition's pin across
+  the 2 um edge gap.
+- RTL to netlist: sign-off's rtl check fails 4 of 6 items, as on run
+  top-39's final and synthesized netlists, where its pairing by name
+  leaves registers of modules that the repairs did not change without a
+  partner. It is a `tool:` row (below).
 - The clock tree and schedule across both levels, read by the own checks
-  on the routed top: the partitions' pins see core_clk at 340.2 to
-  359.8 ps against 290 to 310 ps, insertion reaches 678.1 ps against
-  595 ps and unscheduled skew 146.1 ps against 100 ps, and 31 of 48 macro
-  clock pins are within 20 ps of plan. After the tree, on estimated
-  wires, these were met (run top-27).
+  on the routed top: insertion (588.4 ps) and unscheduled skew (94.3 ps)
+  are now met, but the partitions' pins see core_clk at 335.5 to
+  339.6 ps against 290 to 310 ps, the top's registers lie -57.1 to
+  +37.2 ps from the partitions' mean against 25 ps, and only 22 of 48
+  macro clock pins are within 20 ps of plan. One cell-bus side, the top
+  side of `u_port2`'s enqueue, is 12.0 ps over its budget.
 
 Against the figures stated before the repairs of commit `b044797` (run
-top-36), run top-39 is better in slew, in the macro clock schedule and
-on the cell buses, which now all meet their budgets, and worse in setup
-at SS (-448.8 against -367.0 ps), scan-hop hold at FF (-54.0 against
--35.3 ps), detailed-route violations (10,904 against 9,343) and port
-skew at FF (69.8 against 57.3 ps). No further layout was run.
+top-36), run top-40 is better in setup at SS (-281.3 against -367.0 ps),
+in hold (-13.2 ps at worst against -35.3 ps at FF) and in port skew,
+which is now met (15.4 ps at SS against 57.3 ps at FF on run top-36), and
+worse in slew (1,493 pins against 1,224), in detailed-route violations
+(10,778 against 9,343) and in the macro clock schedule (22 against 32 of
+48 pins); its global-route overflow (4,913 tracks) lies between run
+top-36's 3,155 and run top-39's 5,127. Those misses stand in the pending
+rows.
 
-The hand-off views were last written from runs port-11 and top-34 of the
-`make signoff` run of record signoff-01 and checked there (`make
-handoff-check`, 63 of 63 items); they have not been written from runs
-port-13 and top-39. `make signoff` has not been run from a clean checkout
-since that run.
+The hand-off views were written from runs port-13 and top-40 (`make
+handoff TOP_ROUTE=staged`) and checked (`make handoff-check`, 63 of 63
+items). `make signoff` has not been run from a clean checkout since the
+run of record signoff-01.
 
 Weaknesses known and not yet covered: the bench's run `init` starves one
 bank of free cells (bank 2) in the buffer manager's choice after a pop,
@@ -331,9 +337,10 @@ the hold-buffer and SLVT shares, and the partition's geometry. Where
 `signoff` cannot serve the design, the item stays open in a `signoff/pending`
 row whose reason starts with `tool:`, and the smallest own check stands in.
 One such row stands, cqf_top:rtl. The top's rtl check pairs registers by
-name. On run top-39 it leaves registers of unchanged modules without a
-partner and fails on the synthesized netlist as on the final one, with
-the signature of record rtl-01, where on run top-37 it passed 6 of 6. The
+name. On runs top-39 and top-40 it leaves registers of unchanged modules
+without a partner and fails on the synthesized netlist as on the final
+one, with the signature of record rtl-01, where on run top-37 it passed
+6 of 6. The
 stand-in of record rtl-01, the rtl check on the synthesized netlist,
 fails for the same cause, so no own check stands in for the RTL-to-netlist
 step; equiv and gate-level simulation of the final netlist pass.
