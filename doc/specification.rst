@@ -1547,7 +1547,18 @@ stop_append_move  seven ports to one egress port, RUN = 0 about 1,085 ns into tr
                   cycle c + 2. The begun frame must leave whole, the 42 once and whole in cycle c + 3, and
                   OVERRUN_CELLS must read 0 (section 5.2)
 stop_append_same  as stop_append_move, with the restart on cycle c + 3 (the same bin)
+reset_laps        eight ports, each to another, send at line rate for two cycles of T = 2 us, three frames of
+                  1522 bytes and two of about 800 in each cycle: 1,568 cells, which leave the free lists
+                  part of the way round their 256 entries (196 pops a bank on average). A core reset while
+                  idle follows, then six cycles of the same traffic, in which every list goes round more than
+                  twice with up to 1,576 cells held (sections 4 and 9.2). Every frame must leave whole and
+                  once, and FREE_CELLS must read 2,048 before the reset, after it and at the end
 ================  ==========================================================================================
+
+``make bench-laps-bad`` builds the probed testbench (below) with the reset
+of the free lists' pop pointers removed (``pop_base`` in ``top_bufmgr``)
+and passes only when run reset_laps then fails on a frame's length or
+contents.
 
 The partition's own bench (``cqf_port_tb``, ``make bench-port``) drives
 ``cqf_port`` alone, with its inputs as the top drives them, for cases that

@@ -472,6 +472,7 @@ class Engine:
         stored = {}
         dropped = set()
         self.peak_held = {e: 0 for e in range(PORTS)}
+        self.peak_total = 0
         for t, kind, ident, c, n, frame in events:
             egress = min(frame.egress)
             if ident in dropped:
@@ -506,6 +507,7 @@ class Engine:
             held_total += 1
             stored[ident] = stored.get(ident, 0) + 1
             self.peak_held[egress] = max(self.peak_held[egress], held[egress])
+            self.peak_total = max(self.peak_total, held_total)
 
     # transmit order and timing, per egress port
     def transmit_all(self, count):

@@ -1441,8 +1441,75 @@ def budget_age():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Free lists across a core reset
+# ----------------------------------------------------------------------------
+
+# Cycle of both parts. Each receive cycle of 2000 ns holds three frames of
+# 1522 bytes and two of about 800, 98 cells, and an egress port holds about
+# 2 C(p) of them (section 7)
+LAPS_CYCLE = 2000
+LAPS_CYCLES_BEFORE = 2
+LAPS_CYCLES_AFTER = 6
+
+
+def reset_laps():
+    # Traffic before a core reset leaves every free list's pointers part of
+    # the way round its 256 entries. After the reset the lists must start
+    # again from their first entry: each port then receives the same traffic
+    # for six cycles, so every list goes round more than twice while the
+    # buffer holds up to about 1,580 cells, and every frame is checked whole.
+    case = Case("reset_laps", seed=31)
+    cycle = LAPS_CYCLE
+    mapping = {p: PERMUTATION[p] for p in range(PORTS)}
+    streams = plain_streams(case, mapping)
+    start = start_all(case, range(PORTS), cycle=cycle)
+    for port in range(PORTS):
+        case.tx_mode(port, READY_HIGH)
+    for port in range(PORTS):
+        case.tiled(port, case.schedules[port], 0, LAPS_CYCLES_BEFORE, streams[port], fixed(1522))
+    # Every frame is sent by the fourth boundary after its cycle
+    case.wait(start + (LAPS_CYCLES_BEFORE + 3) * cycle)
+    case.no_leaks(3000)
+    case.read_part_counters(2, ["tx_frames"], epoch=0)
+
+    # Core reset while idle
+    t_core = case.start_time(margin=100)
+    case.wait(t_core)
+    case.reset(RESET_CORE, 0)
+    case.wait(t_core + 100)
+    case.reset(RESET_CORE, 1)
+    case.op(OP_GATE, addr=0xF)
+    case.poll(0, TOP_ENGINE_STATUS, 1, 1, 1, INIT_NS)
+    case.no_leaks(3000)
+    for port in range(PORTS):
+        case.engine.schedules[port][0].valid_to = t_core
+    case.staged = {p: {} for p in range(PORTS)}
+    case.tables = {p: {} for p in range(PORTS)}
+    for port in range(PORTS):
+        for version in case.engine.tables[port]:
+            version.valid_to = min(version.valid_to, t_core)
+    streams = plain_streams(case, mapping, entry=1)
+    case.engine.add_core_reset(t_core, case.t)
+    again = start_all(case, range(PORTS), cycle=cycle)
+    for port in range(PORTS):
+        case.tiled(port, case.schedules[port], 0, LAPS_CYCLES_AFTER, streams[port], fixed(1522))
+    case.engine.run()
+    if any(f.fate != "fwd" for f in case.engine.frames):
+        raise ValueError("reset_laps: every frame is expected to leave")
+    if case.engine.peak_total < 1400:
+        raise ValueError(f"reset_laps: the buffer holds only {case.engine.peak_total} cells at its fullest")
+
+    case.drain(again + (LAPS_CYCLES_AFTER + 3) * cycle)
+    case.read_part_counters(2, ["rx_frames", "tx_frames"])
+    case.no_leaks(3000)
+    case.finish(again + (LAPS_CYCLES_AFTER + 5) * cycle)
+    return case
+
+
 RUNS = [workload, resets, overrun, stall, offsets, drops, start_case, fill, restart_cut, restart_tag,
-        tx_reset_count, commit_cut, budget_age, restart_hold, commit_hold, stop_append_move, stop_append_same]
+        tx_reset_count, commit_cut, budget_age, restart_hold, commit_hold, stop_append_move, stop_append_same,
+        reset_laps]
 
 
 def main():

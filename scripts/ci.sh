@@ -34,12 +34,15 @@ top_function() {
 }
 
 # Four-state reset check, the boundary latency and the partition's own
-# bench, with the design's assertions, each with its bad case
+# bench, with the design's assertions, each with its bad case, and run
+# reset_laps on the free lists without their pop pointers' reset
 reset_checks() {
   step xcheck make xcheck &
   step xcheck-fails make xcheck-bad &
   wait
-  step bench-boundary make bench-boundary
+  step bench-boundary make bench-boundary &
+  step bench-laps-fails make bench-laps-bad &
+  wait
   step bench-boundary-fails make bench-boundary-bad
   step bench-port make bench-port
   step bench-port-fails make bench-port-bad

@@ -129,15 +129,17 @@ lib = { slow = "build/flow/cqf_port/cqf_port_slow.lib", typical = "build/flow/cq
 # Stops, restarts and commits with frames in flight or sent while the port
 # is stopped, among them appends to a stopped port's draining bin while its
 # begun frame is read, a transmit reset with frames past the cell buffer,
-# and a frame held across two receive boundaries against its own cycle's
-# budget. The bench itself holds twelve runs at most, so these run as a
-# second bench of the same top.
+# a frame held across two receive boundaries against its own cycle's
+# budget, and the free lists going round again after a core reset that
+# found them part of the way round. The bench itself holds twelve runs at
+# most, so these run as a second bench of the same top.
 [[extra_bench]]
 top = "cqf_tb"
 files = ["rtl/macros/fakeram7_256x256.sv", "rtl/macros/fakeregfile_128x64.sv", "rtl/macros/fakeregfile_64x64.sv",
          "tb/cqf_tb.sv"]
 plusargs = ["+test=restart_cut", "+test=commit_cut", "+test=restart_tag", "+test=tx_reset_count", "+test=budget_age",
-            "+test=restart_hold", "+test=commit_hold", "+test=stop_append_move", "+test=stop_append_same"]
+            "+test=restart_hold", "+test=commit_hold", "+test=stop_append_move", "+test=stop_append_same",
+            "+test=reset_laps"]
 
 # ============================================================================
 # Built files

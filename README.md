@@ -354,7 +354,9 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the four-state reset check with its bad case, every bench run on
 the probed testbench with the design's assertions compiled in and the
-boundary latency measured (`make bench-boundary`, with its bad case), the
+boundary latency measured (`make bench-boundary`, with its bad case), run
+`reset_laps` on that testbench built with the reset of the free lists' pop
+pointers removed, which must fail (`make bench-laps-bad`), the
 partition's own bench (`make bench-port`, with its bad case), the
 partition's flow
 through global placement with its constraint, macro, supply, floorplan and
