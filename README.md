@@ -120,9 +120,9 @@ not measured again; their records are in `runs/`.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Forwarded rate, sustained workload | at least 199 Gb/s | 199.52 Gb/s | bench run `workload` |
-| Coverage, lines and branches | 90% | partition 99.3% / 97.8%, top 97.8% / 96.6% (commit `42be2c7`) | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `42be2c7`) | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `42be2c7`) | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | partition 99.3% / 97.8%, top 97.8% / 96.6% (commit `42be2c7`; the top's again on commit `69567e1`) | `signoff --only coverage` |
+| Mutants, all modules | 26 of 30 | partition 29, top 26 (commit `42be2c7`; the top's again on commit `69567e1`) | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `42be2c7`; the top's again on commit `69567e1`) | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +26.6 ps inside, +18.6 ps on the cell bus's outputs | port-13, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +1.1 ps at FF) | port-13, `signoff` |
 | Top setup at SS | not negative | -281.3 ps routed at sign-off on 2,832 of 37,651 endpoints (TNS -161.5 ns; the link RAM's walk count into the read gate of bank 7, captured 263.8 ps ahead of its launch where the schedule plans 80 ps), -9.6 ps at TT on 1, FF met; -185.2 ps after the tree and -178.2 ps at global route; run top-36 -367.0 ps and run top-39 -448.8 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-40 `signoff` slack and route stage; top-36; top-39; top-32 |
@@ -374,6 +374,8 @@ CI is bound by the processor, so the lanes gain only on more cores
 (`runs/ci-02.rst`). From a clean clone of commit `0b1b8df` on all 15
 cores of this machine, shared with two flow runs, it passed all 12 steps
 in 16.1 minutes, the longest step being the top's function run (966 s).
+From a clean clone of commit `69567e1` on the same 15 cores, unshared,
+it passed all 15 steps in 17.0 minutes (top's function run 1,022 s).
 
 Other targets:
 
