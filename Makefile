@@ -204,6 +204,7 @@ TOP_ROUTE_staged = sh -c "\
 top-route: top-cts
 	@$(STAGE) $(TOP)/route.stamp --after $(TOP)/cts.stamp --key '$(TOP_ROUTE)' \
 	  --input flow/scripts/clear_ndr.tcl flow/scripts/congested_route.tcl flow/scripts/staged_route.tcl \
+	    flow/scripts/clock_taps.tcl flow/scripts/clock_trunk_rc.tcl $(PORT_CLOCK_TREE) \
 	  --settings flow/cqf_top/config.mk:Routing $(PLATFORM_MK):Routing \
 	  --output $(TOP)/5_route.odb -- \
 	  $(TOP_ROUTE_$(TOP_ROUTE))

@@ -71,7 +71,12 @@ export REMOVE_ABC_BUFFERS = 1
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.55
+# The function repairs since run top-36 added 8.6% of standard-cell area
+# (16,528 to 17,943 um2, run top-40), most of it in the queue manager in
+# the spine, where the router's violations and the overflow lie. At 0.55
+# the spine's bins filled to it; 0.48 spreads the same logic as thinly as
+# run top-36's, into the channels beside it.
+export PLACE_DENSITY = 0.48
 
 # Repair buffers can land over a bank, up to 43 um from the nearest row,
 # beyond the legalizer's default reach.
@@ -202,6 +207,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clear_ndr.tcl
 # held back; the trunk is 14 nets.
 export STAGED_ROUTE_ITERATIONS = 3
 export STAGED_ROUTE_HOLD       = 0
+
+# The signal step repairs slew and capacitance on the signal routes with
+# these margins (percent). Extracted after detailed routing, the same
+# layout read setup at SS 103 ps worse than on the global routes (run
+# top-40, -281.3 against -178.2 ps), so the routes' estimate is short.
+export STAGED_ROUTE_SLEW_MARGIN = 20
+export STAGED_ROUTE_CAP_MARGIN  = 20
 
 # ----------------------------------------------------------------------------
 # ECO

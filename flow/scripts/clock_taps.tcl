@@ -120,26 +120,46 @@ proc point {iterm} {
     [string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]]
 }
 
-set partition_points {}
-set register_points {}
-set macro_points {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_core_clk_tap_* $name]} {
-    dict set partition_points $name [point [$inst findITerm A]]
-  } elseif {[regexp {^clkbuf_core_clk_(registers|gated)_[0-9]+$} $name]} {
-    dict set register_points $name [point [$inst findITerm A]]
-  } elseif {[regexp {^clkbuf_core_clk_macros_[0-9]+$} $name]} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+# The clock gates behind a macro tap's net, through any delay cells that
+# an earlier balance put ahead of them
+proc macro_gates {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_core_clk_delay_* [$inst getName]]} {
+      lappend found {*}[macro_gates [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Partition taps, register taps and macro gates, each a dict of points
+proc find_points {} {
+  set partition_points {}
+  set register_points {}
+  set macro_points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_core_clk_tap_* $name]} {
+      dict set partition_points $name [point [$inst findITerm A]]
+    } elseif {[regexp {^clkbuf_core_clk_(registers|gated)_[0-9]+$} $name]} {
+      dict set register_points $name [point [$inst findITerm A]]
+    } elseif {[regexp {^clkbuf_core_clk_macros_[0-9]+$} $name]} {
+      foreach iterm [macro_gates [[$inst findITerm Y] getNet]] {
         dict set macro_points [[$iterm getInst] getName] [point $iterm]
       }
     }
   }
-}
-if {[dict size $partition_points] != 8 || ![dict size $register_points] || ![dict size $macro_points]} {
-  error "clock_taps: [dict size $partition_points] partition taps, [dict size $register_points] register taps\
-    and [dict size $macro_points] macro gates found"
+  if {[dict size $partition_points] != 8 || ![dict size $register_points] || ![dict size $macro_points]} {
+    error "clock_taps: [dict size $partition_points] partition taps, [dict size $register_points] register taps\
+      and [dict size $macro_points] macro gates found"
+  }
+  return [list $partition_points $register_points $macro_points]
 }
 
 # A point's arrival is midway between its earliest and latest pin, so
@@ -232,6 +252,14 @@ proc report_points {points targets} {
 proc targets {points value} {
   return [dict create {*}[concat {*}[lmap name [dict keys $points] {list $name $value}]]]
 }
+
+# staged_route.tcl reads only the procedures above, to bring the macros'
+# gates to their targets again on the routed clock nets.
+if {[info exists ::clock_taps_procedures_only] && $::clock_taps_procedures_only} {
+  return
+}
+
+lassign [find_points] partition_points register_points macro_points
 
 # ----------------------------------------------------------------------------
 # Partition pins

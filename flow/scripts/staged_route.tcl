@@ -11,16 +11,25 @@
 # then both sets of guides are joined for the detailed router. Each step
 # is a run of its own, since the router keeps its list of nets to route.
 #
-# STAGED_ROUTE_STEP = clock   clock nets, guides to 5_1_grt_clock.guide
-#                     signal  signal nets, guides to 5_1_grt_signal.guide
-#                     merge   both guides into 5_1_grt.odb
+# STAGED_ROUTE_STEP = clock   clock nets; the macros' clock gates brought
+#                             to their targets again on those routes;
+#                             5_1_grt_clock.odb, guides to 5_1_grt_clock.guide
+#                     signal  signal nets on 5_1_grt_clock.odb, repaired for
+#                             slew and capacitance on their routes;
+#                             5_1_grt_signal.odb, guides to 5_1_grt_signal.guide
+#                     merge   both guides on 5_1_grt_signal.odb into 5_1_grt.odb
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set step $::env(STAGED_ROUTE_STEP)
+switch $step {
+  clock   { load_design 4_cts.odb 4_cts.sdc }
+  signal  { load_design 5_1_grt_clock.odb 5_1_grt_clock.sdc }
+  merge   { load_design 5_1_grt_signal.odb 5_1_grt_signal.sdc }
+  default { error "staged_route: STAGED_ROUTE_STEP is clock, signal or merge, not $step" }
+}
 source_step_tcl PRE GLOBAL_ROUTE
 
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-set step         $::env(STAGED_ROUTE_STEP)
 set clock_guide  $::env(RESULTS_DIR)/5_1_grt_clock.guide
 set signal_guide $::env(RESULTS_DIR)/5_1_grt_signal.guide
 set clock_layers $::env(CLOCK_TRUNK_ACROSS)-$::env(CLOCK_TRUNK_ALONG)
@@ -65,6 +74,48 @@ proc report_taps {} {
   }
 }
 
+# Legalization as after placement, where repair buffers over a bank may
+# lie up to 43 um from the nearest row
+proc legalize {} {
+  set args {}
+  if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+    set args $::env(DETAIL_PLACEMENT_ARGS)
+  }
+  detailed_placement {*}$args
+}
+
+# Instances that legalization must leave where they are: every one but
+# those named, so that the routes already made keep their pins. Returns
+# the instances whose status was changed, for unlock.
+proc lock_all_but {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Instances with a pin on a clock net, which the signal step's repair must
+# not move, since the clock nets' guides were written by the clock step
+proc clock_instances {} {
+  set found {}
+  foreach net [nets_of clock] {
+    foreach iterm [$net getITerms] {
+      dict set found [[$iterm getInst] getName] 1
+    }
+  }
+  return $found
+}
+
 # Clock nets go on the trunk's layers. Allowed on M5, whose wires have
 # three times the resistance of the trunk's at its width, the register
 # feeds took up to 100 ps more than planned; on M4, the macros' feed and
@@ -89,10 +140,63 @@ switch $step {
     if {$markers} {
       error "staged_route: the clock nets alone leave $markers overflow markers"
     }
-    write_guides $clock_guide
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     report_taps
+
+    # The macros' clock gates were brought to their targets on the
+    # placement's estimate (clock_taps.tcl). On the routed clock nets the
+    # partition pins and the gates move apart, and in run top-40 26 of the
+    # 48 macro clock pins ended more than 20 ps off plan. The gates are
+    # brought to their targets again here, from the partitions' mean sink
+    # arrival on the same routes. Delay cells are added or taken out ahead
+    # of a gate only; they alone are legalized, and their nets are routed
+    # incrementally on the clock layers.
+    set ::clock_taps_procedures_only 1
+    source $::env(FLOW_SCRIPTS)/clock_taps.tcl
+    # New delay cells are numbered on from those of the tree
+    foreach inst [$block getInsts] {
+      if {[regexp {^clkbuf_core_clk_delay_([0-9]+)$} [$inst getName] -> serial]} {
+        set ::delay_serial [expr {max($::delay_serial, $serial)}]
+      }
+    }
+    proc refresh_timing {} {
+      set movable {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_core_clk_delay_* [$inst getName]]} {
+          dict set movable [$inst getName] 1
+        }
+      }
+      set locked [lock_all_but $movable]
+      legalize
+      unlock $locked
+      global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+      sta::worst_slack_cmd max
+    }
+    lassign [find_points] partition_points register_points macro_points
+    set port_tree [string trim [read [open $::env(PORT_CLOCK_TREE)]]]
+    set sinks_target [expr {[mean [dict values [measure $partition_points slow]]] + $port_tree}]
+    puts [format "staged_route: partitions' mean sink arrival on the clock routes %.1f ps (pins plus %.1f ps)" \
+      $sinks_target $port_tree]
+    set macro_targets [targets $macro_points [expr {$sinks_target + $::env(MACRO_OFFSET_PS)}]]
+    set before $::delay_count
+    global_route -start_incremental
+    balance $macro_points $macro_targets
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+    estimate_parasitics -global_routing
+    puts "staged_route: [expr {$::delay_count - $before}] delay cells added ahead of the macros' gates"
+    report_points $macro_points $macro_targets
+    set markers [overflow_markers $::env(REPORTS_DIR)/congestion_clock.rpt]
+    if {$markers} {
+      error "staged_route: the clock nets leave $markers overflow markers once the macros' gates are balanced"
+    }
+    write_guides $clock_guide
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_clock.sdc
   }
   signal {
     if {![file exists $clock_guide]} {
@@ -169,7 +273,45 @@ switch $step {
       -congestion_iterations $::env(STAGED_ROUTE_ITERATIONS) \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_route.rpt
     puts "staged_route: [overflow_markers $::env(REPORTS_DIR)/congestion_route.rpt] overflow markers left"
+
+    # Slew and capacitance are repaired on the signal routes, with a
+    # margin, since the resize step after placement repaired them on the
+    # placement's estimate and in run top-40 1,493 pins ended over the
+    # slew limit at SS once routed and extracted. Only the new and resized
+    # cells are legalized, so the clock nets' guides keep their pins; the
+    # nets that repair changed are routed again incrementally.
+    estimate_parasitics -global_routing
+    # The clock nets' instances are locked and kept from resizing, which
+    # would move their clock pins.
+    set clock_locked {}
+    set clock_kept {}
+    foreach name [dict keys [clock_instances]] {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend clock_locked $inst
+      }
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend clock_kept $inst
+      }
+    }
+    if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $::env(STAGED_ROUTE_SLEW_MARGIN) -cap_margin $::env(STAGED_ROUTE_CAP_MARGIN) -verbose
+    legalize
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_route.rpt
+    unlock $clock_locked
+    foreach inst $clock_kept {
+      $inst setDoNotTouch 0
+    }
+    puts "staged_route: [overflow_markers $::env(REPORTS_DIR)/congestion_route.rpt] overflow markers left after repair"
     write_guides $signal_guide
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_signal.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_signal.sdc
 
     # Timing with the signal nets on their routes. The clock nets have no
     # route in this run, and the estimate from routes leaves them without
