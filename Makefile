@@ -197,7 +197,7 @@ TOP_ROUTE_congested = sh -c "\
 staged_step = $(call TOP_ORFS,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/staged_route.tcl \
   RUN_LOG_NAME_STEM=5_1_grt_$(1) STAGED_ROUTE_STEP=$(1))
 TOP_ROUTE_staged = sh -c "\
-  $(call staged_step,balance) && $(call staged_step,clock) && $(call staged_step,repair) && \
+  $(call staged_step,balance) && $(call staged_step,repair) && $(call staged_step,clock) && \
   $(call staged_step,signal) && $(call staged_step,merge) && \
   $(call TOP_ORFS,DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)"

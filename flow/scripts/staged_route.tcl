@@ -14,10 +14,11 @@
 # STAGED_ROUTE_STEP = balance clock nets routed; the macros' clock gates
 #                             brought to their targets again on those
 #                             routes; 5_1_grt_balance.odb
-#                     clock   clock nets of 5_1_grt_balance.odb routed,
+#                     repair  signal nets of 5_1_grt_balance.odb routed;
+#                             slew and capacitance repaired on their
+#                             routes; 5_1_grt_repair.odb
+#                     clock   clock nets of 5_1_grt_repair.odb routed,
 #                             guides to 5_1_grt_clock.guide
-#                     repair  signal nets routed; slew and capacitance
-#                             repaired on their routes; 5_1_grt_repair.odb
 #                     signal  signal nets of 5_1_grt_repair.odb routed,
 #                             guides to 5_1_grt_signal.guide
 #                     merge   both guides on 5_1_grt_repair.odb into 5_1_grt.odb
@@ -29,8 +30,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(STAGED_ROUTE_STEP)
 switch $step {
   balance { load_design 4_cts.odb 4_cts.sdc }
-  clock   { load_design 5_1_grt_balance.odb 5_1_grt_balance.sdc }
   repair  { load_design 5_1_grt_balance.odb 5_1_grt_balance.sdc }
+  clock   { load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc }
   signal  { load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc }
   merge   { load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc }
   default { error "staged_route: STAGED_ROUTE_STEP is balance, clock, repair, signal or merge, not $step" }
@@ -115,18 +116,6 @@ proc unlock {insts} {
   }
 }
 
-# Instances with a pin on a clock net, which the signal step's repair must
-# not move, since the clock nets' guides were written by the clock step
-proc clock_instances {} {
-  set found {}
-  foreach net [nets_of clock] {
-    foreach iterm [$net getITerms] {
-      dict set found [[$iterm getInst] getName] 1
-    }
-  }
-  return $found
-}
-
 # Route the clock nets alone on the trunk's layers, and stop on any
 # overflow: the router drops a net's rule only under overflow, so none
 # left means every rule was kept.
@@ -177,10 +166,17 @@ proc route_signal_nets {} {
       lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set handle [open $clock_guide]
-  set name ""
   set held 0
   set skipped 0
+  if {$::env(STAGED_ROUTE_HOLD) > 0} {
+    if {![file exists $clock_guide]} {
+      error "staged_route: no $clock_guide"
+    }
+    set handle [open $clock_guide]
+  } else {
+    set handle [open /dev/null]
+  }
+  set name ""
   while {[gets $handle line] >= 0} {
     if {$line eq "(" || $line eq ")"} {
       continue
@@ -329,42 +325,36 @@ switch $step {
     report_points $macro_points $targets
   }
   repair {
-    if {![file exists $clock_guide]} {
-      error "staged_route: no $clock_guide"
+    # Every net is routed here, the clock nets too, only for the estimate:
+    # with the signal nets alone, repair_design's update of the routes it
+    # changes crashed the router (a segmentation fault in
+    # GlobalRouter::addDirtyNet). The clock step routes the clock nets
+    # again after this step, alone and on their rules.
+    pin_access
+    set nets [concat [nets_of signal] [nets_of clock]]
+    foreach net $nets {
+      grt::add_net_to_route $net
     }
-    route_signal_nets
+    puts "staged_route: [llength $nets] nets for the repair's estimate"
+    global_route -allow_congestion -verbose \
+      -congestion_iterations $::env(STAGED_ROUTE_ITERATIONS) \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
     # Slew and capacitance are repaired on the signal routes, with a
     # margin, since the resize step after placement repaired them on the
     # placement's estimate and in run top-40 1,493 pins ended over the
-    # slew limit at SS once routed and extracted. The clock nets'
-    # instances are locked and kept from resizing, which would move their
-    # clock pins; the signal step routes every signal net again.
-    estimate_on_signal_routes
+    # slew limit at SS once routed and extracted. The clock nets are
+    # routed after this step, so that a resized register or a moved clock
+    # pin finds its route; the signal step routes every signal net again.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
     if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
       set_dont_use $::env(DONT_USE_CELLS)
-    }
-    set clock_locked {}
-    set clock_kept {}
-    foreach name [dict keys [clock_instances]] {
-      set inst [$block findInst $name]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend clock_locked $inst
-      }
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend clock_kept $inst
-      }
     }
     puts "staged_route: before repair slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
     repair_design -slew_margin $::env(STAGED_ROUTE_SLEW_MARGIN) -cap_margin $::env(STAGED_ROUTE_CAP_MARGIN) -verbose
     legalize
     puts "staged_route: after repair, before routing again, slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
-    unlock $clock_locked
-    foreach inst $clock_kept {
-      $inst setDoNotTouch 0
-    }
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc
   }
