@@ -208,10 +208,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clear_ndr.tcl
 export STAGED_ROUTE_ITERATIONS = 3
 export STAGED_ROUTE_HOLD       = 0
 
-# The signal step repairs slew and capacitance on the signal routes with
-# these margins (percent). Extracted after detailed routing, the same
-# layout read setup at SS 103 ps worse than on the global routes (run
-# top-40, -281.3 against -178.2 ps), so the routes' estimate is short.
+# The repair step repairs slew and capacitance with these margins
+# (percent) on the placement's estimate. Routed and extracted, run top-40
+# read 1,493 slew misses at SS where the resize step, without a margin,
+# had left none on that estimate.
 export STAGED_ROUTE_SLEW_MARGIN = 20
 export STAGED_ROUTE_CAP_MARGIN  = 20
 

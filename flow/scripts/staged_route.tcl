@@ -14,9 +14,8 @@
 # STAGED_ROUTE_STEP = balance clock nets routed; the macros' clock gates
 #                             brought to their targets again on those
 #                             routes; 5_1_grt_balance.odb
-#                     repair  signal nets of 5_1_grt_balance.odb routed;
-#                             slew and capacitance repaired on their
-#                             routes; 5_1_grt_repair.odb
+#                     repair  slew and capacitance of 5_1_grt_balance.odb
+#                             repaired with a margin; 5_1_grt_repair.odb
 #                     clock   clock nets of 5_1_grt_repair.odb routed,
 #                             guides to 5_1_grt_clock.guide
 #                     signal  signal nets of 5_1_grt_repair.odb routed,
@@ -316,6 +315,38 @@ switch $step {
     report_points $macro_points $targets
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_balance.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_balance.sdc
+  }
+  clock {
+    route_clock_nets
+    write_guides $clock_guide
+    report_taps
+    lassign [macro_targets] macro_points targets
+    report_points $macro_points $targets
+  }
+  repair {
+    # Slew and capacitance are repaired with a margin, since the resize
+    # step after placement repaired them without one and in run top-40
+    # 1,493 pins ended over the slew limit at SS once routed and
+    # extracted. The repair reads the placement's estimate: on the global
+    # routes, repair_design crashed the router with the signal nets alone
+    # routed (a segmentation fault in GlobalRouter::addDirtyNet, from its
+    # update of the routes it changed), and with every net routed it
+    # updated the routes after each buffer and had reached 64,000 of
+    # 120,168 nets after 23 minutes. The clock nets are routed after this
+    # step, so that a resized register or a moved clock pin finds its
+    # route.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
+    puts "staged_route: before repair slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
+    repair_design -slew_margin $::env(STAGED_ROUTE_SLEW_MARGIN) -cap_margin $::env(STAGED_ROUTE_CAP_MARGIN) -verbose
+    legalize
+    estimate_parasitics -placement
+    puts "staged_route: after repair slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc
   }
   clock {
     route_clock_nets

@@ -386,7 +386,7 @@ Other targets:
 | `make handoff-check`, `make handoff-check-bad` | the hand-off views read back, and the check on an empty view and on swapped corners |
 | `make port-final`, `make top-final` | a level through routing and GDS; each stage reruns when its inputs' content changes |
 | `make top-final TOP_ROUTE=congested` | the top routed with its overflow kept and every clock rule dropped, two detailed-route iterations; the layout is not signed off |
-| `make top-final TOP_ROUTE=staged` | the top's clock nets routed first, alone, on M6 and M7 and on the trunk's rule, then the signal nets with the ring clock's tree with the trunk's tracks held back, the two joined, two detailed-route iterations; not signed off while overflow is left |
+| `make top-final TOP_ROUTE=staged` | the top's clock nets routed first, alone, on M6 and M7 and on the trunk's rule, and the macros' clock gates brought to their targets again on those routes; slew and capacitance repaired with 20% margins; the clock nets routed again alone, then the signal nets with the ring clock's tree, the two joined, two detailed-route iterations; not signed off while overflow is left |
 | `make port-eco`, `make top-eco` | the ECO on a routed level, which `port-final` and `top-final` finish from |
 | `make eco-tight`, `make eco-bad` | the ECO on copies of the routed partition: with tightened margins, and on its two bad cases |
 | `make own`, `make own-bad` | the own checks, and each on its bad input |
