@@ -14,9 +14,10 @@ interface reference, and its function in the Cairns-CQF specification.
 
 The partition is signed off on the layout of run port-13. The top was
 built on the RTL of commit ``3a04c46``, which changes only the top,
-through routing and GDS in the staged route mode on that partition's
-views (run top-40, section 9), with 10,778 detailed-route violations left;
-its whole sign-off run fails, and it is not signed off. The
+through routing and GDS in the staged route mode (run top-41, section 9),
+with 9,742 detailed-route violations left; it was judged by sign-off's
+slack and electrical checks, its whole sign-off run did not end, and it
+is not signed off. The
 open misses are listed in section 9. Every figure below names the run
 that measured it. Figures without a run are limits or budgets of the
 specification.
@@ -741,57 +742,64 @@ holds no SRAM, and its figures do not depend on these models.
 ==============
 
 The misses that stand are listed below, from the sign-off pending list
-and the project's own checks, on the routed top of run top-40 and the
-partition of run port-13. Figures marked as estimates rest on the SRAMs'
-typical-only models.
+and the project's own checks, on the routed top of run top-41 and the
+partition of run port-13, with run top-40 where run top-41 was not
+judged. Figures marked as estimates rest on the SRAMs' typical-only
+models.
 
 ===========================  ==============================================  ======================  ================================
 Miss                         Measured                                        Limit                   Run, source
 ===========================  ==============================================  ======================  ================================
-Setup, func, routed          -281.3 ps at SS on 2,832 of 37,651 endpoints    not negative            top-40, ``signoff`` slack and
-                             (TNS -161.5 ns), the link RAM's walk count                              route stage
-                             into the read gate of bank 7, captured 263.8
-                             ps ahead of its launch; -9.6 ps at TT on 1;
-                             -185.2 ps after the tree and -178.2 ps at
-                             global route (estimate)
-Hold, func and shift         -13.2 ps at SS on 20 endpoints, -11.0 ps at TT  not negative            top-40, ``signoff`` slack
-                             on 14 (scan hops), -10.5 ps at FF on 25
-                             (``ring_in_data`` into the ring node)
+Setup, func, routed          -349.3 ps at SS on 3,029 of 37,651 endpoints    not negative            top-41, ``signoff`` slack and
+                             (TNS -269.3 ns), the link RAM's walk count                              route stage
+                             into the read gate of bank 7; -121.9 ps at TT
+                             on 137, -30.7 ps at FF on 19; -251.8 ps after
+                             the tree and -254.7 ps at global route
                              (estimate)
+Hold, func and shift         -27.1 ps at SS on 12 endpoints, -21.7 ps at TT  not negative            top-41, ``signoff`` slack
+                             on 17 (scan hops), -32.8 ps at FF on 220
+                             (``u_buffer/read_here`` into the buffer
+                             macros' addresses) (estimate)
 MAC input hold               since run port-10 the partition asks no hold    the wire across the     port-10, and top-21 placed
                              time at its MAC inputs, and the top placed on   edge gap alone
                              its views meets hold into them by +100.8 ps at
                              FF with ideal clocks
-Slew and capacitance         slew over 0.32 ns on 1,493 pins at SS (worst    0.32 ns, the cells'     top-40, ``signoff`` electrical
-                             0.65 ns at a write column's clock gate          limits
-                             enable), 196 at TT, 129 at FF; capacitance
-                             over its limit on 1 to 2 pins
-Clock slew at TT             66.5 ps on two read registers; port skew met    60 ps                   top-40, ``signoff`` clocks
-                             (15.4 ps at SS)
-Clock tree, routed           partition pins 335.5 to 339.6 ps, the top's     section 3.2             top-40, ``make clock-tree``
-                             sinks -57.1 to +37.2 ps from the partitions'
-                             mean; insertion 588.4 ps and unscheduled skew
-                             94.3 ps are met
-Skew schedule                routed 22 of 48 macro clock pins within 20 ps   within 20 ps            top-40, ``make skew-schedule``
-                             of -80 ps, -131.2 to -42.0 ps at SS
-                             (estimate); 48 of 48 after the tree on
-                             estimated wires
-Cell-bus paths               the top side of ``u_port2``'s enqueue at 734.1  722.1 ps                top-40 with port-13, ``make
+Slew and capacitance         slew over 0.32 ns on 182 pins at SS (worst      0.32 ns, the cells'     top-41, ``signoff`` electrical
+                             0.524 ns at a macro tap's input on its feed),   limits
+                             73 at TT, 69 at FF; capacitance met
+Clock slew at TT             not read on run top-41; on run top-40 66.5 ps   60 ps                   top-40, ``signoff`` clocks
+                             on two read registers, port skew met (15.4 ps
+                             at SS)
+Clock tree, routed           partition pins 339.7 to 357.7 ps, the top's     section 3.2             top-41, ``make clock-tree``
+                             sinks -41.7 to +41.9 ps from the partitions'
+                             mean, insertion 604.5 ps; unscheduled skew
+                             83.6 ps is met
+Skew schedule                routed 23 of 48 macro clock pins within 20 ps   within 20 ps            top-41, ``make skew-schedule``
+                             of -80 ps, -102.9 to -18.9 ps at SS (estimate)
+Cell-bus paths               the top side of ``u_port3``'s enqueue at 725.4  722.1 ps                top-41 with port-13, ``make
                              ps, 1 of 80 sides                                                       cell-bus``
-Flat timing                  routed setup -281.3 ps at SS on 2,832           not negative            top-40 with port-13, ``make
-                             endpoints, hold -18.7 ps at SS and -26.4 ps                             flat-timing``
-                             at FF into the ring node, with the
-                             partition's SDC in every copy (estimate)
-Global route                 the stock route does not converge; in the       no overflow             top-40 route stage
+Flat timing                  routed setup -349.3 ps at SS on 3,029           not negative            top-41 with port-13, ``make
+                             endpoints, hold -27.1 ps at SS and -32.8 ps at                          flat-timing``
+                             FF, with the partition's SDC in every copy
+                             (estimate)
+Global route                 the stock route does not converge; in the       no overflow             top-41 route stage
                              staged route mode the clock nets alone route
                              without overflow, and the signal nets then
-                             leave 4,913 tracks after three extra
-                             iterations (M6 2,176, M4 2,117)
-Routing                      10,778 violations after two detailed            none                    top-40, ``signoff`` routing
-                             iterations, 1,540 shorts at sign-off
-DRC                          18 of 21 rules fail, mostly M4 spacing and      none                    top-40, ``signoff`` drc
-                             bends around the link RAMs
-LVS                          805 shorts, VDD to VSS among them               none                    top-40, ``signoff`` lvs
+                             leave 5,327 tracks after three extra
+                             iterations (M4 2,384, M6 2,297)
+Routing                      9,742 violations after two detailed             none                    top-41 route stage
+                             iterations, 1,370 shorts in the router's
+                             report; sign-off's routing check not run to
+                             its end on this layout
+DRC                          not judged on run top-41; on run top-40 18 of   none                    top-40, ``signoff`` drc
+                             21 rules failed, mostly M4 spacing and bends
+                             around the link RAMs
+LVS                          not judged on run top-41; on run top-40 805     none                    top-40, ``signoff`` lvs
+                             shorts, VDD to VSS among them
+Partition abstract           the top was laid out on the partition's LEF     the signed-off LEF      top-41, ``signoff`` macros
+                             after its tree, whose threshold-implant
+                             obstructions differ from the routed one's;
+                             sign-off's macros check fails 18 of 19
 ===========================  ==============================================  ======================  ================================
 
 The stock global route does not end on this top: under overflow it drops
@@ -806,17 +814,20 @@ The ring clock has a trunk of its own, with a tap beside each partition's
 west corner and one for the top's ring registers, so the ring's data
 meets hold between partitions and at ``ring_out_data``. The register
 groups between the partition rows are fed from the core clock's centre
-node and reach their targets once routed; the worst setup path now loses
-its shortfall on the macros' side, whose clock gates come up to 51 ps
-earlier than planned (record top-40).
+node. The staged route brings the macros' clock gates to their targets
+again on the clock nets' global routes, but once routed and extracted
+the buffer macros of banks 0 to 3 are clocked up to 61 ps later than
+planned (record top-41).
 
 The MAC input hold miss came from the partition's constraints, which
 referred the MAC inputs to the mean clock arrival at its registers. Since
 run port-10 they count from its clock pin, where the top refers its MAC
 pins, so that the partition pads them itself (section 4.2).
 
-The top's GDS of run top-40 carries the router's leftover violations, so
-it cannot be taped out as it stands.
+The top's GDS of run top-41 carries the router's leftover violations, so
+it cannot be taped out as it stands. The hand-off views of section 10
+were written from runs port-13 and top-40 and were not written again
+from run top-41.
 
 10. Hand-off views
 ==================

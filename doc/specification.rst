@@ -1244,34 +1244,34 @@ clock pins of each link RAM and free list. A pin's offset is its arrival,
 midway between early and late, less the mean of the unscheduled sinks at
 the same corner. The table below is written by ``scripts/skew_table.py``
 from the check's output. Its figures are those of the routed top of run
-top-40 (record top-40), on the RTL of commit ``3a04c46``; runs top-36,
-top-37 and top-39 had 32, 21 and 31 of 48 pins within 20 ps, and run
+top-41 (record top-41), on the RTL of commit ``3a04c46``; runs top-36,
+top-37, top-39 and top-40 had 32, 21, 31 and 22 of 48 pins within 20 ps, and run
 top-17, after the clock tree on estimated wires, 48 of 48. Each
 row covers one memory in banks 0 to 3 or in banks 4 to 7. The table is
 regenerated with the command below, which reads the check's
 ``achieved.csv`` from the build, or the file given as ``SKEW_ACHIEVED``.
-Run top-40's figures were read from that run's build in this way::
+Run top-41's figures were read from that run's build in this way::
 
-    make skew-table SKEW_RUN=top-40 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-40"
+    make skew-table SKEW_RUN=top-41 SKEW_STAGE="routed and extracted, read by make skew-schedule on the build of record top-41"
 
 .. BEGIN skew_achieved
 
-.. Written by scripts/skew_table.py from achieved.csv (run top-40), to be
+.. Written by scripts/skew_table.py from achieved.csv (run top-41), to be
    regenerated rather than edited.
 
 =============  ======  ============  ===============  ================  ================  =======================  ============
 Memory         Banks   Clock pins    Planned SS (ps)  Achieved SS (ps)  Achieved FF (ps)  Farthest from plan (ps)  Within 20 ps
 =============  ======  ============  ===============  ================  ================  =======================  ============
-Shared buffer  0 to 3  8 clk         -80              -59.4 to -42.0    -18.5 to 4.8      +38.0 (bank 3 half 0)    0 of 8
-Shared buffer  4 to 7  8 clk         -80              -104.0 to -83.0   -86.4 to -59.7    -24.0 (bank 6 half 0)    4 of 8
-Link RAM       0 to 3  8 wclk, rclk  -80              -115.0 to -81.9   -89.8 to -56.7    -35.0 (bank 3 wclk)      6 of 8
-Link RAM       4 to 7  8 wclk, rclk  -80              -131.2 to -84.9   -96.2 to -59.2    -51.2 (bank 7 rclk)      4 of 8
-Free list      0 to 3  8 wclk, rclk  -80              -123.5 to -79.5   -98.5 to -55.1    -43.5 (bank 2 rclk)      4 of 8
-Free list      4 to 7  8 wclk, rclk  -80              -121.9 to -81.2   -96.1 to -56.5    -41.9 (bank 6 rclk)      4 of 8
+Shared buffer  0 to 3  8 clk         -80              -34.5 to -18.9    -1.7 to 19.3      +61.1 (bank 3 half 0)    0 of 8
+Shared buffer  4 to 7  8 clk         -80              -89.6 to -63.7    -79.0 to -49.2    +16.3 (bank 5 half 1)    8 of 8
+Link RAM       0 to 3  8 wclk, rclk  -80              -100.1 to -56.7   -82.0 to -41.4    +23.3 (bank 2 rclk)      3 of 8
+Link RAM       4 to 7  8 wclk, rclk  -80              -99.7 to -58.6    -82.1 to -43.4    +21.4 (bank 5 rclk)      6 of 8
+Free list      0 to 3  8 wclk, rclk  -80              -102.7 to -51.3   -84.8 to -36.2    +28.7 (bank 0 wclk)      2 of 8
+Free list      4 to 7  8 wclk, rclk  -80              -102.9 to -53.0   -85.0 to -37.4    +27.0 (bank 4 rclk)      4 of 8
 =============  ======  ============  ===============  ================  ================  =======================  ============
 
-Figures of run top-40, routed and extracted, read by make skew-schedule on
-the build of record top-40. 22 of 48 pins are within 20 ps of plan at SS.
+Figures of run top-41, routed and extracted, read by make skew-schedule on
+the build of record top-41. 23 of 48 pins are within 20 ps of plan at SS.
 
 .. END skew_achieved
 

@@ -625,6 +625,20 @@ without taps. A run with a record of its own is named in the last column.
      - 10,778
      - 17,943
      - top-40.rst
+   * - top-41
+     - cqf_top on the RTL of commit ``3a04c46`` with the flow of commit
+       ``66fee60`` (placement density 0.48, macro gates balanced on the
+       clock routes, slew repaired with a margin), laid out on the
+       partition's views after its tree
+     - GDS (2 detailed-route iterations), sign-off's slack and
+       electrical only
+     - -349.3 (sign-off)
+     - -269,266
+     - -32.8 (FF, buffer macro addresses, sign-off)
+     - 5,327 (signal nets, 3 extra iterations)
+     - 9,742
+     - 18,104
+     - top-41.rst
 
 2. Reproducing
 ==============
@@ -663,5 +677,5 @@ top-14), top-19, top-22, top-24 and top-28. ``top-32-route.png``,
 ``top-34-route.png`` and ``top-36-route.png`` are the flow's final
 pictures of runs top-32, top-34 and top-36, scaled down and reduced to 64
 colours, and ``port-12-route.png`` and ``port-13-route.png`` those of runs
-port-12 and port-13, and ``top-39-route.png`` and ``top-40-route.png``
-those of runs top-39 and top-40.
+port-12 and port-13, and ``top-39-route.png``, ``top-40-route.png`` and
+``top-41-route.png`` those of runs top-39, top-40 and top-41.

@@ -72,10 +72,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 # ----------------------------------------------------------------------------
 # The function repairs since run top-36 added 8.6% of standard-cell area
-# (16,528 to 17,943 um2, run top-40), most of it in the queue manager in
-# the spine, where the router's violations and the overflow lie. At 0.55
-# the spine's bins filled to it; 0.48 spreads the same logic as thinly as
-# run top-36's, into the channels beside it.
+# (16,528 to 17,943 um2, run top-40), in the spine, where the router's
+# violations and the overflow lie. Placed twice on the same netlist, the
+# top at 0.48 had 13 bins of 20 um over 0.55 of their rows' area against
+# 29 at 0.55, and 34,516 tracks of overflow in a global route without
+# extra iterations against 35,931 (record top-41).
 export PLACE_DENSITY = 0.48
 
 # Repair buffers can land over a bank, up to 43 um from the nearest row,

@@ -11,13 +11,13 @@ lists, rotates the bins at each port's cycle boundary and walks the
 draining bin back to the egress partition, which sends it while its gate is
 open.
 
-![cqf_top routed in the staged route mode (run top-40, not signed off)](runs/pictures/top-40-route.png)
+![cqf_top routed in the staged route mode (run top-41, not signed off)](runs/pictures/top-41-route.png)
 
-The picture is the flow's final picture of run top-40 (commit `42be2c7`,
-record top-40), scaled down: the top routed in the staged route mode on
+The picture is the flow's final picture of run top-41 (commit `66fee60`,
+record top-41), scaled down: the top routed in the staged route mode on
 the RTL of commit `3a04c46`, with the eight partitions in two rows, the
 two bank rows between them and the link RAMs and free lists upright in
-the spine. The white marks are the 10,778 violations that the detailed
+the spine. The white marks are the 9,742 violations that the detailed
 router left after two iterations, along the spine's west end and in two
 bands across its centre. The layout is not signed off.
 
@@ -102,7 +102,8 @@ Since the freeze:
 
 The die is 612.72 x 439.83 um. The partition is 136.08 x 68.04 um with
 5,610 um2 of standard cells (35,677 cells, run port-13), and the top's own
-logic takes 17,943 um2 (108,704 cells, run top-40) beside 40 macros: 16
+logic takes 18,104 um2 (109,957 cells without fill and tap cells, run
+top-41) beside 40 macros: 16
 buffer SRAMs, 8 link RAMs, 8 free lists and the 8 partitions.
 
 ## Targets and results
@@ -111,11 +112,12 @@ The table gives each target of the specification against what has been
 measured. Function figures come from the bench, coverage and mutants.
 Flow figures come from run port-13 (the partition on the RTL of commit
 `b044797`, routed and signed off, and signed off again on the RTL of
-commit `3a04c46`, which changes only the top) and run top-40 (the top on
-the RTL of commit `3a04c46` with the register feeds of commit `42be2c7`,
-routed in the staged route mode on run port-13's views, with its whole
-sign-off run and the own checks), with earlier runs where a figure was
-not measured again; their records are in `runs/`.
+commit `3a04c46`, which changes only the top, and rebuilt from an empty
+build folder with the same result), run top-41 (the top on the same RTL
+with the flow of commit `66fee60`, routed in the staged route mode, with
+sign-off's slack and electrical checks and the own checks) and run top-40
+(the flow of commit `42be2c7`, with its whole sign-off run), with earlier
+runs where a figure was not measured again; their records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -125,16 +127,16 @@ not measured again; their records are in `runs/`.
 | Mutants, control logic | 14 of 20 | partition 18, top 17 (commit `42be2c7`; the top's again on commit `69567e1`) | `signoff --only mutants` |
 | Partition setup at SS, routed | not negative | +26.6 ps inside, +18.6 ps on the cell bus's outputs | port-13, `signoff` |
 | Partition hold, DRC, LVS, crossings | clean | pass (hold +1.1 ps at FF) | port-13, `signoff` |
-| Top setup at SS | not negative | -281.3 ps routed at sign-off on 2,832 of 37,651 endpoints (TNS -161.5 ns; the link RAM's walk count into the read gate of bank 7, captured 263.8 ps ahead of its launch where the schedule plans 80 ps), -9.6 ps at TT on 1, FF met; -185.2 ps after the tree and -178.2 ps at global route; run top-36 -367.0 ps and run top-39 -448.8 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-40 `signoff` slack and route stage; top-36; top-39; top-32 |
-| Top hold, routed | not negative | -13.2 ps at SS on 20 endpoints and -11.0 ps at TT on 14 (scan hops into `u_buffer/write_select_q`), -10.5 ps at FF on 25 (`ring_in_data` into the top's ring node); run top-36 -35.3 ps and run top-39 -54.0 ps at FF | top-40 `signoff` slack; top-36; top-39 |
+| Top setup at SS | not negative | -349.3 ps routed at sign-off on 3,029 of 37,651 endpoints (TNS -269.3 ns; the link RAM's walk count into the read gate of bank 7), -121.9 ps at TT on 137, -30.7 ps at FF on 19; -251.8 ps after the tree and -254.7 ps at global route; run top-40 -281.3 ps, run top-36 -367.0 ps at sign-off; -79.3 ps placed with ideal clocks (run top-32) | top-41 `signoff` slack and route stage; top-40; top-36; top-32 |
+| Top hold, routed | not negative | -27.1 ps at SS on 12 endpoints and -21.7 ps at TT on 17 (scan hops into `u_buffer/write_select_q`), -32.8 ps at FF on 220 (`u_buffer/read_here` into the buffer macros' addresses); run top-40 -13.2 ps at SS, run top-36 -35.3 ps at FF | top-41 `signoff` slack; top-40; top-36 |
 | Partition size | 29,000 cells planned, at most 1.5 times that | 30,105 synthesized, 35,677 routed | port-13, `signoff` |
 | Top's own logic | 80,000 cells planned, at most 1.5 times that | 76,210 cells synthesized without buffers, 101,077 placed; on the earlier buses 79,081 synthesized and 103,734 routed | top-16 netlist (`make unit-cells`), top-19; top-10 `signoff` |
 | Partition outline | at most 9,259 um2 (136.08 x 68.04 um at RTL freeze) | 136.08 x 68.04 um, 5,610 um2 of cells routed | port-13, `signoff` |
 | Top outline | at most 269,493 um2 (612.72 x 439.83 um at RTL freeze) | 612.72 x 439.83 um | top-10, `signoff` |
 | core_clk, partition pin to sinks | 200 to 240 ps | 222.3 ps mean at SS | port-10, `signoff` |
-| core_clk, partition pins | 290 to 310 ps | routed 335.5 to 339.6 ps; pin to sinks 200.3 to 229.0 ps; 321.0 to 321.6 ps after the tree on estimated wires, 297.8 to 298.5 ps on run top-27's tree | top-40 `make clock-tree` and tree stage; top-27 |
-| core_clk insertion, any sink | at most 595 ps | routed 588.4 ps and unscheduled skew 94.3 ps, both met; the top's registers -57.1 to +37.2 ps from the partitions' mean against 25 ps | top-40 `make clock-tree` |
-| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 22 of 48 within 20 ps, -131.2 to -42.0 ps at SS (-98.5 to +4.8 ps at FF): the buffer macros of banks 0 to 3 late, the free lists of banks 2, 3, 6 and 7 and three link RAMs early (specification section 11.2); 48 of 48 after the tree on estimated wires (top-27) | top-40 `make skew-schedule`; top-27 |
+| core_clk, partition pins | 290 to 310 ps | routed 339.7 to 357.7 ps; pin to sinks 200.3 to 229.0 ps; 321.7 to 322.4 ps after the tree on estimated wires, 297.8 to 298.5 ps on run top-27's tree; run top-40 routed 335.5 to 339.6 ps | top-41 `make clock-tree` and tree stage; top-40; top-27 |
+| core_clk insertion, any sink | at most 595 ps | routed 604.5 ps, not met, and unscheduled skew 83.6 ps, met; the top's registers -41.7 to +41.9 ps from the partitions' mean against 25 ps; run top-40 588.4 ps and 94.3 ps | top-41 `make clock-tree`; top-40 |
+| Macro clock pins, scheduled | -80 ps, within 20 ps | routed 23 of 48 within 20 ps, -102.9 to -18.9 ps at SS (-85.0 to +19.3 ps at FF): the buffer macros of banks 0 to 3 up to 61.1 ps late, ten free-list and seven link-RAM pins late or early by 20.1 to 28.7 ps (specification section 11.2), where the global routes' estimate had every gate within -2.8 to +16.2 ps of its target; run top-40 22 of 48, run top-36 32 of 48 | top-41 `make skew-schedule` and route stage; top-40; top-36 |
 | Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 15.4 ps at SS, met at every corner (the top's port registers within 13.3 ps of their mean); clock slew at TT 66.5 ps on two pins (`u_buffer/read_select_q[23]`) | top-40 `signoff` clocks and `make top-clocks` |
 | Top static drop | 2.4% per rail at the top | 1.29% (9.00 mV) at worst, routed | top-40 `signoff` ir |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.8 / 6.5 ps, tx 75.3 / 6.8 ps | port-13, `make port-clocks` |
@@ -145,15 +147,15 @@ not measured again; their records are in `runs/`.
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-13 (6,933, 675, 109 and 142 flops) and the top's 3 on run top-40 (6,500, 6,500 and 142) | port-13, top-40, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
-| Flat timing, both levels | not negative | routed setup -281.3 ps at SS, hold -18.7 ps at SS and -26.4 ps at FF (the ring input into the top's ring node), with the partition's own SDC in every copy; run top-39 -448.8 ps, -57.6 ps and -101.0 ps | top-40 with port-13, `make flat-timing`; top-39 |
-| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 1 of 80 sides over: the top side of `u_port2`'s enqueue at 734.1 ps against 722.1 ps; run top-39 had every side within | top-40 with port-13, `make cell-bus`; top-39 |
-| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl open, 4 of 6: 2,051 registers and 584 macro inputs not proved, after its pairing by name leaves registers of unchanged modules without a partner, on run top-39's synthesized netlist too and again on its final one (tool: row cqf_top:rtl); equiv and gate-level simulation pass; on run top-37 6 of 6 | top-40, top-39, `signoff`; top-37 |
+| Flat timing, both levels | not negative | routed setup -349.3 ps at SS, hold -27.1 ps at SS and -32.8 ps at FF (the buffer macros' addresses), with the partition's own SDC in every copy; run top-40 -281.3 ps, -18.7 ps and -26.4 ps | top-41 with port-13, `make flat-timing`; top-40 |
+| Cell-bus paths (DR-14) | partition side 25%, top side 65% | 1 of 80 sides over: the top side of `u_port3`'s enqueue at 725.4 ps against 722.1 ps; run top-40 `u_port2`'s at 734.1 ps | top-41 with port-13, `make cell-bus`; top-40 |
+| RTL to the top's final netlist | every register and macro input proved | `signoff` rtl passes, 6 of 6 items, on run top-41's final netlist; on runs top-39 and top-40 it failed 4 of 6, its pairing by name leaving registers of unchanged modules without a partner | top-41, top-40, `signoff` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the RTL of commit `3a04c46`; 27 checks and the record written on commit `b044797` | port-13, `signoff` |
 | Runs repeat at a pinned thread count | the same figures | run top-35, built again from an empty build folder at 8 threads, repeated run top-34 to the last count: placed area, timing after the tree and at global route, 4,877 tracks of overflow, 61,055 and 18,053 detailed-route violations, the extracted timing | top-35 |
 | `make signoff` from a clean checkout | under 5 hours on this machine | about 5 h 41: 88 minutes to the top's tree, then 253 minutes from the top's route in a later start (route 1 h 58, the top's sign-off run 1 h 29, own checks 25 minutes); not met | signoff-01 |
 | Boundary to first cell in the transmit FIFO | at most 8 core cycles without contention | 8 cycles on 32 bins | bench run `boundary`, `make bench-boundary` |
 | Cell-bus inputs, partition side (DR-14) | at most 277.8 ps | 121.0 to 185.2 ps | port-13 routed, `make port-inputs` |
-| Top routing, GDS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, failed only macros, whose pending row nothing failed under and which is now removed: in the staged route mode the clock nets route alone without overflow, the signal nets then leave 4,913 tracks of overflow after three extra iterations (M6 2,176, M4 2,117), and detailed routing leaves 10,778 violations after two iterations (1,540 shorts at sign-off); run top-36 3,155 tracks and 9,343 violations; GDS streamed with run port-13's partition merged | top-40 `signoff`; top-36 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not judged whole on run top-41: in the staged route mode the clock nets route alone without overflow and keep every rule, the signal nets then leave 5,327 tracks of overflow after three extra iterations (M4 2,384, M6 2,297), and detailed routing leaves 9,742 violations after two iterations (1,370 shorts in the router's report); GDS streamed with run port-13's partition merged; run top-40's whole sign-off run ended SIGNOFF FAIL with 21 checks passed (4,913 tracks, 10,778 violations, 1,540 shorts at sign-off, 805 in LVS); run top-36 3,155 tracks and 9,343 violations | top-41 route stage; top-40 `signoff`; top-36 |
 
 ## Status
 
@@ -174,70 +176,75 @@ The picture shows the routed partition of run port-13 (136.08 x 68.04 um),
 with its MAC pins on the south edge, its cell-bus and schedule pins on the
 north edge, and the M6 bands it leaves to the top.
 
-The top is not signed off. Run top-40 built it on the RTL of commit
-`3a04c46` with three register feeds on the core clock's centre node
-(commit `42be2c7`), from synthesis to GDS in the staged route mode, on
-run port-13's partition views (`runs/top-40.rst`). Its whole sign-off
-run, `signoff run signoff/cqf_top.toml --record`, ended SIGNOFF FAIL with
-21 checks passed in 92 minutes (failed: macros; open: rtl, routing, drc,
-lvs, slack, clocks, electrical) and wrote its figures to
-`runs/signoff.csv`. The macros check failed only because its pending row
-had nothing left to hold, since the top is now laid out on the views
-that sign-off reads; the row is removed. The function checks (bench,
-coverage, mutants, gate-level simulation), equiv, placement, crossings,
-parasitics, corners, the grid, power, static drop, constraints,
-exceptions, the SDC and the levels pass. Open, each in `signoff/pending`
-with its figure:
+The top is not signed off. Run top-41 built it on the RTL of commit
+`3a04c46` with the register feeds of commit `42be2c7` and the flow of
+commit `66fee60`, from synthesis to GDS in the staged route mode
+(`runs/top-41.rst`). Against run top-40 the flow places at a density of
+0.48, brings the macros' clock gates to their targets again on the
+routed clock nets, and repairs slew and capacitance with 20% margins
+before the signal nets are routed. The top was placed and its tree built
+on the partition's views after its tree, with the routed partition's
+clock figure, so a build from a clean checkout can differ from it from
+placement on. Sign-off's slack and electrical checks were run on it
+(`signoff run --only slack,electrical,clocks,lvs`, which ended on a lack
+of memory before it reported clocks and lvs); its whole sign-off run was
+started and had not ended when this was written, so the top's routing,
+DRC and LVS on this layout are read from the router's report only. Open,
+each in `signoff/pending` with its figure:
 
 - Routing, DRC and LVS: the clock nets route alone on M6 and M7 without
-  overflow and keep every rule but one (the router dropped the rule of
-  the north-west pair feed, GRT-0273); the signal nets then leave 4,913
-  tracks of overflow after three extra iterations (M6 2,176, M4 2,117),
-  and detailed routing 10,778 violations after two iterations, in the
-  spine's west end and across its centre around the link RAMs (1,540
-  shorts at sign-off, 805 shorts in LVS). The overflow lies in the link
-  RAMs' band and over the south bank row, where the merged write bus's
-  buffer trees to all sixteen bank macros cross on M6, the only
-  horizontal layer over the macros. Run top-36 left 3,155 tracks and
+  overflow and keep every rule; the signal nets then leave 5,327 tracks
+  of overflow after three extra iterations (M4 2,384, M6 2,297), most of
+  it on nets of `u_buffer` in the spine's centre and over the south bank
+  row, and detailed routing 9,742 violations after two iterations (1,370
+  shorts in the router's report), in the spine's west end and across its
+  centre. Run top-40 left 4,913 tracks and 10,778 violations (1,540
+  shorts and 805 LVS shorts at sign-off), run top-36 3,155 tracks and
   9,343 violations.
-- Setup: -281.3 ps at SS on 2,832 endpoints, from the link RAM's walk
-  count into the read gate of bank 7, and -9.6 ps at TT on one. The
-  register taps now reach their groups on time, and the path loses
-  264 ps to the clock on the macros' side: the capturing gate is clocked
-  263.8 ps ahead of the launch register where the schedule plans 80 ps.
-  The top's ECO stage repairs nothing (ECO_ROUNDS = 0). Run top-36 read
-  -367.0 ps and run top-39 -448.8 ps.
-- Hold: -13.2 ps at SS, -11.0 ps at TT (scan hops into
-  `u_buffer/write_select_q`) and -10.5 ps at FF (`ring_in_data` into the
-  top's ring node), against -35.3 ps at FF on run top-36.
-- Clocks and electrical: port skew is met at every corner (15.4 ps at
-  SS); clock slew at TT 66.5 ps on two pins; slew over its limit on 1,493
-  pins at SS (run top-36 1,224, run top-39 1,158), most of them in the
-  link RAMs, the buffer manager and the queue manager in the spine's
-  congested centre, and capacitance on 1 to 2 pins; the top's ports are
-  left unbuffered, since each MAC pin faces its partition's pin across
-  the 2 um edge gap.
-- RTL to netlist: sign-off's rtl check fails 4 of 6 items, as on run
-  top-39's final and synthesized netlists, where its pairing by name
-  leaves registers of modules that the repairs did not change without a
-  partner. It is a `tool:` row (below).
+- Setup: -349.3 ps at SS on 3,029 endpoints, from the link RAM's walk
+  count into the read gate of bank 7, -121.9 ps at TT and -30.7 ps at
+  FF. The placement started 70 ps worse than run top-40's (-329.3
+  against -258.9 ps with ideal clocks) and the tree 66.6 ps worse. Run
+  top-40 read -281.3 ps and run top-36 -367.0 ps.
+- Hold: -27.1 ps at SS and -21.7 ps at TT (scan hops into
+  `u_buffer/write_select_q`) and -32.8 ps at FF on 220 endpoints
+  (`u_buffer/read_here` into the buffer macros' addresses), against
+  -13.2 ps at SS on run top-40 and -35.3 ps at FF on run top-36.
+- Electrical: 6 of 13 items pass; slew over its limit on 182 pins at SS,
+  73 at TT and 69 at FF (worst the input of a macro tap on its feed,
+  0.524 ns), where run top-40 had 1,493 at SS and run top-36 1,224;
+  capacitance passes; the top's ports are left unbuffered, since each
+  MAC pin faces its partition's pin across the 2 um edge gap.
+- Clocks: sign-off's clocks check was not reported on this layout; on
+  run top-40 port skew was met at every corner (15.4 ps at SS) and clock
+  slew at TT was 66.5 ps on two pins.
 - The clock tree and schedule across both levels, read by the own checks
-  on the routed top: insertion (588.4 ps) and unscheduled skew (94.3 ps)
-  are now met, but the partitions' pins see core_clk at 335.5 to
-  339.6 ps against 290 to 310 ps, the top's registers lie -57.1 to
-  +37.2 ps from the partitions' mean against 25 ps, and only 22 of 48
-  macro clock pins are within 20 ps of plan. One cell-bus side, the top
-  side of `u_port2`'s enqueue, is 12.0 ps over its budget.
+  on the routed top: unscheduled skew (83.6 ps) is met, but insertion
+  (604.5 ps) is not, the partitions' pins see core_clk at 339.7 to
+  357.7 ps against 290 to 310 ps, the top's registers lie -41.7 to
+  +41.9 ps from the partitions' mean against 25 ps, and 23 of 48 macro
+  clock pins are within 20 ps of plan. The staged route's balance step
+  had every macro gate within -2.8 to +16.2 ps of its target on the
+  global routes; once routed and extracted, the buffer macros of banks 0
+  to 3 came 46 to 61 ps late. One cell-bus side, the top side of
+  `u_port3`'s enqueue, is 3.3 ps over its budget.
+- The partition's abstract: sign-off's macros check fails 18 of 19 items,
+  since the top was laid out on the partition's LEF written after its
+  tree, whose threshold-implant obstructions (LVTN, LVTP, SLVTN, SLVTP)
+  differ from the routed partition's; the routing obstructions are the
+  same.
 
 Against the figures stated before the repairs of commit `b044797` (run
-top-36), run top-40 is better in setup at SS (-281.3 against -367.0 ps),
-in hold (-13.2 ps at worst against -35.3 ps at FF) and in port skew,
-which is now met (15.4 ps at SS against 57.3 ps at FF on run top-36), and
-worse in slew (1,493 pins against 1,224), in detailed-route violations
-(10,778 against 9,343) and in the macro clock schedule (22 against 32 of
-48 pins); its global-route overflow (4,913 tracks) lies between run
-top-36's 3,155 and run top-39's 5,127. Those misses stand in the pending
-rows.
+top-36), run top-41 is better in slew (182 pins at SS against 1,224, and
+6 of 13 electrical items against 4), in setup at SS (-349.3 against
+-367.0 ps) and in hold at the worst corner (-32.8 against -35.3 ps at
+FF), and worse in detailed-route violations (9,742 against 9,343),
+global-route overflow (5,327 against 3,155 tracks) and the macro clock
+schedule (23 against 32 of 48 pins); its sign-off shorts and LVS shorts
+were not measured. Against run top-40 it is better in slew, router
+violations and the schedule by one pin, and worse in overflow, setup
+(-349.3 against -281.3 ps) and hold (-32.8 against -13.2 ps). Those
+misses stand in the pending rows.
 
 The hand-off views were written from runs port-13 and top-40 (`make
 handoff TOP_ROUTE=staged`) and checked (`make handoff-check`, 63 of 63
@@ -336,14 +343,10 @@ hierarchy, the skew schedule, the top's clock slews and port registers,
 the hold-buffer and SLVT shares, and the partition's geometry. Where
 `signoff` cannot serve the design, the item stays open in a `signoff/pending`
 row whose reason starts with `tool:`, and the smallest own check stands in.
-One such row stands, cqf_top:rtl. The top's rtl check pairs registers by
-name. On runs top-39 and top-40 it leaves registers of unchanged modules
-without a partner and fails on the synthesized netlist as on the final
-one, with the signature of record rtl-01, where on run top-37 it passed
-6 of 6. The
-stand-in of record rtl-01, the rtl check on the synthesized netlist,
-fails for the same cause, so no own check stands in for the RTL-to-netlist
-step; equiv and gate-level simulation of the final netlist pass.
+No such row stands now. The top's rtl check, which pairs registers by
+name, failed on runs top-39 and top-40 for registers of unchanged modules
+left without a partner, and stood open in the row cqf_top:rtl; on run
+top-41's final netlist it passed 6 of 6 items, and the row is removed.
 
 ## Use
 
