@@ -262,8 +262,18 @@ and of run top-41, beside the sign-off runs.
        725.4 ps against 722.1 ps
    * - port-clocks, port-inputs
      - pass
-   * - top-clocks, hold-buffers, slvt-share, geometry, scan-flush
-     - FIXME_REST
+   * - top-clocks
+     - fails, 1 of 23 items: clock slew at TT 123.7 ps on 3 pins
+       (``u_dequeue/deq_valid[6]``); the top's port registers within
+       20.5 ps of their mean at SS and the registers at the partitions'
+       pins within 50.2 ps (at most 55.6)
+   * - hold-buffers, slvt-share, geometry
+     - pass (hold buffers 0.97% of the top's cell area; SLVT 18.4% of the
+       top's cells and 15.2% of the whole design's)
+   * - scan-flush
+     - the partition's four chains flush (6,933, 675, 109 and 142 flops); the
+       top's flush was still running when this record was written and is
+       not reported
 
 The macros' balance on the global routes did not carry through to the
 extracted layout. On the clock step's routes every one of the 48 gates

@@ -137,13 +137,13 @@ runs where a figure was not measured again; their records are in `runs/`.
 | core_clk, partition pins | 290 to 310 ps | routed 339.7 to 357.7 ps; pin to sinks 200.3 to 229.0 ps; 321.7 to 322.4 ps after the tree on estimated wires, 297.8 to 298.5 ps on run top-27's tree; run top-40 routed 335.5 to 339.6 ps | top-41 `make clock-tree` and tree stage; top-40; top-27 |
 | core_clk insertion, any sink | at most 595 ps | routed 604.5 ps, not met, and unscheduled skew 83.6 ps, met; the top's registers -41.7 to +41.9 ps from the partitions' mean against 25 ps; run top-40 588.4 ps and 94.3 ps | top-41 `make clock-tree`; top-40 |
 | Macro clock pins, scheduled | -80 ps, within 20 ps | routed 23 of 48 within 20 ps, -102.9 to -18.9 ps at SS (-85.0 to +19.3 ps at FF): the buffer macros of banks 0 to 3 up to 61.1 ps late, ten free-list and seven link-RAM pins late or early by 20.1 to 28.7 ps (specification section 11.2), where the global routes' estimate had every gate within -2.8 to +16.2 ps of its target; run top-40 22 of 48, run top-36 32 of 48 | top-41 `make skew-schedule` and route stage; top-40; top-36 |
-| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed port skew 15.4 ps at SS, met at every corner (the top's port registers within 13.3 ps of their mean); clock slew at TT 66.5 ps on two pins (`u_buffer/read_select_q[23]`) | top-40 `signoff` clocks and `make top-clocks` |
+| Top clocks at ports, clock slew at TT | 55.6 ps of the mean, at most 60 ps | routed, by the own check: the top's port registers within 20.5 ps of their mean at SS and the registers at the partitions' pins within 50.2 ps; clock slew at TT 123.7 ps on three pins (`u_dequeue/deq_valid[6]`); sign-off's clocks check did not report on this layout; on run top-40 port skew 15.4 ps at SS and clock slew 66.5 ps on two pins | top-41 `make top-clocks`; top-40 `signoff` clocks |
 | Top static drop | 2.4% per rail at the top | 1.29% (9.00 mV) at worst, routed | top-40 `signoff` ir |
 | Port clocks in a partition | 350 ps, 80 ps skew | rx 106.8 / 6.5 ps, tx 75.3 / 6.8 ps | port-13, `make port-clocks` |
-| Hold buffers | under 10% of cell area | partition 8.28%, top 1.04%, routed | port-13, top-40, `make hold-buffers` |
-| SLVT share | at most 35% of cells | partition 13.9%, top 18.5%, whole design 15.2%, routed | port-13, top-40, `make slvt-share` |
+| Hold buffers | under 10% of cell area | partition 8.28%, top 0.97%, routed | port-13, top-41, `make hold-buffers` |
+| SLVT share | at most 35% of cells | partition 13.9%, top 18.4%, whole design 15.2%, routed | port-13, top-41, `make slvt-share` |
 | M6 left to the top | a third of the tracks | 360 of 1,063 (33.9%) in the abstract | port-13, `make geometry` |
-| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-40, `make geometry` |
+| Channels between partitions | at most 12 um | 8.1, 7.9, 8.1 um | top-41, `make geometry` |
 | Four-state reset check | no control output unknown | 0 of 11, 0 of 142 | `make xcheck` |
 | Scan chains | every chain flushes | every chain of both routed databases passes: the partition's 4 chains on run port-13 (6,933, 675, 109 and 142 flops) and the top's 3 on run top-40 (6,500, 6,500 and 142) | port-13, top-40, `make scan-flush-port` and `make scan-flush-top` on the final databases (`make scan-flush`, one of `make signoff`'s own checks) |
 | Murphi models | each under 5 minutes | 229 s and 230 s, no error | `make model` |
@@ -215,9 +215,12 @@ each in `signoff/pending` with its figure:
   0.524 ns), where run top-40 had 1,493 at SS and run top-36 1,224;
   capacitance passes; the top's ports are left unbuffered, since each
   MAC pin faces its partition's pin across the 2 um edge gap.
-- Clocks: sign-off's clocks check was not reported on this layout; on
-  run top-40 port skew was met at every corner (15.4 ps at SS) and clock
-  slew at TT was 66.5 ps on two pins.
+- Clocks: sign-off's clocks check was not reported on this layout. The
+  own check reads the top's port registers within 20.5 ps of their mean
+  at SS and the registers at the partitions' pins within 50.2 ps (at
+  most 55.6 ps), and clock slew at TT of 123.7 ps on three pins
+  (`u_dequeue/deq_valid[6]`); on run top-40 sign-off read port skew
+  15.4 ps at SS and clock slew 66.5 ps on two pins.
 - The clock tree and schedule across both levels, read by the own checks
   on the routed top: unscheduled skew (83.6 ps) is met, but insertion
   (604.5 ps) is not, the partitions' pins see core_clk at 339.7 to
